@@ -407,10 +407,15 @@ rx_sclk     word aligner, FIFO write pointers           nothing; the dsp side se
 dsp_clk     FIFO read pointers, pipelines, applied      tables, register bus values; applied bank
             bank, framer register copies, sample        reloads from the requested bank and every
             counters                                    register block reloads before unmute
-cpu_clk     CPU, SPI shift register                     register bus values and requested banks
+cpu_clk     CPU, SPI shift register                     register bus values and requested banks,
                                                         (power-on reset only), tables
 hold_clk    watchdog                                    nothing; the watchdog mutes until its
                                                         count has seen the modem clock again
+obs_sclk    word aligner, IQ correction and aligner     correction coefficients and phase; the
+            pipelines, observation FIFO write side      dsp side sees the FIFO reset, aborts a
+                                                        running capture and releases again
+acc_clk     correlator, accumulator, their results      capture buffers, register bus values
+            and busy flags
 ==========  ==========================================  ==========================================
 
 Registers and host SPI
@@ -447,8 +452,8 @@ Address    Name        Type  Contents
                              write refused
 0x0003     IRQ_MASK    RW    same bits as IRQ_STATUS, reset 0
 0x0010     CONTROL     RW    [3:0] host mute (reset 0xF), [7:4] PA enable
-                             (reset 0), [9:8] observation switch, [10]
-                             observation test-pattern request, [13:11] LEDs
+                             (reset 0), [10] observation test-pattern
+                             request, [13:11] LEDs
 0x0011     BANK_REQ    RW    [3:0] requested bank per element, reset 0
 0x0012     RESET       WO    [0] rx_sclk, [1] dsp_clk, [2] obs_sclk, [3]
                              acc_clk, [4] CPU; a 1 resets that domain alone
@@ -722,6 +727,133 @@ NU                 32768     scale step, Q0.16 (0.5)
 GAIN_RANGE         16384     gain change per fit, Q2.16 (0.25)
 RESIDUAL_MAX       512       relative residual, Q0.16 (-21 dB)
 =================  ========  ==================================================
+
+Adaptation hardware
+===================
+
+The adaptation path is built from the observation path in obs_sclk, the
+capture buffers written in dsp_clk, the correlator and least-squares
+accumulator in acc_clk and the control CPU in cpu_clk. The CPU and the host
+reach every unit through the register bus. The observation receiver is
+assumed to be frequency-locked to the DAC sample rate by the board's
+synthesizer (an assumed figure of the interface budget), because an offset of
+50 ppm would move the two captures 0.8 samples apart over 16,384 samples.
+
+Register bus
+------------
+
+The register bus runs in cpu_clk. The arbiter of the register map section
+grants one access at a time and holds it until the unit that owns the
+address acknowledges it. A unit acknowledges every access within 24
+cpu_clk cycles, with the read data in the acknowledge cycle. The SPI read
+frame issues its bus read after the last address bit and returns the data
+after the 8 dummy bits, which at 10 MHz leaves 40 cpu_clk cycles. While the
+logic behind an address is in reset, the unit acknowledges at once, discards
+a write and returns zero on a read, so the transfer leaves no trace. The
+register tables of the interface datasheet give every address.
+
+Observation path
+----------------
+
+The observation switch (``obs_sel``) follows OBS_SELECT, which the firmware
+writes before it fits an element. The IQ correction of the observation
+section above uses the coefficient set of the selected element and the
+aligner phase in OBS_PHASE. The coefficients and the phase are copied to
+obs_sclk by request and acknowledge, like the register blocks of the data
+path.
+
+Every write to OBS_SELECT, to a correction register of the selected element
+or to OBS_PHASE starts the settle time of OBS_SETTLE samples (1,200 samples,
+20 us). It covers the receiver's switch settle time of 10 us (an assumed
+figure of the interface budget), the copy and the six aligner taps. OBS_STATUS
+shows the settle time, and a capture start that arrives during it waits until
+it ends.
+
+The aligner output crosses from obs_sclk to dsp_clk through a crossing FIFO of
+the kind used for the modem lanes. It is released once, after the
+observation lanes are aligned and the FIFO has reached its release fill, and
+is released again only after a reset of either side or a fill error. Its
+latency is therefore constant between releases, and the correlator absorbs
+it as part of the loop delay.
+
+Capture
+-------
+
+The firmware writes CAP_ELEMENT, CAP_DELAY (D, 0 to 255) and CAP_LENGTH
+(N, 1 to 16,384) and then writes CAP_START. The start is taken in dsp_clk at
+the element's next sample after the settle time has ended and the
+observation FIFO is released. That sample's index in the element's sample
+count, the count of SWAP_STAMP, is the start stamp n0 in CAP_STAMP. The
+reference buffer then takes the element's predistorter output of samples n0
+to n0 + N - 1 with its limiter and saturation flags, and the observation
+buffer takes the observation samples that arrive D to D + N - 1 sample periods
+after the start. A capture ends when both buffers hold N words. CAP_STATUS
+records whether the element was muted or its PA enable was low at the start
+and at the end.
+
+A capture stops at once and is marked aborted by a reset of dsp_clk or
+obs_sclk, or by a loss of the observation FIFO release. A start written while
+a capture, the correlator or the accumulator is busy is refused and counted.
+
+The correlator and the accumulator read the buffers through their read ports
+in acc_clk. A bus read of a buffer word is served between their reads, and
+returns the word as it is at that time.
+
+Correlator
+----------
+
+COR_START runs the correlation of the correlator section above over the
+buffers as they stand, with N taken from CAP_LENGTH. It takes at most
+``(N + 64)*17/6 + 200`` acc_clk cycles. COR_STATUS shows busy and done, and the
+result registers hold ``R(l)``, ``P(l)``, Ez, Ea, l*, q and the three
+usability conditions until the next COR_START.
+
+Accumulator
+-----------
+
+ACC_START clears the sums and accumulates the rows of the accumulator section
+above, with the read offset ACC_OFFSET (l*) and the scale ACC_SCALE_I and
+ACC_SCALE_Q. ACC_STATUS shows busy and done, and ACC_ROWS and ACC_EXCLUDED
+count the rows taken and left out. The Gram entries, the cross terms and E are
+read through the accumulator windows, each sum sign-extended to 64 bits and
+read as two words, the low word first. A read of these windows while the
+accumulator is busy returns zero.
+
+Control CPU
+-----------
+
+The control CPU is an RV32IM core in machine mode without interrupts or
+control and status registers. It starts at address 0 after its reset. FENCE
+is executed as no operation. ECALL, EBREAK, an illegal instruction and a
+misaligned load, store or jump halt the core, and CPU_STATUS then gives the
+cause and the address of the instruction. Only a CPU reset restarts it. The
+memory map of the CPU is given in the following table.
+
+=======================  ======  ==============================================
+Byte address             Size    Contents
+=======================  ======  ==============================================
+0x0000_0000              16 KB   program memory, read-only to loads
+0x0001_0000              32 KB   data memory
+0x8000_0000              256 KB  register bus, word address * 4
+=======================  ======  ==============================================
+
+The program memory is loaded with the firmware image in the bitstream. A CPU
+reset clears neither memory. Loads and stores of bytes and halfwords to the
+register bus are halted as misaligned.
+
+The firmware keeps the B-spline coefficients, scale, gain and loop delay of
+every element in data memory with a checksum. After a CPU reset it checks the
+copy. With a good checksum it goes on from the copy. With a bad one it writes
+the table of its unity coefficients to the shadow bank of every element and
+swaps, because a table that cannot be read back must be assumed lost.
+
+Firmware status
+---------------
+
+The firmware reports its progress in the firmware status registers, which are
+plain registers of the register bus that the firmware writes and the host
+reads. TIME counts cpu_clk cycles from power-on, so the host and the
+testbench can time a capture, a fit pass and a round over the elements.
 
 Test signal, PA models and measures
 ===================================
