@@ -407,8 +407,9 @@ rx_sclk     word aligner, FIFO write pointers           nothing; the dsp side se
 dsp_clk     FIFO read pointers, pipelines, applied      tables, register bus values; applied bank
             bank, framer register copies, sample        reloads from the requested bank and every
             counters                                    register block reloads before unmute
-cpu_clk     CPU, SPI shift register                     register bus values and requested banks,
-                                                        (power-on reset only), tables
+cpu_clk     CPU, SPI shift register                     register bus values and requested banks
+                                                        (power-on reset only), tables, CPU
+                                                        memories
 hold_clk    watchdog                                    nothing; the watchdog mutes until its
                                                         count has seen the modem clock again
 obs_sclk    word aligner, IQ correction and aligner     correction coefficients and phase; the
