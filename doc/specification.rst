@@ -745,10 +745,12 @@ Register bus
 
 The register bus runs in cpu_clk. The arbiter of the register map section
 grants one access at a time and holds it until the unit that owns the
-address acknowledges it. A unit acknowledges every access within 24
+address acknowledges it. A unit acknowledges every access within 16
 cpu_clk cycles, with the read data in the acknowledge cycle. The SPI read
 frame issues its bus read after the last address bit and returns the data
-after the 8 dummy bits, which at 10 MHz leaves 40 cpu_clk cycles. While the
+after the 8 dummy bits, which at 10 MHz leaves 40 cpu_clk cycles. A host
+access waits for at most one CPU access in flight, so its data is ready
+within 34 cycles. While the
 logic behind an address is in reset, the unit acknowledges at once, discards
 a write and returns zero on a read, so the transfer leaves no trace. The
 register tables of the interface datasheet give every address.
@@ -797,8 +799,9 @@ obs_sclk, or by a loss of the observation FIFO release. A start written while
 a capture, the correlator or the accumulator is busy is refused and counted.
 
 The correlator and the accumulator read the buffers through their read ports
-in acc_clk. A bus read of a buffer word is served between their reads, and
-returns the word as it is at that time.
+in acc_clk. A bus read of a buffer word is served in a cycle in which the
+accumulator does not read and returns the word as it is at that time. While
+the correlator runs, a read of a buffer word returns zero.
 
 Correlator
 ----------

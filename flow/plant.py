@@ -82,26 +82,30 @@ CHECKS = {
     "audit": ["audit"],
 }
 
-FILE_CHECKS = [
-    ("rtl/pd/", "pd-unit"),
-    ("rtl/framer/", "framer-unit+limiter-proof"),
-    ("rtl/regs/", "regs-unit"),
-    ("rtl/io/", "io-unit"),
-    ("rtl/common/dpd_mult.v", "pd-unit"),
-    ("rtl/common/", "io-unit"),
-    ("rtl/top/", "top-short"),
-    ("constraints/", "audit"),
-    ("flow/settings.mk", "audit"),
-]
-
-NO_CHECK = "none"
+# Check of every file that a draw can pick, by path prefix. The longest
+# prefix that matches wins. A drawable file that no prefix covers is an
+# error, so a new RTL folder needs its row here before it can be drawn from.
+FILE_CHECKS = {
+    "rtl/pd/":               "pd-unit",
+    "rtl/framer/":           "framer-unit+limiter-proof",
+    "rtl/regs/":             "regs-unit",
+    "rtl/io/":               "io-unit",
+    "rtl/common/dpd_mult.v": "pd-unit",
+    "rtl/common/":           "io-unit",
+    "rtl/top/":              "top-short",
+    "constraints/":          "audit",
+    "flow/settings.mk":      "audit",
+}
 
 
 def check_for(path):
-    for prefix, check in FILE_CHECKS:
-        if path == prefix or path.startswith(prefix):
-            return check
-    return NO_CHECK
+    """The check mapped to a file, or None when no prefix covers it."""
+    matches = [prefix for prefix in FILE_CHECKS if path == prefix or path.startswith(prefix)]
+    return FILE_CHECKS[max(matches, key=len)] if matches else None
+
+
+def unmapped(paths):
+    return sorted(path for path in paths if check_for(path) is None)
 
 
 # ============================================================================
@@ -588,6 +592,17 @@ def find_line(lines, row):
     return hits[0] if len(hits) == 1 else None
 
 
+def lost_line(lines, row):
+    """Why find_line gave no line: the text is gone, or it moved to several places."""
+    hits = [index + 1 for index, line in enumerate(lines) if line == row["original"]]
+    if not hits:
+        return (f"line gone, remove the row with 'flow/plant.py remove --id {row['id']}' "
+                f"and draw another")
+    places = ", ".join(str(number) for number in hits)
+    return (f"line moved, its text is on lines {places}, give the row its line with "
+            f"'flow/plant.py move --id {row['id']} --line N'")
+
+
 def apply_site(text, site):
     start, end, replacement = site[0], site[1], site[2]
     if replacement is None:
@@ -851,8 +866,14 @@ def draw(root, table, seed, count, kind=None, under=None, command=""):
     comment, rows = read_table(table)
     taken = {(row["file"], int(row["line"])) for row in rows}
 
+    files = eligible_files(root, kind, under)
+    missing = unmapped(files)
+    if missing:
+        raise PlantError(f"no check is mapped for {', '.join(missing)}, add its folder to "
+                         f"FILE_CHECKS in flow/plant.py or draw with --under")
+
     pool = []
-    for name in eligible_files(root, kind, under):
+    for name in files:
         text = (root / name).read_text()
         if name.endswith(".v"):
             candidates = rtl_candidates(name, text)
@@ -1018,13 +1039,13 @@ class Once:
 
 class Runner:
 
-    def __init__(self, root, rows, jobs, timeout, keep):
+    def __init__(self, root, rows, jobs, timeout, keep, build=None):
         self.root = root
         self.rows = rows
         self.jobs = jobs
         self.timeout = timeout
         self.keep = keep
-        self.build = root / "build" / "plant"
+        self.build = build or root / "build" / "plant"
         self.logs = self.build / "logs"
         self.work = self.build / "work"
         self.copies = []
@@ -1156,6 +1177,8 @@ class Runner:
         return row, result, time.monotonic() - start
 
     def judge(self, row):
+        if check_for(row["file"]) is None:
+            return "FAIL", f"no check is mapped for {row['file']}"
         if row["check"] not in CHECKS:
             return "FAIL", f"no check named '{row['check']}'"
         copy = self.copy(row["id"])
@@ -1163,7 +1186,7 @@ class Runner:
         lines = path.read_text().split("\n") if path.is_file() else []
         number = find_line(lines, row)
         if number is None:
-            return "FAIL", "line gone, remove the row and draw another"
+            return "FAIL", lost_line(lines, row)
         lines[number - 1] = row["mutated"]
         path.write_text("\n".join(lines))
         logs = self.logs / row["id"]
@@ -1247,18 +1270,20 @@ def print_baselines(runner):
 # Removal
 # ============================================================================
 
-def remove(root, table, row_id, timeout):
+def remove(root, table, row_id, timeout, build=None):
     comment, rows = read_table(table)
     matches = [row for row in rows if row["id"] == row_id]
     if not matches:
         raise PlantError(f"no row {row_id} in {table}")
     row = matches[0]
-    runner = Runner(root, [row], 1, timeout, keep=False)
+    runner = Runner(root, [row], 1, timeout, keep=False, build=build)
     copy = runner.copy(f"remove-{row_id}")
     try:
         lines = (copy / row["file"]).read_text().split("\n") if (copy / row["file"]).is_file() else []
         number = find_line(lines, row)
         reason = None
+        if number is None and row["original"] in lines:
+            raise PlantError(f"{row_id} stays: {lost_line(lines, row)}")
         if number is None:
             reason = "its line is gone"
         elif row["file"].endswith(".v"):
@@ -1289,7 +1314,7 @@ def enclosing_module(text, number):
     return None
 
 
-def equivalent(root, table, row_id, reason):
+def equivalent(root, table, row_id, reason, build=None):
     """Mark a row equivalent once yosys proves its module unchanged."""
     comment, rows = read_table(table)
     matches = [row for row in rows if row["id"] == row_id]
@@ -1309,7 +1334,7 @@ def equivalent(root, table, row_id, reason):
     if module is None:
         raise PlantError(f"{row_id}: no module above line {number}")
 
-    work = root / "build" / "plant" / "equivalent" / row_id
+    work = (build or root / "build" / "plant") / "equivalent" / row_id
     shutil.rmtree(work, ignore_errors=True)
     sources = sorted(str(path.relative_to(root)) for path in (root / "rtl").rglob("*.v"))
     scripts = []
@@ -1341,6 +1366,83 @@ def equivalent(root, table, row_id, reason):
 
 
 # ============================================================================
+# Restore and move
+# ============================================================================
+
+def line_mutants(root, name, number):
+    """Original text and {operator: [mutated lines]} of one drawable line."""
+    path = root / name
+    if not path.is_file():
+        raise PlantError(f"no file {name}")
+    text = path.read_text()
+    if name.endswith(".v"):
+        candidates = rtl_candidates(name, text)
+    elif name in CONSTRAINT_FILES:
+        candidates = constraint_candidates(name, text, root)
+    else:
+        raise PlantError(f"{name} is neither RTL nor a constraint file")
+    for candidate, line, operators in candidates:
+        if candidate == number:
+            return line, {operator: [apply_site(line, site) for site in sites]
+                          for operator, sites in operators.items()}
+    raise PlantError(f"{name}:{number} is not a line that a draw can pick")
+
+
+def restore(root, table, row_id, name, number, operator, mutated):
+    """Put back a row that left the table, at the current line of its fault."""
+    comment, rows = read_table(table)
+    if not re.fullmatch(r"P\d{3}", row_id):
+        raise PlantError(f"row id '{row_id}' is not of the form P000")
+    if any(row["id"] == row_id for row in rows):
+        raise PlantError(f"{row_id} is already in {table}")
+    last = max([int(row["id"][1:]) for row in rows] + [0])
+    if int(row_id[1:]) > last:
+        raise PlantError(f"{row_id} was never drawn, the last row is P{last:03d}; draw new rows instead")
+    check = check_for(name)
+    if check is None:
+        raise PlantError(f"no check is mapped for {name}")
+    original, operators = line_mutants(root, name, number)
+    if operator not in operators:
+        raise PlantError(f"{operator} does not apply to {name}:{number} "
+                         f"(applies: {', '.join(sorted(operators))})")
+    choices = operators[operator]
+    if mutated is None:
+        if len(choices) != 1:
+            raise PlantError(f"{operator} gives {len(choices)} faults on {name}:{number}, "
+                             f"pick one with --mutated")
+        mutated = choices[0]
+    elif mutated not in choices:
+        raise PlantError(f"{operator} never gives that line on {name}:{number}")
+
+    row = {"id": row_id, "file": name, "line": str(number), "original": original,
+           "operator": operator, "mutated": mutated, "check": check, "status": "drawn"}
+    command = ["flow/plant.py", "restore", "--id", row_id, "--file", name,
+               "--line", str(number), "--operator", operator]
+    if len(choices) != 1:
+        command += ["--mutated", mutated]
+    text = shlex.join(command)
+    comment = f"{comment}; {text}" if comment else f"# Generated by {text}"
+    rows = sorted(rows + [row], key=lambda each: int(each["id"][1:]))
+    write_table(table, comment, rows)
+    return row
+
+
+def move(root, table, row_id, number):
+    """Give a row the new line of its unchanged text."""
+    comment, rows = read_table(table)
+    matches = [row for row in rows if row["id"] == row_id]
+    if not matches:
+        raise PlantError(f"no row {row_id} in {table}")
+    row = matches[0]
+    path = root / row["file"]
+    lines = path.read_text().split("\n") if path.is_file() else []
+    if not 1 <= number <= len(lines) or lines[number - 1] != row["original"]:
+        raise PlantError(f"{row['file']}:{number} does not hold the original text of {row_id}")
+    row["line"] = str(number)
+    write_table(table, comment, rows)
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
@@ -1349,6 +1451,8 @@ def main(argv=None):
     parser.add_argument("--root", type=Path, default=ROOT)
     parser.add_argument("--table", type=Path, default=None,
                         help=f"planted-fault table (default {TABLE} under the root)")
+    parser.add_argument("--build", type=Path, default=None,
+                        help="folder for copies and logs (default build/plant under the root)")
     commands = parser.add_subparsers(dest="command", required=True)
 
     operators = "\n".join(f"  {name:<17} {text}" for name, text, _ in RTL_OPERATORS) + "\n" + \
@@ -1373,6 +1477,18 @@ def main(argv=None):
     remove_parser.add_argument("--id", required=True)
     remove_parser.add_argument("--timeout", type=int, default=0)
 
+    restore_parser = commands.add_parser("restore", help="put back a row that left the table "
+                                         "while its line was still there")
+    restore_parser.add_argument("--id", required=True)
+    restore_parser.add_argument("--file", required=True)
+    restore_parser.add_argument("--line", type=int, required=True)
+    restore_parser.add_argument("--operator", required=True)
+    restore_parser.add_argument("--mutated", help="the faulty line, where the operator gives several")
+
+    move_parser = commands.add_parser("move", help="give a row the new line of its unchanged text")
+    move_parser.add_argument("--id", required=True)
+    move_parser.add_argument("--line", type=int, required=True)
+
     equivalent_parser = commands.add_parser("equivalent", help="mark a row equivalent once "
                                             "yosys proves its module unchanged")
     equivalent_parser.add_argument("--id", required=True)
@@ -1381,6 +1497,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     root = args.root.resolve()
     table = args.table.resolve() if args.table else root / TABLE
+    build = args.build.resolve() if args.build else None
 
     try:
         if args.command == "draw":
@@ -1397,13 +1514,25 @@ def main(argv=None):
                 print(f"      + {row['mutated'].strip()}")
             return 0
 
+        if args.command == "restore":
+            row = restore(root, table, args.id, args.file, args.line, args.operator, args.mutated)
+            print(f"{row['id']}  {row['file']}:{row['line']}  {row['operator']}  {row['check']}")
+            print(f"      - {row['original'].strip()}")
+            print(f"      + {row['mutated'].strip()}")
+            return 0
+
+        if args.command == "move":
+            move(root, table, args.id, args.line)
+            print(f"{args.id} now at line {args.line}")
+            return 0
+
         if args.command == "equivalent":
-            module = equivalent(root, table, args.id, args.reason)
+            module = equivalent(root, table, args.id, args.reason, build)
             print(f"{args.id} marked equivalent, {module} proven unchanged")
             return 0
 
         if args.command == "remove":
-            reason = remove(root, table, args.id, args.timeout)
+            reason = remove(root, table, args.id, args.timeout, build)
             print(f"{args.id} removed, because {reason}")
             return 0
 
@@ -1425,7 +1554,7 @@ def main(argv=None):
                 table_errors.append("no row in the constraints or flow settings")
 
         start = time.monotonic()
-        runner = Runner(root, rows, max(1, args.jobs), args.timeout, args.keep)
+        runner = Runner(root, rows, max(1, args.jobs), args.timeout, args.keep, build)
         results = runner.run()
         print_baselines(runner)
 
