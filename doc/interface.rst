@@ -221,8 +221,9 @@ Address                Name          Type  Contents
 0x0406                 ACC_EXCLUDED  RO    rows left out by a flag
 0x0408                 ACC_E_LO      RO    E bits 31:0
 0x0409                 ACC_E_HI      RO    E bits 63:32
-0x0500 to 0x053F       FW_STATUS     RW    firmware status words, see the
-                                           firmware section
+0x0500 to 0x053F       FW_STATUS     RW    firmware status words, zero after
+                                           configuration and kept through
+                                           every reset
 0x0800 + 4*i + 2*p+h   ACC_CROSS     RO    b(i), i = 0 to 63
 0x4000 + 4*e + 2*p+h   ACC_GRAM      RO    A(i, j) at e = j*(j+1)/2 + i
 =====================  ============  ====  ========================================

@@ -34,7 +34,6 @@ module dpd_regs #(
     output reg   [35:0] wr_data,
 
     output wire   [3:0] pa_en,
-    output wire   [1:0] obs_sel,
     output wire         obs_tp_req,
     output wire   [2:0] led,
     output reg          irq_n,
@@ -66,7 +65,24 @@ module dpd_regs #(
     input  wire         obs_clk,
     input  wire         obs_rst,
     input  wire         obs_word_valid,
-    input  wire  [23:0] obs_word
+    input  wire  [23:0] obs_word,
+
+    output reg          ext_we,
+    output reg   [15:0] ext_addr,
+    output reg   [31:0] ext_wdata,
+    output reg          obs_req,
+    input  wire         obs_ack,
+    input  wire  [31:0] obs_rdata,
+    output reg          cap_req,
+    input  wire         cap_ack,
+    input  wire  [31:0] cap_rdata,
+    output reg          acc_req,
+    input  wire         acc_ack,
+    input  wire  [31:0] acc_rdata,
+
+    input  wire         cpu_halted,
+    input  wire   [2:0] cpu_halt_cause,
+    input  wire  [31:0] cpu_halt_pc
 );
 
     localparam [31:0] ID_VALUE = 32'h4450_4401;
@@ -78,6 +94,9 @@ module dpd_regs #(
     localparam [15:0] ADDR_CONTROL    = 16'h0010;
     localparam [15:0] ADDR_BANK_REQ   = 16'h0011;
     localparam [15:0] ADDR_RESET      = 16'h0012;
+    localparam [15:0] ADDR_TIME       = 16'h0013;
+    localparam [15:0] ADDR_CPU_STATUS = 16'h0014;
+    localparam [15:0] ADDR_CPU_PC     = 16'h0015;
     localparam [15:0] ADDR_TBL_ADDR   = 16'h0020;
     localparam [15:0] ADDR_TBL_DATA_I = 16'h0021;
     localparam [15:0] ADDR_TBL_DATA_Q = 16'h0022;
@@ -98,6 +117,7 @@ module dpd_regs #(
     localparam [15:0] LIMIT_RESET  = LIMIT_CEILING;
     localparam  [3:0] SETTLE_LOAD  = SETTLE_CYCLES;
     localparam [31:0] STAMP_OFFSET = STAMP_LAG;
+    localparam  [5:0] BUS_TIMEOUT  = 6'd20;
 
     // ========================================================================
     // Host port and arbiter
@@ -107,6 +127,8 @@ module dpd_regs #(
     wire        host_we;
     wire [15:0] host_addr;
     wire [31:0] host_wdata;
+    wire        host_ack;
+    wire [31:0] host_rdata;
     reg  [31:0] read_value;
 
     dpd_regs_spi u_spi (
@@ -120,30 +142,96 @@ module dpd_regs #(
         .bus_we    (host_we),
         .bus_addr  (host_addr),
         .bus_wdata (host_wdata),
-        .bus_rdata (read_value)
+        .bus_ack   (host_ack),
+        .bus_rdata (host_rdata)
     );
 
-    // The host first. The CPU is never granted in its acknowledge cycle, so
-    // a request still held there is not served twice.
-    wire host_grant = host_req;
-    wire cpu_grant  = !host_req && cpu_req && !cpu_ack && !cpu_rst;
+    // ------------------------------------------------------------------------
+    // Arbiter
+    // ------------------------------------------------------------------------
+    // The host first. A host request that arrives while a unit access is in
+    // flight is held until the bus is free. The CPU is never granted in its
+    // acknowledge cycle, so a request still held there is not served twice.
+
+    reg         host_hold;
+    reg         ext_busy;
+    reg         ext_host;
+    reg   [5:0] ext_timer;
+
+    wire host_want  = host_req | host_hold;
+    wire host_grant = host_want && !ext_busy;
+    wire cpu_grant  = !host_want && !ext_busy && cpu_req && !cpu_ack && !cpu_rst;
 
     wire        bus_valid = host_grant | cpu_grant;
     wire        bus_we    = host_grant ? host_we    : cpu_we;
     wire [15:0] bus_addr  = host_grant ? host_addr  : cpu_addr;
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0] bus_wdata = host_grant ? host_wdata : cpu_wdata;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire        bus_write = bus_valid & bus_we;
+
+    // Unit ranges
+    wire obs_space = bus_addr[15:8] == 8'h02;
+    wire cap_space = bus_addr[15:8] == 8'h03 || bus_addr[15:12] == 4'h2 || bus_addr[15];
+    wire acc_space = bus_addr[15:8] == 8'h04 || bus_addr[15:8] == 8'h08 ||
+                     bus_addr[15:14] == 2'b01;
+    wire bus_external = obs_space | cap_space | acc_space;
+
+    wire        bus_write = bus_valid & bus_we & !bus_external;
+
+    wire        unit_ack   = obs_ack | cap_ack | acc_ack;
+    wire [31:0] unit_rdata = obs_rdata | cap_rdata | acc_rdata;
+    wire        timed_out  = ext_busy && ext_timer == 6'd0;
+    wire        ext_done   = ext_busy && (unit_ack || timed_out);
+
+    always @(posedge cpu_clk or posedge por_rst)
+        if (por_rst) begin
+            host_hold <= 1'b0;
+            ext_busy  <= 1'b0;
+            ext_host  <= 1'b0;
+            ext_timer <= 6'd0;
+            ext_we    <= 1'b0;
+            ext_addr  <= 16'd0;
+            ext_wdata <= 32'd0;
+            obs_req   <= 1'b0;
+            cap_req   <= 1'b0;
+            acc_req   <= 1'b0;
+        end else begin
+            if (host_grant)
+                host_hold <= 1'b0;
+            else if (host_req)
+                host_hold <= 1'b1;
+
+            obs_req <= bus_valid && obs_space;
+            cap_req <= bus_valid && cap_space;
+            acc_req <= bus_valid && acc_space;
+
+            if (bus_valid && bus_external) begin
+                ext_busy  <= 1'b1;
+                ext_host  <= host_grant;
+                ext_timer <= BUS_TIMEOUT;
+                ext_we    <= bus_we;
+                ext_addr  <= bus_addr;
+                ext_wdata <= bus_wdata;
+            end else if (ext_done) begin
+                ext_busy <= 1'b0;
+            end else if (ext_busy) begin
+                ext_timer <= ext_timer - 6'd1;
+            end
+        end
+
+    // Host completion, at once for the register file, on the unit's
+    // acknowledge otherwise
+    assign host_ack   = (host_grant && !bus_external) || (ext_done && ext_host);
+    assign host_rdata = ext_busy ? (timed_out ? 32'd0 : unit_rdata) : read_value;
 
     always @(posedge cpu_clk or posedge cpu_rst)
         if (cpu_rst) begin
             cpu_ack   <= 1'b0;
             cpu_rdata <= 32'd0;
         end else begin
-            cpu_ack <= cpu_grant;
+            cpu_ack <= (cpu_grant && !bus_external) || (ext_done && !ext_host);
             if (cpu_grant)
                 cpu_rdata <= read_value;
+            else if (ext_done && !ext_host)
+                cpu_rdata <= timed_out ? 32'd0 : unit_rdata;
         end
 
     // ------------------------------------------------------------------------
@@ -175,7 +263,7 @@ module dpd_regs #(
 
     reg  [13:0] control;
     reg   [3:0] bank_req;
-    reg   [2:0] irq_mask;
+    reg   [4:0] irq_mask;
     reg  [10:0] host_tbl_addr;
     reg  [17:0] host_tbl_i;
     reg  [17:0] host_tbl_q;
@@ -187,7 +275,7 @@ module dpd_regs #(
         if (por_rst) begin
             control       <= 14'h000F;
             bank_req      <= 4'h0;
-            irq_mask      <= 3'b000;
+            irq_mask      <= 5'b00000;
             host_tbl_addr <= 11'd0;
             host_tbl_i    <= 18'd0;
             host_tbl_q    <= 18'd0;
@@ -195,9 +283,9 @@ module dpd_regs #(
             cpu_tbl_i     <= 18'd0;
             cpu_tbl_q     <= 18'd0;
         end else begin
-            if (write_control)   control       <= bus_wdata[13:0];
+            if (write_control)   control       <= {bus_wdata[13:10], 2'b00, bus_wdata[7:0]};
             if (write_bank_req)  bank_req      <= bus_wdata[3:0];
-            if (write_irq_mask)  irq_mask      <= bus_wdata[2:0];
+            if (write_irq_mask)  irq_mask      <= bus_wdata[4:0];
             if (write_host_addr) host_tbl_addr <= bus_wdata[10:0];
             if (write_host_i)    host_tbl_i    <= bus_wdata[17:0];
             if (write_host_q)    host_tbl_q    <= bus_wdata[17:0];
@@ -207,7 +295,6 @@ module dpd_regs #(
         end
 
     assign pa_en      = control[7:4];
-    assign obs_sel    = control[9:8];
     assign obs_tp_req = control[10];
     assign led        = control[13:11];
 
@@ -343,25 +430,30 @@ module dpd_regs #(
     // Interrupt
     // ========================================================================
 
-    reg  [2:0] irq_status;
+    reg  [4:0] irq_status;
     reg        clock_lost_last;
     reg        fill_error_last;
+    reg        halted_last;
 
-    wire [2:0] irq_event = {reject,
+    wire [4:0] irq_event = {cpu_halted & ~halted_last,
+                            timed_out,
+                            reject,
                             fill_error_cpu & ~fill_error_last,
                             clock_lost_cpu & ~clock_lost_last};
-    wire [2:0] irq_clear = write_irq ? bus_wdata[2:0] : 3'b000;
+    wire [4:0] irq_clear = write_irq ? bus_wdata[4:0] : 5'b00000;
 
     always @(posedge cpu_clk or posedge por_rst)
         if (por_rst) begin
-            irq_status      <= 3'b000;
+            irq_status      <= 5'b00000;
             clock_lost_last <= 1'b0;
             fill_error_last <= 1'b0;
+            halted_last     <= 1'b0;
             irq_n           <= 1'b1;
         end else begin
             irq_status      <= (irq_status & ~irq_clear) | irq_event;
             clock_lost_last <= clock_lost_cpu;
             fill_error_last <= fill_error_cpu;
+            halted_last     <= cpu_halted;
             irq_n           <= ~|(irq_status & irq_mask);
         end
 
@@ -519,6 +611,32 @@ module dpd_regs #(
     );
 
     // ========================================================================
+    // Time and firmware status
+    // ========================================================================
+
+    reg [31:0] time_count;
+
+    always @(posedge cpu_clk or posedge por_rst)
+        if (por_rst)
+            time_count <= 32'd0;
+        else
+            time_count <= time_count + 32'd1;
+
+    // Plain LUT RAM, zero from configuration and never cleared by a reset
+    reg [31:0] fw_status [0:63];
+    integer    fw_word;
+
+    initial
+        for (fw_word = 0; fw_word < 64; fw_word = fw_word + 1)
+            fw_status[fw_word] = 32'd0;
+
+    wire fw_space = bus_addr[15:6] == 10'b0000_0101_00;
+
+    always @(posedge cpu_clk)
+        if (bus_write && fw_space)
+            fw_status[bus_addr[5:0]] <= bus_wdata;
+
+    // ========================================================================
     // Read multiplexer
     // ========================================================================
 
@@ -527,8 +645,11 @@ module dpd_regs #(
         case (bus_addr)
             ADDR_ID:         read_value = ID_VALUE;
             ADDR_STATUS:     read_value = status_value;
-            ADDR_IRQ_STATUS: read_value = {29'd0, irq_status};
-            ADDR_IRQ_MASK:   read_value = {29'd0, irq_mask};
+            ADDR_IRQ_STATUS: read_value = {27'd0, irq_status};
+            ADDR_IRQ_MASK:   read_value = {27'd0, irq_mask};
+            ADDR_TIME:       read_value = time_count;
+            ADDR_CPU_STATUS: read_value = {28'd0, cpu_halt_cause, cpu_halted};
+            ADDR_CPU_PC:     read_value = cpu_halt_pc;
             ADDR_CONTROL:    read_value = {18'd0, control};
             ADDR_BANK_REQ:   read_value = {28'd0, bank_req};
             ADDR_TBL_ADDR:   read_value = {21'd0, host_tbl_addr};
@@ -540,7 +661,9 @@ module dpd_regs #(
             ADDR_CPU_DATA_Q: read_value = {14'd0, cpu_tbl_q};
             ADDR_OBS_WORD:   read_value = {8'd0, obs_word_cpu};
             default:
-                if (elem_space)
+                if (fw_space)
+                    read_value = fw_status[bus_addr[5:0]];
+                else if (elem_space)
                     case (elem_reg)
                         ELEM_TRIM_I:     read_value = {14'd0, trim_i_value[elem_index]};
                         ELEM_TRIM_Q:     read_value = {14'd0, trim_q_value[elem_index]};

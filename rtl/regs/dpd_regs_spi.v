@@ -17,6 +17,7 @@ module dpd_regs_spi (
     output reg         bus_we,
     output reg  [15:0] bus_addr,
     output reg  [31:0] bus_wdata,
+    input  wire        bus_ack,
     input  wire [31:0] bus_rdata
 );
 
@@ -108,8 +109,8 @@ module dpd_regs_spi (
     // ------------------------------------------------------------------------
     // Bus requests
     // ------------------------------------------------------------------------
-    // The host always wins arbitration, so a request is served in its own
-    // cycle and the read data is taken at the same edge.
+    // The read data is taken on the acknowledge, which the arbiter gives
+    // within 34 cycles, before the dummy bits end.
 
     wire header_now  = active && bit_count == HEADER_BITS && !header_done;
     wire read_start  = header_now && shift_in[23:16] == COMMAND_READ;
@@ -137,7 +138,9 @@ module dpd_regs_spi (
     always @(posedge clk or posedge rst)
         if (rst)
             read_data <= 32'd0;
-        else if (bus_req && !bus_we)
+        else if (read_start)
+            read_data <= 32'd0;
+        else if (bus_ack && !bus_we)
             read_data <= bus_rdata;
 
     // ------------------------------------------------------------------------

@@ -707,7 +707,6 @@ module dpd_top (
         .wr_seg         (tbl_wr_seg),
         .wr_data        (tbl_wr_data),
         .pa_en          (pa_en),
-        .obs_sel        (obs_sel),
         .obs_tp_req     (obs_tp_req),
         .led            (led),
         .irq_n          (irq_n),
@@ -736,8 +735,25 @@ module dpd_top (
         .obs_clk        (obs_sclk),
         .obs_rst        (obs_rst),
         .obs_word_valid (obs_word_valid),
-        .obs_word       (obs_word)
+        .obs_word       (obs_word),
+        .ext_we         (),
+        .ext_addr       (),
+        .ext_wdata      (),
+        .obs_req        (),
+        .obs_ack        (1'b0),
+        .obs_rdata      (32'd0),
+        .cap_req        (),
+        .cap_ack        (1'b0),
+        .cap_rdata      (32'd0),
+        .acc_req        (),
+        .acc_ack        (1'b0),
+        .acc_rdata      (32'd0),
+        .cpu_halted     (1'b0),
+        .cpu_halt_cause (3'd0),
+        .cpu_halt_pc    (32'd0)
     );
+
+    assign obs_sel = 2'b00;
 
 endmodule
 

@@ -7,6 +7,7 @@
   // ==========================================================================
   logic [3:0]  bank_requested = 4'h0;
   logic [31:0] control_value  = 32'h0000_000F;
+  logic  [1:0] obs_select_value = 2'd0;
   logic [31:0] irq_mask_value = 32'h0000_0000;
   real         link_timeout_us = 600.0;
 
@@ -43,9 +44,14 @@
     control_value = value;
   endtask
 
+  task automatic set_obs_select(logic [1:0] element);
+    reg_write(16'h0200, {30'd0, element});
+    obs_select_value = element;
+  endtask
+
   task automatic check_control_pins();
     wait_ns(500.0);
-    check(pa_en == control_value[7:4] && obs_sel == control_value[9:8] &&
+    check(pa_en == control_value[7:4] && obs_sel == obs_select_value &&
           obs_tp_req == control_value[10] && led == control_value[13:11],
           "control pins follow CONTROL",
           $sformatf("CONTROL %08h, pins pa_en %h obs_sel %h obs_tp_req %b led %h",

@@ -104,7 +104,6 @@ module tb_dpd_regs;
     wire  [35:0] wr_data;
 
     wire   [3:0] pa_en;
-    wire   [1:0] obs_sel;
     wire         obs_tp_req;
     wire   [2:0] led;
     wire         irq_n;
@@ -133,6 +132,52 @@ module tb_dpd_regs;
     wire         obs_word_valid;
     wire  [23:0] obs_word;
 
+    // Units behind the bus
+    wire         ext_we;
+    wire  [15:0] ext_addr;
+    wire  [31:0] ext_wdata;
+    wire   [2:0] unit_req;
+    logic  [2:0] unit_ack = 3'b000;
+    logic [31:0] unit_rdata [0:2];
+    logic  [2:0] unit_mute = 3'b000;
+    logic [31:0] unit_last_write [0:2];
+    int          unit_requests [0:2];
+    logic        cpu_halted     = 1'b0;
+    logic  [2:0] cpu_halt_cause = 3'd0;
+    logic [31:0] cpu_halt_pc    = 32'd0;
+
+    // Each unit answers after 1 to 16 cycles with its number and the address,
+    // or never while muted
+    for (genvar u = 0; u < 3; u++) begin : g_unit
+        initial begin
+            unit_rdata[u]      = 32'd0;
+            unit_requests[u]   = 0;
+            unit_last_write[u] = 32'd0;
+            forever begin
+                @(posedge cpu_clk);
+                if (unit_req[u]) begin
+                    automatic int delay = 1 + $urandom_range(0, 15);
+                    automatic logic we = ext_we;
+                    automatic logic [15:0] address = ext_addr;
+                    automatic logic [31:0] data = ext_wdata;
+                    unit_requests[u]++;
+                    if (!unit_mute[u]) begin
+                        repeat (delay - 1) @(posedge cpu_clk);
+                        #1;
+                        if (we)
+                            unit_last_write[u] = data;
+                        unit_rdata[u] = we ? 32'd0 : {8'hA0 + 8'(u), 8'h00, address};
+                        unit_ack[u]   = 1'b1;
+                        @(posedge cpu_clk);
+                        #1;
+                        unit_ack[u]   = 1'b0;
+                        unit_rdata[u] = 32'd0;
+                    end
+                end
+            end
+        end
+    end
+
     dpd_regs #(
         .LIMIT_CEILING (32767),
         .STAMP_LAG     (STAMP_LAG),
@@ -159,7 +204,6 @@ module tb_dpd_regs;
         .wr_seg         (wr_seg),
         .wr_data        (wr_data),
         .pa_en          (pa_en),
-        .obs_sel        (obs_sel),
         .obs_tp_req     (obs_tp_req),
         .led            (led),
         .irq_n          (irq_n),
@@ -188,7 +232,22 @@ module tb_dpd_regs;
         .obs_clk        (obs_clk),
         .obs_rst        (obs_rst),
         .obs_word_valid (obs_word_valid),
-        .obs_word       (obs_word)
+        .obs_word       (obs_word),
+        .ext_we         (ext_we),
+        .ext_addr       (ext_addr),
+        .ext_wdata      (ext_wdata),
+        .obs_req        (unit_req[0]),
+        .obs_ack        (unit_ack[0]),
+        .obs_rdata      (unit_rdata[0]),
+        .cap_req        (unit_req[1]),
+        .cap_ack        (unit_ack[1]),
+        .cap_rdata      (unit_rdata[1]),
+        .acc_req        (unit_req[2]),
+        .acc_ack        (unit_ack[2]),
+        .acc_rdata      (unit_rdata[2]),
+        .cpu_halted     (cpu_halted),
+        .cpu_halt_cause (cpu_halt_cause),
+        .cpu_halt_pc    (cpu_halt_pc)
     );
 
     // ========================================================================

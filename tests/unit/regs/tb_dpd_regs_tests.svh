@@ -57,9 +57,10 @@
         spi_expect(16'h0004, 32'h0, "unmapped 0x0004");
         spi_expect(16'h0106, 32'h0, "unmapped 0x0106");
         spi_expect(16'h0140, 32'h0, "unmapped 0x0140");
-        spi_expect(16'hFFFF, 32'h0, "unmapped 0xFFFF");
+        spi_expect(16'h0016, 32'h0, "unmapped 0x0016");
+        spi_expect(16'h01FF, 32'h0, "unmapped 0x01FF");
 
-        check(pa_en == 4'h0 && obs_sel == 2'd0 && !obs_tp_req && led == 3'd0 && irq_n,
+        check(pa_en == 4'h0 && !obs_tp_req && led == 3'd0 && irq_n,
               "control outputs after power-on");
         check(soft_rst == 5'd0, "no reset request after power-on");
     endtask
@@ -79,8 +80,8 @@
         logic [31:0]  value;
         logic [31:0]  pattern;
 
-        registers.push_back('{IRQ_MASK,   32'h0000_0007, "IRQ_MASK"});
-        registers.push_back('{CONTROL,    32'h0000_3FFF, "CONTROL"});
+        registers.push_back('{IRQ_MASK,   32'h0000_001F, "IRQ_MASK"});
+        registers.push_back('{CONTROL,    32'h0000_3CFF, "CONTROL"});
         registers.push_back('{TBL_ADDR,   32'h0000_07FF, "TBL_ADDR"});
         registers.push_back('{TBL_DATA_I, 32'h0003_FFFF, "TBL_DATA_I"});
         for (int e = 0; e < 4; e++) begin
@@ -115,10 +116,10 @@
         cpu_write(CONTROL, 32'h0000_2B5A);
         @(posedge cpu_clk);
         #1;
-        check(pa_en == 4'h5 && obs_sel == 2'd3 && obs_tp_req == 1'b0 && led == 3'b101,
+        check(pa_en == 4'h5 && obs_tp_req == 1'b0 && led == 3'b101,
               "control outputs follow CONTROL 0x2B5A");
         spi_write(CONTROL, 32'h0000_1C3A);
-        check(pa_en == 4'h3 && obs_sel == 2'd0 && obs_tp_req == 1'b1 && led == 3'b011,
+        check(pa_en == 4'h3 && obs_tp_req == 1'b1 && led == 3'b011,
               "control outputs follow CONTROL 0x1C3A");
 
         // Each master's staging set is written only by that master
@@ -217,8 +218,8 @@
         spi_expect(CONTROL, 32'h000F, "CONTROL after truncated frames");
 
         // Write to an unmapped address
-        spi_write(16'h0013, 32'hFFFF_FFFF);
-        spi_expect(16'h0013, 32'h0, "unmapped 0x0013 after a write");
+        spi_write(16'h0016, 32'hFFFF_FFFF);
+        spi_expect(16'h0016, 32'h0, "unmapped 0x0016 after a write");
 
         // A good write still lands
         spi_write(CONTROL, 32'h0000_000F);
@@ -404,7 +405,7 @@
             spi_write(CONTROL, 32'h0000_0123);
             collide_cpu_write(CONTROL, 32'h0000_0345);
         join
-        spi_expect(CONTROL, 32'h0000_0345, "CONTROL after a collision (the CPU's value remains)");
+        spi_expect(CONTROL, 32'h0000_0045, "CONTROL after a collision (the CPU's value remains)");
         cpu_write(CONTROL, 32'h000F);
 
         // Both masters write one element register in the same cycle
@@ -624,8 +625,8 @@
         logic [127:0] unused;
 
         // CPU reset from the RESET register by the host
-        cpu_write(CONTROL, 32'h0000_0F0F);
-        exp_control = 32'h0F0F;
+        cpu_write(CONTROL, 32'h0000_0C0F);
+        exp_control = 32'h0C0F;
         cpu_write(CPU_ADDR, 32'h0000_0123);
         spi_write(RESET, 32'h10);
         check(cpu_rst, "CPU reset from the RESET register");
@@ -645,7 +646,7 @@
         @(posedge cpu_clk);
         #1;
         check(cpu_ack, "CPU access in the first cycle after the CPU reset");
-        check_eq("CONTROL kept through the CPU reset", cpu_rdata, 32'h0000_0F0F);
+        check_eq("CONTROL kept through the CPU reset", cpu_rdata, 32'h0000_0C0F);
         cpu_req = 1'b0;
         check(soft_rst_length[4] == 16, $sformatf("CPU reset request %0d cycles", soft_rst_length[4]));
         cpu_expect(CPU_ADDR, 32'h0000_0123, "CPU staging kept through the CPU reset");
@@ -656,9 +657,9 @@
         cpu_cycles(5);
         #1 cpu_force = 1'b0;
         @(negedge cpu_rst);
-        spi_write(CONTROL, 32'h0000_0A0F);
-        exp_control = 32'h0A0F;
-        cpu_expect(CONTROL, 32'h0000_0A0F, "host write opened in the first cycle after the CPU reset");
+        spi_write(CONTROL, 32'h0000_080F);
+        exp_control = 32'h080F;
+        cpu_expect(CONTROL, 32'h0000_080F, "host write opened in the first cycle after the CPU reset");
 
         // Host frame cut by a CPU reset has no effect
         fork
@@ -670,7 +671,7 @@
                 #1 cpu_force = 1'b0;
             end
         join
-        spi_expect(CONTROL, 32'h0000_0A0F, "CONTROL after a frame cut by a CPU reset");
+        spi_expect(CONTROL, 32'h0000_080F, "CONTROL after a frame cut by a CPU reset");
 
         // The rest of a frame cut by a CPU reset is ignored even if it is a write
         sck_high = 250.0;
@@ -687,7 +688,7 @@
         join
         sck_high = 50.0;
         sck_low  = 50.0;
-        spi_expect(CONTROL, 32'h0000_0A0F, "CONTROL after a cut frame ending in a write");
+        spi_expect(CONTROL, 32'h0000_080F, "CONTROL after a cut frame ending in a write");
         cpu_write(CONTROL, 32'h000F);
         exp_control = 32'h000F;
 
@@ -922,6 +923,102 @@
     // Sequence
     // ========================================================================
 
+
+    // ========================================================================
+    // Unit ranges, time, firmware status and CPU status
+    // ========================================================================
+
+    function automatic logic [31:0] unit_word(input int unit, input logic [15:0] address);
+        return {8'hA0 + 8'(unit), 8'h00, address};
+    endfunction
+
+    task automatic test_units;
+        logic [15:0] obs_addresses [$] = '{16'h0200, 16'h0215, 16'h02FF};
+        logic [15:0] cap_addresses [$] = '{16'h0300, 16'h0361, 16'h2000, 16'h2FFF, 16'h8000, 16'hFFFF};
+        logic [15:0] acc_addresses [$] = '{16'h0400, 16'h04FF, 16'h0800, 16'h08FF, 16'h4000, 16'h7FFF};
+        logic [31:0] first;
+        logic [31:0] second;
+        logic [31:0] host_data;
+        logic [31:0] cpu_data;
+        int          requests;
+
+        foreach (obs_addresses[k]) begin
+            spi_expect(obs_addresses[k], unit_word(0, obs_addresses[k]), "obs unit");
+            cpu_expect(obs_addresses[k], unit_word(0, obs_addresses[k]), "obs unit");
+        end
+        foreach (cap_addresses[k]) begin
+            spi_expect(cap_addresses[k], unit_word(1, cap_addresses[k]), "capture unit");
+            cpu_expect(cap_addresses[k], unit_word(1, cap_addresses[k]), "capture unit");
+        end
+        foreach (acc_addresses[k]) begin
+            spi_expect(acc_addresses[k], unit_word(2, acc_addresses[k]), "accumulator unit");
+            cpu_expect(acc_addresses[k], unit_word(2, acc_addresses[k]), "accumulator unit");
+        end
+
+        // Addresses that stay in the register block reach no unit
+        requests = unit_requests[0] + unit_requests[1] + unit_requests[2];
+        spi_expect(16'h0540, 32'd0, "unmapped 0x0540");
+        cpu_expect(16'h0900, 32'd0, "unmapped 0x0900");
+        cpu_expect(16'h1000, 32'd0, "unmapped 0x1000");
+        check(unit_requests[0] + unit_requests[1] + unit_requests[2] == requests,
+              "register block addresses reach no unit");
+
+        // Writes reach the unit with their data
+        spi_write(16'h0201, 32'h1234_5678);
+        cpu_cycles(20);
+        check_eq("obs unit write by the host", unit_last_write[0], 32'h1234_5678);
+        cpu_write(16'h0402, 32'h0000_001F);
+        check_eq("accumulator unit write by the CPU", unit_last_write[2], 32'h0000_001F);
+
+        // A host read that arrives while a CPU access is in flight waits
+        repeat (20) begin
+            fork
+                cpu_read(16'h4000 + 16'($urandom_range(0, 4095)), cpu_data);
+                begin
+                    cpu_cycles($urandom_range(0, 6));
+                    spi_read(16'h8000, host_data);
+                end
+            join
+            check_eq("host read behind a CPU access", host_data, unit_word(1, 16'h8000));
+            check(cpu_data[31:24] == 8'hA2, "CPU read beside a host read");
+        end
+
+        // A unit that never answers times out with zero and an interrupt
+        cpu_write(IRQ_STATUS, 32'h1F);
+        unit_mute[2] = 1'b1;
+        cpu_expect(16'h0405, 32'd0, "timed-out read");
+        spi_expect(16'h0405, 32'd0, "timed-out host read");
+        unit_mute[2] = 1'b0;
+        cpu_read(IRQ_STATUS, first);
+        check(first[3], "bus time-out sets IRQ_STATUS[3]");
+        cpu_write(IRQ_STATUS, 32'h08);
+        cpu_expect(16'h0405, unit_word(2, 16'h0405), "unit answers again after a time-out");
+
+        // Time runs in cpu_clk cycles
+        cpu_read(16'h0013, first);
+        cpu_cycles(100);
+        cpu_read(16'h0013, second);
+        check(second - first >= 100 && second - first < 130, "TIME counts cpu_clk cycles");
+
+        // Firmware status words
+        for (int w = 0; w < 64; w++)
+            cpu_write(16'h0500 + 16'(w), 32'hF000_0000 + 32'(w * 7));
+        for (int w = 0; w < 64; w += 9)
+            spi_expect(16'h0500 + 16'(w), 32'hF000_0000 + 32'(w * 7), "FW_STATUS");
+
+        // CPU halt status
+        cpu_halt_cause = 3'd3;
+        cpu_halt_pc    = 32'h0000_1A2C;
+        cpu_halted     = 1'b1;
+        cpu_cycles(4);
+        spi_expect(16'h0014, 32'h0000_0007, "CPU_STATUS halted, illegal instruction");
+        spi_expect(16'h0015, 32'h0000_1A2C, "CPU_PC");
+        spi_read(IRQ_STATUS, first);
+        check(first[4], "halt sets IRQ_STATUS[4]");
+        cpu_halted = 1'b0;
+        spi_write(IRQ_STATUS, 32'h10);
+    endtask
+
     initial begin : main
         int seed = 1;
 
@@ -942,6 +1039,7 @@
         $display("test: status");          test_status();
         $display("test: reset requests");  test_reset_requests();
         $display("test: SCK timing");      test_sck_timing();
+        $display("test: units");           test_units();
 
         $display("%0d checks, %0d failures", checks, errors);
         if (errors != 0 || checks < 500) begin

@@ -53,7 +53,10 @@ module tb_dpd_regs_x;
     wire   [3:0] wr_seg;
     wire  [35:0] wr_data;
     wire   [3:0] pa_en;
-    wire   [1:0] obs_sel;
+    wire         ext_we;
+    wire  [15:0] ext_addr;
+    wire  [31:0] ext_wdata;
+    wire   [2:0] unit_req;
     wire         obs_tp_req;
     wire   [2:0] led;
     wire         irq_n;
@@ -86,7 +89,6 @@ module tb_dpd_regs_x;
         .wr_seg         (wr_seg),
         .wr_data        (wr_data),
         .pa_en          (pa_en),
-        .obs_sel        (obs_sel),
         .obs_tp_req     (obs_tp_req),
         .led            (led),
         .irq_n          (irq_n),
@@ -115,11 +117,27 @@ module tb_dpd_regs_x;
         .obs_clk        (obs_clk),
         .obs_rst        (obs_rst),
         .obs_word_valid (1'b0),
-        .obs_word       (24'd0)
+        .obs_word       (24'd0),
+        .ext_we         (ext_we),
+        .ext_addr       (ext_addr),
+        .ext_wdata      (ext_wdata),
+        .obs_req        (unit_req[0]),
+        .obs_ack        (1'b0),
+        .obs_rdata      (32'd0),
+        .cap_req        (unit_req[1]),
+        .cap_ack        (1'b0),
+        .cap_rdata      (32'd0),
+        .acc_req        (unit_req[2]),
+        .acc_ack        (1'b0),
+        .acc_rdata      (32'd0),
+        .cpu_halted     (1'b0),
+        .cpu_halt_cause (3'd0),
+        .cpu_halt_pc    (32'd0)
     );
 
-    wire [317:0] outputs = {spi_miso, cpu_rdata, cpu_ack, wr_en, wr_elem, wr_tap, wr_coef,
-                            wr_bank, wr_seg, wr_data, pa_en, obs_sel, obs_tp_req, led, irq_n,
+    wire [367:0] outputs = {spi_miso, cpu_rdata, cpu_ack, wr_en, wr_elem, wr_tap, wr_coef,
+                            wr_bank, wr_seg, wr_data, pa_en, obs_tp_req, led, irq_n,
+                            ext_we, ext_addr, ext_wdata, unit_req,
                             soft_rst, bank_req_dsp, trim_i, trim_q, limit, host_mute, cfg_loaded};
 
     integer unknown_cycles = 0;
