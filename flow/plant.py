@@ -867,10 +867,10 @@ def draw(root, table, seed, count, kind=None, under=None, command=""):
     taken = {(row["file"], int(row["line"])) for row in rows}
 
     files = eligible_files(root, kind, under)
-    missing = unmapped(files)
-    if missing:
-        raise PlantError(f"no check is mapped for {', '.join(missing)}, add its folder to "
-                         f"FILE_CHECKS in flow/plant.py or draw with --under")
+    folders = sorted({str(Path(name).parent) + "/" for name in unmapped(files)})
+    if folders:
+        raise PlantError(f"no check is mapped for the files under {', '.join(folders)}, "
+                         f"add the folders to FILE_CHECKS in flow/plant.py or draw with --under")
 
     pool = []
     for name in files:

@@ -16,7 +16,7 @@ case $seed in
 esac
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/tb-top
+build=${BUILD:-$root/build/tb-top}
 work=$build/runs/$scenario-$seed
 tb=$root/sim/tb
 export PYTHONPATH=$root/model:$tb

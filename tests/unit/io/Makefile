@@ -18,9 +18,9 @@ VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -I$(HER
 CHAIN_RUNS := 0:11:0 1:12:1237 2:13:2474 3:14:3711 4:15:842 5:16:2079 6:17:3316 7:18:553 \
               1:21:0:2500000 6:22:2900:2500000
 
-.PHONY: all lint lint-top prims rx obs chain icarus negative clean
+.PHONY: all lint lint-top prims rx obs chain switch icarus negative clean
 
-all: lint prims rx obs chain icarus negative
+all: lint prims rx obs chain switch icarus negative
 
 # ----------------------------------------------------------------------------
 # Lint, synthesis view
@@ -102,6 +102,21 @@ chain: $(CHAIN_LOGS)
 	python3 $(HERE)/check_latency.py $(CHAIN_LOGS)
 
 # ----------------------------------------------------------------------------
+# DAC word spacing over the PLL_HOLD switch, swept over a whole phase period
+# ----------------------------------------------------------------------------
+
+SWITCH := $(BUILD)/switch/obj_dir/tb_dac_switch
+
+$(SWITCH): $(HERE)/tb_dac_switch.sv $(ROOT)/rtl/io/dpd_tx_lanes.v $(PRIMS)
+	mkdir -p $(BUILD)/switch
+	cd $(BUILD)/switch && $(VERILATOR) --top-module tb_dac_switch $(HERE)/tb_dac_switch.sv \
+	    $(ROOT)/rtl/io/dpd_tx_lanes.v $(PRIMS) -o tb_dac_switch
+
+switch: $(SWITCH)
+	$(SWITCH) > $(BUILD)/switch/run.log 2>&1 || (cat $(BUILD)/switch/run.log; exit 1)
+	grep -E "switches over|worst case|^tb_dac_switch:" $(BUILD)/switch/run.log
+
+# ----------------------------------------------------------------------------
 # The aligner and the chain again in Icarus, for the models' sake
 # ----------------------------------------------------------------------------
 
@@ -123,7 +138,8 @@ icarus:
 # phase correction from later calibrations. The chain is also built with a
 # watchdog threshold of 12 cycles, which switches to PLL_HOLD only after
 # PLL_DSP has stopped. The latency comparison gets a run whose predistorter
-# stand-in is two cycles longer, which passes on its own.
+# stand-in is two cycles longer, which passes on its own. The switch sweep is
+# run with a bridge model that gates PLL_HOLD on one falling edge late.
 
 expect_fail = if $(1) > $(BUILD)/negative.log 2>&1; then \
                   echo "not caught: $(2)"; exit 1; \
@@ -143,8 +159,19 @@ $(SLOW): $(HERE)/tb_io_chain.sv $(HERE)/tb_modem_lanes.svh $(COMMON) $(IO) $(PRI
 	cd $(BUILD)/chain_slow && $(VERILATOR) -GLOSS_CYCLES=12 --top-module tb_io_chain \
 	    $(HERE)/tb_io_chain.sv $(COMMON) $(IO) $(PRIMS) -o tb_io_chain
 
+# The bridge copy gates PLL_HOLD on one falling edge late
+SWITCH_LATE := $(BUILD)/switch_late/obj_dir/tb_dac_switch
+
+$(SWITCH_LATE): $(HERE)/tb_dac_switch.sv $(ROOT)/rtl/io/dpd_tx_lanes.v $(PRIMS)
+	mkdir -p $(BUILD)/switch_late
+	sed 's/count >= 2/count >= 3/' $(ROOT)/sim/prims/ECLKBRIDGECS.v > $(BUILD)/switch_late/ECLKBRIDGECS.v
+	grep -q 'count >= 3' $(BUILD)/switch_late/ECLKBRIDGECS.v
+	cd $(BUILD)/switch_late && $(VERILATOR) --top-module tb_dac_switch $(HERE)/tb_dac_switch.sv \
+	    $(ROOT)/rtl/io/dpd_tx_lanes.v $(filter-out %/ECLKBRIDGECS.v,$(PRIMS)) \
+	    $(BUILD)/switch_late/ECLKBRIDGECS.v -o tb_dac_switch
+
 negative: prims $(BUILD)/rx/obj_dir/tb_rx_lanes $(BUILD)/obs/obj_dir/tb_obs_lanes $(CHAIN) $(LONG) $(SLOW) \
-          $(BUILD)/chain/run_0_11_0.log
+          $(SWITCH_LATE) $(BUILD)/chain/run_0_11_0.log
 	@$(call expect_fail,$(BUILD)/prims/obj_dir/tb_prims +seed=1 +swap_oddr,reversed ODDRX2F word)
 	@$(call expect_fail,$(BUILD)/rx/obj_dir/tb_rx_lanes +seed=1 +bad_frame,broken frame pattern)
 	@$(call expect_fail,$(BUILD)/obs/obj_dir/tb_obs_lanes +seed=1 +bad_pattern,broken test pattern)
@@ -153,6 +180,9 @@ negative: prims $(BUILD)/rx/obj_dir/tb_rx_lanes $(BUILD)/obs/obj_dir/tb_obs_lane
 	@$(call expect_fail,$(SLOW) +seed=6 +offset=0,watchdog threshold too long)
 	@grep -q "FAIL clock stop 1: DAC clock and frame keep running" $(BUILD)/negative.log || \
 	    (echo "watchdog threshold too long: failed for another reason"; exit 1)
+	@$(call expect_fail,$(SWITCH_LATE) +switches=600,bridge gating PLL_HOLD on late)
+	@grep -q "FAIL word spacing within the worst case" $(BUILD)/negative.log || \
+	    (echo "bridge gating PLL_HOLD on late: failed for another reason"; exit 1)
 	$(LONG) +seed=4 +offset=0 > $(BUILD)/chain_long/run.log 2>&1
 	@$(call expect_fail,python3 $(HERE)/check_latency.py $(BUILD)/chain/run_0_11_0.log \
 	    $(BUILD)/chain_long/run.log,latency differing between runs)

@@ -39,6 +39,7 @@ module tb_io_chain #(
     wire pll_hold_lock, pll_dsp_lock;
     wire hold_select, dsp_stop, dsp_div_rst;
     wire rx_stop, rx_div_rst, rx_restart, rx_alignwd;
+    wire obs_stop, obs_div_rst;
     wire clock_lost, phase_step;
     wire mdm_clk_primary;
 
@@ -87,13 +88,15 @@ module tb_io_chain #(
                 .clk(hold_clk), .rst(hold_rst), .watch_toggle(watch_toggle), .pll_dsp_lock(pll_dsp_lock),
                 .clock_lost(clock_lost), .hold_select(hold_select), .dsp_stop(dsp_stop),
                 .dsp_div_rst(dsp_div_rst), .rx_stop(rx_stop),
-                .rx_div_rst(rx_div_rst), .rx_restart(rx_restart), .obs_stop(), .obs_div_rst());
+                .rx_div_rst(rx_div_rst), .rx_restart(rx_restart), .obs_stop(obs_stop),
+                .obs_div_rst(obs_div_rst));
         end else begin : g_watchdog_override
             dpd_watchdog #(.LOSS_CYCLES(LOSS_CYCLES)) u_watchdog (
                 .clk(hold_clk), .rst(hold_rst), .watch_toggle(watch_toggle), .pll_dsp_lock(pll_dsp_lock),
                 .clock_lost(clock_lost), .hold_select(hold_select), .dsp_stop(dsp_stop),
                 .dsp_div_rst(dsp_div_rst), .rx_stop(rx_stop),
-                .rx_div_rst(rx_div_rst), .rx_restart(rx_restart), .obs_stop(), .obs_div_rst());
+                .rx_div_rst(rx_div_rst), .rx_restart(rx_restart), .obs_stop(obs_stop),
+                .obs_div_rst(obs_div_rst));
         end
     endgenerate
 
@@ -210,6 +213,70 @@ module tb_io_chain #(
                           .D1(tx_frame_d[1]), .D2(tx_frame_d[2]), .D3(tx_frame_d[3]), .Q(dac_frame));
     ODDRX2F u_clock_oddr (.SCLK(dsp_clk), .ECLK(dsp_eclk), .RST(dsp_div_rst), .D0(1'b1), .D1(1'b0),
                           .D2(1'b1), .D3(1'b0), .Q(dac_clk));
+
+    // ========================================================================
+    // Watchdog outputs
+    // ========================================================================
+    // Every edge clock is stopped while the watchdog is in reset, and each
+    // divider reset is asserted and released only while its edge clock is
+    // stopped. The outputs are read between hold_clk edges.
+
+    int         order_errors = 0;
+    logic [2:0] div_rst_last = 3'b000;
+
+    always @(negedge hold_clk) begin : clock_order
+        logic [2:0] stop;
+        logic [2:0] div_rst;
+        stop    = {obs_stop, rx_stop, dsp_stop};
+        div_rst = {obs_div_rst, rx_div_rst, dsp_div_rst};
+        if ((hold_rst && stop != 3'b111) || |(div_rst & ~stop) || |(div_rst_last & ~div_rst & ~stop)) begin
+            order_errors++;
+            if (order_errors <= 5)
+                $display("[%0t ps] watchdog in reset %0b, stop obs/rx/dsp %03b, divider reset %03b, before %03b",
+                         $time, hold_rst, stop, div_rst, div_rst_last);
+        end
+        div_rst_last = div_rst;
+    end
+
+    // ========================================================================
+    // Phase step spacing
+    // ========================================================================
+    // The sweep takes a step every 32 dsp_clk cycles and the final move one
+    // every 8. A step count starts again at each alignment request.
+
+    int dsp_cycles  = 0;
+    int step_cycle  = -1;
+    bit final_move  = 1'b0;
+    bit step_last   = 1'b0;
+    int step_errors = 0;
+    int sweep_steps = 0;
+    int move_steps  = 0;
+
+    always @(posedge dsp_clk) begin : step_spacing
+        int interval;
+        dsp_cycles++;
+        if (!rx_align) begin
+            step_cycle = -1;
+            final_move = 1'b0;
+        end else if (phase_step && !step_last) begin
+            interval = dsp_cycles - step_cycle;
+            if (step_cycle >= 0) begin
+                if (interval == 32 && !final_move) begin
+                    sweep_steps++;
+                end else if (interval == 8) begin
+                    final_move = 1'b1;
+                    move_steps++;
+                end else begin
+                    step_errors++;
+                    if (step_errors <= 5)
+                        $display("[%0t ps] phase step %0d dsp_clk cycles after the last one, final move %0b",
+                                 $time, interval, final_move);
+                end
+            end
+            step_cycle = dsp_cycles;
+        end
+        step_last = phase_step;
+    end
 
     // ========================================================================
     // DAC capture
@@ -341,7 +408,17 @@ module tb_io_chain #(
     endtask
 
     // The DAC words must keep coming one sample period apart, with only the
-    // stretch of the bridge switch, from the last modem edge to the restart
+    // stretch of the bridge switch, from the last modem edge to the restart.
+    // The stretch is at most two edge clock periods, so a word spacing lasts
+    // at most six. The longest DAC clock period of the DAC budget (assumed)
+    // allows a spacing of 29.2 ns, and at least 4 ns of that must be left.
+    // Each model edge lands within 1 ps of its ideal time.
+    localparam real ECLK_PS           = 2.0 * BIT_PS;
+    localparam real SPACING_WORST_PS  = 6.0 * ECLK_PS;
+    localparam real SPACING_BUDGET_PS = SAMPLE_PS + 16_667.0 - ECLK_PS;
+    localparam real MARGIN_PS         = 4_000.0;
+    localparam real ROUNDING_PS       = 3.0;
+
     task automatic stop_modem(input realtime length, input string name);
         realtime stopped_at;
         int      zeros;
@@ -360,7 +437,8 @@ module tb_io_chain #(
         check(lost_at > stopped_at && lost_at - stopped_at <= 100_000.0, {name, ": clock-loss mute within 100 ns"});
         check(select_at > stopped_at && (unlock_at < stopped_at || select_at < unlock_at),
               {name, ": PLL_HOLD selected before PLL_DSP stops"});
-        check(longest_word_gap > 0.0 && longest_word_gap < 1.5 * SAMPLE_PS,
+        check(longest_word_gap > 0.0 && longest_word_gap <= SPACING_WORST_PS + ROUNDING_PS &&
+              SPACING_WORST_PS + MARGIN_PS <= SPACING_BUDGET_PS,
               {name, ": DAC clock and frame keep running"});
         check(zero_words > zeros + 100, {name, ": zero words with DAC clock and frame running"});
         gap_watch     = 1'b0;
@@ -426,8 +504,14 @@ module tb_io_chain #(
         expect_data("dsp reset");
 
         check(element_mismatch == 0, "all four elements leave with the same sample");
+        check(order_errors == 0, "edge clocks stopped in watchdog reset and around every divider reset");
+        check(step_errors == 0 && sweep_steps > 0 && move_steps > 0,
+              $sformatf("phase steps 32 dsp_clk cycles apart in the sweep (%0d) and 8 in the final move (%0d)",
+                        sweep_steps, move_steps));
         check(latency_errors == 0, $sformatf("latency unchanged, %0.0f to %0.0f ps over %0d releases",
                                              latency_low, latency_high, releases));
+        $display("phase steps %0d in sweeps and %0d in final moves, %0d watchdog output order errors",
+                 sweep_steps, move_steps, order_errors);
         $display("LATENCY offset %0d ref %0.0f low %0.0f high %0.0f releases %0d",
                  offset, reference_latency, latency_low, latency_high, releases);
         $display("tb_io_chain: %0d passed, %0d failed", checks_passed, checks_failed);

@@ -10,6 +10,18 @@ the rows to `tests/cases/planted.csv`. Comments, blank lines, module headers,
 are never drawn. A draw never removes a row, and its command is added to the
 first line of the table.
 
+A row leaves the table only if its mutant does not build or its line is
+gone, and `flow/plant.py remove` checks both. A line that moved is never
+gone. When the original text is still in the file but is no longer found at
+the row's line, because it moved and occurs more than once, the run reports
+the lines that hold it, `remove` refuses the row, and
+`flow/plant.py move --id ID --line N` gives the row its new line.
+`flow/plant.py restore` puts back a row that left the table while its line
+was still there. It takes the row's id, file, current line and operator
+(and the faulty line where the operator gives several), accepts only an id
+below the last drawn one and a fault that the operator gives on that line,
+and adds its command to the first line of the table as a draw does.
+
 `flow/plant.py run` takes one snapshot of the working tree (tracked and
 untracked project files, never `build/`) and makes a fresh copy of it for
 every row. It checks that the original text is still at the row's line,
@@ -19,7 +31,8 @@ catching the fault only if it fails on the mutant and passes on an unmodified
 copy. A fault that is not caught, a line that is gone, a mutant that does not
 build, a missing tool or runner, a crash and a time-out all fail the run. A
 whole-table run also fails with fewer than three rows or with no row in the
-constraints or flow settings.
+constraints or flow settings. The copies, logs and audit netlists go to
+`build/plant`, or to the folder given with `--build`.
 
 The operators are fixed in the script and listed in the following table.
 
@@ -39,15 +52,19 @@ The operators are fixed in the script and listed in the following table.
 | speed-grade | another of the grades 6, 7 and 8 |
 | package | another package of the device in `iodb.json` |
 
-The check of each file is fixed in the script and given in the following
-table. The steps of a check run in order, and the first one that fails
-catches the fault.
+The check of each file is fixed in a table of path prefixes in the script
+(`FILE_CHECKS`), where the longest matching prefix wins, and is given in the
+following table. A file that a draw could pick and that no prefix covers is
+an error, so a draw fails until a new RTL folder has its check, and a row in
+such a file fails the run. The steps of a check run in order, and the first
+one that fails catches the fault.
 
 | Files | Check | Steps |
 |---|---|---|
 | `rtl/pd/` | pd-unit | `sh tests/unit/pd/run.sh` |
 | `rtl/framer/` | framer-unit+limiter-proof | `python3 tests/unit/framer/run_framer_tb.py --build build/plant-framer --quick`, then `sh formal/run_formal.sh build/plant-formal` |
 | `rtl/regs/` | regs-unit | `make -C tests/unit/regs sim`, `xcheck`, `lint` |
+| `rtl/common/dpd_mult.v` | pd-unit | as for `rtl/pd/` |
 | `rtl/io/`, `rtl/common/` | io-unit | `make -C tests/unit/io rx obs chain`, then `lint` |
 | `rtl/top/` | top-short | `bash tests/top/run.sh short` |
 | `constraints/`, `flow/settings.mk` | audit | `make -f flow/flow.mk audit` |
@@ -59,25 +76,34 @@ synthesis input.
 
 ## 2. Table
 
-The table holds the rows given below. Rows P005, P007 and P009 were removed
-with `flow/plant.py remove` after edits to their files moved their lines, as
-the rule allows. The line of P004 has moved as well, and the row stays listed
-because it is equivalent.
+The table holds the rows given below. Rows P005, P007 and P009 had been
+removed with `flow/plant.py remove` after edits to their files moved their
+lines. Their text was still in the files, so the removal broke the rule that
+a row leaves only when its line is gone, and `remove` now refuses such a row.
+The three rows were put back with `flow/plant.py restore` at their current
+lines, with the same operator and fault. The lines of P001, P010 and P011
+were updated with `move`. The line of P004 has moved as well, and the row stays
+listed because it is equivalent.
 
 | Row | Line | Operator | Change | Check | Status |
 |---|---|---|---|---|---|
-| P001 | `constraints/dpd.lpf:40` | locate-move | `mdm_data[8]` from V4 to V1 | audit | drawn |
+| P001 | `constraints/dpd.lpf:43` | locate-move | `mdm_data[8]` from V4 to V1 | audit | drawn |
 | P002 | `flow/settings.mk:11` | package | CABGA554 to CABGA756 | audit | drawn |
 | P003 | `rtl/pd/dpd_pd.v:141` | literal-plus-one | `history_0[95:0]` to `[95:1]` | pd-unit | drawn |
 | P004 | `rtl/framer/dpd_framer.v:109` | literal-plus-one | `unused_fraction = total[15:0]` | framer-unit+limiter-proof | equivalent |
+| P005 | `rtl/io/dpd_clkcal.v:198` | add-sub | `timer - 5'd1` in `ST_SETTLE` | io-unit | drawn, restored |
 | P006 | `rtl/framer/dpd_framer.v:58` | add-sub | `valid[TRIM_DEPTH+1:1]` | framer-unit+limiter-proof | equivalent |
+| P007 | `rtl/framer/dpd_framer.v:224` | literal-plus-one | `window_count` as `[15:1]` | framer-unit+limiter-proof | drawn, restored |
 | P008 | `rtl/framer/dpd_limiter.v:69` | literal-plus-one | `hold_limit` 16 bits wide | framer-unit+limiter-proof | equivalent |
-| P010 | `rtl/framer/dpd_framer.v:210` | literal-plus-one | `window_count` 17 bits wide | framer-unit+limiter-proof | drawn |
-| P011 | `rtl/io/dpd_watchdog.v:109` | eq-ne | `state != ST_RUN` in `lose_now` | io-unit | drawn |
+| P009 | `rtl/io/dpd_watchdog.v:121` | literal-plus-one | `obs_stop` reset value `1'b0` | io-unit | drawn, restored |
+| P010 | `rtl/framer/dpd_framer.v:224` | literal-plus-one | `window_count` 17 bits wide | framer-unit+limiter-proof | drawn |
+| P011 | `rtl/io/dpd_watchdog.v:107` | eq-ne | `state != ST_RUN` in `lose_now` | io-unit | drawn |
 
 The first line of the table lists the eleven draw commands in the order they
-were given. Each drew one row, with `--under` for the constraints, the flow
-settings, `rtl/pd` and `rtl/framer`, and `--kind rtl` otherwise.
+were given, followed by the three restore commands. Each draw drew one row,
+with `--under` for the constraints, the flow settings, `rtl/pd` and
+`rtl/framer`, and `--kind rtl` otherwise. P007 and P010 are two faults on
+the same line.
 
 ## 3. Equivalent Faults
 
@@ -100,28 +126,41 @@ which failed the run. The proof step now runs `formal/run_formal.sh`.
 
 ## 4. Results
 
-The last run of the whole table gave the following report lines.
+The last run of the whole table, run 9, was made with
+`flow/plant.py --build DIR run` in a copy of the committed tree that held the
+new I/O benches, the restored rows and the script, because the working tree
+held unfinished register block edits that did not build. It gave the
+following report lines (paths of the work copies shortened).
 
 ```
-baseline framer-unit      pass        25 s
-baseline io-unit          pass        97 s
-baseline pd-unit          pass        13 s
-P001  constraints/dpd.lpf:40           locate-move       caught    1 s  by audit: exit 2: audit: error: mdm_data[8]: LOCATE on line 40 gives V1, the pin table gives V4
+baseline synthesis        pass        86 s
+baseline build            pass         2 s
+baseline audit            pass         1 s
+baseline framer-unit      pass        39 s
+baseline io-unit          pass       114 s
+baseline pd-unit          pass        11 s
+P001  constraints/dpd.lpf:40           locate-move       caught    1 s  by audit: exit 2: audit: error: mdm_data[8]: LOCATE on line 43 gives V1, the pin table gives V4
 P002  flow/settings.mk:11              package           caught    1 s  by audit: exit 2: audit: error: flow settings: PACKAGE = CABGA756, the device table gives package CABGA554
 P003  rtl/pd/dpd_pd.v:141              literal-plus-one  caught    5 s  by pd-unit: exit 1: %Warning-WIDTHEXPAND: rtl/pd/dpd_pd.v:141:23: Operator ASSIGNDLY expects 144 bits ...
-P010  rtl/framer/dpd_framer.v:210      literal-plus-one  caught   16 s  by framer-unit: exit 1: %Warning-WIDTHEXPAND: rtl/framer/dpd_framer.v:216:68: Operator EQ expects 17 bits ...
-P011  rtl/io/dpd_watchdog.v:109        eq-ne             caught   95 s  by io-unit: exit 2: [1550580663] %Fatal: tb_io_chain.sv:423: Assertion failed ...
-wall time 100 s, logs in build/plant/logs
-planted: 5 passed, 0 failed
+P004  rtl/framer/dpd_framer.v:109      literal-plus-one  skipped, equivalent: ...
+P005  rtl/io/dpd_clkcal.v:198          add-sub           caught   82 s  by io-unit: exit 2: [230973436 ps] FAIL phase steps 32 dsp_clk cycles apart in the sweep (0) and 8 in the final move (105)
+P006  rtl/framer/dpd_framer.v:58       add-sub           skipped, equivalent: ...
+P007  rtl/framer/dpd_framer.v:224      literal-plus-one  caught   12 s  by framer-unit: exit 1: subprocess.CalledProcessError: Command '['verilator', '--binary', '--timing', '-O2', '-Wall', ...
+P008  rtl/framer/dpd_limiter.v:69      literal-plus-one  skipped, equivalent: ...
+P009  rtl/io/dpd_watchdog.v:121        literal-plus-one  caught   81 s  by io-unit: exit 2: [209609033 ps] FAIL edge clocks stopped in watchdog reset and around every divider reset
+P010  rtl/framer/dpd_framer.v:224      literal-plus-one  caught   12 s  by framer-unit: exit 1: subprocess.CalledProcessError: Command '['verilator', '--binary', '--timing', '-O2', '-Wall', ...
+P011  rtl/io/dpd_watchdog.v:107        eq-ne             caught  101 s  by io-unit: exit 2: [202000000 ps] FAIL power-up: released again
+wall time 190 s
+planted: 8 passed, 0 failed
 ```
 
-The I/O chain bench reported `FAIL power-up: released again` for P011.
+The line of P001 was updated to 43 with `move` after this run.
 
 P003 and P010 were caught by the Verilator `-Wall` builds inside their
 benches. Each was run again in a copy with those warnings made non-fatal, and
 the model comparison failed as well (`2785 more out_i mismatches` for P003,
 `window mismatch at cycle 278567` for P010). P007 behaved the same way before
-its line moved (`window mismatch at cycle 147429`).
+its row was removed (`window mismatch at cycle 147429`).
 
 The runs of the whole table are listed in the following table. The wall time
 is for four parallel jobs, with synthesis of the audit netlist (66 to 86 s)
@@ -136,40 +175,67 @@ in parallel where the netlist was not cached.
 | 6 | P001 to P003, P009, P010 | 4 | 1 | 129 s | P009 not caught |
 | 7 | P001 to P003, P009, P010 | 4 | 1 | 89 s | P009 line gone |
 | 8 | P001 to P003, P010, P011 | 5 | 0 | 100 s | |
+| 9 | P001 to P003, P005, P007, P009 to P011 | 8 | 0 | 190 s | |
 
-Run 4 repeated run 3 with the same result.
+Run 4 repeated run 3 with the same result. The text of P005 occurs three
+times in `dpd_clkcal.v`, so the script of that time reported its moved line
+as gone in run 2. The texts of P007 and P009 were found again in their files
+when the rows were restored.
 
-## 5. Faults Not Caught
+## 5. Faults That Escaped
 
-Two faults escaped every check before their lines moved. P009 kept
+Two faults escaped every check before their rows were removed. P009 kept
 `obs_stop` low while the watchdog is in reset, so the observation edge clock
 runs while `obs_div_rst` holds the observation divider. The I/O unit tests
 (`rx`, `obs`, `chain`: 11 passed, 0 failed), the I/O lint and, in a separate
 run with the row pointed at it, the short top-level test
-(`short: 46 passed, 0 failed`) all pass it. No check observes the stop and
-divider-reset order of the observation clock.
+(`short: 46 passed, 0 failed`) all passed it, because no check observed the
+stop and divider-reset order of the observation clock. P005 changed
+`timer + 5'd1` to `timer - 5'd1` in the `ST_SETTLE` state of `dpd_clkcal`,
+which stretches the settle time after each phase step from 8 to 26 cycles.
+The I/O unit tests and lint passed it, because no check measured the settle
+time.
 
-P005 changed `timer + 5'd1` to `timer - 5'd1` in the `ST_SETTLE` state of
-`dpd_clkcal`, which stretches the settle time after each phase step from 8 to
-26 cycles. The I/O unit tests and lint passed it, because no check measures
-the settle time.
+The specification now states both rules. Section 3.2 gives the sweep step
+spacing (a step every 32 dsp_clk cycles, 8 of them to settle, and one every
+8 cycles in the final move), and section 7 states that every edge clock of
+the watchdog is stopped while it is in reset and that a divider reset is
+asserted and released only while its edge clock is stopped. The I/O chain
+bench checks both. It reads the three stop and divider-reset pairs of the
+watchdog between hold_clk edges, and it counts dsp_clk cycles between the
+rising edges of `phase_step` from each alignment request. The two restored
+rows were run in a copy of the committed tree with the new benches, because
+the working tree held unfinished edits of the register block that did not
+build. Both were caught, as the following report lines show.
 
-Both faults were planted again at their current lines (`dpd_clkcal.v:192`
-and `dpd_watchdog.v:123`) in a copy of the table, and the I/O checks still
-passed both (`planted: 0 passed, 2 failed`). A fresh draw that lands on
-either line will fail the run until the I/O tests cover them.
+```
+P005  rtl/io/dpd_clkcal.v:198          add-sub           caught  116 s  by io-unit: exit 2: [230973436 ps] FAIL phase steps 32 dsp_clk cycles apart in the sweep (0) and 8 in the final move (105)
+P009  rtl/io/dpd_watchdog.v:121        literal-plus-one  caught  113 s  by io-unit: exit 2: [209609033 ps] FAIL edge clocks stopped in watchdog reset and around every divider reset
+```
+
+The bench printed `phase step 50 dsp_clk cycles after the last one` for
+P005 and `watchdog in reset 1, stop obs/rx/dsp 011, divider reset 111` for
+P009. The unmodified design passed the same bench in the baseline of the
+run (`baseline io-unit pass 115 s`) and in `make -C tests/unit/io all`
+(`tb_io_chain: 39 passed, 0 failed` on all ten chain runs).
 
 ## 6. Checks of the Script
 
-`tests/unit/plant/` (pytest, 18 tests, about 8 s) runs the script on a
+`tests/unit/plant/` (pytest, 22 tests, about 10 s) runs the script on a
 made-up counter with an Icarus testbench in a temporary repository. It covers
 line selection, every RTL operator, the constraint operators against the real
 `iodb.json`, deterministic and append-only draws, and the run verdicts
 (caught, not caught, line gone, does not build, missing runner, check failing
 on the unmodified design, time-out, equivalent rows, the three-row rule and a
-malformed table). Copies of the script with the non-blocking `<=` exclusion
-removed, or with the unmodified-design pass no longer required, each failed
-one test.
+malformed table), the refusal of `remove` and the run report for a moved
+line, `move`, `restore` with its refusals (a new id, an id in use, an
+operator that does not apply, a fault the operator never gives, a line a draw
+cannot pick) and a file with no mapped check. Copies of the script with the
+non-blocking `<=` exclusion removed, or with the unmodified-design pass no
+longer required, each failed one test. So did copies in which `restore`
+accepts any faulty line, `check_for` maps an uncovered file to a check named
+`none` as before, and `remove` takes a moved line for a gone one
+(`1 failed, 21 passed` each).
 
 A copy of the table in the build folder with P003 pointed at the audit gave
 `P003 ... FAIL 3 s not caught by audit` and `planted: 0 passed, 1 failed`,
@@ -189,12 +255,19 @@ hand in a copy of the table (`in_limit > {1'b0, CEIL}` to `>=` in
 proof passed it, so the row failed as not caught, and the proof of the
 unmodified design passed in 373 s with one solver process. A framer fault
 that the bench misses therefore adds about seven minutes to the run, and the
-proof has not yet caught a planted fault. Every RTL catch so far (P003, P007
-and P010) came from a Verilator `-Wall` width warning before the model
-comparison ran.
+proof has not yet caught a planted fault. Every framer and predistorter
+catch so far (P003, P007 and P010) came from a Verilator `-Wall` width
+warning before the model comparison ran. The framer runner hides the
+Verilator output, so its report line for P007 shows only the failed build
+command. A lint of the P007 mutant gave
+`%Warning-WIDTHEXPAND: dpd_framer.v:230:68: Operator EQ expects 16 bits`.
 
 No row has yet been drawn in the register block or the top level. The
 top-level check has run once, on P009 in a copy of the table, and the
-register block checks have not run under this script. Lines move often while the RTL is
-being edited, so a run just before the table is committed shows whether every
-row is still in place.
+register block checks have not run under this script. The folders
+`rtl/obs`, `rtl/capture`, `rtl/acc` and `rtl/cpu` have no check in
+`FILE_CHECKS` yet, so `draw --kind rtl` fails until they are mapped, while
+draws with `--under` a mapped folder still work. Lines move often while the
+RTL is being edited, so a run just before the table is committed shows
+whether every row is still in place, and `move` updates a row whose text
+occurs more than once.
