@@ -1,0 +1,72 @@
+# ============================================================================
+# Makefile   Observation path unit test against the bit-exact model
+# ============================================================================
+
+ROOT  := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/unit-obs
+HERE  := $(ROOT)/tests/unit/obs
+SEED  ?= 1
+
+# UNIT may name a changed copy of the observation path sources
+UNIT     ?= $(wildcard $(ROOT)/rtl/obs/*.v)
+COMMON   := $(wildcard $(ROOT)/rtl/common/*.v $(ROOT)/rtl/io/*.v $(ROOT)/rtl/regs/*.v)
+LIBRARY  := -y $(ROOT)/rtl/common -y $(ROOT)/rtl/io -y $(ROOT)/rtl/regs
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+export PYTHONPATH := $(ROOT)/model
+export TMPDIR     := /tmp
+
+.PHONY: all lint sim check negative clean
+
+all: lint sim check
+
+# ----------------------------------------------------------------------------
+# Lint, synthesis view
+# ----------------------------------------------------------------------------
+
+lint:
+	test -n "$(UNIT)" || (echo "FAIL: no observation path sources in rtl/obs"; exit 1)
+	verilator --lint-only -Wall -DSYNTHESIS $(ROOT)/tests/unit/io/lint.vlt $(UNIT) $(LIBRARY) $(CELLS_BB) \
+	    --top-module dpd_obs
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+
+$(BUILD)/obj/tb_dpd_obs: $(HERE)/tb_dpd_obs.sv $(ROOT)/tests/unit/acc/tb_unit_bus.svh $(UNIT) $(COMMON)
+	test -n "$(UNIT)" || (echo "FAIL: no observation path sources in rtl/obs"; exit 1)
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -I$(HERE) -I$(ROOT)/tests/unit/acc -Mdir $(BUILD)/obj \
+	    --top-module tb_dpd_obs -o tb_dpd_obs $(HERE)/tb_dpd_obs.sv $(UNIT) $(LIBRARY) > $(BUILD)/verilator.log
+
+sim: $(BUILD)/obj/tb_dpd_obs
+	python3 $(HERE)/obs_cases.py $(BUILD)/case --seed $(SEED)
+	$(BUILD)/obj/tb_dpd_obs +seed=$(SEED) +dir=$(BUILD)/case > $(BUILD)/sim.out
+
+check:
+	python3 $(HERE)/obs_check.py $(BUILD)/case
+
+# ----------------------------------------------------------------------------
+# A changed copy must fail
+# ----------------------------------------------------------------------------
+# MUTATE is a sed expression applied to the copy of MUTANT_FILE, and the run
+# must change exactly one line of it. CAUGHT is a failure that the change
+# must cause, so a unit that fails already still shows the change caught.
+
+MUTANT_FILE ?= dpd_obs_align.v
+CAUGHT      ?= ^output at
+MUTATE      ?= s/sd512;/sd511;/
+
+negative:
+	rm -rf $(BUILD)/mutant && mkdir -p $(BUILD)/mutant/src
+	cp $(ROOT)/rtl/obs/*.v $(BUILD)/mutant/src/
+	sed -i '$(MUTATE)' $(BUILD)/mutant/src/$(MUTANT_FILE)
+	diff $(ROOT)/rtl/obs/$(MUTANT_FILE) $(BUILD)/mutant/src/$(MUTANT_FILE) | tee $(BUILD)/mutant/change.diff; \
+	    test "$$(grep -c "^>" $(BUILD)/mutant/change.diff)" = 1 || (echo "FAIL: MUTATE did not change one line"; exit 1)
+	if $(MAKE) --no-print-directory sim check BUILD=$(BUILD)/mutant UNIT="$$(echo $(BUILD)/mutant/src/*.v)" \
+	    > $(BUILD)/mutant/run.log 2>&1; then \
+	    echo "FAIL: the changed copy passed"; exit 1; fi
+	grep -E -m 3 "$(CAUGHT)" $(BUILD)/mutant/case/errors.txt
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,100 @@
+# dpd_acc Out-of-Context Timing
+
+## 1. Setup
+
+The least-squares accumulator `dpd_acc` is synthesized alone and placed and
+routed out of context on the LFE5U-85F, speed grade 8, CABGA554. The target
+is acc_clk at 107 MHz, a third above its 80 MHz, because the full device
+takes margin back, and cpu_clk at 67 MHz for the register port. The script
+`flow/ooc_acc.sh` runs the seeds of one run side by side and executes the
+following commands. It fails unless every seed meets both clocks with 16
+MULT18X18D and 15 EBRs, and it fails on a missing report or statistic.
+
+```
+yosys -p "read_verilog rtl/common/dpd_sync.v rtl/common/dpd_mult.v rtl/acc/*.v;
+          synth_ecp5 -nowidelut -top dpd_acc -json dpd_acc.json; stat"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+    --json dpd_acc.json --pre-pack clocks.py --seed N --report report_N.json
+```
+
+The clock file holds `ctx.addClock("acc_clk", 107)` and
+`ctx.addClock("cpu_clk", 67)`.
+
+## 2. Results
+
+The runs are listed in the following table in the order they were made. The
+LUT column counts LUT4 cells plus two per CCU2C, against the estimate of
+7,000 for the unit.
+
+| Run | RTL | Seed | acc_clk (MHz) | cpu_clk (MHz) | LUT4 | CCU2C | LUT | FF | EBR | MULT18X18D | Result |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 0 | 16-way operand multiplexers, synthesis only | - | - | - | 7,609 | 810 | 9,229 | 4,565 | 15 | 16 | over the LUT estimate |
+| 1 | group rows picked from the tap history | 1 | 117.76 | 251.70 | 6,037 | 788 | 7,613 | 4,822 | 15 | 16 | timing met, over the LUT estimate |
+| 1 | same | 2 | 120.19 | 234.85 | 6,037 | 788 | 7,613 | 4,822 | 15 | 16 | timing met, over the LUT estimate |
+| 2 | tap rings, spare-word bank read, 32-bit lane terms (final) | 1 | 124.52 | 251.45 | 5,249 | 781 | 6,811 | 5,314 | 15 | 16 | pass |
+| 2 | same | 2 | 129.03 | 271.89 | 5,249 | 781 | 6,811 | 5,314 | 15 | 16 | pass |
+| 2 | same | 3 | 120.09 | 235.13 | 5,249 | 781 | 6,811 | 5,314 | 15 | 16 | pass |
+| 3 | run 2 with 1,024-word banks, a planted fault | 1 | 121.39 | 236.63 | 4,746 | 781 | 6,308 | 4,339 | 30 | 16 | fail, as intended |
+
+After packing, run 2 uses 7,119 TRELLIS_COMB cells and 5,314 flip-flops.
+Each bank of 512 words of 92 bits maps to three DP16KD cells in their
+36-bit mode, and the 16 multipliers are the shared `dpd_mult` cell with
+input and output registers.
+
+## 3. Cause and fix
+
+The wide sums never form a single-cycle feedback loop, because each sum
+lives in a bank word. An update reads its word, registers the read data and
+the lane term, adds them in the next cycle and writes the registered sum two
+cycles later, so the 46-bit adders have a full cycle each. The bank and word
+of every update are computed in a registered map stage a cycle before the
+read. With that pipeline the first placed run already met 107 MHz, so no
+timing fix was needed. Its worst path was the bus read of a bank, from the
+EBR output without its output register through the 5-to-1 bank multiplexer.
+
+```
+clk-to-q  4.26  4.26 Source u_engine.g_bank[3].u_bank.words.0.0.DOB10
+setup     0.00  8.49 Source u_engine.host_data_TRELLIS_FF_Q_28.DI
+4.98 ns logic, 3.51 ns routing
+```
+
+The runs that followed were made for area. Run 0 selected every lane
+operand from all 16 regressors of the row, which took about 2,500 LUTs of
+multiplexers. In run 1 each four-cycle group reads one tap on each side, so
+the tap is picked once per group into a row register and each lane only
+chooses among the four basis values. Run 2 removes the tap multiplexer as
+well: the taps are held in two rings that rotate into place between groups,
+so the row registers always load from the same ring place. A bus read now
+addresses word 511 in every bank but the wanted one. That word is never
+updated and is cleared at every start, so an OR of the five banks replaces
+the multiplexer. The lane terms were cut from 34 to 32 bits, which is
+enough for the largest cross product (2 x 21,846 x 32,768). The LUT count
+fell from 7,613 to 6,811, below the estimate.
+
+In run 2 the worst path is the map stage, from the registered columns
+through the column sum and the modulo-5 table into the bank register.
+
+```
+clk-to-q  0.40  0.40 Source u_engine.row1_TRELLIS_FF_Q_4.Q
+setup     0.00  8.03 Source u_engine.bank2_q_TRELLIS_FF_Q_10.DI
+2.52 ns logic, 5.51 ns routing
+```
+
+nextpnr also reports the crossing paths, 8.43 ns from cpu_clk to acc_clk
+and 2.55 ns back on seed 1. They carry the request address, ACC_OFFSET and
+the scale, which stay still from the request toggle to its acknowledge, and
+the reply word, which stays still from the acknowledge toggle to the next
+request.
+
+## 4. Failed and unchecked
+
+Run 3 places a copy of the run 2 RTL whose banks hold 1,024 words, and the
+script fails on its EBR count, as it must (`FAIL: DP16KD count 30 differs
+from 15`). Run 2 was repeated on the final sources, whose changes after it
+are comments only, and gave the same figures on seeds 1 and 2.
+
+Only seeds 1 to 3 were run. The figures are out of context, and the full
+device will place the banks and multipliers among the other units. The
+run time of 40 cycles per row gives 8.20 ms for 16,384 rows at 80 MHz,
+above the 7.8 ms estimate, because two of the 40 cycles carry only half of
+the lane updates.
