@@ -222,15 +222,25 @@ module dpd_regs #(
     assign host_ack   = (host_grant && !bus_external) || (ext_done && ext_host);
     assign host_rdata = ext_busy ? (timed_out ? 32'd0 : unit_rdata) : read_value;
 
+    // A CPU access still in flight when the CPU is reset completes at the
+    // unit, and its acknowledge must not answer the next request
+    reg cpu_waiting;
+
     always @(posedge cpu_clk or posedge cpu_rst)
         if (cpu_rst) begin
-            cpu_ack   <= 1'b0;
-            cpu_rdata <= 32'd0;
+            cpu_ack     <= 1'b0;
+            cpu_rdata   <= 32'd0;
+            cpu_waiting <= 1'b0;
         end else begin
-            cpu_ack <= (cpu_grant && !bus_external) || (ext_done && !ext_host);
+            if (cpu_grant && bus_external)
+                cpu_waiting <= 1'b1;
+            else if (ext_done && !ext_host)
+                cpu_waiting <= 1'b0;
+
+            cpu_ack <= (cpu_grant && !bus_external) || (ext_done && !ext_host && cpu_waiting);
             if (cpu_grant)
                 cpu_rdata <= read_value;
-            else if (ext_done && !ext_host)
+            else if (ext_done && !ext_host && cpu_waiting)
                 cpu_rdata <= timed_out ? 32'd0 : unit_rdata;
         end
 

@@ -19,9 +19,13 @@ no-request-check    @dpd_regs.v     @bank_req[commit_elem] != applied[commit_ele
 no-applied-check    @dpd_regs.v     @commit_bank == applied[commit_elem] ||             @
 no-reset-check      @dpd_regs.v     @!cfg_ready[commit_elem];                           @1'"'"'b0;
 no-settle           @dpd_regs.v     @settle_count <= SETTLE_LOAD;                       @settle_count <= 4'"'"'d0;
-cpu-first           @dpd_regs.v     @wire host_grant = host_req;                        @wire host_grant = host_req && !cpu_req;
+cpu-first           @dpd_regs.v     @wire host_grant = host_want && !ext_busy;          @wire host_grant = host_want && !ext_busy && !cpu_req;
+no-host-hold        @dpd_regs.v     @wire host_want  = host_req | host_hold;            @wire host_want  = host_req;
+no-cross-window     @dpd_regs.v     @bus_addr[15:8] == 8'"'"'h08 ||                           @
+stale-ack           @dpd_regs.v     @(ext_done && !ext_host && cpu_waiting);           @(ext_done && !ext_host);
+no-time-out         @dpd_regs.v     @wire        timed_out  = ext_busy && ext_timer == 6'"'"'d0;@wire        timed_out  = 1'"'"'b0;
 shared-staging      @dpd_regs.v     @bus_write && host_grant && bus_addr == ADDR_TBL_ADDR@bus_write && bus_addr == ADDR_TBL_ADDR
-irq-clear-all       @dpd_regs.v     @(irq_status & ~irq_clear) | irq_event              @(write_irq ? 3'"'"'b000 : irq_status) | irq_event
+irq-clear-all       @dpd_regs.v     @(irq_status & ~irq_clear) | irq_event              @(write_irq ? 5'"'"'b00000 : irq_status) | irq_event
 length-unchecked    @dpd_regs_spi.v @bit_count == WRITE_BITS                            @bit_count >= WRITE_BITS
 unarmed-after-reset @dpd_regs_spi.v @if (frame_open && armed)                           @if (frame_open)
 '

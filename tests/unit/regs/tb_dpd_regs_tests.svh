@@ -973,11 +973,12 @@
         // A host read that arrives while a CPU access is in flight waits
         repeat (20) begin
             fork
-                cpu_read(16'h4000 + 16'($urandom_range(0, 4095)), cpu_data);
                 begin
-                    cpu_cycles($urandom_range(0, 6));
-                    spi_read(16'h8000, host_data);
+                    wait (dut.u_spi.bit_count == 7'd23);
+                    cpu_cycles($urandom_range(0, 8));
+                    cpu_read(16'h4000 + 16'($urandom_range(0, 4095)), cpu_data);
                 end
+                spi_read(16'h8000, host_data);
             join
             check_eq("host read behind a CPU access", host_data, unit_word(1, 16'h8000));
             check(cpu_data[31:24] == 8'hA2, "CPU read beside a host read");
@@ -993,6 +994,25 @@
         check(first[3], "bus time-out sets IRQ_STATUS[3]");
         cpu_write(IRQ_STATUS, 32'h08);
         cpu_expect(16'h0405, unit_word(2, 16'h0405), "unit answers again after a time-out");
+
+        // A CPU reset in a unit access leaves no stale acknowledge for the
+        // first request after it
+        repeat (8) begin
+            automatic logic [31:0] id_value;
+            @(negedge cpu_clk);
+            cpu_req   = 1'b1;
+            cpu_we    = 1'b0;
+            cpu_addr  = 16'h4000;
+            cpu_cycles(2);
+            cpu_force = 1'b1;
+            @(negedge cpu_clk);
+            cpu_req   = 1'b0;
+            cpu_cycles($urandom_range(2, 5));
+            cpu_force = 1'b0;
+            @(negedge cpu_rst);
+            cpu_read(ID, id_value);
+            check_eq("first CPU read after a reset in a unit access", id_value, 32'h4450_4401);
+        end
 
         // Time runs in cpu_clk cycles
         cpu_read(16'h0013, first);
