@@ -251,3 +251,117 @@ table.
        the requested bank.
      - Register unit test, table writes.
 
+Findings of the review of the adaptation hardware
+=================================================
+
+The adaptation hardware added to the specification (register bus, observation
+path, capture, correlator, accumulator, control CPU and firmware status) was
+reviewed in the same way, on its text and the first RTL of its units. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - Correlation of a 16,384-word capture with 6 multipliers needs 72 real
+       products per row, at least 196,416 acc_clk cycles (2.46 ms), against a
+       stated bound of 46,802 cycles and a firmware time-out of 2.0 ms, so
+       every full-length pass would time out.
+     - Serious
+     - The bound is ``12*(N - 16) + 200`` acc_clk cycles and the firmware
+       time-out follows from it.
+     - Capture unit test, correlator cycle count; subsystem test.
+   * - H2
+     - A host write to OBS_SELECT or CAP_ELEMENT between the firmware's
+       writes and CAP_START, or a write dropped by a reset, pairs one
+       element's reference with another module's output, and nothing flags
+       it.
+     - Serious
+     - The capture takes the observation select at its start, refuses and
+       counts a start whose element differs from it, and shows both in
+       CAP_STATUS. Registers held in cpu_clk accept writes during a reset of
+       the unit's other domains.
+     - Capture unit test; firmware reads CAP_STATUS after the start.
+   * - H3
+     - COR_START and ACC_START read CAP_LENGTH live, so a host write after a
+       512-word capture makes the fit use 15,872 stale words of another
+       element.
+     - Serious
+     - N is taken at CAP_START, shown in CAP_STATUS, and the correlator and
+       accumulator use the N of the last capture.
+     - Capture and accumulator unit tests.
+   * - H4
+     - An ACC_START or acc reset during the solve makes the windows read zero
+       or tears a 64-bit entry, and the firmware cannot tell.
+     - Moderate
+     - ACC_STATUS counts accepted starts and acc resets, and the firmware
+       discards a fit whose count changed during the solve.
+     - Accumulator unit test; subsystem test.
+   * - H5
+     - ACC_OFFSET and ACC_SCALE writes were dropped during an acc reset
+       although they are held in cpu_clk.
+     - Moderate
+     - As for H2, registers held in cpu_clk accept writes in a reset of the
+       acc domain.
+     - Accumulator unit test, access in reset.
+   * - H6
+     - The outcome of an acc reset during a capture was not stated, and the
+       RTL left CAP_STATUS neither done nor aborted.
+     - Moderate
+     - A reset of dsp_clk, obs_sclk or acc_clk aborts a running capture and
+       marks it aborted.
+     - Capture unit test, reset of each domain in mid-capture.
+   * - H7
+     - A write to OBS_SELECT during a capture records the other module and
+       the switch transient.
+     - Moderate
+     - The start of a settle time aborts a running capture.
+     - Capture unit test.
+   * - H8
+     - A load or store outside the memory map, a store to program memory and
+       a fetch outside program memory had no stated outcome; a jump to 0x4000
+       ran word 0.
+     - Moderate
+     - Cause 4 covers a load or store outside the map and a store to program
+       memory, and a fetch outside program memory is an illegal instruction (cause 3).
+     - CPU directed test, halt programs.
+   * - H9
+     - The requirement's fit pass of about 7 ms is the accumulation, while
+       the firmware status called a whole visit a fit pass.
+     - Moderate
+     - A visit is the firmware's pass over one element, and the fit pass is
+       the accumulation, 8.20 ms for 16,384 rows with 16 multipliers (the
+       requirement gives about 7 ms, the architecture 7.8 ms).
+     - Accumulator unit test, run time; README known issues.
+   * - H10
+     - A capture start that waits for an observation release that never comes
+       cannot be cancelled and fires at the next release.
+     - Minor
+     - A start is refused while the observation FIFO is not released.
+     - Capture unit test.
+   * - H11
+     - One checksum over the whole copy is bad during most of a visit, so a
+       CPU reset almost always restores the unity tables of all four
+       elements.
+     - Minor
+     - Each element's copy has its own checksum.
+     - Subsystem test, CPU reset in a table rewrite.
+   * - H12
+     - The CPU memories take 24 EBRs against the requirement's 16.
+     - Minor
+     - Recorded as an estimate difference; the firmware needs 14.6 KB of
+       program and 24.2 KB of data memory.
+     - Firmware map record.
+   * - H13
+     - A host read behind a CPU access that times out takes 38 cycles, not
+       34, and the SPI data of a read that has not finished was not stated.
+     - Minor
+     - The register bus section gives 38 cycles, and MISO sends zero for a
+       read that has not finished.
+     - Register unit test, time-out.

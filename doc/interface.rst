@@ -103,6 +103,23 @@ Clock jitter, peak to peak                 150         assumed
 Margin after centring                      833
 =========================================  ==========  =========
 
+The DAC clock is stretched once when dsp_eclk switches to PLL_HOLD at a
+modem clock loss (specification, section 7.1). The clock figures are given
+in the following table. The DAC is taken to latch its lanes on dac_clk into
+its input FIFO with no DLL on that clock, so a long period only delays the
+words that follow. One sample period is taken as the longest period it
+accepts. A DAC with a DLL on its data clock would lose lock at the switch and
+would need a resynchronization after every clock loss.
+
+=========================================  ==========  =========
+Item                                       ps          Source
+=========================================  ==========  =========
+Nominal DAC clock period                   4,167
+Longest DAC clock period accepted          16,667      assumed
+Longest DAC clock period at the switch     12,500      derived
+Margin                                     4,167
+=========================================  ==========  =========
+
 Host SPI
 --------
 
@@ -131,7 +148,8 @@ Last non-zero DAC word after modem clock loss    within 1 us
 
 While the link is muted the DAC lanes carry zero words, and the DAC clock and
 frame keep running except while PLL_DSP is swept during calibration, when the
-DAC clock moves with it.
+DAC clock moves with it. One DAC clock period is stretched at the switch to
+PLL_HOLD, within the clock budget above.
 
 Adaptation registers
 ====================
@@ -147,9 +165,13 @@ Address    Name          Type  Contents
 =========  ============  ====  ====================================================
 0x0013     TIME          RO    cpu_clk cycles since power-on, wrapping
 0x0014     CPU_STATUS    RO    [0] halted, [3:1] cause (1 ECALL, 2 EBREAK,
-                               3 illegal instruction, 4 misaligned load or
-                               store, 5 misaligned jump or branch target)
+                               3 illegal instruction or a fetch outside
+                               program memory, 4 misaligned load or store,
+                               a load or store outside the map or a store
+                               to program memory, 5 misaligned jump or
+                               branch target)
 0x0015     CPU_PC        RO    address of the halting instruction
+0x0016     ADAPT         RW    [3:0] adaptation enable per element, reset 0
 0x0200     OBS_SELECT    RW    [1:0] element observed, drives ``obs_sel``
 0x0201     OBS_PHASE     RW    [5:0] aligner phase f
 0x0202     OBS_STATUS    RO    [0] lanes aligned, [1] settling, [2] FIFO
@@ -184,6 +206,9 @@ Address            Name          Type  Contents
                                        off at end, [9:8] element, [31:16]
                                        refused starts
 0x0305             CAP_STAMP     RO    start stamp n0
+0x0306             CAP_TAKEN     RO    [14:0] N of the last capture (0 means
+                                       16,384), [17:16] element, [19:18]
+                                       observation select at the start
 0x0310             COR_START     WO    any write starts the correlator
 0x0311             COR_STATUS    RO    [0] busy, [1] done, [2] interior peak,
                                        [3] correlated, [4] powered
@@ -213,7 +238,9 @@ Address                Name          Type  Contents
 =====================  ============  ====  ========================================
 0x0400                 ACC_START     WO    any write starts the accumulator
 0x0401                 ACC_STATUS    RO    [0] busy, [1] done, [2] last start
-                                           refused
+                                           refused, [23:16] accepted starts
+                                           since the last acc_clk reset,
+                                           [31:24] acc_clk resets
 0x0402                 ACC_OFFSET    RW    [4:0] read offset l*, signed
 0x0403                 ACC_SCALE_I   RW    [17:0] scale si, Q4.14, reset 16384
 0x0404                 ACC_SCALE_Q   RW    [17:0] scale sq, Q4.14, reset 0

@@ -92,11 +92,9 @@ module dpd_acc (
             bus_ack   <= 1'b0;
             bus_rdata <= 32'd0;
 
-            if (acc_in_reset) begin
-                // Refused: acknowledged at once, read as zero, no write
-                bus_ack <= bus_req || waiting;
-                waiting <= 1'b0;
-            end else if (bus_req && local_space) begin
+            // The offset and scale belong to the register bus and stay
+            // writable in an acc_clk reset
+            if (bus_req && local_space) begin
                 bus_ack <= 1'b1;
                 if (bus_we) begin
                     if (bus_addr == ADDR_OFFSET)
@@ -113,6 +111,10 @@ module dpd_acc (
                     if (bus_addr == ADDR_SCALE_Q)
                         bus_rdata <= {{14{scale_q[17]}}, scale_q};
                 end
+            end else if (acc_in_reset) begin
+                // Refused: acknowledged at once, read as zero, no write
+                bus_ack <= bus_req || waiting;
+                waiting <= 1'b0;
             end else if (bus_req) begin
                 request      <= ~request;
                 request_we   <= bus_we;
@@ -120,9 +122,24 @@ module dpd_acc (
                 waiting      <= 1'b1;
             end else if (waiting && acknowledge_cpu == request) begin
                 bus_ack   <= 1'b1;
-                bus_rdata <= reply;
+                bus_rdata <= reply | (!request_we && request_addr == ADDR_STATUS ?
+                                      {reset_count, 24'd0} : 32'd0);
                 waiting   <= 1'b0;
             end
+        end
+
+    // acc_clk resets seen from cpu_clk, for ACC_STATUS[31:24]
+    reg [7:0] reset_count;
+    reg       in_reset_last;
+
+    always @(posedge cpu_clk or posedge bus_rst)
+        if (bus_rst) begin
+            reset_count   <= 8'd0;
+            in_reset_last <= 1'b0;
+        end else begin
+            in_reset_last <= acc_in_reset;
+            if (acc_in_reset && !in_reset_last)
+                reset_count <= reset_count + 8'd1;
         end
 
     // ========================================================================
@@ -167,6 +184,7 @@ module dpd_acc (
     reg         done;
     reg         refused;
     reg  [14:0] rows;
+    reg   [7:0] start_count;
     reg  [14:0] excluded;
     wire [45:0] energy;
 
@@ -257,7 +275,7 @@ module dpd_acc (
                             refused <= !start_taken;
 
                         case (request_we ? 16'hFFFF : request_addr)
-                            ADDR_STATUS:   reply <= {29'd0, refused, done, busy};
+                            ADDR_STATUS:   reply <= {8'd0, start_count, 13'd0, refused, done, busy};
                             ADDR_ROWS:     reply <= {17'd0, rows};
                             ADDR_EXCLUDED: reply <= {17'd0, excluded};
                             ADDR_E_LO:     reply <= done ? energy[31:0] : 32'd0;
@@ -340,6 +358,7 @@ module dpd_acc (
             done         <= 1'b0;
             rows         <= 15'd0;
             excluded     <= 15'd0;
+            start_count  <= 8'd0;
             cycle        <= LAST_CYCLE;
             frame        <= 16'd0;
             samples      <= 16'sd0;
@@ -360,6 +379,7 @@ module dpd_acc (
                 RUN_IDLE:
                     if (start_taken) begin
                         run_state   <= RUN_CLEAR;
+                        start_count <= start_count + 8'd1;
                         done        <= 1'b0;
                         rows        <= 15'd0;
                         excluded    <= 15'd0;

@@ -97,6 +97,7 @@ module dpd_regs #(
     localparam [15:0] ADDR_TIME       = 16'h0013;
     localparam [15:0] ADDR_CPU_STATUS = 16'h0014;
     localparam [15:0] ADDR_CPU_PC     = 16'h0015;
+    localparam [15:0] ADDR_ADAPT      = 16'h0016;
     localparam [15:0] ADDR_TBL_ADDR   = 16'h0020;
     localparam [15:0] ADDR_TBL_DATA_I = 16'h0021;
     localparam [15:0] ADDR_TBL_DATA_Q = 16'h0022;
@@ -254,6 +255,7 @@ module dpd_regs #(
 
     wire write_control   = bus_write && bus_addr == ADDR_CONTROL;
     wire write_bank_req  = bus_write && bus_addr == ADDR_BANK_REQ;
+    wire write_adapt     = bus_write && bus_addr == ADDR_ADAPT;
     wire write_reset     = bus_write && bus_addr == ADDR_RESET;
     wire write_irq       = bus_write && bus_addr == ADDR_IRQ_STATUS;
     wire write_irq_mask  = bus_write && bus_addr == ADDR_IRQ_MASK;
@@ -273,6 +275,7 @@ module dpd_regs #(
 
     reg  [13:0] control;
     reg   [3:0] bank_req;
+    reg   [3:0] adapt;
     reg   [4:0] irq_mask;
     reg  [10:0] host_tbl_addr;
     reg  [17:0] host_tbl_i;
@@ -285,6 +288,7 @@ module dpd_regs #(
         if (por_rst) begin
             control       <= 14'h000F;
             bank_req      <= 4'h0;
+            adapt         <= 4'h0;
             irq_mask      <= 5'b00000;
             host_tbl_addr <= 11'd0;
             host_tbl_i    <= 18'd0;
@@ -295,6 +299,7 @@ module dpd_regs #(
         end else begin
             if (write_control)   control       <= {bus_wdata[13:10], 2'b00, bus_wdata[7:0]};
             if (write_bank_req)  bank_req      <= bus_wdata[3:0];
+            if (write_adapt)     adapt         <= bus_wdata[3:0];
             if (write_irq_mask)  irq_mask      <= bus_wdata[4:0];
             if (write_host_addr) host_tbl_addr <= bus_wdata[10:0];
             if (write_host_i)    host_tbl_i    <= bus_wdata[17:0];
@@ -660,6 +665,7 @@ module dpd_regs #(
             ADDR_TIME:       read_value = time_count;
             ADDR_CPU_STATUS: read_value = {28'd0, cpu_halt_cause, cpu_halted};
             ADDR_CPU_PC:     read_value = cpu_halt_pc;
+            ADDR_ADAPT:      read_value = {28'd0, adapt};
             ADDR_CONTROL:    read_value = {18'd0, control};
             ADDR_BANK_REQ:   read_value = {28'd0, bank_req};
             ADDR_TBL_ADDR:   read_value = {21'd0, host_tbl_addr};

@@ -221,7 +221,7 @@ module tb_acc_dev;
         acc_rst <= 1'b0;
         repeat (8) @(posedge cpu_clk);
         read(ACC_STATUS, value);
-        if (value != 32'd0)
+        if (value[23:0] != 24'd0 || value[31:24] == 8'd0)
             fail($sformatf("status %08h after a reset in mid-run", value));
 
         write(ACC_OFFSET, 32'(offset));
@@ -292,7 +292,7 @@ module tb_acc_dev;
         acc_rst <= 1'b0;
         repeat (8) @(posedge cpu_clk);
         read(ACC_STATUS, value);
-        if (value != 32'd0)
+        if (value[23:0] != 24'd0 || value[31:24] < 8'd2)
             fail($sformatf("status %08h after the acc_clk reset", value));
 
         $display("hazards %0d", hazards);

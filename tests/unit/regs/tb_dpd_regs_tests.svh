@@ -57,7 +57,8 @@
         spi_expect(16'h0004, 32'h0, "unmapped 0x0004");
         spi_expect(16'h0106, 32'h0, "unmapped 0x0106");
         spi_expect(16'h0140, 32'h0, "unmapped 0x0140");
-        spi_expect(16'h0016, 32'h0, "unmapped 0x0016");
+        spi_expect(16'h0016, 32'h0, "ADAPT after power-on");
+        spi_expect(16'h0017, 32'h0, "unmapped 0x0017");
         spi_expect(16'h01FF, 32'h0, "unmapped 0x01FF");
 
         check(pa_en == 4'h0 && !obs_tp_req && led == 3'd0 && irq_n,
@@ -84,6 +85,7 @@
         registers.push_back('{CONTROL,    32'h0000_3CFF, "CONTROL"});
         registers.push_back('{TBL_ADDR,   32'h0000_07FF, "TBL_ADDR"});
         registers.push_back('{TBL_DATA_I, 32'h0003_FFFF, "TBL_DATA_I"});
+        registers.push_back('{16'h0016,   32'h0000_000F, "ADAPT"});
         for (int e = 0; e < 4; e++) begin
             registers.push_back('{elem_addr(e, TRIM_I), 32'h0003_FFFF, $sformatf("TRIM_I %0d", e)});
             registers.push_back('{elem_addr(e, TRIM_Q), 32'h0003_FFFF, $sformatf("TRIM_Q %0d", e)});
@@ -218,8 +220,8 @@
         spi_expect(CONTROL, 32'h000F, "CONTROL after truncated frames");
 
         // Write to an unmapped address
-        spi_write(16'h0016, 32'hFFFF_FFFF);
-        spi_expect(16'h0016, 32'h0, "unmapped 0x0016 after a write");
+        spi_write(16'h0017, 32'hFFFF_FFFF);
+        spi_expect(16'h0017, 32'h0, "unmapped 0x0017 after a write");
 
         // A good write still lands
         spi_write(CONTROL, 32'h0000_000F);
