@@ -11,6 +11,8 @@
 #define RATIO_BITS    22
 #define SCALE_MAX     131071
 #define SCALE_MIN     (-131072)
+#define KNOT_MAX      33423360
+#define KNOT_SPACING  4096
 
 /* Signed right shifts rely on arithmetic shifting, as gcc gives on every
  * target, including the RV32IM firmware build. */
@@ -120,6 +122,54 @@ static void gram_times(const int64_t *gram, const int32_t *c, int row, int64_t *
     }
     *re = sum_re;
     *im = sum_im;
+}
+
+static int64_t magnitude(int64_t re, int64_t im)
+{
+    return (int64_t)isqrt64((uint64_t)(re * re) + (uint64_t)(im * im));
+}
+
+static void scale_to(int32_t *value, int64_t size, int64_t bound)
+{
+    value[0] = (int32_t)(value[0] * bound / size);
+    value[1] = (int32_t)(value[1] * bound / size);
+}
+
+/* Knot j is centred on magnitude 4096 (j - 1). A weak knot is fitted but
+ * excited less than the loading, so it only extrapolates the top of the
+ * traffic, where its least-squares value lies outside the table range. Tap 0
+ * is bounded by the gain that takes the knot centre to the drive limit, and
+ * the weak knots of all taps together by the gain at 4096 (j - 2), in tap
+ * order, because the memory taps see nearly the same samples at the peaks. */
+static void bound_knots(const int64_t *gram, int64_t lambda, const uint32_t *held,
+                        int32_t drive_limit, int32_t *coef)
+{
+    for (int u = 0; u < DPD_UNKNOWNS; u++) {
+        int64_t size = magnitude(coef[2 * u], coef[2 * u + 1]);
+        if (size > KNOT_MAX)
+            scale_to(&coef[2 * u], size, KNOT_MAX);
+    }
+    if (drive_limit <= 0)
+        return;
+
+    for (int j = 2; j < DPD_SPLINES; j++) {
+        int64_t drive = (int64_t)drive_limit << VECTOR_BITS;
+        int64_t centre = drive / (KNOT_SPACING * (j - 1));
+        int64_t budget = j > 2 ? drive / (KNOT_SPACING * (j - 2)) : KNOT_MAX;
+        for (int m = 0; m < DPD_TAPS; m++) {
+            int u = m * DPD_SPLINES + j;
+            int held_bit = (held[u / 32] >> (u % 32)) & 1;
+            if (held_bit || gram[2 * dpd_packed(u, u)] >= lambda)
+                continue;
+            int64_t bound = (m == 0 && centre < budget) ? centre : budget;
+            int64_t size = magnitude(coef[2 * u], coef[2 * u + 1]);
+            if (size > bound) {
+                scale_to(&coef[2 * u], size, bound);
+                size = bound;
+            }
+            budget -= size;
+        }
+    }
 }
 
 /* ----------------------------------------------------------------------------
@@ -277,6 +327,9 @@ int dpd_solve(const int64_t *gram, const int64_t *cross, int64_t ref_energy,
         }
     }
     result->status |= status;
+
+    /* Bound on the new coefficients */
+    bound_knots(gram, lambda, result->held, config->drive_limit, coef);
 
     /* Small-signal gain, weighted by the lowest B-spline of tap 0 */
     int64_t num_re, num_im, den_re = 0, den_im = 0;

@@ -23,6 +23,7 @@ struct dpd_config {
     int32_t nu;            /* scale step, Q0.16 */
     int32_t lambda_shift;  /* loading is the largest diagonal >> lambda_shift */
     int32_t hold_shift;    /* held below the largest diagonal >> hold_shift */
+    int32_t drive_limit;   /* largest drive of a weak knot, DAC magnitude, 0 for none */
 };
 
 struct dpd_result {

@@ -136,6 +136,12 @@ rx_sclk edge. When samples start on a falling modem clock edge, the phase is
 moved one bit time further, so the latency does not depend on the edge. No
 divider alignment follows the calibration.
 
+Each sweep step is a PHASESTEP pulse of four dsp_clk cycles high and four
+low, then 8 cycles for PLL_DSP to settle and a 16-cycle window in which the
+detector must read the same value. Sweep steps therefore start exactly 32
+dsp_clk cycles apart, and the final move to the chosen phase takes one step
+every 8 cycles.
+
 Latency
 -------
 
@@ -355,10 +361,10 @@ The mute enters dsp_clk through a two-stage synchronizer. The registers that
 feed the DAC output cells then send zero from the first half of the next
 word, so no word on the wire is cut, and the framers zero their outputs. One
 sequencer step (41.7 ns) after the mute, the watchdog switches dsp_eclk to
-PLL_HOLD with the edge clock running. The bridge stretches one dsp_eclk low
-phase by up to 8.3 ns and cuts no pulse, so the DAC clock and frame keep
-running and one DAC word lasts at most 25.0 ns. The dsp divider and
-gearboxes are neither stopped nor reset at the switch.
+PLL_HOLD with the edge clock running. The bridge stretches one dsp_eclk
+period, as derived in the bridge switch section below, and cuts no pulse, so
+the DAC clock and frame keep running. The dsp divider and gearboxes are
+neither stopped nor reset at the switch.
 
 The latest time of each event after the last modem clock edge is given in the
 following table. PLL_DSP is taken to stop its outputs 150 ns after its last
@@ -390,6 +396,51 @@ with the edge clock stopped, the lanes realign, PLL_DSP is calibrated, the
 FIFOs are released and the outputs unmute at a sample boundary with the
 latency they had before. While PLL_DSP is swept, the DAC clock moves with it
 and every word is zero.
+
+While the watchdog is in reset, every edge clock that it controls (dsp_eclk,
+rx_eclk and obs_eclk) is stopped and every divider behind them is held in
+reset, so ``obs_stop`` is high from the start of the reset. A divider reset
+is asserted and released only while its edge clock is stopped, because a
+divider released on a running edge clock can start on either phase. After
+the reset the dividers are released one sequencer step before their edge
+clocks start.
+
+Bridge switch
+-------------
+
+The bridge gates PLL_DSP off on its first falling edge after the select
+changes and gates PLL_HOLD on at the second PLL_HOLD falling edge after that,
+so dsp_eclk stays low from the gate-off edge to the next PLL_HOLD rising
+edge. PLL_DSP follows the modem clock and PLL_HOLD follows ref_clk, so their
+phases are unrelated, and the first PLL_HOLD falling edge comes a time d
+after the gate-off edge, where d can take any value up to one dsp_eclk period
+T (4.17 ns). The low phase lasts d + 1.5 T in place of 0.5 T, so one dsp_eclk
+period, and the DAC clock period with it, grows by d + T. A DAC word is four
+whole dsp_eclk periods, so the whole stretch falls into one word spacing. The
+figures of the switch are given in the following table.
+
+==============================  ========  ======================================
+Figure                          Value     Derivation
+==============================  ========  ======================================
+Longest dsp_eclk low phase      10.4 ns   d + 1.5 T, d up to T
+Longest DAC clock period        12.5 ns   3 T
+Longest DAC word spacing        25.0 ns   4 T + d + T
+Shortest switch word spacing    20.8 ns   4 T + d + T, d near 0
+DAC clock period allowed        16.7 ns   DAC output budget of the interface
+                                          document (assumed)
+DAC word spacing allowed        29.2 ns   4 T plus the allowed period less T
+Margin                          4.2 ns    on the period and the word spacing
+==============================  ========  ======================================
+
+The worst case is approached when a PLL_HOLD falling edge comes just before
+the gate-off edge. A dsp_eclk high or low phase is never shorter than 0.5 T. The
+switch is made with the edge clock running because both other choices are
+worse for the DAC. Stopping dsp_eclk around the switch would give the DAC a
+clock gap of about two sequencer steps (83 ns), and switching at a chosen
+phase of the divider or the sequencer cannot shorten the stretch, because d
+depends only on the phase of PLL_DSP against PLL_HOLD. Every word spacing
+must stay within 6 T, with 3 ps allowed in simulation for the rounding of
+model clock edges to 1 ps.
 
 Resets
 ======
@@ -450,7 +501,8 @@ Address    Name        Type  Contents
                              locked, [6] lanes aligned, [7] FIFO released,
                              [11:8] applied bank, [15:12] requested bank
 0x0002     IRQ_STATUS  W1C   [0] clock lost, [1] FIFO fill error, [2] table
-                             write refused
+                             write refused, [3] register bus time-out, [4]
+                             CPU halted
 0x0003     IRQ_MASK    RW    same bits as IRQ_STATUS, reset 0
 0x0010     CONTROL     RW    [3:0] host mute (reset 0xF), [7:4] PA enable
                              (reset 0), [10] observation test-pattern
@@ -492,7 +544,10 @@ value remains.
 Adaptation loop
 ===============
 
-The firmware refits one element at a time and visits the elements in turn. A
+The firmware refits one element at a time and visits the elements in turn.
+It visits only the elements whose bit in ADAPT the host has set, and it
+writes no table of an element before that, so the host owns the tables until
+it enables adaptation. A
 visit captures the element's predistorter output and its observed PA output,
 aligns the two by correlation, accumulates the normal equations of a
 postdistorter fitted from the normalized observation to the reference, solves
@@ -656,12 +711,23 @@ complex values in 32-bit words. The unity table is 1.0 in coefficients 0 to
    ``d(i)`` is the scaled step divided by ``2^e_i``.
 6. The full step is ``c(i) + d(i)``, and the new coefficient is
    ``c(i) + MU*d(i)``. Held coefficients keep their value.
-7. The small-signal gain is
+7. Every new coefficient is bounded in magnitude by KNOT_MAX. When the
+   drive limit D is not zero, the weak coefficients are then bounded further,
+   a coefficient being weak when it is fitted and ``A(i, i) < lambda``. For
+   every index j = 2 to 15 within a tap, a budget is set to
+   ``floor(D * 2^24 / (4096*(j - 2)))`` (KNOT_MAX for j = 2) and the weak
+   coefficients j of taps 0 to 3 are taken in tap order. Each is bounded by
+   the budget, tap 0 by ``floor(D * 2^24 / (4096*(j - 1)))`` if that is
+   smaller, and the smaller of its magnitude and its bound is then taken
+   from the budget. A coefficient whose magnitude ``m = isqrt(re^2 + im^2)``
+   exceeds its bound B has both parts replaced by ``part * B / m``, truncated
+   toward zero. The full step is not bounded.
+8. The small-signal gain is
    ``g = (sum over j of A(0, j)*cf(j)) / (A(0, 0) + A(0, 1) + A(0, 2) + A(0, 3))``
    in Q2.16, where cf is the full step. Since the lowest B-spline of tap 0
    weights it, g is the least-squares gain of the new postdistorter over the
    observed samples of segment 0.
-8. The relative residual is
+9. The relative residual is
    ``(E - 2*Re(cf^H b) + Re(cf^H A cf)) / E`` in Q0.16.
 
 Divisions by powers of two round half up, products of a 64-bit value by a
@@ -669,6 +735,23 @@ Divisions by powers of two round half up, products of a 64-bit value by a
 nearest. The firmware source defines every intermediate rounding. The held
 coefficients are never scaled by a normalization, because the normalization
 acts only on the observation scale.
+
+The drive limit of the solve is ``D = min(L, DRIVE_MAX)``, where L is the
+element's limit (LIMIT clamped to LIMIT_CEILING). Coefficient j of a tap is
+the B-spline centred on the magnitude ``4096*(j - 1)``, so the bound of tap 0
+is the gain that takes an input at the knot centre to a drive of D, and the
+budget is that gain at ``4096*(j - 2)``, where the knot's weight reaches 1/6.
+A weak coefficient is set only by the few samples at the top of the traffic,
+where a module close to saturation needs a steep inverse. Its least-squares
+value extrapolates that slope and lies between 3 and 5 on modules 0, 1 and 3,
+outside the Q2.16 range of the table segments that it feeds. Because its
+excitation is below the loading, the loop would approach that value over 50
+to 100 fits, and with LIMIT above DRIVE_MAX the expanded peaks would
+overdrive the module. The weak coefficients of the memory taps at the same
+index share the budget, because a peak lasts several samples and they add to
+the same output. Without the budget they take over the approach once tap 0 is
+bounded. A held coefficient is never weak, so the bound changes it only when
+it exceeds KNOT_MAX.
 
 Checks and swap
 ---------------
@@ -727,6 +810,9 @@ MU                 32768     coefficient step, Q0.16 (0.5)
 NU                 32768     scale step, Q0.16 (0.5)
 GAIN_RANGE         16384     gain change per fit, Q2.16 (0.25)
 RESIDUAL_MAX       512       relative residual, Q0.16 (-21 dB)
+KNOT_MAX           33423360  largest coefficient, Q8.24 (1.9921875)
+DRIVE_MAX          20000     largest drive limit of the solve, DAC
+                             magnitude (the drive limit of the modules)
 =================  ========  ==================================================
 
 Adaptation hardware
@@ -749,10 +835,16 @@ address acknowledges it. A unit acknowledges every access within 16
 cpu_clk cycles, with the read data in the acknowledge cycle. The SPI read
 frame issues its bus read after the last address bit and returns the data
 after the 8 dummy bits, which at 10 MHz leaves 40 cpu_clk cycles. A host
-access waits for at most one CPU access in flight, so its data is ready
-within 34 cycles. While the
-logic behind an address is in reset, the unit acknowledges at once, discards
-a write and returns zero on a read, so the transfer leaves no trace. The
+access waits for at most one CPU access in flight. An access that no unit
+acknowledges within 20 cycles ends with zero read data and sets
+IRQ_STATUS[3], so a host read has its data within 38 cycles even behind a CPU
+access that times out, and a read that has not ended by then sends zeros on
+``spi_miso``. While the logic behind an address is in reset, the unit
+acknowledges at once, discards a write and returns zero on a read, so the
+transfer leaves no trace. Registers that a unit holds in cpu_clk belong to
+the register bus and accept accesses during a reset of the unit's other
+domains. The start, status and result registers and the windows, whose
+logic lies in the reset domain, are refused. The
 register tables of the interface datasheet give every address.
 
 Observation path
@@ -779,23 +871,52 @@ is released again only after a reset of either side or a fill error. Its
 latency is therefore constant between releases, and the correlator absorbs
 it as part of the loop delay.
 
+The write side writes only while the observation lanes are aligned and the
+coefficient copy since the last obs_sclk reset has been acknowledged. For a
+release, the read side clears both pointers until the fill has read zero for
+16 dsp_clk cycles with the write side ready, then lets the write side run and
+releases when the fill reaches 8 words (the release fill). It then reads one
+word per sample period and checks the fill at every read. A fill more than 2
+words from the release fill is a fill error, which is counted in
+OBS_STATUS[31:16] and leads to a new release. A reset of either side or a loss
+of lane alignment also leads to a new release but is not counted. Every
+release toggles the epoch seen by the capture and starts the settle time,
+because the aligner taps then hold samples from before the release.
+
+The settle time lasts 2,400 dsp_clk cycles from the cycle in which the dsp
+side takes the request, and the observation stream is not ready during it.
+OBS_STATUS[1] is set from the cycle after the write and may clear up to 3
+cpu_clk cycles after the stream is ready again. A write to the correction
+registers of another element starts no settle time. While obs_sclk is in
+reset, accesses to the observation registers are refused as for any unit. A
+dsp_clk reset refuses none, because every register of the block lives in
+cpu_clk, and the release that follows it starts the settle time.
+
 Capture
 -------
 
-The firmware writes CAP_ELEMENT, CAP_DELAY (D, 0 to 255) and CAP_LENGTH
-(N, 1 to 16,384) and then writes CAP_START. The start is taken in dsp_clk at
-the element's next sample after the settle time has ended and the
-observation FIFO is released. That sample's index in the element's sample
+The firmware writes CAP_ELEMENT and CAP_DELAY (D, 0 to 255), the host sets
+CAP_LENGTH (N, 1 to 16,384), and the firmware then writes CAP_START. A start
+is refused and counted while the observation FIFO is not released or while
+OBS_SELECT differs from CAP_ELEMENT, so that a capture never pairs one
+element's reference with another module's output. Otherwise the start takes
+N, the element and the observation select, which CAP_TAKEN shows, and is
+taken in dsp_clk at the element's next sample after the settle time has
+ended. That sample's index in the element's sample
 count, the count of SWAP_STAMP, is the start stamp n0 in CAP_STAMP. The
 reference buffer then takes the element's predistorter output of samples n0
 to n0 + N - 1 with its limiter and saturation flags, and the observation
 buffer takes the observation samples that arrive D to D + N - 1 sample periods
-after the start. A capture ends when both buffers hold N words. CAP_STATUS
+after the start. The sample period in which an observation sample counts
+depends on its arrival phase against the element's slot, which is constant
+between observation releases, so the correlator absorbs it as part of the
+loop delay. A capture ends when both buffers hold N words. CAP_STATUS
 records whether the element was muted or its PA enable was low at the start
 and at the end.
 
-A capture stops at once and is marked aborted by a reset of dsp_clk or
-obs_sclk, or by a loss of the observation FIFO release. A start written while
+A capture stops at once and is marked aborted by a reset of dsp_clk,
+obs_sclk or acc_clk, by a loss of the observation FIFO release or by the
+start of a settle time. A start written while
 a capture, the correlator or the accumulator is busy is refused and counted.
 
 The correlator and the accumulator read the buffers through their read ports
@@ -803,34 +924,190 @@ in acc_clk. A bus read of a buffer word is served in a cycle in which the
 accumulator does not read and returns the word as it is at that time. While
 the correlator runs, a read of a buffer word returns zero.
 
+The element's samples are its predistorter outputs, counted from 0 at the
+first output after every release of the modem FIFO. The predistorter passes
+every sample, so this count equals the count of SWAP_STAMP. The start sample
+is the first predistorter output of the element after the start has reached
+dsp_clk while the modem FIFO is released and obs_ready is high. An accepted
+start waits for that sample as long as it takes, and only a dsp or acc reset
+ends the wait. Observation samples are counted from the dsp_clk cycle after the start
+sample, and observation word k is sample D + k + 1 of that count, so with
+D = 0 word 0 is the first observation sample after the start.
+
+A reference word is written when the framer output of its sample arrives,
+with that output's limiter flag. The capture keeps the number of samples of
+every element that are between the predistorter output and the framer output,
+skips that many framer outputs of the element after the start and holds the
+captured samples in a FIFO of 32 until their framer outputs arrive. The
+framer latency must therefore stay below 64 dsp_clk cycles (47 in this
+build).
+
+A capture also aborts when the modem FIFO release is lost, because the
+sample count restarts. Loss of obs_ready and every change of obs_epoch count
+as a loss of the observation FIFO release. The muted and PA-off flags of the
+end are taken in the cycle in which the capture ends or aborts.
+
+Starts are decided in acc_clk, where the busy flags of the capture, the
+correlator and the accumulator are all present, so that a CAP_START and an
+ACC_START can never both be accepted. COR_START is refused by the same rule
+but is not counted. CAP_ELEMENT, CAP_DELAY and CAP_LENGTH are held in cpu_clk
+and copied to acc_clk with every CAP_START, together with OBS_SELECT as it
+stands when the start is written. The N of the last accepted CAP_START is the
+cap_length given to the accumulator and the N of the correlator, so it is
+constant while any of the three runs, and it is 16,384 after an acc reset.
+
+CAP_STATUS bits 0 to 2 and 4 to 9, CAP_STAMP and CAP_TAKEN are kept in
+acc_clk. An acc reset clears them and stops a running capture, which
+CAP_STATUS then shows as aborted. The refusal bit and count are
+kept in cpu_clk and are cleared at power-on only. While the dsp or the acc
+domain is in reset, the capture port acknowledges every one of its addresses
+at once, CAP_ELEMENT to CAP_LENGTH included. An access that has already been
+passed to acc_clk when a dsp reset begins is answered from acc_clk, with zero
+and without effect once acc_clk sees the reset, and only an acc reset makes
+the cpu_clk side give it up.
+
+Word k of a buffer is held at row ``k >> 4`` of block pair ``k & 15``, each
+pair being two EBRs of 1,024 x 18 for bits 35:18 and 17:0. The flags of words
+8j to 8j+7 share a row, so a flag window read takes one buffer read. The
+accumulator read port gives both words 2 acc_clk cycles after the cycle in
+which acc_rd_en and the addresses are presented. The accesses other than
+CAP_ELEMENT to CAP_LENGTH cross to acc_clk by four-phase request and
+acknowledge. A buffer read waits for the first acc_clk cycle in which
+acc_rd_en is low. The accumulator reads in one cycle of every 40, which
+leaves the acknowledge within 12 cpu_clk cycles, a back-to-back access
+waiting for the last acknowledge to fall included. The bound of 16 holds as
+long as acc_rd_en is low in at least one cycle of every four.
+
 Correlator
 ----------
 
 COR_START runs the correlation of the correlator section above over the
-buffers as they stand, with N taken from CAP_LENGTH. It takes at most
-``(N + 64)*17/6 + 200`` acc_clk cycles. COR_STATUS shows busy and done, and the
-result registers hold ``R(l)``, ``P(l)``, Ez, Ea, l*, q and the three
-usability conditions until the next COR_START.
+buffers as they stand, with the N of the last capture (CAP_TAKEN). It takes
+at most
+``12*N + 100`` acc_clk cycles (2.46 ms for N = 16,384). COR_STATUS shows busy
+and done, and the result registers hold ``R(l)``, ``P(l)``, Ez, Ea, l*, q and
+the three usability conditions until the next COR_START.
+
+A row k needs 68 real products for the 17 lags and 4 for the two energies.
+Six multipliers give them in 12 cycles, which sets the bound. The reduced
+samples z(k-8) to z(k+8) are held in a shift register, and one reference and
+one observation word are read per row. Each multiplier pair adds its two
+products into one of twelve running sums, so the real part is
+``zi*ai + zq*aq`` and the imaginary part ``zq*ai + zi*(-aq)``. After the rows
+the same six multipliers square ``R(l)`` in 13-bit pieces, one lag every two
+cycles, and form ``Ez*Ea`` for the test ``2*P(l*) >= Ez*Ea``, which equals the
+test with CORR_MIN.
+
+q is zero when l* is -8 or 8. Otherwise q is found by a restoring division
+of ``64*(Pp - Pm) + 65*c``, which is never negative, by ``2*c`` with 7
+quotient bits, less 32. This equals the floor division of the correlator
+section for every sign of ``Pp - Pm``. With N below 17 the sums are empty, and
+with N of 17 or 18 they run over rows 8 to N-9 as written. The model accepts
+only N above 18, so the firmware uses no shorter correlation. While the
+correlator runs, and until its first run after an acc reset, the result
+registers read zero.
 
 Accumulator
 -----------
 
 ACC_START clears the sums and accumulates the rows of the accumulator section
-above, with the read offset ACC_OFFSET (l*) and the scale ACC_SCALE_I and
-ACC_SCALE_Q. ACC_STATUS shows busy and done, and ACC_ROWS and ACC_EXCLUDED
+above, with the read offset ACC_OFFSET (l*), the scale ACC_SCALE_I and
+ACC_SCALE_Q and the N of the last capture (CAP_TAKEN). ACC_STATUS[31:16]
+counts acc_clk resets and accepted starts, so the firmware can tell that the
+sums changed while it read them. ACC_STATUS shows busy and done, and ACC_ROWS and ACC_EXCLUDED
 count the rows taken and left out. The Gram entries, the cross terms and E are
 read through the accumulator windows, each sum sign-extended to 64 bits and
 read as two words, the low word first. A read of these windows while the
 accumulator is busy returns zero.
+
+Accumulator pipeline
+--------------------
+
+The accumulator takes one row per frame of 40 acc_clk cycles. Its 16
+multipliers form four complex lanes, and each lane makes one update of a sum
+per cycle. A row needs 136 Gram and 16 cross updates, which fill 38 cycles.
+The frame is made of ten groups of four cycles, each of which pairs the
+regressors of one tap on the left with those of one tap on the right, in the
+order given in the following table.
+
+=======  ================  ===================================================
+Cycles   Taps              Updates
+=======  ================  ===================================================
+0-3      0 and 0           10 Gram and 4 cross updates of tap 0
+4-7      0 and 1           16 Gram updates
+8-11     0 and 2           16 Gram updates
+12-15    1 and 1           10 Gram and 4 cross updates of tap 1
+16-19    0 and 3           16 Gram updates
+20-23    2 and 2           10 Gram and 4 cross updates of tap 2
+24-27    1 and 2           16 Gram updates
+28-31    1 and 3           16 Gram updates
+32-35    3 and 3           10 Gram and 4 cross updates of tap 3
+36-39    2 and 3           16 Gram updates
+=======  ================  ===================================================
+
+In cycles 3, 15, 23 and 35 two lanes are free, and their eight multipliers
+compute the normalization, the squares, the cubes, the products by 43,691 and
+the regressors of the next observation samples. The magnitude is taken one
+bit per cycle. A sample passes through these steps in two frames, so row k
+is accumulated two frames after observation word k and reference word
+``k + l*`` are read. The read port is used once per frame, in its first
+cycle. E is accumulated on the first diagonal update of tap 0, whose two
+imaginary products are zero and compute ``|z|^2`` instead.
+
+The sums are held in five banks of 512 words, each word holding the real and
+imaginary parts in 46 bits each, in three EBRs per bank. The place of each
+sum is given in the following table, where ``base(j)`` is the sum of
+``ceil(n/5)`` over n = 1 to j.
+
+==========  ==================  ====================================
+Sum         Bank                Word
+==========  ==================  ====================================
+A(i, j)     ``(i + j) mod 5``   ``base(j) + floor(i/5)``, 0 to 441
+b(i)        ``2*i mod 5``       ``442 + floor(i/5)``
+==========  ==================  ====================================
+
+Every update of one cycle then goes to a different bank, whatever the
+segments of the row. Word 511 of every bank is never updated. A read through
+the windows reads the addressed word in its bank and word 511 in the others
+and takes the OR of the five. ACC_START first writes zero to all 512 words of
+every bank, which takes 512 cycles. A run then takes
+``512 + 40*(N - |l*| + 2) + 8`` acc_clk cycles from the accepted start, which
+is 655,960 cycles (8.20 ms at 80 MHz) for N = 16,384 and l* = 0. When
+``N - |l*|`` is 3 or less, the offset leaves no rows, and the run ends after
+the clearing with zero sums, ACC_ROWS and ACC_EXCLUDED at zero and done set.
+
+An update reads its word two cycles after its products enter the
+multipliers and writes the new sum three cycles after the read. A second
+update of the same sum issued within those three cycles would read the old
+sum and lose one of the two terms. In this schedule an entry is updated at
+most once per row, and always in the same group, because its taps fix the
+group. Two updates of one entry are therefore at least 37 cycles apart, and
+the hazard cannot arise, so no forwarding path is built. The closest case
+is a run of rows that fall in the same segments, where the same 152 entries
+are updated in every frame. A capture of equal observation samples drives
+it through the normal ports.
+
+ACC_OFFSET, ACC_SCALE_I and ACC_SCALE_Q are kept in cpu_clk and acknowledged
+in the next cycle. Every other access crosses to acc_clk by toggle request
+and acknowledge. The offset, the scale and N (CAP_LENGTH) are taken at the
+accepted start. They are read there without a further crossing, because no
+other bus access can change them while the start is outstanding. A window
+read takes 12 acc_clk cycles between the two synchronizers and is
+acknowledged within 15 cpu_clk cycles. A start that is refused sets
+ACC_STATUS[2], and an accepted start clears it. ACC_ROWS and ACC_EXCLUDED
+count during the run. The windows and ACC_E read zero while the accumulator
+is busy and after an acc_clk reset until the next run ends, because such a
+reset clears the results.
 
 Control CPU
 -----------
 
 The control CPU is an RV32IM core in machine mode without interrupts or
 control and status registers. It starts at address 0 after its reset. FENCE
-is executed as no operation. ECALL, EBREAK, an illegal instruction and a
-misaligned load, store or jump halt the core, and CPU_STATUS then gives the
-cause and the address of the instruction. Only a CPU reset restarts it. The
+is executed as no operation. ECALL, EBREAK, an illegal instruction, a
+misaligned load, store or jump, a load or store outside the memory map, a
+store to program memory and a fetch outside program memory halt the core,
+and CPU_STATUS then gives the cause and the address of the instruction. Only a CPU reset restarts it. The
 memory map of the CPU is given in the following table.
 
 =======================  ======  ==============================================
@@ -843,13 +1120,42 @@ Byte address             Size    Contents
 
 The program memory is loaded with the firmware image in the bitstream. A CPU
 reset clears neither memory. Loads and stores of bytes and halfwords to the
-register bus are halted as misaligned.
+register bus are halted as misaligned. So are a store to the program memory
+and a load or store outside the three ranges (cause 4). An instruction
+fetched from outside the program memory is illegal (cause 3). A jump, or a taken
+branch, to an address that is not a multiple of four halts at the jump
+(cause 5), and a branch that is not taken never halts. Every instruction
+before the halting one completes, and the halting one changes no register,
+memory or bus register.
+
+The core is pipelined in decode, execute and write-back. The cycles an
+instruction takes are given in the following table. A register bus access
+holds the core from its request to the acknowledge, and the request stays
+asserted until then.
+
+=====================================  ==========================================
+Instruction                            cpu_clk cycles
+=====================================  ==========================================
+ALU, LUI, AUIPC, store, FENCE          1
+Load from program or data memory       1, and 1 more if the next instruction
+                                       uses the result
+MUL, MULH, MULHSU, MULHU               1, and 1 more if the next instruction
+                                       uses the result
+Taken branch, JAL, JALR                2
+DIV, DIVU, REM, REMU                   18, or 2 with the operands and signedness
+                                       of the divide before
+Register bus load or store             2 + n, with the acknowledge n cycles
+                                       after the request
+=====================================  ==========================================
 
 The firmware keeps the B-spline coefficients, scale, gain and loop delay of
-every element in data memory with a checksum. After a CPU reset it checks the
-copy. With a good checksum it goes on from the copy. With a bad one it writes
-the table of its unity coefficients to the shadow bank of every element and
-swaps, because a table that cannot be read back must be assumed lost.
+every element in data memory. Each element's copy has its own checksum, and a
+header with the start count has another. After a CPU reset the firmware
+checks the header and every element's copy. An element whose copy is good
+goes on from it. For an element whose checksum is bad, the firmware writes the
+table of its unity coefficients to that element's shadow bank and swaps it,
+because a table that cannot be read back must be assumed lost. A bad header
+counts as a bad copy of every element.
 
 Firmware status
 ---------------
@@ -857,7 +1163,117 @@ Firmware status
 The firmware reports its progress in the firmware status registers, which are
 plain registers of the register bus that the firmware writes and the host
 reads. TIME counts cpu_clk cycles from power-on, so the host and the
-testbench can time a capture, a fit pass and a round over the elements.
+testbench can time a capture, an accumulation, a visit and a round over the
+elements.
+
+The firmware makes the decisions of the loop model step for step: the
+acquisition, the aligned capture with its repeats, the first scale, the
+solve, the checks and the scale update. A visit is the firmware's work on one
+element, from the select to the swap, and a round is one visit of each element
+in the order 0 to 3. The fit pass of the requirement is the accumulation
+within a visit. The
+firmware writes CAP_ELEMENT, CAP_DELAY, OBS_SELECT and OBS_PHASE but never
+CAP_LENGTH, which the host sets. The global words are given in the following
+table. Times are TIME values.
+
+=========  ============  ===================================================
+Address    Name          Contents
+=========  ============  ===================================================
+0x0500     FW_VERSION    firmware version, 0x00010000 in this release
+0x0501     FW_STATE      [1:0] element of the visit, [6:4] step (0 idle,
+                         1 select, 2 capture, 3 correlate, 4 accumulate,
+                         5 solve, 6 table write, 7 swap)
+0x0502     FW_ROUNDS     rounds completed since the last CPU reset
+0x0503     FW_VISITS     visits completed since the last CPU reset
+0x0504     ROUND_START   time at the start of the current round
+0x0505     ROUND_CYCLES  cycles of the last completed round
+0x0506     VISIT_START   time at the start of the current visit
+0x0507     VISIT_CYCLES  cycles of the last completed visit
+0x0508     FW_START      [0] every copy found good, [1] unity tables
+                         written, [2] a unity write was refused 100 times,
+                         [7:4] elements whose copy was bad, [31:16] starts
+                         counted in the copy
+0x0509     FW_FAULTS     [15:0] unexpected hardware events, [23:16] code
+                         of the last (1 capture time-out, 2 capture start
+                         refused, 3 correlator time-out, 4 accumulator
+                         time-out, 5 accumulator not done, 6 table write
+                         refused, 7 swap time-out, 8 capture of another
+                         element or select, 9 sums changed during the
+                         solve)
+=========  ============  ===================================================
+
+Every element has twelve words at 0x0510 + 12*e, given in the following
+table. They are rewritten at the end of each visit of the element, and the
+counts are kept in the element's copy across a CPU reset.
+
+======  =============  ======================================================
+Offset  Name           Contents
+======  =============  ======================================================
+0       FITS           fits swapped in
+1       FLAGS          outcome of the last visit: [0] skipped (muted or PA
+                       off), [1] capture failed (aborted, refused, timed
+                       out, or of another element or select), [2]
+                       acquisition failed, [3] capture not usable, [4]
+                       repeat limit reached, [5] fit refused by a check,
+                       [6] swapped, [7] table write or swap failed, [8]
+                       delay out of range, [9] scale clamped, [10] sums
+                       changed during the solve, [13:12] repeats in the
+                       visit, [19:16] solve status
+2       SKIPS          [15:0] skipped visits, [31:16] failed acquisitions
+3       REFUSALS       [15:0] refused fits, [31:16] unusable captures
+4       REPEATS        [15:0] visits that reached the repeat limit,
+                       [31:16] repeated captures
+5       GAIN_RE        real part of g of the last solve, Q2.16
+6       GAIN_IM        imaginary part of g of the last solve, Q2.16
+7       RESIDUAL       relative residual of the last solve, Q0.16
+8       DELAY          [7:0] D, [13:8] f, [16] delay known, [17] scale
+                       known, [28:24] l* of the last accumulated capture
+9       SWAP_TIME      time at which the last swap was applied
+10      CAPTURE_START  time of the last CAP_START write
+11      CAPTURE_END    time at which the last capture was seen finished
+======  =============  ======================================================
+
+The firmware follows these rules where the loop model has no counterpart:
+
+* An element that STATUS shows muted, or whose PA enable is off, is skipped
+  before the observation is selected. An element that CAP_STATUS shows muted
+  or with its PA off at the start or the end of a capture is skipped at once.
+* CAP_STATUS must show busy, or the refused start, from the first read after
+  the acknowledge of CAP_START until the capture ends, and the same holds for
+  COR_STATUS and ACC_STATUS after their starts. The firmware takes the first
+  read without busy as the end.
+* After a capture has ended, CAP_TAKEN must show the element of the visit as
+  both the element and the observation select. A refused start, or another
+  element or select, ends the visit as a failed capture, so a host write of
+  OBS_SELECT or CAP_ELEMENT between the firmware's writes and CAP_START never
+  leads to a fit.
+* A capture or an accumulation that has not ended after 250,000 or 1,000,000
+  cpu_clk cycles ends the visit as failed. A bank that has not followed its
+  request within 50,000 cycles does too.
+* A correlation that has not ended after ``10*N + 2000`` cpu_clk cycles, with
+  N from CAP_TAKEN, ends the visit as failed. The correlator bound of
+  ``12*N + 100`` acc_clk cycles is ``7.5*N + 63`` cpu_clk cycles, so the
+  time-out is 165,840 cycles against 122,943 at N = 16,384, and never less
+  than 1.3 times the bound.
+* ACC_STATUS[31:16] is taken from the read that ends the accumulation and read
+  again after the solve. A fit whose count has changed, or whose second read
+  shows busy, read sums that a start or an acc reset cleared or tore, and it
+  is discarded without a table write.
+* A retune or a decrease by l* that leaves D outside 0 to 255 ends the visit
+  and makes the delay unknown, so the next visit acquires again.
+* The drive limit of the solve is the element's LIMIT register, read at the
+  solve and capped at 20,000.
+* Table writes go to the element's shadow bank only after its applied bank
+  equals its requested bank. A write counted as refused in TBL_STATUS ends
+  the visit without a swap.
+* An element's copy is updated in place during its visit, and its checksum
+  is written at the end of the visit. A CPU reset in between therefore finds
+  that element's checksum bad and restores its unity table, which is always
+  safe, while the other elements go on from their copies.
+* The unity table (all 16 segments of every tap) is written to the shadow
+  bank of each element whose copy is bad, retried for a refused write every
+  50,000 cycles up to 100 times, and then those banks are swapped with one
+  BANK_REQ write.
 
 Test signal, PA models and measures
 ===================================
@@ -881,16 +1297,24 @@ because the bare truncated pulse leaks about -56 dB into the adjacent channel.
 At 125/8 samples per symbol the pulse is evaluated at every sample time
 directly. The sum is scaled to the requested rms level, in dB relative to a
 magnitude of 32,768, and I and Q are rounded half up and saturated to 16 bits.
-The normal level is -16 dBFS and the low level -26 dBFS. The peak-to-average
-power ratio is given in the following table.
+The normal level is -16 dBFS and the low level -26 dBFS.
 
-==========================================  ================
-Record                                      PAPR
-==========================================  ================
-16,384 samples, seeds 0 to 7                7.0 to 7.7 dB
-2^20 samples                                8.3 dB
-2^20 samples, exceeded by 0.01 %            7.2 dB
-==========================================  ================
+In the normal arrangement (equal) the three carriers have equal power. The
+second arrangement (unequal) keeps the grid and sets the carrier at +5 MHz
+6 dB below the other two, as a gateway does when that carrier serves
+terminals that need less power on their link. The ACPR of the measures is
+then taken against the weaker carrier on the upper side. The carrier
+amplitudes are scaled by ``10^(P/20)`` for a carrier power P in dB before the
+sum, and the random numbers are drawn in the same order in both arrangements.
+The peak-to-average power ratio is given in the following table.
+
+==========================================  ==============  ==============
+Record                                      PAPR, equal     PAPR, unequal
+==========================================  ==============  ==============
+16,384 samples, seeds 0 to 7                7.0 to 7.7 dB   6.6 to 7.6 dB
+2^20 samples                                8.3 dB          7.9 dB
+2^20 samples, exceeded by 0.01 %            7.2 dB          7.0 dB
+==========================================  ==============  ==============
 
 PA models
 ---------
@@ -966,8 +1390,8 @@ Targets
 -------
 
 A closed-loop run starts from the unity table and counts a module as settled
-from its tenth fit on. The targets that the runs check are given in the
-following table.
+from its tenth fit on, and LIMIT is 20,000 unless a run names another value.
+The targets that the runs check are given in the following table.
 
 =====================================  ============================================
 Run                                    Target
@@ -979,6 +1403,7 @@ Every module, 24 fits at -16 dBFS      settled NMSE of -40 dB or better, ACPR of
                                        degrees from fit to fit
 Every module, 100 fits at -16 dBFS     as for 24 fits, and no table coefficient
                                        clamped
+Every module, 100 fits, LIMIT 32,767   as for 100 fits
 Low traffic                            12 fits at -16 dBFS, 40 at -26 dBFS, then
                                        -40 dB again within 20 fits at -16 dBFS
 Limit below the expanded peaks         LIMIT of 16,000, 24 fits, largest

@@ -4,8 +4,8 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import csv
-import multiprocessing
 import os
 import pathlib
 import sys
@@ -20,9 +20,9 @@ import numpy as np  # noqa: E402
 MODEL = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(MODEL))
 
-from dpd import loop  # noqa: E402
+from dpd import loop, signal  # noqa: E402
 
-SCENARIOS      = ("converge", "long", "low-traffic", "limit", "scale-offset", "noise")
+SCENARIOS      = ("converge", "long", "ceiling", "low-traffic", "limit", "scale-offset", "noise")
 SETTLED        = 10
 NMSE_TARGET    = -40.0
 ACPR_GAIN      = 15.0
@@ -31,6 +31,7 @@ PHASE_STEP     = 0.5
 LOW_FITS       = 40
 RETURN_FITS    = 20
 LIMIT_LOW      = 16000
+LIMIT_CEILING  = 32767
 OFFSET         = 1.02
 OFFSET_FITS    = 240
 MEASURE_EVERY  = 20
@@ -60,35 +61,42 @@ def step(run, element, scenario, stage, level=loop.NORMAL_DBFS, measure=True):
 # Scenarios
 # ----------------------------------------------------------------------------
 
-def converge(module, fits, length, seed):
-    run = loop.Loop(modules=(module,), length=length, seed=seed)
-    element = run.elements[0]
+def single(module, length, seed, arrangement, limit):
+    run = loop.Loop(modules=(module,), length=length, seed=seed, arrangement=arrangement)
+    run.elements[0].limit = limit
+    return run, run.elements[0]
+
+
+def converge(module, fits, length, seed, arrangement, limit):
+    run, element = single(module, length, seed, arrangement, limit)
     return [step(run, element, "converge", "normal") for _ in range(fits)]
 
 
-def long_run(module, fits, length, seed):
-    return [dict(record, scenario="long") for record in converge(module, LONG_FITS, length, seed)]
+def long_run(module, fits, length, seed, arrangement, limit):
+    records = converge(module, LONG_FITS, length, seed, arrangement, limit)
+    return [dict(record, scenario="long") for record in records]
 
 
-def low_traffic(module, fits, length, seed):
-    run = loop.Loop(modules=(module,), length=length, seed=seed)
-    element = run.elements[0]
+def ceiling(module, fits, length, seed, arrangement, limit):
+    records = converge(module, LONG_FITS, length, seed, arrangement, LIMIT_CEILING)
+    return [dict(record, scenario="ceiling") for record in records]
+
+
+def low_traffic(module, fits, length, seed, arrangement, limit):
+    run, element = single(module, length, seed, arrangement, limit)
     records = [step(run, element, "low-traffic", "normal") for _ in range(fits // 2)]
     records += [step(run, element, "low-traffic", "low", loop.LOW_DBFS) for _ in range(LOW_FITS)]
     records += [step(run, element, "low-traffic", "return") for _ in range(RETURN_FITS)]
     return records
 
 
-def limit(module, fits, length, seed):
-    run = loop.Loop(modules=(module,), length=length, seed=seed)
-    element = run.elements[0]
-    element.limit = LIMIT_LOW
+def limited(module, fits, length, seed, arrangement, limit):
+    run, element = single(module, length, seed, arrangement, LIMIT_LOW)
     return [step(run, element, "limit", "limited") for _ in range(fits)]
 
 
-def scale_offset(module, fits, length, seed):
-    run = loop.Loop(modules=(module,), length=length, seed=seed)
-    element = run.elements[0]
+def scale_offset(module, fits, length, seed, arrangement, limit):
+    run, element = single(module, length, seed, arrangement, limit)
     records = [step(run, element, "scale-offset", "normal") for _ in range(fits // 2)]
 
     # Observation scale off by 2 %, then low traffic
@@ -108,8 +116,10 @@ def scale_offset(module, fits, length, seed):
     return records
 
 
-def noise(module, fits, length, seed):
-    run = loop.Loop(modules=(0, 1, 2, 3), length=length, seed=seed)
+def noise(module, fits, length, seed, arrangement, limit):
+    run = loop.Loop(modules=(0, 1, 2, 3), length=length, seed=seed, arrangement=arrangement)
+    for element in run.elements:
+        element.limit = limit
     records = []
     for stage, rounds in (("normal", fits // 2), ("noise", 4), ("return", fits // 2)):
         for _ in range(rounds):
@@ -119,8 +129,8 @@ def noise(module, fits, length, seed):
     return records
 
 
-RUNNERS = {"converge": converge, "long": long_run, "low-traffic": low_traffic, "limit": limit,
-           "scale-offset": scale_offset, "noise": noise}
+RUNNERS = {"converge": converge, "long": long_run, "ceiling": ceiling, "low-traffic": low_traffic,
+           "limit": limited, "scale-offset": scale_offset, "noise": noise}
 
 
 # ----------------------------------------------------------------------------
@@ -157,7 +167,7 @@ def evaluate(scenario, module, records):
     if scenario == "converge":
         return check_settled(settled(records, "normal"), label)
 
-    if scenario == "long":
+    if scenario in ("long", "ceiling"):
         clamped = sum(r.get("clamped", 0) for r in records)
         return check_settled(settled(records, "normal"), label) + [
             (f"{label} clamped table coefficients", clamped, 0, clamped == 0)]
@@ -213,9 +223,9 @@ def evaluate(scenario, module, records):
 # ----------------------------------------------------------------------------
 
 def task(arguments):
-    scenario, module, fits, length, seed = arguments
+    scenario, module = arguments[:2]
     start = time.time()
-    records = RUNNERS[scenario](module, fits, length, seed)
+    records = RUNNERS[scenario](*arguments[1:])
     return scenario, module, records, time.time() - start
 
 
@@ -235,7 +245,11 @@ def main():
     parser.add_argument("--modules", type=int, nargs="+", default=[0, 1, 2, 3])
     parser.add_argument("--fits", type=int, default=24)
     parser.add_argument("--length", type=int, default=16384)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=1, help="traffic and receiver noise seed")
+    parser.add_argument("--arrangement", choices=sorted(signal.ARRANGEMENTS), default="equal",
+                        help="carrier powers of the test signal")
+    parser.add_argument("--limit", type=int, default=loop.OPERATING_LIMIT,
+                        help="LIMIT of every run but limit and ceiling")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--out", default=str(MODEL.parent / "runs" / "model-loop"))
     options = parser.parse_args()
@@ -246,12 +260,14 @@ def main():
     tasks = []
     for scenario in scenarios:
         modules = [0] if scenario == "noise" else options.modules
-        tasks += [(scenario, module, options.fits, options.length, options.seed) for module in modules]
+        tasks += [(scenario, module, options.fits, options.length, options.seed, options.arrangement,
+                   options.limit) for module in modules]
 
     out = pathlib.Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
-    with multiprocessing.Pool(min(options.jobs, len(tasks))) as pool:
-        results = pool.map(task, tasks)
+    # A worker that dies raises BrokenProcessPool here instead of hanging the run
+    with concurrent.futures.ProcessPoolExecutor(min(options.jobs, len(tasks))) as pool:
+        results = list(pool.map(task, tasks))
 
     failed = 0
     by_scenario = {}

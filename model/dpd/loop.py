@@ -22,6 +22,7 @@ LOW_MAGNITUDE = 4096
 
 # Largest DAC magnitude the PA models hold for, |u| = 1.4 at the drive of 2.3
 OPERATING_LIMIT = 20000
+DRIVE_MAX       = 20000
 
 # Loop delay in samples, receiver gain in ADC codes per DAC code, noise in codes rms
 CHANNELS = (
@@ -105,15 +106,17 @@ class Element:
 
 class Loop:
 
-    def __init__(self, modules=(0, 1, 2, 3), length=16384, seed=1):
+    def __init__(self, modules=(0, 1, 2, 3), length=16384, seed=1, arrangement="equal"):
         self.elements = [Element(index, module, length, seed) for index, module in enumerate(modules)]
         self.seed = seed
+        self.arrangement = arrangement
         self.blocks = 0
         self.length = length
 
     def traffic(self, level):
         self.blocks += 1
-        return three_carrier(self.length + PRE + POST, self.seed * 1000003 + self.blocks, level)
+        return three_carrier(self.length + PRE + POST, self.seed * 1000003 + self.blocks, level,
+                             self.arrangement)
 
     # ------------------------------------------------------------------------
     # Capture with alignment
@@ -176,7 +179,8 @@ class Loop:
 
         sums = accumulate.accumulate(reference, observation, found["lag"], *element.scale)
         result = solver.solve(sums["gram_re"], sums["gram_im"], sums["cross_re"], sums["cross_im"],
-                              sums["ref_energy"], element.spline_re, element.spline_im)
+                              sums["ref_energy"], element.spline_re, element.spline_im,
+                              drive_limit=min(element.limit, framer.LIMIT_CEILING, DRIVE_MAX))
         record.update(rows=sums["rows"], excluded=sums["excluded"], held=int(result["held"].sum()),
                       held_mask=result["held"],
                       gain_re=result["gain"][0], gain_im=result["gain"][1], residual=result["residual"],

@@ -12,6 +12,12 @@ FILTER_HALF_SPAN = 12
 KAISER_BETA = 6.0
 FULL_SCALE = 32768.0
 
+# Carrier powers in dB, in the order of CARRIERS_HZ
+ARRANGEMENTS = {
+    "equal":   (0.0, 0.0, 0.0),
+    "unequal": (0.0, 0.0, -6.0),
+}
+
 
 def rrc(t, beta=ROLLOFF):
     t = np.asarray(t, dtype=np.float64)
@@ -57,19 +63,19 @@ def shaping_pulse(t):
     return rrc(t) * np.i0(KAISER_BETA * taper) / np.i0(KAISER_BETA)
 
 
-def three_carrier_float(n, seed):
+def three_carrier_float(n, seed, arrangement="equal"):
     rng = np.random.default_rng(seed)
     sample = np.arange(n)
     total = np.zeros(n, dtype=np.complex128)
-    for frequency in CARRIERS_HZ:
+    for frequency, power_db in zip(CARRIERS_HZ, ARRANGEMENTS[arrangement]):
         phase = rng.uniform(0.0, 2.0 * np.pi)
         rotation = np.exp(1j * (2.0 * np.pi * frequency / SAMPLE_RATE * sample + phase))
-        total += qpsk_carrier(n, rng) * rotation
+        total += qpsk_carrier(n, rng) * rotation * 10.0 ** (power_db / 20.0)
     return total
 
 
-def three_carrier(n, seed, rms_dbfs):
-    x = three_carrier_float(n, seed)
+def three_carrier(n, seed, rms_dbfs, arrangement="equal"):
+    x = three_carrier_float(n, seed, arrangement)
     target = FULL_SCALE * 10.0 ** (rms_dbfs / 20.0)
     x *= target / np.sqrt(np.mean(np.abs(x) ** 2))
     i = np.clip(np.floor(x.real + 0.5), -32768, 32767).astype(np.int64)

@@ -52,6 +52,7 @@ MU            = 32768
 NU            = 32768
 LAMBDA_SHIFT  = 10
 HOLD_SHIFT    = 15
+KNOT_MAX      = 33423360
 
 NO_DATA       = 0x01
 NOT_DEFINITE  = 0x02
@@ -63,7 +64,8 @@ _firmware = None
 
 class Config(ctypes.Structure):
     _fields_ = [("mu", ctypes.c_int32), ("nu", ctypes.c_int32),
-                ("lambda_shift", ctypes.c_int32), ("hold_shift", ctypes.c_int32)]
+                ("lambda_shift", ctypes.c_int32), ("hold_shift", ctypes.c_int32),
+                ("drive_limit", ctypes.c_int32)]
 
 
 class Result(ctypes.Structure):
@@ -103,13 +105,13 @@ def interleave(re, im, dtype):
 
 
 def solve(gram_re, gram_im, cross_re, cross_im, ref_energy, coef_re, coef_im,
-          mu=MU, nu=NU, lambda_shift=LAMBDA_SHIFT, hold_shift=HOLD_SHIFT):
+          mu=MU, nu=NU, lambda_shift=LAMBDA_SHIFT, hold_shift=HOLD_SHIFT, drive_limit=0):
     gram = interleave(gram_re, gram_im, np.int64)
     cross = interleave(cross_re, cross_im, np.int64)
     coef = interleave(coef_re, coef_im, np.int32)
     if gram.size != 2 * PACKED or cross.size != 2 * UNKNOWNS or coef.size != 2 * UNKNOWNS:
         raise ValueError("Gram, cross terms or coefficients have the wrong size")
-    config = Config(mu, nu, lambda_shift, hold_shift)
+    config = Config(mu, nu, lambda_shift, hold_shift, drive_limit)
     result = Result()
     work = Workspace()
     firmware().dpd_solve(gram, cross, int(ref_energy), ctypes.byref(config), coef,

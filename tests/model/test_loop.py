@@ -5,10 +5,26 @@
 import numpy as np
 import pytest
 
-from dpd import accumulate, capture, correlate, observe, signal, solver
+from dpd import accumulate, capture, correlate, metrics, observe, signal, solver
 from dpd.loop import Loop
 
 Q24 = 1 << 24
+
+
+# ----------------------------------------------------------------------------
+# Test signal
+# ----------------------------------------------------------------------------
+
+def test_arrangements():
+    equal = signal.three_carrier(4096, 4, -16.0)
+    assert all(np.array_equal(a, b) for a, b in zip(equal, signal.three_carrier(4096, 4, -16.0, "equal")))
+
+    # Upper carrier 6 dB below the other two
+    i, q = signal.three_carrier(16384, 4, -16.0, "unequal")
+    frequency, psd = metrics.welch_psd(i + 1j * q)
+    power = [metrics.band_power(frequency, psd, offset) for offset in signal.CARRIERS_HZ]
+    assert abs(10.0 * np.log10(power[0] / power[1])) < 0.5
+    assert abs(10.0 * np.log10(power[2] / power[1]) + 6.0) < 0.5
 
 
 # ----------------------------------------------------------------------------
@@ -204,6 +220,49 @@ def test_solver_without_data():
     result = one_unknown(0, 0, 0)
     assert result["status"] == solver.NO_DATA
     assert result["fitted"] == 0
+
+
+def weak_knot_case(target, drive_limit):
+    # Knots 0 and 1 of tap 0 set the loading of 2^20, knot 5 of tap 0 and its
+    # tap-1 partner are fitted with 2^19 each, so both are weak
+    gram_re = np.zeros(solver.PACKED, dtype=np.int64)
+    cross_re = np.zeros(solver.UNKNOWNS, dtype=np.int64)
+    for unknown, diagonal, aim in ((0, 1 << 30, 1.0), (1, 1 << 30, target), (5, 1 << 19, 3.0),
+                                   (21, 1 << 19, 4.0)):
+        gram_re[accumulate.packed_index(unknown, unknown)] = diagonal
+        cross_re[unknown] = int(aim * diagonal)
+    coef_re = np.zeros(solver.UNKNOWNS, dtype=np.int64)
+    coef_re[:16] = Q24
+    zeros = np.zeros(solver.UNKNOWNS, dtype=np.int64)
+    return solver.solve(gram_re, np.zeros_like(gram_re), cross_re, zeros, 10 << 30, coef_re, zeros,
+                        drive_limit=drive_limit)
+
+
+def test_solver_bounds_weak_knots():
+    # Knot 5 steps to 1 + (2/3) / 2, above 20,000 / 16,384 at its centre
+    result = weak_knot_case(1.0, 20000)
+    assert result["status"] == 0 and result["fitted"] == 4
+    assert result["coef_re"][5] == 20000 * Q24 // 16384
+    assert abs(result["full_re"][5] - Q24 * 5 / 3) <= 16
+
+    # Partner steps to 2/3 and gets what tap 0 leaves of 20,000 / 12,288
+    assert result["coef_re"][21] == 20000 * Q24 // 12288 - 20000 * Q24 // 16384
+
+    # Held knots keep their value above their own bound
+    assert np.all(result["coef_re"][6:16] == Q24)
+    assert result["coef_re"][1] == Q24
+
+    # No drive limit leaves the weak knots to their steps
+    free = weak_knot_case(1.0, 0)
+    assert abs(free["coef_re"][5] - Q24 * 4 / 3) <= 16
+    assert abs(free["coef_re"][21] - Q24 * 2 / 3) <= 16
+
+
+def test_solver_bounds_every_knot_to_table_range():
+    # Knot 1 steps from 1 to about 2, beyond 1.9921875, the largest knot
+    result = weak_knot_case(3.0, 0)
+    assert result["coef_re"][1] == solver.KNOT_MAX == (1 << 25) - (1 << 17)
+    assert result["full_re"][1] > solver.KNOT_MAX
 
 
 def test_update_scale():

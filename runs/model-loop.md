@@ -1,5 +1,8 @@
 # Adaptation Loop Model Runs
 
+Sections 1 to 6 record the loop before the bound on the weak knots, and
+section 7 records the bound and its runs.
+
 ## 1. Runs
 
 The bit-exact loop model ran from the unity table on all four PA modules with
@@ -213,3 +216,198 @@ One traffic seed was used. The CPU timing and the sample stamps of swaps and
 capture starts are not modelled, so every swap takes effect at the next block.
 Attempt 1 of section 5 ran only the 24-fit and LIMIT 16,000 runs, and attempt
 3 only the 100-fit and LIMIT 16,000 runs. Attempt 2 ran the full set.
+
+## 7. Bound on the weak knots
+
+Sections 1 to 6 record the loop before this change. The solver now bounds
+the weak B-spline coefficients, as given in the cancrinite-dpd Linearizer
+Specification, section "Adaptation loop", subsection "Solver" (step 7, and
+KNOT_MAX and DRIVE_MAX in "Loop constants"). The table format, the spline
+conversion and the RTL are unchanged.
+
+### 7.1 Cause
+
+The least-squares value of coefficient 5 of tap 0 was computed in double
+precision from the Gram matrix and cross terms of every fit, with the held
+coefficients at their values. From its first fitted capture it was 3.1 to 3.2
+on module 0, 4.2 on module 1 and 4.8 on module 3. Replacing the held
+coefficient 6 above it by a flat (``P6 = P5``) or natural (``P6 = 2*P5 - P4``)
+continuation left these values unchanged to two decimals, because the traffic
+gives coefficient 6 almost no weight. The value is set by the samples at the
+top of the traffic, where the inverse of a module close to saturation is
+steep, and a knot centred at a magnitude of 16,384 extrapolates that slope.
+The table above the traffic therefore asks for gains of 2 to 3, which the
+Q2.16 range cannot hold and which the loading lets the loop approach only
+slowly.
+
+With LIMIT at 32,767 nothing stops that gain from reaching the module. The
+static curves of the models were computed for a constant drive and referred
+to the small-signal gain. Module 0 gives 11,073 at a drive of 16,000, 12,566 at 20,000 and 36,594 at 27,000, so
+a peak driven past about 22,000 comes out far above its target. A rerun of
+the unchanged loop at LIMIT 32,767 for 45 fits reproduced the collapse: -27.9
+dB at fit 32 on module 0 (drive 27,332), -32.1 dB at fit 30 on module 1 and
+-38.4 dB at fit 29 on module 3, all on the blocks with the highest input
+peaks.
+
+### 7.2 Design
+
+Every new coefficient is bounded in magnitude by KNOT_MAX (1.9921875), so no
+run of knots converts to a table coefficient outside Q2.16. A weak
+coefficient, fitted but with its diagonal below the loading, is bounded
+further by the drive limit ``D = min(LIMIT, DRIVE_MAX)``. Coefficient j of
+tap 0 may ask for at most the gain that takes its centre magnitude
+``4096*(j - 1)`` to D. The weak coefficients j of all four taps together share
+the gain at ``4096*(j - 2)`` in tap order, tap 0 first. Held coefficients are
+never weak and keep their values unless they exceed KNOT_MAX, so the
+scale-offset case is unaffected.
+
+The bound is on the coefficient rather than on the table, because the
+coefficient itself is what drifts, and the fit must see the table that the
+predistorter holds. DRIVE_MAX (20,000, the drive limit of the modules) is
+needed because with LIMIT above it the limiter no longer clips the expanded
+peaks. The shared budget is needed because, once tap 0 is bounded, the
+nearly collinear memory-tap coefficients take over the approach. In the trial
+with a separate bound on every tap (row 3 of the table below), coefficient 5
+of tap 1 on module 1 grew from 0.16 at fit 10 to 1.06 at fit 91, and the peak
+of fit 92 reached a drive of 23,521 at LIMIT 32,767.
+
+### 7.3 Designs tried
+
+Every design was run on seed 1 with the equal carriers. The designs that were
+tried, with the figure that decided each, are given in the following table.
+
+| Design | Runs | Deciding figure | Verdict |
+|---|---|---|---|
+| 1. Every knot bounded by LIMIT at its centre | 50 fits, LIMIT 20,000, module 3 | coefficient 4 bounded at 1.63, settled ACPR gain 13.6 to 15.4 dB, worst NMSE -39.5 dB | fails NMSE, ACPR |
+| 2. Every knot bounded by LIMIT at ``4096*(j - 1.5)``, and KNOT_MAX | 100 fits, LIMIT 32,767 | NMSE -29.6, -32.1, -37.2 dB on modules 0, 1, 3; LIMIT 16,000 unequal carriers, module 2: growth 1.034 | fails NMSE, ACPR, growth |
+| 3. Weak knots, each tap alone, centre, D | full set | ceiling module 1 -39.2 dB at fit 92, memory-tap drift | fails NMSE |
+| 4. Weak knots, taps together, centre, D | 100 fits, modules 0, 1, 3 | ACPR gain of module 0 14.2 dB (scaled together), 14.5 dB (tap 0 first) | fails ACPR |
+| 5. As 4, budget at ``4096*(j - 1.5)``, tap 0 at centre | 100 fits, modules 0, 1, 3 | ACPR gain of module 0 14.9 dB | fails ACPR |
+| 6. As 5, budget at ``4096*(j - 2)`` (this design) | every run below | every target met | kept |
+
+Design 2 showed that a bound set by LIMIT alone cannot prevent the collapse,
+and design 1 that bounding the well excited coefficient 4 costs ACPR. Designs
+3 to 6 differ only in how much gain the memory taps may add at a peak, which
+trades the ACPR gain of module 0 at LIMIT 20,000 against the drive of the
+highest peaks at LIMIT 32,767.
+
+### 7.4 Runs
+
+The commands were the following, with the build folder in DPD_BUILD.
+
+```
+python3 model/run_loop.py --all --jobs 8
+python3 model/run_loop.py --scenario converge --scenario long --scenario ceiling \
+    --scenario limit --arrangement ARRANGEMENT --seed SEED --jobs 8 --out runs/model-loop/ARRANGEMENT-seedSEED
+python3 model/run_loop.py --scenario low-traffic --scenario scale-offset --scenario noise \
+    --arrangement ARRANGEMENT --seed SEED --jobs 8 --out runs/model-loop/ARRANGEMENT-seedSEED
+python3 model/make_fitted_tables.py --check
+python3 -m pytest -q tests/model
+```
+
+The second command ran for the equal carriers with seeds 2 and 3 and for the
+unequal carriers with seeds 1 to 3. The low-traffic, scale-offset and noise
+runs were repeated with seed 2 on the equal carriers and seed 1 on the
+unequal carriers, and all of them passed. The full set took 6 min 24 s, each
+convergence set 2 min 22 s to 3 min 0 s and each repeat of the other runs
+3 min 40 s to 5 min 11 s, on eight processes. The new scenario
+``ceiling`` is the 100-fit run at LIMIT 32,767. The per-fit figures of seed 1
+with the equal carriers replace the earlier files in `runs/model-loop/`
+(the figures of sections 1 to 6 remain in the repository history), and those
+of the other sets are in the subfolders named by arrangement and seed. The
+full set and four of the five other sets ended with no failed check, for
+example the following lines from the full set.
+
+```
+ceiling       module 1: 100 fits in 131 s
+  PASS  ceiling module 1 worst NMSE dB                     -42.134  limit -40.0
+  PASS  ceiling module 1 least ACPR gain dB                 18.111  limit 15.0
+  PASS  ceiling module 1 clamped table coefficients          0.000  limit 0
+limit         module 0: 24 fits in 27 s
+  PASS  limit module 0 coefficient growth ratio              1.005  limit 1.02
+PASSED: 0 target checks failed
+```
+
+The model tests passed (126 tests in 5.1 s). The two new solver tests,
+`test_solver_bounds_weak_knots` and
+`test_solver_bounds_every_knot_to_table_range`, were also run against the
+earlier `csrc/solver.c` and failed as intended, with coefficient 5 at
+22,369,624 instead of the bound 20,480,000 and coefficient 1 at 33,538,064
+instead of KNOT_MAX.
+
+The figures before and after the change, on seed 1 with the equal carriers,
+are given in the following table. Before is the record of sections 2 and 3
+and the rerun at LIMIT 32,767 of section 7.1 (45 fits).
+
+| Figure, modules 0 / 1 / 2 / 3 | Before | After |
+|---|---|---|
+| Worst settled NMSE, 24 fits (dB) | -44.0 / -43.4 / -47.1 / -43.3 | -43.6 / -43.2 / -47.1 / -43.0 |
+| Least ACPR gain, 24 fits (dB) | 16.5 / 18.5 / 22.1 / 19.8 | 16.3 / 18.5 / 22.1 / 19.6 |
+| Worst settled NMSE, 100 fits (dB) | -44.0 / -43.4 / -46.8 / -42.8 | -43.0 / -42.5 / -46.6 / -41.9 |
+| Least ACPR gain, 100 fits (dB) | 16.5 / 18.5 / 21.3 / 18.5 | 15.3 / 17.7 / 19.9 / 17.8 |
+| Clamped table coefficients, 100 fits | 77 / 49 / 0 / 84 | 0 / 0 / 0 / 0 |
+| Growth, LIMIT 16,000 | 1.26 / 1.07 / 1.20 / 1.01 | 1.005 / 1.003 / 1.000 / 1.009 |
+| Worst settled NMSE, LIMIT 32,767 (dB) | -27.9 / -32.1 / not run / -38.4 | -43.1 / -42.1 / -46.6 / -42.3 |
+| Least ACPR gain, LIMIT 32,767 (dB) | 0.7 / 6.6 / not run / 13.8 | 15.3 / 18.1 / 19.9 / 17.1 |
+
+The bound costs 0.7 to 1.4 dB of the least ACPR gain over 100 fits at LIMIT
+20,000, because the highest peaks are driven less hard before the limiter.
+Module 0 keeps 0.3 dB over the target there.
+
+The worst figure of every target over the six sets (equal carriers with seeds
+1 to 3, unequal carriers with seeds 1 to 3) is given in the following table.
+Growth is the largest coefficient of fits 10 to 23 of the LIMIT 16,000 run
+over that of fit 10. Clamped counts table coefficients over the 100-fit runs
+at LIMIT 20,000 and 32,767 and the LIMIT 16,000 run.
+
+| Module | Worst settled NMSE (dB) | Least ACPR gain (dB) | Largest power step (dB) | Largest phase step (deg) | Clamped | Growth | Power spread, LIMIT 16,000 (dB) |
+|---|---|---|---|---|---|---|---|
+| 0 | -42.6 (equal, seed 3) | **13.9** (unequal, seed 3) | 0.015 | 0.24 | 0 | 1.008 | 0.027 |
+| 1 | -42.1 (equal, seed 1) | 17.4 (unequal, seed 3) | 0.023 | 0.14 | 0 | 1.008 | 0.030 |
+| 2 | -46.6 (equal, seed 1) | 19.9 (equal, seed 1) | 0.011 | 0.31 | 0 | 1.000 | 0.017 |
+| 3 | -41.9 (equal, seed 1) | 16.4 (unequal, seed 1) | 0.013 | 0.12 | 0 | 1.014 | 0.028 |
+
+One target is missed. On the unequal carriers with seed 3, module 0 reached
+an ACPR gain of only 13.9 dB at fit 11 (the upper side, 43.8 dBc against
+29.9 dBc without DPD), in the 24-fit, 100-fit and LIMIT 32,767 runs alike,
+which share their first 24 blocks. That block has the highest predistorter
+peak of fits 4 to 14 (16,428), and the upper side measures the carrier that
+is 6 dB weaker. The same 24 fits with the weak bound turned off (drive limit
+0) gave the same 13.9 dB at fit 11, so the bound does not cause the miss.
+Module 0 is then still settling, and every later fit of the three runs is at
+15.3 dB or better. With the equal carriers and seed 3, module 0 reached 15.0001 dB
+at fit 11 (15.10 dB with the bound turned off), so module 0 has no margin on
+the ACPR target in the first settled fits.
+
+The other runs of the full set gave the following figures. After the low
+traffic, the first normal fit measured -37.4, -38.4, -36.8 and -40.2 dB on
+modules 0 to 3 and every later fit -41.2 dB or better. In the scale-offset
+run, 48 coefficients were held in every low fit and ended unchanged, and the
+last three fits on return were at -43.8 dB or better. Element 1 observing
+noise was never swapped, the other three were swapped in every round, and
+all four were at -43.2 dB or better in the last three rounds.
+
+### 7.5 Not run and weak points
+
+The low-traffic, scale-offset and noise runs were not made on seed 3 or on
+seeds 2 and 3 of the unequal carriers, and no run was longer than 100 fits. The firmware sources
+were compiled for RV32IM (gcc, -Os) without linking, and the solver grew from
+7,040 to 7,768 bytes of code. Nothing here is compared with RTL. DRIVE_MAX is
+the drive limit that the specification gives for the test modules, and
+another module type needs its own value. The fitted tables of the top-level
+test were checked with `python3 model/make_fitted_tables.py --check` and are
+unchanged, because no bound acts within their 8 fits.
+
+Coefficient 0 of tap 0, the weak knot at the bottom of the table, still
+drifts. It has no drive bound, because it is centred below zero magnitude. Its
+magnitude at fits 10, 59 and 99 of LIMIT 20,000 runs on seed 1 is given in
+the following table. The bound makes the drift faster, and on module 3 the
+coefficient is close to KNOT_MAX after 100 fits, where it would then stay.
+No target of the specification measures it, and it is left open. The output
+power of the same runs moved by 0.014 dB (module 0) and 0.030 dB (module 3)
+from fit 10 to fit 99, against 0.048 and 0.062 dB before the change.
+
+| Module | Unchanged loop, fits 10 / 59 | Bounded loop, fits 10 / 59 / 99 |
+|---|---|---|
+| 0 | 1.05 / 1.20 | 1.05 / 1.32 / 1.46 |
+| 3 | 1.11 / 1.55 | 1.11 / 1.69 / 1.95 |
