@@ -274,7 +274,7 @@ findings are listed in the following table.
        stated bound of 46,802 cycles and a firmware time-out of 2.0 ms, so
        every full-length pass would time out.
      - Serious
-     - The bound is ``12*(N - 16) + 200`` acc_clk cycles and the firmware
+     - The bound is ``12*N + 100`` acc_clk cycles and the firmware
        time-out follows from it.
      - Capture unit test, correlator cycle count; subsystem test.
    * - H2
@@ -293,7 +293,7 @@ findings are listed in the following table.
        512-word capture makes the fit use 15,872 stale words of another
        element.
      - Serious
-     - N is taken at CAP_START, shown in CAP_STATUS, and the correlator and
+     - N is taken at CAP_START, shown in CAP_TAKEN, and the correlator and
        accumulator use the N of the last capture.
      - Capture and accumulator unit tests.
    * - H4

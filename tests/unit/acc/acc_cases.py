@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from dpd.accumulate import PACKED, UNKNOWNS, accumulate  # noqa: E402
-from unit_script import Script, sign_extend, window_words, word  # noqa: E402
+from unit_script import MASK32, Script, sign_extend, window_words, word  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -32,6 +32,10 @@ ACC_GRAM     = 0x4000
 
 BUSY, DONE, REFUSED = 1, 2, 4
 POLL_LIMIT = 200000
+
+# ACC_STATUS[31:24] counts acc_clk resets from a power-on value that the
+# checker takes from the first read, so the expectations mask it out
+STATUS_LOW = 0x00FFFFFF
 
 
 def cross_address(index, part, half):
@@ -150,13 +154,39 @@ def full_scale_case(rng, name, length, offset, scale):
 # ----------------------------------------------------------------------------
 
 
-def start_case(script, case, tag=None):
+class Status:
+    # Accepted starts since the last acc_clk reset and acc_clk resets since
+    # the power-on reset of the register bus
+
+    def __init__(self, script, notes):
+        self.script = script
+        self.notes = notes
+        self.starts = 0
+        self.resets = 0
+
+    def value(self, low):
+        return low | (self.starts & 0xFF) << 16
+
+    def read(self, tag, low, mask=STATUS_LOW):
+        value = self.value(low) | (self.resets << 24 if mask == MASK32 else 0)
+        tag = self.script.read(ACC_STATUS, tag, {"mask": mask, "value": value & mask})
+        self.notes["reset_count"][tag] = self.resets
+        return tag
+
+    def acc_reset(self):
+        self.starts = 0
+        self.resets += 1
+
+
+def start_case(script, case, tag=None, status=None, accepted=True):
     script.command(f"load {case.name}")
     script.command(f"cap_length {case.length}")
     script.write(ACC_OFFSET, case.offset & 0x1F)
     script.write(ACC_SCALE_I, case.scale[0] & 0x3FFFF)
     script.write(ACC_SCALE_Q, case.scale[1] & 0x3FFFF)
     script.write(ACC_START, 0, tag=tag or f"{case.name}.start")
+    if status and accepted:
+        status.starts += 1
 
 
 def read_results(script, case, rng, prefix=None):
@@ -186,10 +216,10 @@ def read_results(script, case, rng, prefix=None):
                 script.read(gram_address(entry, part, half), f"{prefix}.g{entry}.{part}{half}", value)
 
 
-def run_case(script, case, rng):
-    start_case(script, case)
+def run_case(script, case, rng, status):
+    start_case(script, case, status=status)
     script.poll(ACC_STATUS, BUSY | DONE, DONE, POLL_LIMIT, f"{case.name}.wait")
-    script.read(ACC_STATUS, f"{case.name}.status", DONE)
+    status.read(f"{case.name}.status", DONE)
     read_results(script, case, rng)
 
 
@@ -198,9 +228,9 @@ def run_case(script, case, rng):
 # ----------------------------------------------------------------------------
 
 
-def registers(script):
+def registers(script, status):
     # Power-on values
-    script.read(ACC_STATUS, "reset.status", 0)
+    status.read("reset.status", 0)
     script.read(ACC_OFFSET, "reset.offset", 0)
     script.read(ACC_SCALE_I, "reset.scale_i", 16384)
     script.read(ACC_SCALE_Q, "reset.scale_q", 0)
@@ -223,7 +253,10 @@ def registers(script):
     for address in (ACC_STATUS, ACC_ROWS, ACC_EXCLUDED, ACC_E_LO, ACC_E_HI, cross_address(3, 1, 1),
                     gram_address(100, 0, 0)):
         script.write(address, 0xFFFFFFFF)
-        script.read(address, expect=0)
+        if address == ACC_STATUS:
+            status.read(None, 0)
+        else:
+            script.read(address, expect=0)
 
     # Addresses of the ranges that hold no register still acknowledge
     for address in (0x0407, 0x040A, 0x04FF, 0x7FFF, 0x6080):
@@ -247,111 +280,130 @@ def build(directory, seed):
     rng = np.random.default_rng(seed)
     script = Script()
     cases = []
-    notes = {"busy": [], "first": [], "zero_while_busy": []}
+    notes = {"busy": [], "first": [], "zero_while_busy": [], "reset_count": {}}
+    status = Status(script, notes)
 
-    registers(script)
+    registers(script, status)
 
     # Random data with full readout
     case = random_case(rng, "random512", 512, 0, flag_rate=0.01)
     case.full_readout = True
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
 
     # Every read offset, with flags on the rows at both ends
     for offset in range(-8, 9):
         case = random_case(rng, f"offset{offset + 8}", 40, offset, flag_rate=0.02, edge_rate=0.3)
         cases.append(case)
-        run_case(script, case, rng)
+        run_case(script, case, rng, status)
 
     # All-equal samples and one segment
     case = equal_case("equal", 128, 3)
     case.full_readout = True
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
     case = segment_case(rng, "segment", 256, -2, 5)
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
     case = segment_case(rng, "segment0", 96, 1, 0)
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
 
     # Scales, saturation and full-scale codes
     case = corner_case("corners")
     case.full_readout = True
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
     case = random_case(rng, "scale", 300, -5, scale=(-20000, 9000))
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
     # A start while the capture is busy is refused and keeps the results
     last = cases[-1]
     refused = random_case(rng, "refusedcap", 64, 0)
     cases.append(refused)
     script.command("cap_busy 1")
-    start_case(script, refused)
+    start_case(script, refused, status=status, accepted=False)
     script.idle(30)
-    script.read(ACC_STATUS, "refusedcap.status", {"mask": BUSY | REFUSED, "value": REFUSED})
+    status.read("refusedcap.status", DONE | REFUSED)
     read_results(script, last, rng, prefix="refusedcap.kept")
     script.command("cap_busy 0")
 
     case = full_scale_case(rng, "saturate", 200, 1, (131071, -131072))
     case.full_readout = True
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
     case = full_scale_case(rng, "fullscale", 200, -1, (16384, 0))
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
 
     # Short captures, one with an empty row range
     for name, length, offset in (("rows1", 4, 0), ("short17", 17, 8), ("short17m", 17, -8),
                                  ("length1", 1, 0), ("empty", 5, -3)):
         case = random_case(rng, name, length, offset, flag_rate=0.0)
         cases.append(case)
-        run_case(script, case, rng)
+        run_case(script, case, rng, status)
 
     # A start while busy is refused, and the running pass completes; the
     # windows read zero while it runs
     case = random_case(rng, "busy", 2048, 2)
     cases.append(case)
-    start_case(script, case)
+    start_case(script, case, status=status)
     busy_reads(script, case)
     script.write(ACC_START, 0, tag="busy.second")
     script.read(ACC_STATUS, "busy.second.status")
+
+    # The offset, the scale and N were taken at the start, so changing
+    # them now leaves the running pass alone
+    script.command("cap_length 700")
+    script.write(ACC_OFFSET, -6 & 0x1F, "busy.offset")
+    script.write(ACC_SCALE_I, 9000, "busy.scale_i")
+    script.write(ACC_SCALE_Q, -3000 & 0x3FFFF, "busy.scale_q")
+    script.read(ACC_OFFSET, "busy.offset.read", word(-6))
     script.poll(ACC_STATUS, BUSY | DONE, DONE, POLL_LIMIT, "busy.wait")
-    script.read(ACC_STATUS, "busy.status", DONE | REFUSED)
+    status.read("busy.status", DONE | REFUSED)
     read_results(script, case, rng)
     notes["zero_while_busy"] = [f"busy{number}" for number in range(4)]
 
     # A normal start clears the refused bit
     case = random_case(rng, "after", 64, -1)
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
 
     # acc_clk reset in mid-pass, accesses during it and in the first cycle
-    # after it
+    # after it. The offset and scale live in cpu_clk and take accesses
+    # throughout, while the status and the windows are refused.
     long_case = random_case(rng, "reset", 4096, 0)
     cases.append(long_case)
     for number, first in enumerate(("write", "read")):
         script.write(ACC_SCALE_I, 16384)
         script.write(ACC_SCALE_Q, 0)
-        start_case(script, long_case, f"rst{number}.start")
+        start_case(script, long_case, f"rst{number}.start", status=status)
         script.idle(2000)
         script.command("rst_on")
+        status.acc_reset()
         script.idle(8)
-        script.read(ACC_SCALE_I, f"rst{number}.scale", "zero")
-        script.write(ACC_SCALE_I, 777, f"rst{number}.discard")
+        script.read(ACC_SCALE_I, f"rst{number}.scale", {"value": 16384, "latency": 1})
+        script.write(ACC_SCALE_I, 777, f"rst{number}.held", {"latency": 1})
+        script.write(ACC_OFFSET, 5 + number, f"rst{number}.offset", {"latency": 1})
         script.read(ACC_STATUS, f"rst{number}.status", "zero")
+        script.read(ACC_START, f"rst{number}.start.read", "zero")
+        script.write(ACC_START, 0, f"rst{number}.start.write", "zero")
+        script.read(ACC_ROWS, f"rst{number}.rows.during", "zero")
         script.read(gram_address(5, 0, 0), f"rst{number}.gram", "zero")
+        script.read(cross_address(2, 1, 0), f"rst{number}.cross", "zero")
         script.idle(20)
         script.command("rst_off")
         if first == "write":
-            script.write(ACC_SCALE_Q, 4321, "first.write")
+            script.write(ACC_SCALE_Q, 4321, "first.write", {"latency": 1})
         else:
-            script.read(ACC_SCALE_I, "first.read")
+            # Taken whole or refused whole, judged by the checker
+            script.read(ACC_STATUS, "first.read")
+            notes["reset_count"]["first.read"] = status.resets
         script.idle(20)
-        script.read(ACC_SCALE_I, f"rst{number}.kept", 16384 if first == "write" else None)
-        script.read(ACC_SCALE_Q, f"rst{number}.first.readback", None if first == "write" else 0)
-        script.read(ACC_STATUS, f"rst{number}.cleared", {"mask": BUSY | DONE, "value": 0})
+        script.read(ACC_SCALE_I, f"rst{number}.kept", 777)
+        script.read(ACC_OFFSET, f"rst{number}.offset.kept", 5 + number)
+        script.read(ACC_SCALE_Q, f"rst{number}.first.readback", 4321 if first == "write" else 0)
+        status.read(f"rst{number}.cleared", 0)
         script.read(ACC_ROWS, f"rst{number}.rows", 0)
         script.read(ACC_EXCLUDED, f"rst{number}.excluded", 0)
         script.read(ACC_E_LO, f"rst{number}.e", 0)
@@ -359,25 +411,28 @@ def build(directory, seed):
         notes["first"].append(number)
 
     # A whole pass after the resets
+    script.write(ACC_SCALE_I, 16384)
     script.write(ACC_SCALE_Q, 0)
     case = random_case(rng, "again", 512, 4, scale=(16000, -700))
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
 
     # Longest capture
     case = random_case(rng, "long", 16384, -3, scale=(17000, 1200), flag_rate=0.002)
     cases.append(case)
-    run_case(script, case, rng)
+    run_case(script, case, rng, status)
 
     # Power-on reset of the register bus
     script.write(ACC_OFFSET, 7)
     script.write(ACC_SCALE_I, 1)
     script.write(ACC_SCALE_Q, 2)
     script.command("bus_rst 5")
+    status.resets = 0
     script.idle(10)
     script.read(ACC_OFFSET, "por.offset", 0)
     script.read(ACC_SCALE_I, "por.scale_i", 16384)
     script.read(ACC_SCALE_Q, "por.scale_q", 0)
+    status.read("por.status", DONE, MASK32)
 
     directory = pathlib.Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
@@ -386,7 +441,8 @@ def build(directory, seed):
     # Every accepted start ends one busy interval, the two reset passes too
     busy = [case.name for case in cases if case.name != "refusedcap"]
     busy.insert(busy.index("reset"), "reset")
-    script.save(directory, {"notes": notes, "cases": {case.name: {"length": case.length, "rows": case.expected["rows"]}
+    script.save(directory, {"notes": notes, "cases": {case.name: {"length": case.length, "offset": case.offset,
+                                                                   "rows": case.expected["rows"]}
                                                        for case in cases},
                             "busy": busy})
     print(f"acc_cases: {len(cases)} cases, {len(script.expect)} accesses in {directory}")

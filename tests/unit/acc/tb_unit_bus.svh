@@ -4,8 +4,11 @@
 // Included inside a bench module that declares cpu_clk, bus_rst and the bus
 // signals. Requests are driven and acknowledges sampled on the falling edge,
 // so a latency of 1 is an acknowledge in the cycle after the request.
+// An acknowledge later than ACK_LIMIT fails but is still awaited up to
+// ACK_TIMEOUT, so that one slow access does not desynchronize the rest.
 
-    localparam int ACK_LIMIT = 24;
+    localparam int ACK_LIMIT   = 16;
+    localparam int ACK_TIMEOUT = 200;
 
     int    failures = 0;
     int    accesses = 0;
@@ -41,11 +44,13 @@
                 read_data = bus_rdata;
                 break;
             end
-            if (latency > ACK_LIMIT) begin
-                fail($sformatf("no acknowledge within %0d cycles at 0x%04x", ACK_LIMIT, address));
+            if (latency >= ACK_TIMEOUT) begin
+                fail($sformatf("no acknowledge within %0d cycles at 0x%04x", ACK_TIMEOUT, address));
                 break;
             end
         end
+        if (latency > ACK_LIMIT)
+            fail($sformatf("acknowledge after %0d cycles at 0x%04x, limit %0d", latency, address, ACK_LIMIT));
         bus_we      = 1'b0;
         bus_wdata   = $urandom;
         accesses    = accesses + 1;

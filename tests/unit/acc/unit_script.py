@@ -6,7 +6,7 @@ import json
 import pathlib
 import sys
 
-ACK_LIMIT = 24
+ACK_LIMIT = 16
 MASK32 = 0xFFFFFFFF
 
 
@@ -29,8 +29,8 @@ def window_words(value):
 # Script writer
 # ----------------------------------------------------------------------------
 # Every access has a tag. An expectation is a value, "zero" for a refused
-# access (zero data, acknowledged in the next cycle), a mask and value, or
-# None for no check.
+# access (zero data, acknowledged in the next cycle), a mask and value
+# with an optional latency, or None for no check.
 
 
 class Script:
@@ -168,11 +168,18 @@ class Checker:
                            f"latency {record['latency']} (expected 0, 1)")
                 self.count("refused accesses")
             elif isinstance(expected, dict):
-                got = record["data"] & expected["mask"]
-                self.check(got == expected["value"],
-                           f"{tag} at 0x{record['address']:04x}: read 0x{record['data']:08x}, expected "
-                           f"0x{expected['value']:08x} under mask 0x{expected['mask']:08x}")
-                self.count("reads compared")
+                mask = expected.get("mask", MASK32)
+                got = record["data"] & mask
+                if record["kind"] != "w":
+                    self.check(got == expected["value"],
+                               f"{tag} at 0x{record['address']:04x}: read 0x{record['data']:08x}, expected "
+                               f"0x{expected['value']:08x} under mask 0x{mask:08x}")
+                    self.count("reads compared")
+                if "latency" in expected:
+                    self.check(record["latency"] == expected["latency"],
+                               f"{tag} at 0x{record['address']:04x}: acknowledge after {record['latency']} cycles, "
+                               f"expected {expected['latency']}")
+                    self.count("latencies compared")
             else:
                 self.check(record["data"] == expected,
                            f"{tag} at 0x{record['address']:04x}: read 0x{record['data']:08x}, "
@@ -215,7 +222,8 @@ def perfect_log(directory, events=(), change=None, values=None):
             value = 0
             latency = 1 if expected == "zero" else 2
         elif isinstance(expected, dict):
-            value = expected["value"]
+            value = expected.get("value", 0)
+            latency = expected.get("latency", 2)
         else:
             value = expected
         if fields[0] == "w":
