@@ -70,6 +70,14 @@ STEPS = {
                       ["bash", "verilator", "python3"], 1200),
     "audit": Step("audit", ["make", "-f", "flow/flow.mk", "audit"],
                   ["make", "python3"], 300, netlist=True),
+    "obs-unit": Step("obs-unit", ["make", "-C", "tests/unit/obs", "all"],
+                     ["make", "verilator", "python3"], 600),
+    "capture-unit": Step("capture-unit", ["make", "-C", "tests/unit/capture", "all"],
+                         ["make", "verilator", "python3"], 900),
+    "acc-unit": Step("acc-unit", ["make", "-C", "tests/unit/acc", "all"],
+                     ["make", "verilator", "python3"], 900),
+    "cpu-unit": Step("cpu-unit", ["make", "-C", "tests/unit/cpu", "all"],
+                     ["make", "verilator", "python3", "riscv64-unknown-elf-gcc"], 900),
 }
 
 # Steps run in order, and the first one that fails catches the fault
@@ -80,6 +88,10 @@ CHECKS = {
     "io-unit": ["io-unit", "io-lint"],
     "top-short": ["top-short"],
     "audit": ["audit"],
+    "obs-unit": ["obs-unit"],
+    "capture-unit": ["capture-unit"],
+    "acc-unit": ["acc-unit"],
+    "cpu-unit": ["cpu-unit"],
 }
 
 # Check of every file that a draw can pick, by path prefix. The longest
@@ -93,6 +105,10 @@ FILE_CHECKS = {
     "rtl/common/dpd_mult.v": "pd-unit",
     "rtl/common/":           "io-unit",
     "rtl/top/":              "top-short",
+    "rtl/obs/":              "obs-unit",
+    "rtl/capture/":          "capture-unit",
+    "rtl/acc/":              "acc-unit",
+    "rtl/cpu/":              "cpu-unit",
     "constraints/":          "audit",
     "flow/settings.mk":      "audit",
 }

@@ -461,19 +461,19 @@ def test_file_without_a_check_is_an_error(repo, capsys):
     assert plant.check_for("rtl/common/dpd_mult.v") == "pd-unit"
     assert plant.check_for("rtl/common/dpd_sync.v") == "io-unit"
     assert all(check in plant.CHECKS for check in plant.FILE_CHECKS.values())
-    assert plant.check_for("rtl/cpu/core.v") is None
+    assert plant.check_for("rtl/spare/core.v") is None
 
-    (repo / "rtl/cpu").mkdir()
-    (repo / "rtl/cpu/core.v").write_text(TINY_V.replace("module tiny", "module core"))
+    (repo / "rtl/spare").mkdir()
+    (repo / "rtl/spare/core.v").write_text(TINY_V.replace("module tiny", "module core"))
     table = repo / plant.TABLE
     assert plant.main(["--root", str(repo), "draw", "--seed", "1", "--count", "1", "--kind", "rtl"]) == 1
-    assert "no check is mapped for the files under rtl/cpu/," in capsys.readouterr().err
+    assert "no check is mapped for the files under rtl/spare/," in capsys.readouterr().err
     assert not table.exists()
     assert plant.main(["--root", str(repo), "draw", "--seed", "1", "--count", "1",
                        "--under", "rtl/pd"]) == 0
     capsys.readouterr()
 
     write_rows(repo, [row(repo, "flag <= data[2];", "            flag <= data[1];",
-                          file="rtl/cpu/core.v")])
+                          file="rtl/spare/core.v")])
     code, out = run(repo, capsys, "--ids", "P001")
-    assert code == 1 and "no check is mapped for rtl/cpu/core.v" in outcome(out, "P001")
+    assert code == 1 and "no check is mapped for rtl/spare/core.v" in outcome(out, "P001")
