@@ -365,3 +365,42 @@ findings are listed in the following table.
      - The register bus section gives 38 cycles, and MISO sends zero for a
        read that has not finished.
      - Register unit test, time-out.
+
+Findings of the review of the loop-stability redesign
+=====================================================
+
+The solver bound of review R2 (KNOT_MAX, DRIVE_MAX and the weak-knot budget)
+was reviewed in the same way on the specification, the C and the model. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - At LIMIT 32,767, module 3 over 100 fits: the predistorter output peaks
+       at 24,227 in fit 29 and 66 fits exceed the drive limit of 20,000,
+       because a fitted knot that is not weak (tap 0 knot 4 at 1.847) is never
+       bounded. Above 20,000 the module models re-expand, so part of the pass
+       at LIMIT 32,767 rests on a region that no module has.
+     - Serious
+     - Not fixed. Four table-side drive bounds held the drive but drifted to
+       -30.8 to -37.2 dB. The fix found is a LIMIT ceiling at the modules'
+       drive limit (LIMIT_CEILING = DRIVE_MAX), a build parameter of the
+       register block, the framers, the model and the limiter proof, which is
+       not made yet (README known issues).
+     - Model run ceiling: its check that no DAC word exceeds DRIVE_MAX fails
+       (seed 1: 20,214, 21,692, 18,137 and 24,227 on modules 0 to 3).
+   * - L2
+     - KNOT_MAX bounds the B-spline coefficients, not the table coefficients:
+       four tap-1 knots at +-KNOT_MAX with alternating signs convert to a c2
+       of 261,120, which saturates.
+     - Minor
+     - The record no longer claims that KNOT_MAX keeps the table in Q2.16;
+       the clamp counter of every run shows that no table coefficient clamps.
+     - Model runs long and ceiling, clamp count.

@@ -746,12 +746,28 @@ where a module close to saturation needs a steep inverse. Its least-squares
 value extrapolates that slope and lies between 3 and 5 on modules 0, 1 and 3,
 outside the Q2.16 range of the table segments that it feeds. Because its
 excitation is below the loading, the loop would approach that value over 50
-to 100 fits, and with LIMIT above DRIVE_MAX the expanded peaks would
-overdrive the module. The weak coefficients of the memory taps at the same
+to 100 fits. The weak coefficients of the memory taps at the same
 index share the budget, because a peak lasts several samples and they add to
 the same output. Without the budget they take over the approach once tap 0 is
 bounded. A held coefficient is never weak, so the bound changes it only when
 it exceeds KNOT_MAX.
+
+KNOT_MAX keeps c0 and c1 of every table segment within Q2.16, because both
+are weighted means of the knots. It does not bound c2 and c3. Alternating
+knots of plus and minus KNOT_MAX give a c2 of twice KNOT_MAX, which the
+conversion saturates. The conversion returns the number of saturated
+coefficients, and the closed-loop runs require it to be zero.
+
+The bounds act on coefficients and do not bound the drive of a sample. A well
+excited coefficient of tap 0 is never bounded, so the fitted tables can
+expand a peak above D (to 24,260 on module 3 in the closed-loop runs). With L
+at or below DRIVE_MAX the limiter takes such a sample to L and flags it, and
+the accumulator leaves it out. With L above DRIVE_MAX the sample reaches the
+module, so the modules are protected only by a limit of at most DRIVE_MAX.
+A bound on the static gain of the table at 1,024-code steps kept the drive
+below DRIVE_MAX, but cost modules 0, 1 and 3 between 5 and 12 dB of NMSE,
+most likely because a cubic spline on the 4,096-code grid cannot follow the
+sharp knee of the limiter.
 
 Checks and swap
 ---------------
@@ -902,10 +918,13 @@ OBS_SELECT differs from CAP_ELEMENT, so that a capture never pairs one
 element's reference with another module's output. Otherwise the start takes
 N, the element and the observation select, which CAP_TAKEN shows, and is
 taken in dsp_clk at the element's next sample after the settle time has
-ended. That sample's index in the element's sample
-count, the count of SWAP_STAMP, is the start stamp n0 in CAP_STAMP. The
-reference buffer then takes the element's predistorter output of samples n0
-to n0 + N - 1 with its limiter and saturation flags, and the observation
+ended, so a start written during the settle time is accepted and waits.
+That sample's index in the element's sample count, the count of SWAP_STAMP,
+is the start stamp n0 in CAP_STAMP. The release level (``out_released`` of
+the observation unit) is synchronized into acc_clk, where starts are
+decided, so a start written within 3 acc_clk cycles of a release or of its
+loss can fall either way. The reference buffer then takes the element's
+predistorter output of samples n0 to n0 + N - 1 with its limiter and saturation flags, and the observation
 buffer takes the observation samples that arrive D to D + N - 1 sample periods
 after the start. The sample period in which an observation sample counts
 depends on its arrival phase against the element's slot, which is constant
@@ -942,6 +961,12 @@ captured samples in a FIFO of 32 until their framer outputs arrive. The
 framer latency must therefore stay below 64 dsp_clk cycles (47 in this
 build).
 
+Every dsp_clk input of the capture is registered at the unit boundary before
+any logic, and the element's signals are selected into a second register, so
+the capture runs two cycles behind its inputs. Because every input is delayed
+alike, this changes no sample index, pairing or D. The end and the abort of a
+capture follow their cause two cycles later than the inputs alone would give.
+
 A capture also aborts when the modem FIFO release is lost, because the
 sample count restarts. Loss of obs_ready and every change of obs_epoch count
 as a loss of the observation FIFO release. The muted and PA-off flags of the
@@ -959,9 +984,10 @@ constant while any of the three runs, and it is 16,384 after an acc reset.
 CAP_STATUS bits 0 to 2 and 4 to 9, CAP_STAMP and CAP_TAKEN are kept in
 acc_clk. An acc reset clears them and stops a running capture, which
 CAP_STATUS then shows as aborted. The refusal bit and count are
-kept in cpu_clk and are cleared at power-on only. While the dsp or the acc
-domain is in reset, the capture port acknowledges every one of its addresses
-at once, CAP_ELEMENT to CAP_LENGTH included. An access that has already been
+kept in cpu_clk and are cleared at power-on only. CAP_ELEMENT, CAP_DELAY and
+CAP_LENGTH are held in cpu_clk and accept reads and writes through a dsp or
+acc reset. While the dsp or the acc domain is in reset, the capture port
+acknowledges every other address at once. An access that has already been
 passed to acc_clk when a dsp reset begins is answered from acc_clk, with zero
 and without effect once acc_clk sees the reset, and only an acc reset makes
 the cpu_clk side give it up.
@@ -1012,9 +1038,10 @@ Accumulator
 
 ACC_START clears the sums and accumulates the rows of the accumulator section
 above, with the read offset ACC_OFFSET (l*), the scale ACC_SCALE_I and
-ACC_SCALE_Q and the N of the last capture (CAP_TAKEN). ACC_STATUS[31:16]
-counts acc_clk resets and accepted starts, so the firmware can tell that the
-sums changed while it read them. ACC_STATUS shows busy and done, and ACC_ROWS and ACC_EXCLUDED
+ACC_SCALE_Q and the N of the last capture (CAP_TAKEN). ACC_STATUS[23:16]
+counts accepted starts since the last acc_clk reset and ACC_STATUS[31:24]
+counts acc_clk resets, the one at power-on included, so the firmware can tell
+that the sums changed while it read them. ACC_STATUS shows busy and done, and ACC_ROWS and ACC_EXCLUDED
 count the rows taken and left out. The Gram entries, the cross terms and E are
 read through the accumulator windows, each sum sign-extended to 64 bits and
 read as two words, the low word first. A read of these windows while the
@@ -1089,8 +1116,9 @@ it through the normal ports.
 
 ACC_OFFSET, ACC_SCALE_I and ACC_SCALE_Q are kept in cpu_clk and acknowledged
 in the next cycle. Every other access crosses to acc_clk by toggle request
-and acknowledge. The offset, the scale and N (CAP_LENGTH) are taken at the
-accepted start. They are read there without a further crossing, because no
+and acknowledge. The offset, the scale and the N of the last capture are
+taken at the accepted start. They are read there without a further crossing,
+because no
 other bus access can change them while the start is outstanding. A window
 read takes 12 acc_clk cycles between the two synchronizers and is
 acknowledged within 15 cpu_clk cycles. A start that is refused sets
@@ -1113,7 +1141,7 @@ memory map of the CPU is given in the following table.
 =======================  ======  ==============================================
 Byte address             Size    Contents
 =======================  ======  ==============================================
-0x0000_0000              16 KB   program memory, read-only to loads
+0x0000_0000              24 KB   program memory, read-only to loads
 0x0001_0000              32 KB   data memory
 0x8000_0000              256 KB  register bus, word address * 4
 =======================  ======  ==============================================
@@ -1403,7 +1431,8 @@ Every module, 24 fits at -16 dBFS      settled NMSE of -40 dB or better, ACPR of
                                        degrees from fit to fit
 Every module, 100 fits at -16 dBFS     as for 24 fits, and no table coefficient
                                        clamped
-Every module, 100 fits, LIMIT 32,767   as for 100 fits
+Every module, 100 fits, LIMIT 32,767   as for 100 fits, and no DAC word of a
+                                       magnitude above DRIVE_MAX
 Low traffic                            12 fits at -16 dBFS, 40 at -26 dBFS, then
                                        -40 dB again within 20 fits at -16 dBFS
 Limit below the expanded peaks         LIMIT of 16,000, 24 fits, largest

@@ -169,8 +169,13 @@ def evaluate(scenario, module, records):
 
     if scenario in ("long", "ceiling"):
         clamped = sum(r.get("clamped", 0) for r in records)
-        return check_settled(settled(records, "normal"), label) + [
+        checks = check_settled(settled(records, "normal"), label) + [
             (f"{label} clamped table coefficients", clamped, 0, clamped == 0)]
+        if scenario == "ceiling":
+            drive = max((r["drive"] for r in records if "drive" in r), default=float("inf"))
+            checks.append((f"{label} largest DAC magnitude", drive, loop.DRIVE_MAX,
+                           drive <= loop.DRIVE_MAX))
+        return checks
 
     if scenario == "low-traffic":
         back = [r for r in records if r["stage"] == "return" and "nmse" in r]

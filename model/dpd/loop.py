@@ -70,7 +70,8 @@ class Element:
         framed = framer.frame(yi, yq, self.trim[0], self.trim[1], self.limit)
         pa = PowerAmplifier(self.module)
         w = pa.run(framed["oi"], framed["oq"])
-        return {"yi": yi, "yq": yq, "sat": sat, "lim": framed["lim"], "w": w}
+        return {"yi": yi, "yq": yq, "sat": sat, "lim": framed["lim"], "w": w,
+                "drive": np.hypot(framed["oi"], framed["oq"])}
 
     def observe(self, sent):
         w = sent["w"]
@@ -225,4 +226,5 @@ class Loop:
                 "power": metrics.power_db(w) - 20.0 * np.log10(32768.0),
                 "phase": float(np.degrees(np.angle(small))),
                 "peak": float(np.max(np.hypot(sent["yi"], sent["yq"])[window])),
+                "drive": float(np.max(sent["drive"][window])),
                 "limited": int(np.sum(sent["lim"][window])), "delay_est": delay}

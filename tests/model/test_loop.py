@@ -5,8 +5,9 @@
 import numpy as np
 import pytest
 
+import run_loop
 from dpd import accumulate, capture, correlate, metrics, observe, signal, solver
-from dpd.loop import Loop
+from dpd.loop import DRIVE_MAX, Loop
 
 Q24 = 1 << 24
 
@@ -265,6 +266,16 @@ def test_solver_bounds_every_knot_to_table_range():
     assert result["full_re"][1] > solver.KNOT_MAX
 
 
+def test_spline_conversion_clamps_alternating_knots():
+    # KNOT_MAX keeps c0 and c1 in range, but alternating knots ask for
+    # c2 = (3 p0 - 6 p1 + 3 p2) / 1536 = 12 KNOT_MAX / 1536 and saturate
+    knots = np.zeros(16, dtype=np.int64)
+    knots[1:5] = [solver.KNOT_MAX, -solver.KNOT_MAX, solver.KNOT_MAX, -solver.KNOT_MAX]
+    seg_i, _, clamped = solver.spline_to_segments(knots, np.zeros(16, dtype=np.int64))
+    assert clamped == 7
+    assert list(seg_i[0]) == [65280, -65280, -131072, 131071]
+
+
 def test_update_scale():
     # g - 1 = 1311 / 65536, half of it rounds to 656, and s grows by
     # 100000 * 656 / 65536 = 1000.98
@@ -308,3 +319,34 @@ def test_short_loop_acquires_and_swaps():
     assert abs(64 * element.delay - element.phase - 64 * 22.47) <= 4
     assert element.bank == 1
     assert records[-1]["lag"] == 0
+
+
+# ----------------------------------------------------------------------------
+# Run targets
+# ----------------------------------------------------------------------------
+
+def settled_records(drive):
+    return [{"stage": "normal", "status": "swapped", "nmse": -44.0, "acpr_lower": 48.0,
+             "acpr_upper": 48.0, "bare_lower": 30.0, "bare_upper": 30.0, "power": -16.0,
+             "phase": 0.0, "drive": drive, "clamped": 0} for _ in range(12)]
+
+
+def outcome(scenario, records):
+    return {name: passed for name, _, _, passed in run_loop.evaluate(scenario, 3, records)}
+
+
+def test_ceiling_run_checks_the_drive():
+    assert all(outcome("ceiling", settled_records(float(DRIVE_MAX))).values())
+
+    # One fit of module 3 at LIMIT 32,767 drove the module to 24,227
+    records = settled_records(15000.0)
+    records[11]["drive"] = 24227.5
+    checks = outcome("ceiling", records)
+    assert not checks["ceiling module 3 largest DAC magnitude"]
+    assert sum(not passed for passed in checks.values()) == 1
+
+    # A run without the figure fails, and LIMIT 20,000 leaves it to the limiter
+    for record in records:
+        del record["drive"]
+    assert not outcome("ceiling", records)["ceiling module 3 largest DAC magnitude"]
+    assert all(outcome("long", settled_records(24227.5)).values())

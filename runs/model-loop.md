@@ -1,7 +1,8 @@
 # Adaptation Loop Model Runs
 
 Sections 1 to 6 record the loop before the bound on the weak knots, and
-section 7 records the bound and its runs.
+section 7 records the bound and its runs. Section 7.6 corrects section 7.2 on
+the drive at LIMIT 32,767 and on the table range.
 
 ## 1. Runs
 
@@ -251,8 +252,9 @@ peaks.
 
 ### 7.2 Design
 
-Every new coefficient is bounded in magnitude by KNOT_MAX (1.9921875), so no
-run of knots converts to a table coefficient outside Q2.16. A weak
+Every new coefficient is bounded in magnitude by KNOT_MAX (1.9921875). This
+keeps c0 and c1 of every table segment within Q2.16, but not c2 and c3
+(section 7.6). A weak
 coefficient, fitted but with its diagonal below the loading, is bounded
 further by the drive limit ``D = min(LIMIT, DRIVE_MAX)``. Coefficient j of
 tap 0 may ask for at most the gain that takes its centre magnitude
@@ -411,3 +413,138 @@ from fit 10 to fit 99, against 0.048 and 0.062 dB before the change.
 |---|---|---|
 | 0 | 1.05 / 1.20 | 1.05 / 1.32 / 1.46 |
 | 3 | 1.11 / 1.55 | 1.11 / 1.69 / 1.95 |
+
+### 7.6 Drive above DRIVE_MAX and the table range
+
+Two claims of section 7.2 do not hold. The runs of section 7.4 passed
+because no target measured either of them.
+
+The bound does not keep the drive at or below DRIVE_MAX when LIMIT is above
+it. In the ceiling run on seed 1, module 3 was driven to 24,227 at fit 29
+(``|u| = 1.70``), and 66 of its 100 fits peaked above 20,000. Modules 0 and 1
+peaked at 20,214 (1 fit) and 21,692 (3 fits). A rerun of module 3 that
+printed the knots after every fit showed the cause. The table of fit 28 held
+tap-0 coefficient 4 at 1.847, which is well excited and so never bounded
+(``12,288 * 1.847 = 22,700``). Coefficient 5 was bounded at 1.221, and its
+tap-1 partner took the rest of the budget (0.407). In the capture of fit 29
+coefficient 5 was not weak and stepped to 1.249. Referred to its small-signal
+gain, the model of module 3 gives 0.59 at a drive of 20,000 and 0.67 at
+24,227, so it expands again where no module does, and part of the pass rests
+on that region. The 100-fit run at LIMIT 20,000 gives nearly the same peaks
+before the limiter (24,260 on module 3). There the limiter takes them to
+20,000 and flags them, and the accumulator leaves those rows out.
+
+The LIMIT 32,767 target of the specification now also requires that no DAC
+word exceeds DRIVE_MAX in magnitude, and `model/run_loop.py` checks the
+largest DAC magnitude of the ceiling run, taken after the limiter. With the
+trim at unity and LIMIT at 32,767 it equals the predistorter output.
+
+Four bounds on the drive of the table were then tried on seed 1. Each was
+applied only with LIMIT above DRIVE_MAX and after the bounds of section 7.2,
+and kept the static gain (the sum of the taps' gains at one magnitude) within
+``D / r`` at check points r below D.
+
+| Attempt | Check points | Knots scaled where the bound is exceeded |
+|---|---|---|
+| A | every 2,048 codes | tap 0, the highest knot of weight 1/6 or more first, down to zero if needed |
+| B | every 1,024 codes, sum of the tap magnitudes | knots s+1 and s+2 of tap 0 by one factor |
+| C | every 1,024 codes | knots s+1 and s+2 of tap 0 by one factor |
+| D | every 1,024 codes | the higher of knots s+1 and s+2 of weight 1/4 or more, then the lower |
+
+Their figures over 100 fits at LIMIT 32,767 are given in the following
+table, with the unchanged loop first, as worst settled NMSE, least ACPR gain
+and largest predistorter output for modules 0 / 1 / 2 / 3.
+
+| Loop | Worst settled NMSE (dB) | Least ACPR gain (dB) | Largest predistorter output |
+|---|---|---|---|
+| Unchanged | -43.1 / -42.1 / -46.6 / -42.3 | 15.3 / 18.1 / 19.9 / 17.1 | 20,214 / 21,692 / 18,137 / 24,227 |
+| A | -34.2 / -35.8 / -45.8 / -33.2 | 4.4 / 8.5 / 18.7 / 6.3 | 18,738 / 20,357 / 16,014 / 22,274 |
+| B | -33.8 / -34.4 / -31.8 / -33.8 | 4.7 / 7.0 / 1.9 / 7.6 | 17,193 / 18,522 / 14,857 / 19,391 |
+| C | -30.8 / -37.0 / -45.5 / -37.2 | 1.4 / 9.9 / 18.3 / 10.7 | 18,643 / 19,741 / 15,641 / 19,910 |
+| D | -32.1 / -36.9 / -45.5 / -34.9 | 2.8 / 9.9 / 18.3 / 8.0 | 18,643 / 20,229 / 15,641 / 22,029 |
+
+Attempt C held the drive on every module, but module 3 stayed between -37.2
+and -40.3 dB from fit 8 on, and module 0, at -41.3 dB or better over fits 10
+to 59, drifted down to -30.8 dB after fit 70. In attempt B module 2 fell
+below -40 dB from fit 79 on, and attempt D still let module 3 reach 22,029.
+The likely cause is that a cubic spline on the 4,096-code grid cannot follow
+the sharp knee that the limiter gives at D, so holding the highest peaks
+takes gain from a whole segment below them, and a knot scaled after the solve
+is off its least-squares value. The drive of the modules is therefore left
+to the limiter, and the solver is unchanged. Section "Adaptation loop",
+subsection "Solver", of the specification now says that the bounds do not
+bound the drive and that the modules are protected only by a limit of at
+most DRIVE_MAX.
+
+KNOT_MAX does not keep the table within Q2.16 either. It keeps c0 and c1,
+which are weighted means of the knots, but c2 and c3 can reach two and 4/3
+times KNOT_MAX. Six solves with a drive limit of 20,000, tap-1 knots 1 to 4
+fitted with a diagonal of 2^30 and targets of +3, -3, +3 and -3 (and knot 0 of
+tap 0 at 1) returned status 0 with the knots at plus and minus 33,423,360
+from the second solve on. The conversion then saturated 7 coefficients, and
+segment 0 became 65,280, -65,280, -131,072 and 131,071. The table is bounded
+by that saturation, which the conversion counts. The model adds the count to
+the clamped coefficients of a run, and the 100-fit, LIMIT 32,767 and LIMIT
+16,000 runs require it to be zero. The firmware's table write does not use
+the count. No bound on the differences was added, because no run clamps and
+the limiter holds for any table.
+
+The commands were the following, with the build folder in DPD_BUILD.
+
+```
+python3 model/run_loop.py --scenario converge --scenario long --scenario ceiling \
+    --scenario limit --seed SEED --jobs 7 --out OUT
+python3 model/run_loop.py --scenario ceiling --seed SEED --jobs 4 --out OUT
+python3 -m pytest -q tests/model
+python3 model/make_fitted_tables.py --check
+```
+
+Both seeds were run on the equal carriers, each into a fresh folder. The
+first command ran while the new check still read the predistorter output, and
+the second repeated the ceiling runs once it read the DAC magnitude. Every
+record of these sets, except the time per fit, is identical to the committed
+files of section 7.4 (`runs/model-loop/*.csv` and
+`runs/model-loop/equal-seed2/*.csv`), which are therefore kept. Every check
+passed except the new one, for example the following lines of seed 1.
+
+```
+ceiling       module 3: 100 fits in 140 s
+  PASS  ceiling module 3 worst NMSE dB                     -42.268  limit -40.0
+  PASS  ceiling module 3 clamped table coefficients          0.000  limit 0
+  FAIL  ceiling module 3 largest DAC magnitude           24227.476  limit 20000
+FAILED: 3 target checks failed
+```
+
+The figures before and after this change are given in the following table,
+for modules 0 / 1 / 2 / 3. The loop is unchanged, so only the verdict of the
+LIMIT 32,767 run moves.
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| Largest predistorter output, LIMIT 20,000, 100 fits | 20,214 / 21,692 / 18,137 / 24,260 | 19,343 / 20,707 / 17,289 / 23,479 |
+| Largest predistorter output, LIMIT 32,767 | 20,214 / 21,692 / 18,137 / 24,227 | 19,343 / 20,709 / 17,289 / 23,470 |
+| Largest DAC magnitude, LIMIT 32,767 | 20,214 / 21,692 / 18,137 / 24,227 | 19,343 / 20,709 / 17,289 / 23,470 |
+| Fits above 20,000, LIMIT 32,767 | 1 / 3 / 0 / 66 | 0 / 5 / 0 / 64 |
+| Worst settled NMSE, LIMIT 32,767 (dB) | -43.1 / -42.1 / -46.6 / -42.3 | -42.9 / -43.2 / -47.6 / -43.2 |
+| Least ACPR gain, LIMIT 32,767 (dB) | 15.3 / 18.1 / 19.9 / 17.1 | 16.1 / 18.5 / 22.1 / 19.0 |
+| LIMIT 32,767 target, before / after | met / missed on 0, 1, 3 | met / missed on 1, 3 |
+
+The model tests passed (128 tests). The new test
+`test_ceiling_run_checks_the_drive` was run against the earlier
+`model/run_loop.py` and failed, because that version has no drive check.
+`test_spline_conversion_clamps_alternating_knots` records the saturation of
+c2 and c3. `python3 model/make_fitted_tables.py --check` reported that
+`tests/cases/fitted_tables.txt` matches a fresh run, so it was not
+regenerated.
+
+The LIMIT 32,767 target is missed with the loop as it is, and stays missed
+until the modules are protected by the limiter at every legal LIMIT. That
+needs the build-time ceiling LIMIT_CEILING at DRIVE_MAX, so that LIMIT resets
+to 20,000 and a host value above it is clamped. The LIMIT 32,767 run is then
+the same as the 100-fit run at LIMIT 20,000, which passes on both seeds. The
+ceiling is a parameter of the register and framer RTL and of the model's
+framer, and was not changed here. The attempts A to D ran on seed 1 only, and
+their sources are not kept. Seed 3 and the unequal carriers were not rerun,
+because the loop is unchanged. Their committed LIMIT 32,767 files of section
+7.4 peak at 19,666 to 21,228 on module 1 and 22,462 to 23,942 on module 3, so
+the target is missed there as well.
