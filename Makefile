@@ -9,13 +9,14 @@ FLOW_BUILD ?= build/flow
 include flow/flow.mk
 
 .PHONY: test lint docs model-test unit-test unit-pd unit-framer unit-regs unit-io \
-        formal top-short planted ci-flow full ooc pnr-full model-runs top-long
+        unit-obs unit-capture unit-acc unit-cpu subsystem top-x top-gate \
+        formal top-short planted ci-flow full ooc pnr-full model-runs top-long subsystem-full coverage
 
 # ============================================================================
 # CI
 # ============================================================================
 
-test: lint docs model-test unit-test formal top-short ci-flow planted
+test: lint docs model-test unit-test subsystem formal top-short top-x ci-flow planted
 	@echo "test: $(words $^) passed, 0 failed"
 
 lint:
@@ -27,7 +28,7 @@ docs:
 model-test:
 	$(PYTHON) -m pytest -q tests/model tests/unit/audit tests/unit/plant
 
-unit-test: unit-pd unit-framer unit-regs unit-io
+unit-test: unit-pd unit-framer unit-regs unit-io unit-obs unit-capture unit-acc unit-cpu
 
 unit-pd:
 	tests/unit/pd/run.sh --seed $(SEED)
@@ -41,11 +42,33 @@ unit-regs:
 unit-io:
 	$(MAKE) -C tests/unit/io all BUILD=$(CURDIR)/build/unit-io
 
+unit-obs:
+	$(MAKE) -C tests/unit/obs_dev all BUILD=$(CURDIR)/build/unit-obs-dev
+	$(MAKE) -C tests/unit/obs all BUILD=$(CURDIR)/build/unit-obs
+
+unit-capture:
+	$(MAKE) -C tests/unit/capture_dev all BUILD=$(CURDIR)/build/unit-capture-dev
+	$(MAKE) -C tests/unit/capture all BUILD=$(CURDIR)/build/unit-capture
+
+unit-acc:
+	$(MAKE) -C tests/unit/acc_dev lint sim negative BUILD=$(CURDIR)/build/unit-acc-dev
+	$(MAKE) -C tests/unit/acc all BUILD=$(CURDIR)/build/unit-acc
+
+unit-cpu:
+	$(MAKE) -C tests/unit/cpu_dev all BUILD=$(CURDIR)/build/unit-cpu-dev
+	$(MAKE) -C tests/unit/cpu all BUILD=$(CURDIR)/build/unit-cpu
+
+subsystem:
+	$(MAKE) -C tests/subsystem -j3 all BUILD=$(CURDIR)/build/subsystem
+
 formal:
 	sh formal/run_formal.sh build/formal
 
 top-short:
 	tests/top/run.sh short $(SEED)
+
+top-x:
+	$(MAKE) -C tests/top/x all BUILD=$(CURDIR)/build/top-x
 
 ci-flow: synth audit pack
 
@@ -56,11 +79,15 @@ planted:
 # Full-size runs, outside CI
 # ============================================================================
 
-full: test ooc pnr-full model-runs top-long
+full: test ooc pnr-full model-runs top-long top-gate subsystem-full coverage
 
 ooc:
 	flow/ooc_pd.sh 1 2
 	flow/ooc_framer.sh
+	flow/ooc_obs.sh 1 2
+	flow/ooc_capture.sh 1 2
+	flow/ooc_acc.sh 1 2
+	flow/ooc_cpu.sh 1 2
 
 pnr-full: pnr-seeds bitstream floorplan
 
@@ -72,3 +99,12 @@ top-long:
 	for scenario in basic swap relock clockloss gap domainreset; do \
 	    tests/top/run.sh $$scenario $(SEED) || exit 1; \
 	done
+
+subsystem-full:
+	$(MAKE) -C tests/subsystem full BUILD=$(CURDIR)/build/subsystem-full
+
+coverage:
+	flow/coverage.sh
+
+top-gate:
+	$(MAKE) -C tests/top/x netlist BUILD=$(CURDIR)/build/top-x FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) SEED=$(SEED)

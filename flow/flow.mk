@@ -13,15 +13,25 @@ PNR_ARGS = $(DEVICE_FLAG) --package $(PACKAGE) --speed $(SPEED)
 NETLIST  = $(FLOW_BUILD)/$(TOP).json
 ALL_SEEDS = $(SEED) $(SEEDS_EXTRA)
 
-.PHONY: synth pack pnr pnr-seeds bitstream floorplan audit
+.PHONY: firmware synth pack pnr pnr-seeds bitstream floorplan audit
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(NETLIST): $(RTL_SRC) flow/settings.mk
+# The program memory of the control CPU is loaded with the firmware image
+FW_BUILD = $(abspath $(FLOW_BUILD))/firmware
+FW_HEX   = $(FW_BUILD)/firmware.hex
+FW_SRC   = $(wildcard firmware/*.c firmware/*.h firmware/*.S firmware/*.ld firmware/*.py firmware/Makefile csrc/*.c csrc/*.h)
+
+$(FW_HEX): $(FW_SRC)
+	$(MAKE) -C firmware BUILD=$(FW_BUILD) $(FW_HEX)
+
+firmware: $(FW_HEX)
+
+$(NETLIST): $(RTL_SRC) flow/settings.mk $(FW_HEX)
 	mkdir -p $(FLOW_BUILD)
-	yosys -q -l $(FLOW_BUILD)/synth.log -p "read_verilog $(addprefix -I,$(sort $(dir $(RTL_SRC)))) $(RTL_SRC); synth_ecp5 $(SYNTH_OPTS) -top $(TOP) -json $@; tee -q -o $(FLOW_BUILD)/synth_stat.json stat -json; tee -q -o $(FLOW_BUILD)/synth_stat.txt stat"
+	yosys -q -l $(FLOW_BUILD)/synth.log -p "read_verilog -defer $(addprefix -I,$(sort $(dir $(RTL_SRC)))) $(RTL_SRC); chparam -set FIRMWARE \"$(FW_HEX)\" $(TOP); synth_ecp5 $(SYNTH_OPTS) -top $(TOP) -json $@; tee -q -o $(FLOW_BUILD)/synth_stat.json stat -json; tee -q -o $(FLOW_BUILD)/synth_stat.txt stat"
 
 synth: $(NETLIST)
 

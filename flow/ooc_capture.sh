@@ -24,6 +24,12 @@ TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$out/yosys.log" -p "
     synth_ecp5 -nowidelut -top dpd_capture -json $out/dpd_capture.json
     tee -q -o $out/stat.txt stat"
 
+# A net with two drivers is a wiring fault, not a timing matter
+if grep -A3 "Drivers conflicting" "$out/yosys.log"; then
+    echo "FAIL: conflicting drivers in the synthesis log"
+    exit 1
+fi
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------

@@ -77,6 +77,9 @@ module dpd_acc (
     wire local_space = bus_addr == ADDR_OFFSET || bus_addr == ADDR_SCALE_I ||
                        bus_addr == ADDR_SCALE_Q;
 
+    reg [7:0] reset_count;
+    reg       in_reset_last;
+
     always @(posedge cpu_clk or posedge bus_rst)
         if (bus_rst) begin
             offset       <= 5'd0;
@@ -129,9 +132,6 @@ module dpd_acc (
         end
 
     // acc_clk resets seen from cpu_clk, for ACC_STATUS[31:24]
-    reg [7:0] reset_count;
-    reg       in_reset_last;
-
     always @(posedge cpu_clk or posedge bus_rst)
         if (bus_rst) begin
             reset_count   <= 8'd0;

@@ -36,6 +36,7 @@ module dpd_capture (
     input  wire        obs_full_scale,
     input  wire        obs_ready,
     input  wire        obs_epoch,
+    input  wire        obs_released,
 
     input  wire        acc_clk,
     input  wire        acc_rst,
@@ -125,21 +126,25 @@ module dpd_capture (
             bus_ack   <= 1'b0;
             bus_rdata <= 32'd0;
 
-            // Local registers, or no trace while the unit is in reset
-            if (bus_req && (unit_reset || local_space)) begin
+            // Local registers, served through a reset of the other domains
+            if (bus_req && local_space) begin
                 bus_ack <= 1'b1;
-                if (!unit_reset && bus_we)
+                if (bus_we)
                     case (bus_addr)
                         ADDR_CAP_ELEMENT: element_reg <= bus_wdata[1:0];
                         ADDR_CAP_DELAY:   delay_reg   <= bus_wdata[7:0];
                         default:          length_reg  <= length_wide ? LENGTH_MAX : bus_wdata[14:0];
                     endcase
-                else if (!unit_reset)
+                else
                     case (bus_addr)
                         ADDR_CAP_ELEMENT: bus_rdata <= {30'd0, element_reg};
                         ADDR_CAP_DELAY:   bus_rdata <= {24'd0, delay_reg};
                         default:          bus_rdata <= {17'd0, length_reg};
                     endcase
+
+            // No trace while the unit is in reset
+            end else if (bus_req && unit_reset) begin
+                bus_ack <= 1'b1;
             end else if (bus_req) begin
                 link_pending <= 1'b1;
                 link_we      <= bus_we;
@@ -183,11 +188,13 @@ module dpd_capture (
     wire dsp_rst_acc;
     wire done_acc;
     wire cut_acc;
+    wire obs_released_n;
+    wire obs_unreleased_acc;
 
-    dpd_sync #(.WIDTH(4)) u_acc_sync (
+    dpd_sync #(.WIDTH(5)) u_acc_sync (
         .clk (acc_clk),
-        .d   ({link_req, dsp_rst, write_done, write_cut}),
-        .q   ({link_req_acc, dsp_rst_acc, done_acc, cut_acc})
+        .d   ({link_req, dsp_rst, write_done, write_cut, obs_released_n}),
+        .q   ({link_req_acc, dsp_rst_acc, done_acc, cut_acc, obs_unreleased_acc})
     );
 
     localparam [2:0] LINK_IDLE   = 3'd0;
@@ -235,7 +242,8 @@ module dpd_capture (
     assign cap_busy = cap_state != CAP_IDLE || cor_busy || cor_start;
 
     wire idle_all   = cap_state == CAP_IDLE && !cor_busy && !cor_start && !acc_busy;
-    wire start_free = idle_all && link_select == element_reg;
+    // A start waits through a settle time but not for a release
+    wire start_free = idle_all && link_select == element_reg && !obs_unreleased_acc;
 
     // Buffer windows: CAP_REF and CAP_OBS from 0x8000, the flags from 0x2000
     wire        buffer_space = link_addr[15] || link_addr[15:12] == 4'h2;
@@ -433,6 +441,8 @@ module dpd_capture (
         .obs_full_scale (obs_full_scale),
         .obs_ready      (obs_ready),
         .obs_epoch      (obs_epoch),
+        .obs_released   (obs_released),
+        .obs_released_n (obs_released_n),
         .start_req      (cap_req),
         .start_element  (cap_element),
         .start_delay    (cap_delay),

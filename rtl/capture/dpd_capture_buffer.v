@@ -25,18 +25,30 @@ module dpd_capture_buffer (
     // ------------------------------------------------------------------------
     // Write port
     // ------------------------------------------------------------------------
-    // The write is registered once and the group enables decoded into their
-    // own flops, so the fanout to 32 blocks starts from a register.
+    // Each quarter of the groups (eight blocks) has its own copy of the row
+    // and data, loaded only for a write to that quarter. The enables differ,
+    // so synthesis keeps the copies, and no flop drives more than eight
+    // blocks across the EBR rows.
 
     reg  [15:0] write_enable;
-    reg   [9:0] write_row;
-    reg  [35:0] write_data;
+    reg  [39:0] write_row;
+    reg [143:0] write_data;
 
-    always @(posedge wr_clk) begin
+    always @(posedge wr_clk)
         write_enable <= wr_en ? (16'd1 << wr_addr[3:0]) : 16'd0;
-        write_row    <= wr_addr[13:4];
-        write_data   <= wr_data;
-    end
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_quarter
+            localparam [1:0] QUARTER = q;
+
+            always @(posedge wr_clk)
+                if (wr_en && wr_addr[3:2] == QUARTER) begin
+                    write_row[10*q +: 10]  <= wr_addr[13:4];
+                    write_data[36*q +: 36] <= wr_data;
+                end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Blocks
@@ -56,8 +68,8 @@ module dpd_capture_buffer (
 
             always @(posedge wr_clk)
                 if (write_enable[g]) begin
-                    upper[write_row] <= write_data[35:18];
-                    lower[write_row] <= write_data[17:0];
+                    upper[write_row[10*(g/4) +: 10]] <= write_data[36*(g/4) + 18 +: 18];
+                    lower[write_row[10*(g/4) +: 10]] <= write_data[36*(g/4) +: 18];
                 end
 
             always @(posedge rd_clk) begin

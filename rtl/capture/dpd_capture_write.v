@@ -25,6 +25,8 @@ module dpd_capture_write (
     input  wire        obs_full_scale,
     input  wire        obs_ready,
     input  wire        obs_epoch,
+    input  wire        obs_released,
+    output reg         obs_released_n,
 
     input  wire        start_req,
     input  wire  [1:0] start_element,
@@ -61,13 +63,69 @@ module dpd_capture_write (
     );
 
     // ========================================================================
+    // Boundary registers
+    // ========================================================================
+    // Every input is registered here before any logic, so that the placer
+    // can put these flops between the far sources and the capture. They hold
+    // the inputs inverted, because synthesis would otherwise merge them with
+    // flops of the sources that register the same signals and pull them back
+    // to the sources. obs_released_n also feeds the start check in acc_clk.
+
+    reg   [1:0] pd_valid_n;
+    reg   [1:0] pd_slot_n;
+    reg  [31:0] pd_i_n;
+    reg  [31:0] pd_q_n;
+    reg   [1:0] pd_sat_n;
+    reg   [3:0] fr_valid_n;
+    reg   [3:0] fr_lim_n;
+    reg   [3:0] muted_n;
+    reg         released_n;
+    reg         obs_valid_n;
+    reg  [15:0] obs_i_n;
+    reg  [15:0] obs_q_n;
+    reg         obs_full_scale_n;
+    reg         obs_ready_n;
+    reg         obs_epoch_n;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            pd_valid_n     <= 2'b11;
+            fr_valid_n     <= 4'hF;
+            released_n     <= 1'b1;
+            obs_valid_n    <= 1'b1;
+            obs_ready_n    <= 1'b1;
+            obs_epoch_n    <= 1'b1;
+            obs_released_n <= 1'b1;
+        end else begin
+            pd_valid_n     <= ~pd_valid;
+            fr_valid_n     <= ~fr_valid;
+            released_n     <= ~fifo_released;
+            obs_valid_n    <= ~obs_valid;
+            obs_ready_n    <= ~obs_ready;
+            obs_epoch_n    <= ~obs_epoch;
+            obs_released_n <= ~obs_released;
+        end
+
+    always @(posedge clk) begin
+        pd_slot_n        <= ~pd_slot;
+        pd_i_n           <= ~pd_i;
+        pd_q_n           <= ~pd_q;
+        pd_sat_n         <= ~pd_sat;
+        fr_lim_n         <= ~fr_lim;
+        muted_n          <= ~elem_muted;
+        obs_i_n          <= ~obs_i;
+        obs_q_n          <= ~obs_q;
+        obs_full_scale_n <= ~obs_full_scale;
+    end
+
+    // ========================================================================
     // Input stage
     // ========================================================================
-    // Every input is registered once, and the captured element's sample,
-    // framer flags and start condition are selected on the way in. The
-    // whole capture is one cycle later, which changes no sample index. A
-    // start needs a cycle in the armed state first, so that the selection
-    // was made with the new element.
+    // The captured element's sample, framer flags and start condition are
+    // selected from the boundary registers and registered once more. With
+    // the boundary the whole capture is two cycles later than its inputs,
+    // which changes no sample index. A start needs a cycle in the armed
+    // state first, so that the selection was made with the new element.
 
     reg   [2:0] state;
     reg   [1:0] element;
@@ -92,7 +150,7 @@ module dpd_capture_write (
         for (e = 0; e < 4; e = e + 1) begin : g_sample
             localparam [0:0] SLOT = (e % 2 == 1) ? 1'b1 : 1'b0;
 
-            assign sample_now[e] = pd_valid[e/2] && pd_slot[e/2] == SLOT;
+            assign sample_now[e] = !pd_valid_n[e/2] && pd_slot_n[e/2] != SLOT;
         end
     endgenerate
 
@@ -111,22 +169,22 @@ module dpd_capture_write (
             obs_valid_in <= 1'b0;
         end else begin
             sample_in    <= sample_now;
-            frame_in     <= fr_valid;
-            released_in  <= fifo_released;
-            ready_in     <= obs_ready;
-            epoch_in     <= obs_epoch;
-            muted_in     <= elem_muted[element];
+            frame_in     <= ~fr_valid_n;
+            released_in  <= !released_n;
+            ready_in     <= !obs_ready_n;
+            epoch_in     <= !obs_epoch_n;
+            muted_in     <= !muted_n[element];
             take_sample  <= sample_now[element];
-            take_frame   <= fr_valid[element];
-            limited_in   <= fr_lim[element];
-            start_ready  <= fifo_released && obs_ready && request && state == ST_ARMED;
-            obs_valid_in <= obs_valid;
+            take_frame   <= !fr_valid_n[element];
+            limited_in   <= !fr_lim_n[element];
+            start_ready  <= !released_n && !obs_ready_n && request && state == ST_ARMED;
+            obs_valid_in <= !obs_valid_n;
         end
 
     always @(posedge clk) begin
-        sample_word <= element[1] ? {pd_sat[1], pd_i[31:16], pd_q[31:16]} :
-                                    {pd_sat[0], pd_i[15:0], pd_q[15:0]};
-        obs_word_in <= {obs_full_scale, obs_i, obs_q};
+        sample_word <= ~(element[1] ? {pd_sat_n[1], pd_i_n[31:16], pd_q_n[31:16]} :
+                                      {pd_sat_n[0], pd_i_n[15:0], pd_q_n[15:0]});
+        obs_word_in <= ~{obs_full_scale_n, obs_i_n, obs_q_n};
     end
 
     // ========================================================================

@@ -29,6 +29,7 @@ module dpd_clkcal #(
     output wire  [3:0] fifo_read,
     output reg         slot,
     output reg         released,
+    output reg         released_copy,
     output reg         release_mute,
     output reg         calibrated,
     output reg         fill_error
@@ -139,6 +140,7 @@ module dpd_clkcal #(
             slot           <= 1'b0;
             released       <= 1'b0;
             release_mute   <= 1'b1;
+            released_copy  <= 1'b0;
             calibrated     <= 1'b0;
             fill_error     <= 1'b0;
             read_last      <= 4'b0000;
@@ -250,6 +252,12 @@ module dpd_clkcal #(
                     end
                 end
             endcase
+
+            // The register block and the capture take a copy one cycle
+            // late, so that their distance does not pull released away
+            // from its own logic. Both restart their sample counts long
+            // before the first sample reaches them.
+            released_copy <= released;
 
             if (state != ST_RESTART && (!clock_ok_sync || (!aligned_sync && state != ST_ALIGN))) begin
                 if (state == ST_RUN)

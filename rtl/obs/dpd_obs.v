@@ -33,7 +33,8 @@ module dpd_obs #(
     output wire [15:0] out_q,
     output wire        out_full_scale,
     output wire        out_ready,
-    output wire        out_epoch
+    output wire        out_epoch,
+    output wire        out_released
 );
 
     localparam [15:0] ADDR_SELECT = 16'h0200;
@@ -57,6 +58,8 @@ module dpd_obs #(
     wire settling;
     wire settle_acknowledge;
     wire error_toggle;
+
+    assign out_released = released;
 
     dpd_sync #(.WIDTH(6)) u_status_sync (
         .clk (cpu_clk),

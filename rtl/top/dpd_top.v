@@ -7,7 +7,9 @@
 // Unused primitive and block outputs are left open on purpose
 /* verilator lint_off PINCONNECTEMPTY */
 
-module dpd_top (
+module dpd_top #(
+    parameter FIRMWARE = "firmware.hex"
+) (
     input  wire        ref_clk,
     input  wire        reset_n,
 
@@ -270,8 +272,15 @@ module dpd_top (
     wire hold_rst;
     wire cpu_por_rst;
     wire cpu_rst;
-    wire obs_rst;
     wire rx_rst;
+
+    // The units' bus ports also read their domain reset as data, through a
+    // synchronizer into cpu_clk
+    /* verilator lint_off SYNCASYNCNET */
+    wire obs_rst;
+    wire acc_rst;
+    /* verilator lint_on SYNCASYNCNET */
+
     wire dsp_rst;
     wire lost_dsp;
 
@@ -293,16 +302,11 @@ module dpd_top (
         .rst_out (cpu_rst)
     );
 
-    // acc_rst has no user until the capture and accumulator land
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire acc_rst;
-
     dpd_reset_sync u_acc_rst (
         .clk     (acc_clk),
         .rst_in  (~reset_n | ~pll_sys_lock | soft_rst[3]),
         .rst_out (acc_rst)
     );
-    /* verilator lint_on UNUSEDSIGNAL */
 
     dpd_reset_sync u_obs_rst (
         .clk     (obs_sclk),
@@ -418,6 +422,7 @@ module dpd_top (
     wire         fifo_clear;
     wire         slot;
     wire         released;
+    wire         released_copy;
     wire         release_mute;
     wire         fill_error;
     genvar       element;
@@ -454,11 +459,12 @@ module dpd_top (
         .marker       ({fifo_data[131], fifo_data[98], fifo_data[65], fifo_data[32]}),
         .fifo_clear   (fifo_clear),
         .fifo_read    (fifo_read),
-        .slot         (slot),
-        .released     (released),
-        .release_mute (release_mute),
-        .calibrated   (),
-        .fill_error   (fill_error)
+        .slot          (slot),
+        .released      (released),
+        .released_copy (released_copy),
+        .release_mute  (release_mute),
+        .calibrated    (),
+        .fill_error    (fill_error)
     );
 
     // ========================================================================
@@ -563,6 +569,7 @@ module dpd_top (
     wire [127:0] power;
     wire [127:0] clips;
     wire   [3:0] window_done;
+    wire   [3:0] fr_lim;
 
     generate
         for (element = 0; element < 4; element = element + 1) begin : g_framer
@@ -580,7 +587,7 @@ module dpd_top (
                 .out_valid   (fr_valid[element]),
                 .out_i       (fr_i[16*element +: 16]),
                 .out_q       (fr_q[16*element +: 16]),
-                .out_lim     (),
+                .out_lim     (fr_lim[element]),
                 .out_sat     (),
                 .power       (power[32*element +: 32]),
                 .clips       (clips[32*element +: 32]),
@@ -669,21 +676,169 @@ module dpd_top (
 
     wire [23:0] obs_word;
     wire        obs_word_valid;
+    wire        obs_aligned;
 
     dpd_obs_lanes u_obs_lanes (
         .clk        (obs_sclk),
         .rst        (obs_rst),
         .lane_q     (obs_lane_q),
         .tp_req     (obs_tp_req),
-        .aligned    (),
+        .aligned    (obs_aligned),
         .word       (obs_word),
         .word_valid (obs_word_valid)
     );
 
     // ========================================================================
+    // Adaptation path
+    // ========================================================================
+
+    wire        ext_we;
+    wire [15:0] ext_addr;
+    wire [31:0] ext_wdata;
+    wire        obs_req;
+    wire        obs_ack;
+    wire [31:0] obs_rdata;
+    wire        cap_req;
+    wire        cap_ack;
+    wire [31:0] cap_rdata;
+    wire        acc_req;
+    wire        acc_ack;
+    wire [31:0] acc_rdata;
+
+    wire        cpu_bus_req;
+    wire        cpu_bus_we;
+    wire [15:0] cpu_bus_addr;
+    wire [31:0] cpu_bus_wdata;
+    wire [31:0] cpu_bus_rdata;
+    wire        cpu_bus_ack;
+    wire        cpu_halted;
+    wire  [2:0] cpu_halt_cause;
+    wire [31:0] cpu_halt_pc;
+
+    wire        ob_valid;
+    wire [15:0] ob_i;
+    wire [15:0] ob_q;
+    wire        ob_full_scale;
+    wire        ob_ready;
+    wire        ob_epoch;
+    wire        ob_released;
+
+    dpd_obs u_obs (
+        .cpu_clk        (cpu_clk),
+        .bus_rst        (cpu_por_rst),
+        .bus_req        (obs_req),
+        .bus_we         (ext_we),
+        .bus_addr       (ext_addr),
+        .bus_wdata      (ext_wdata),
+        .bus_ack        (obs_ack),
+        .bus_rdata      (obs_rdata),
+        .obs_sel        (obs_sel),
+        .obs_clk        (obs_sclk),
+        .obs_rst        (obs_rst),
+        .obs_aligned    (obs_aligned),
+        .obs_word       (obs_word),
+        .obs_word_valid (obs_word_valid),
+        .dsp_clk        (dsp_clk),
+        .dsp_rst        (dsp_rst),
+        .out_valid      (ob_valid),
+        .out_i          (ob_i),
+        .out_q          (ob_q),
+        .out_full_scale (ob_full_scale),
+        .out_ready      (ob_ready),
+        .out_epoch      (ob_epoch),
+        .out_released   (ob_released)
+    );
+
+    wire        acc_rd_en;
+    wire [13:0] acc_ref_addr;
+    wire [13:0] acc_obs_addr;
+    wire [35:0] acc_ref_word;
+    wire [35:0] acc_obs_word;
+    wire        acc_busy;
+    wire        cap_busy;
+    wire [14:0] cap_length;
+
+    dpd_capture u_capture (
+        .cpu_clk        (cpu_clk),
+        .bus_rst        (cpu_por_rst),
+        .bus_req        (cap_req),
+        .bus_we         (ext_we),
+        .bus_addr       (ext_addr),
+        .bus_wdata      (ext_wdata),
+        .bus_ack        (cap_ack),
+        .bus_rdata      (cap_rdata),
+        .dsp_clk        (dsp_clk),
+        .dsp_rst        (dsp_rst),
+        .fifo_released  (released_copy),
+        .pd_valid       (pd_out_valid),
+        .pd_slot        (pd_out_slot),
+        .pd_i           (pd_out_i),
+        .pd_q           (pd_out_q),
+        .pd_sat         (pd_out_sat),
+        .fr_valid       (fr_valid),
+        .fr_lim         (fr_lim),
+        .elem_muted     (mute),
+        .pa_en          (pa_en),
+        .obs_sel        (obs_sel),
+        .obs_valid      (ob_valid),
+        .obs_i          (ob_i),
+        .obs_q          (ob_q),
+        .obs_full_scale (ob_full_scale),
+        .obs_ready      (ob_ready),
+        .obs_epoch      (ob_epoch),
+        .obs_released   (ob_released),
+        .acc_clk        (acc_clk),
+        .acc_rst        (acc_rst),
+        .acc_rd_en      (acc_rd_en),
+        .acc_ref_addr   (acc_ref_addr),
+        .acc_obs_addr   (acc_obs_addr),
+        .acc_ref_word   (acc_ref_word),
+        .acc_obs_word   (acc_obs_word),
+        .acc_busy       (acc_busy),
+        .cap_busy       (cap_busy),
+        .cap_length     (cap_length)
+    );
+
+    dpd_acc u_acc (
+        .cpu_clk      (cpu_clk),
+        .bus_rst      (cpu_por_rst),
+        .bus_req      (acc_req),
+        .bus_we       (ext_we),
+        .bus_addr     (ext_addr),
+        .bus_wdata    (ext_wdata),
+        .bus_ack      (acc_ack),
+        .bus_rdata    (acc_rdata),
+        .acc_clk      (acc_clk),
+        .acc_rst      (acc_rst),
+        .acc_rd_en    (acc_rd_en),
+        .acc_ref_addr (acc_ref_addr),
+        .acc_obs_addr (acc_obs_addr),
+        .acc_ref_word (acc_ref_word),
+        .acc_obs_word (acc_obs_word),
+        .acc_busy     (acc_busy),
+        .cap_busy     (cap_busy),
+        .cap_length   (cap_length)
+    );
+
+    dpd_cpu_sys #(
+        .FIRMWARE (FIRMWARE)
+    ) u_cpu (
+        .cpu_clk    (cpu_clk),
+        .cpu_rst    (cpu_rst),
+        .bus_req    (cpu_bus_req),
+        .bus_we     (cpu_bus_we),
+        .bus_addr   (cpu_bus_addr),
+        .bus_wdata  (cpu_bus_wdata),
+        .bus_ack    (cpu_bus_ack),
+        .bus_rdata  (cpu_bus_rdata),
+        .halted     (cpu_halted),
+        .halt_cause (cpu_halt_cause),
+        .halt_pc    (cpu_halt_pc)
+    );
+
+    // ========================================================================
     // Registers and host port
     // ========================================================================
-    // The control CPU is not part of this image yet, so its bus port is idle
 
     dpd_regs u_regs (
         .cpu_clk        (cpu_clk),
@@ -693,12 +848,12 @@ module dpd_top (
         .spi_cs_n       (spi_cs_n),
         .spi_mosi       (spi_mosi),
         .spi_miso       (spi_miso),
-        .cpu_req        (1'b0),
-        .cpu_we         (1'b0),
-        .cpu_addr       (16'd0),
-        .cpu_wdata      (32'd0),
-        .cpu_rdata      (),
-        .cpu_ack        (),
+        .cpu_req        (cpu_bus_req),
+        .cpu_we         (cpu_bus_we),
+        .cpu_addr       (cpu_bus_addr),
+        .cpu_wdata      (cpu_bus_wdata),
+        .cpu_rdata      (cpu_bus_rdata),
+        .cpu_ack        (cpu_bus_ack),
         .wr_en          (tbl_wr_en),
         .wr_elem        (tbl_wr_elem),
         .wr_tap         (tbl_wr_tap),
@@ -718,7 +873,7 @@ module dpd_top (
         .elem_muted     (mute),
         .dsp_clk        (dsp_clk),
         .dsp_rst        (dsp_rst),
-        .fifo_released  (released),
+        .fifo_released  (released_copy),
         .bank_req_dsp   (bank_req_dsp),
         .bank_applied   (bank_applied),
         .pd_in_valid    ({pd_valid, pd_valid}),
@@ -736,24 +891,22 @@ module dpd_top (
         .obs_rst        (obs_rst),
         .obs_word_valid (obs_word_valid),
         .obs_word       (obs_word),
-        .ext_we         (),
-        .ext_addr       (),
-        .ext_wdata      (),
-        .obs_req        (),
-        .obs_ack        (1'b0),
-        .obs_rdata      (32'd0),
-        .cap_req        (),
-        .cap_ack        (1'b0),
-        .cap_rdata      (32'd0),
-        .acc_req        (),
-        .acc_ack        (1'b0),
-        .acc_rdata      (32'd0),
-        .cpu_halted     (1'b0),
-        .cpu_halt_cause (3'd0),
-        .cpu_halt_pc    (32'd0)
+        .ext_we         (ext_we),
+        .ext_addr       (ext_addr),
+        .ext_wdata      (ext_wdata),
+        .obs_req        (obs_req),
+        .obs_ack        (obs_ack),
+        .obs_rdata      (obs_rdata),
+        .cap_req        (cap_req),
+        .cap_ack        (cap_ack),
+        .cap_rdata      (cap_rdata),
+        .acc_req        (acc_req),
+        .acc_ack        (acc_ack),
+        .acc_rdata      (acc_rdata),
+        .cpu_halted     (cpu_halted),
+        .cpu_halt_cause (cpu_halt_cause),
+        .cpu_halt_pc    (cpu_halt_pc)
     );
-
-    assign obs_sel = 2'b00;
 
 endmodule
 

@@ -99,6 +99,9 @@ module tb_top;
   `include "tb_dac.svh"
   `include "tb_spi.svh"
   `include "tb_scenarios.svh"
+`ifdef TB_LOOP
+  `include "tb_loop.svh"
+`endif
 
   // ==========================================================================
   // Start and time-out
@@ -120,7 +123,13 @@ module tb_top;
     end
     $fwrite(log_fd, "H scenario %s seed %0d\n", scenario, seed);
     load_stimulus();
-    run_scenario();
+`ifdef TB_LOOP
+    if (scenario == "loop") begin
+      note("scenario loop");
+      scenario_loop();
+    end else
+`endif
+      run_scenario();
     finish_run();
   end
 

@@ -8,7 +8,7 @@ scenario=${1:-}
 seed=${2:-1}
 if [ -z "$scenario" ]; then
     echo "usage: tests/top/run.sh SCENARIO [SEED]"
-    echo "scenarios: basic swap relock clockloss gap domainreset short selftest"
+    echo "scenarios: basic swap relock clockloss gap domainreset short loop selftest"
     exit 2
 fi
 case $seed in
@@ -40,10 +40,13 @@ python3 -c "import numpy" 2>/dev/null || abort "python3 has no numpy"
 python3 -c "import dpd.vectors, dpd.predistorter, dpd.framer" 2>/dev/null \
     || abort "bit-exact model (dpd.vectors) not importable from $root/model"
 mkdir -p "$build" || abort "cannot create $build"
+build=$(cd "$build" && pwd)
+work=$build/runs/$scenario-$seed
 
 tb_sources="$tb/tb_top.sv"
 tb_includes="$tb/tb_modem.svh $tb/tb_obs.svh $tb/tb_dac.svh $tb/tb_spi.svh $tb/tb_scenarios.svh"
-for file in $tb_sources $tb_includes $tb/tb_loopback.sv $tb/tb_check.py $tb/tb_vectors.py; do
+loop_files="$tb/tb_loop.svh $tb/tb_loop_dpi.c $tb/tb_loop_vectors.py $tb/tb_loop_check.py $root/csrc/pa_model.c"
+for file in $tb_sources $tb_includes $tb/tb_loopback.sv $tb/tb_check.py $tb/tb_vectors.py $loop_files; do
     [ -f "$file" ] || abort "missing testbench file $file"
 done
 
@@ -57,10 +60,27 @@ else
     [ -d "$root/sim/prims" ] || abort "missing sim/prims/"
     rtl=$(find "$root/rtl" "$root/sim/prims" -type f \( -name '*.v' -o -name '*.sv' \) | sort)
     [ -n "$rtl" ] || abort "no RTL sources under rtl/ and sim/prims/"
+    if [ -n "${NETLIST:-}" ]; then
+        # Netlist of flow/netlist.sh in place of rtl/, on the Yosys cell models
+        [ -f "$NETLIST" ] || abort "missing netlist $NETLIST"
+        variant=netlist
+        cells=$(yosys-config --datdir)/ecp5
+        rtl="$(realpath "$NETLIST") $cells/common_sim.vh $cells/ccu2c_sim.vh $root/tests/top/x/dpd_top_shell.v"
+        rtl="$rtl $(find "$root/sim/prims" -name '*.v' | sort)"
+    fi
     echo "$rtl" | xargs grep -l "^[[:space:]]*module[[:space:]]\+dpd_top\b" >/dev/null \
         || abort "no module dpd_top under rtl/"
     sources="$rtl $tb_sources"
     defines=""
+    if [ "$scenario" = loop ]; then
+        # PA models and receiver in C, and the probes into the design, in a
+        # build of their own so that the other scenarios never depend on them
+        variant=loop
+        defines="-DTB_LOOP"
+        tb_includes="$tb_includes $tb/tb_loop.svh"
+        dpi_sources="$tb/tb_loop_dpi.c $root/csrc/pa_model.c"
+        dpi_flags="-I$root/csrc -ffp-contract=off"
+    fi
 fi
 includes=$(for file in $sources; do dirname "$file"; done | sort -u | sed 's/^/-I/')
 
@@ -75,9 +95,9 @@ exec 9> "$objdir/.lock"
 flock 9
 stale=0
 [ -x "$binary" ] || stale=1
-echo "$sources $defines" | tr ' ' '\n' | sort > "$list.new"
+echo "$sources $defines ${dpi_sources:-}" | tr ' ' '\n' | sort > "$list.new"
 cmp -s "$list" "$list.new" || stale=1
-for file in $sources $tb_includes; do
+for file in $sources $tb_includes ${dpi_sources:-}; do
     [ "$file" -nt "$binary" ] && stale=1
 done
 if [ $stale = 1 ]; then
@@ -86,7 +106,8 @@ if [ $stale = 1 ]; then
     rm -f "$objdir/tb_top.next"
     verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
         --output-split 4000 --output-split-cfuncs 4000 \
-        --top-module tb_top --Mdir "$objdir" -o tb_top.next $defines $includes $sources \
+        ${dpi_sources:+-CFLAGS "$dpi_flags"} \
+        --top-module tb_top --Mdir "$objdir" -o tb_top.next $defines $includes $sources ${dpi_sources:-} \
         > "$objdir/build.log" 2>&1 || { tail -30 "$objdir/build.log"; abort "Verilator build failed"; }
     mv "$objdir/tb_top.next" "$binary"
     mv "$list.new" "$list"
@@ -103,11 +124,17 @@ run_one() {
     local tag=$1 case=$2 bench=$3 samples=$4 run_seed=$5 limit=$6
     shift 6
     local dir=$work/$tag
+    [ -n "${NETLIST:-}" ] && limit=$((limit * 40))
     rm -rf "$dir"
     mkdir -p "$dir"
     echo "== $tag: case $case, testbench $bench, seed $run_seed $*"
 
-    if [ "$case" = loopback ]; then
+    if [ "$case" = loop ]; then
+        python3 "$tb/tb_loop_vectors.py" --out "$dir/vectors" --samples "$samples" --seed "$run_seed" \
+            > "$dir/vectors.txt" 2>&1 &&
+        python3 "$tb/tb_vectors.py" --vectors "$dir/vectors" --out "$dir/mem" --segments used \
+            >> "$dir/vectors.txt" 2>&1
+    elif [ "$case" = loopback ]; then
         python3 "$tb/tb_vectors.py" --loopback "$samples" --seed "$run_seed" \
             --vectors "$dir/vectors" --out "$dir/mem" > "$dir/vectors.txt" 2>&1
     else
@@ -116,16 +143,17 @@ run_one() {
         python3 "$tb/tb_vectors.py" --vectors "$dir/vectors" --out "$dir/mem" \
             --segments "${TB_SEGMENTS:-used}" >> "$dir/vectors.txt" 2>&1
     fi
-    if [ $? != 0 ]; then
+    if [ $? != 0 ] || ! cp "$firmware" "$dir/firmware.hex"; then
         cat "$dir/vectors.txt"
         echo '{"passed": 0, "failed": 1, "latency_bits": null}' > "$dir/result.json"
         echo "FAIL $tag: vector generation"
         return
     fi
 
+    # The CPU reads firmware.hex from the working directory
     local start=$SECONDS
-    timeout "$limit" "$binary" +scenario="$bench" +seed="$run_seed" +log="$dir/tb.log" \
-        $(cat "$dir/mem/plusargs") "$@" > "$dir/sim.txt" 2>&1
+    (cd "$dir" && timeout "$limit" "$binary" +scenario="$bench" +seed="$run_seed" +log="$dir/tb.log" \
+        $(cat "$dir/mem/plusargs") "$@" > "$dir/sim.txt" 2>&1)
     local status=$?
     echo "   simulation: exit $status, $((SECONDS - start)) s wall"
     grep -E "FAIL|Error|error" "$dir/sim.txt" | head -20
@@ -133,7 +161,9 @@ run_one() {
     local check_args=""
     [ "$case" = loopback ] && check_args="--loopback"
     [ -n "${TB_CORRUPT:-}" ] && check_args="$check_args --corrupt-expected $TB_CORRUPT"
-    python3 "$tb/tb_check.py" run --vectors "$dir/vectors" --log "$dir/tb.log" --scenario "$bench" \
+    local checker=$tb/tb_check.py
+    [ "$case" = loop ] && checker=$tb/tb_loop_check.py
+    python3 "$checker" run --vectors "$dir/vectors" --log "$dir/tb.log" --scenario "$bench" \
         --result "$dir/result.json" $check_args > "$dir/check.txt" 2>&1
     sed 's/^/   /' "$dir/check.txt"
     if [ $status != 0 ] || [ ! -f "$dir/result.json" ]; then
@@ -150,6 +180,14 @@ run_one() {
 rm -rf "$work"
 mkdir -p "$work"
 summary_args=""
+
+# The CPU runs the real firmware in every scenario. It visits no element
+# until the host sets ADAPT, so the data-path scenarios see it idle.
+command -v riscv64-unknown-elf-gcc >/dev/null || abort "missing tool riscv64-unknown-elf-gcc"
+make -C "$root/firmware" BUILD="$build/firmware" "$build/firmware/firmware.hex" \
+    > "$work/firmware.txt" 2>&1 || { tail -20 "$work/firmware.txt"; abort "firmware build failed"; }
+firmware=$build/firmware/firmware.hex
+
 case $scenario in
     basic)
         TB_SEGMENTS=all run_one basic basic basic 4096 "$seed" 7200 +run_samples=6000
@@ -196,6 +234,13 @@ case $scenario in
         done
         ok=$([ $detected = 2 ] && echo 1 || echo 0)
         echo "{\"passed\": $ok, \"failed\": $((1 - ok)), \"latency_bits\": null}" > "$work/planted.json"
+        ;;
+    loop)
+        # Closed loop with the firmware: fits and wall-time limit from the
+        # environment, because a CPU solve costs minutes of simulation
+        run_one loop loop loop 16384 "$seed" "${LOOP_WALL:-5400}" +obs_off +timeout_ps=10000000000000 \
+            +loop_channel="$work/loop/vectors/channel.txt" +loop_fits="${LOOP_FITS:-2}" \
+            +loop_ms="${LOOP_MS:-200}" +loop_length="${LOOP_LENGTH:-512}"
         ;;
     selftest)
         # Loopback: a clean run must pass, and each planted fault must fail

@@ -56,6 +56,7 @@ module tb_capture_dev;
     logic        obs_full_scale = 1'b0;
     logic        obs_ready = 1'b0;
     logic        obs_epoch = 1'b0;
+    logic        obs_released = 1'b0;
 
     logic        acc_rd_en = 1'b0;
     logic [13:0] acc_ref_addr = 14'd0;
@@ -94,6 +95,7 @@ module tb_capture_dev;
         .obs_full_scale (obs_full_scale),
         .obs_ready      (obs_ready),
         .obs_epoch      (obs_epoch),
+        .obs_released   (obs_released),
         .acc_clk        (acc_clk),
         .acc_rst        (acc_rst),
         .acc_rd_en      (acc_rd_en),
@@ -139,6 +141,7 @@ module tb_capture_dev;
     longint    first_period [0:3];
     logic      seen_first [0:3];
     logic      obs_run = 1'b0;
+    logic      obs_settle = 1'b0;
     logic      epoch_flip = 1'b0;
     int        obs_at_cycle [];
     int        obs_phase = 1;
@@ -203,7 +206,8 @@ module tb_capture_dev;
 
         // Observation stream, one sample per period on its own parity
         obs_valid <= 1'b0;
-        obs_ready <= obs_run;
+        obs_ready    <= obs_run && !obs_settle;
+        obs_released <= obs_run;
         if (obs_run && int'((cycle + obs_phase) & 1) == 0) begin
             automatic logic [32:0] word = obs_stream[int'(period % STREAM)];
             obs_valid      <= 1'b1;

@@ -245,6 +245,10 @@
         if ((value & 32'h7) !== 32'h4)
             fail($sformatf("observation loss: status 0x%08x", value));
         wait_dsp(20);
+
+        // A start is refused while the observation FIFO is not released
+        bus_write(CAP_START, 32'd0);
+        expect_read(CAP_STATUS, 32'hFFFF_000F, 32'h0004_000C, "start refused without a release");
         obs_run    = 1'b1;
         epoch_flip = 1'b1;
         @(posedge dsp_clk);
@@ -260,6 +264,17 @@
         wait_capture(value);
         if ((value & 32'h7) !== 32'h4)
             fail($sformatf("epoch change: status 0x%08x", value));
+
+        // A start during a settle time waits for its end
+        obs_settle = 1'b1;
+        wait_dsp(20);
+        bus_write(CAP_START, 32'd0);
+        wait_dsp(500);
+        expect_read(CAP_STATUS, 32'hFFFF_000F, 32'h0004_0001, "start waiting through a settle time");
+        obs_settle = 1'b0;
+        wait_capture(value);
+        if ((value & 32'h7) !== 32'h2)
+            fail($sformatf("start after a settle time: status 0x%08x", value));
 
         // Loss of the modem FIFO release aborts
         bus_write(CAP_START, 32'd0);
@@ -280,16 +295,19 @@
         fifo_released = 1'b0;
         repeat (8) @(posedge cpu_clk);
         bus_write(CAP_DELAY, 99);
-        expect_read(CAP_DELAY, 32'hFFFF_FFFF, 32'd0, "read during dsp reset");
+        expect_read(CAP_DELAY, 32'hFFFF_FFFF, 32'd99, "CAP_DELAY written during dsp reset");
         expect_read(CAP_STATUS, 32'hFFFF_FFFF, 32'd0, "status during dsp reset");
         repeat (8) @(posedge cpu_clk);
         @(posedge dsp_clk);
         dsp_rst = 1'b0;
+        bus_write(CAP_DELAY, 33);
         bus_read(CAP_DELAY, value);
-        if (value !== 32'd0 && value !== 32'd33)
-            fail($sformatf("read in the first cycle after reset gave 0x%08x", value));
+        if (value !== 32'd33)
+            fail($sformatf("CAP_DELAY in the first cycles after reset gave 0x%08x", value));
+        bus_read(CAP_STATUS, value);
+        if (value !== 32'd0 && (value & 32'h7) !== 32'h4)
+            fail($sformatf("status in the first cycles after reset gave 0x%08x", value));
         repeat (4) @(posedge cpu_clk);
-        expect_read(CAP_DELAY, 32'hFFFF_FFFF, 32'd33, "CAP_DELAY kept through the dsp reset");
         expect_read(CAP_STATUS, 32'h0000_0007, 32'h4, "dsp reset: aborted");
         wait_dsp(20);
         fifo_released = 1'b1;

@@ -43,7 +43,8 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 lint-top:
 	$(LINT) $(HERE)/lint.vlt $(COMMON) $(ROOT)/rtl/common/dpd_mult.v $(IO) $(ROOT)/rtl/top/dpd_top.v \
 	    $(wildcard $(ROOT)/rtl/pd/*.v) $(wildcard $(ROOT)/rtl/framer/*.v) \
-	    $(wildcard $(ROOT)/rtl/regs/*.v) $(CELLS_BB) --top-module dpd_top
+	    $(wildcard $(ROOT)/rtl/regs/*.v) $(wildcard $(ROOT)/rtl/obs/*.v) $(wildcard $(ROOT)/rtl/capture/*.v) \
+	    $(wildcard $(ROOT)/rtl/acc/*.v) $(wildcard $(ROOT)/rtl/cpu/*.v) $(CELLS_BB) --top-module dpd_top
 
 # ----------------------------------------------------------------------------
 # Primitive models, in Verilator and Icarus

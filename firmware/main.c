@@ -1,0 +1,661 @@
+// ============================================================================
+// main.c   Adaptation loop of the control CPU
+// ============================================================================
+
+#include <stdint.h>
+
+#include "fit.h"
+#include "registers.h"
+
+#define FIRMWARE_VERSION   0x00010000u
+#define PERSIST_MAGIC      0x44504446u
+#define ELEMENTS           4
+#define COEFFICIENTS       4
+#define TABLE_SEGMENTS     16
+
+// Time limits in cpu_clk cycles, several times the longest normal wait
+#define CAPTURE_CYCLES     250000u
+#define ACCUMULATE_CYCLES  1000000u
+#define FULL_LENGTH        16384u
+#define SWAP_CYCLES        50000u
+#define RETRY_CYCLES       50000u
+#define UNITY_ATTEMPTS     100
+
+// ============================================================================
+// Visit flags and steps
+// ============================================================================
+
+#define VISIT_SKIPPED      0x0001u
+#define VISIT_CAPTURE_FAIL 0x0002u
+#define VISIT_ACQUIRE_FAIL 0x0004u
+#define VISIT_UNUSABLE     0x0008u
+#define VISIT_REPEAT_LIMIT 0x0010u
+#define VISIT_REFUSED      0x0020u
+#define VISIT_SWAPPED      0x0040u
+#define VISIT_SWAP_FAIL    0x0080u
+#define VISIT_DELAY_RANGE  0x0100u
+#define VISIT_SCALE_CLAMP  0x0200u
+#define VISIT_SUMS_CHANGED 0x0400u
+#define VISIT_REPEAT_SHIFT 12
+#define VISIT_STATUS_SHIFT 16
+
+enum step {
+    STEP_IDLE,
+    STEP_SELECT,
+    STEP_CAPTURE,
+    STEP_CORRELATE,
+    STEP_ACCUMULATE,
+    STEP_SOLVE,
+    STEP_WRITE,
+    STEP_SWAP
+};
+
+enum fault {
+    FAULT_NONE,
+    FAULT_CAPTURE_TIMEOUT,
+    FAULT_CAPTURE_REFUSED,
+    FAULT_CORRELATE_TIMEOUT,
+    FAULT_ACCUMULATE_TIMEOUT,
+    FAULT_ACCUMULATE_REFUSED,
+    FAULT_TABLE_REFUSED,
+    FAULT_SWAP_TIMEOUT,
+    FAULT_CAPTURE_MISMATCH,
+    FAULT_SUMS_CHANGED
+};
+
+enum capture_result {
+    CAPTURE_USABLE,
+    CAPTURE_UNUSABLE,
+    CAPTURE_SKIP,
+    CAPTURE_FAIL
+};
+
+// ============================================================================
+// Memory
+// ============================================================================
+
+// The copy is placed first in data memory outside .bss, so a CPU reset and a
+// rebuilt image both find it where they left it. Every element has its own
+// checksum, so a reset in one visit loses the copy of that element only.
+struct element_copy {
+    struct element_state state;
+    uint32_t             checksum;
+};
+
+struct persist {
+    uint32_t            magic;
+    uint32_t            size;
+    uint32_t            starts;
+    uint32_t            checksum;
+    struct element_copy element[ELEMENTS];
+};
+
+static struct persist copy __attribute__((section(".persist")));
+
+static struct dpd_workspace workspace;
+static int64_t              cross[2 * DPD_UNKNOWNS];
+static int32_t              segments[2 * COEFFICIENTS * DPD_FILLED_SEGMENTS];
+
+static uint32_t faults;
+static uint32_t visits;
+static uint32_t rounds;
+static uint32_t start_word;
+static uint32_t unity_due;
+
+struct correlation {
+    uint32_t status;
+    int32_t  lag;
+    int32_t  fraction;
+    int32_t  peak_re;
+    int32_t  peak_im;
+    int32_t  energy;
+};
+
+// ============================================================================
+// Checksum
+// ============================================================================
+
+// CRC-32 (reflected, 0xEDB88320) four bits at a time
+static uint32_t crc32(const uint32_t *words, uint32_t count)
+{
+    static const uint32_t nibble[16] = {
+        0x00000000, 0x1DB71064, 0x3B6E20C8, 0x26D930AC,
+        0x76DC4190, 0x6B6B51F4, 0x4DB26158, 0x5005713C,
+        0xEDB88320, 0xF00F9344, 0xD6D6A3E8, 0xCB61B38C,
+        0x9B64C2B0, 0x86D3D2D4, 0xA00AE278, 0xBDBDF21C
+    };
+    uint32_t crc = 0xFFFFFFFFu;
+
+    for (uint32_t w = 0; w < count; w++) {
+        crc ^= words[w];
+        for (int k = 0; k < 8; k++)
+            crc = (crc >> 4) ^ nibble[crc & 0xF];
+    }
+    return ~crc;
+}
+
+static uint32_t header_checksum(void)
+{
+    return crc32(&copy.magic, 3);
+}
+
+static uint32_t element_checksum(int element)
+{
+    return crc32((const uint32_t *)&copy.element[element].state, sizeof(struct element_state) / 4);
+}
+
+static void seal_element(int element)
+{
+    copy.element[element].checksum = element_checksum(element);
+}
+
+// ============================================================================
+// Bus helpers
+// ============================================================================
+
+static uint32_t now(void)
+{
+    return bus_read(REG_TIME);
+}
+
+static int32_t sign_extend(uint32_t value, int bits)
+{
+    uint32_t sign = 1u << (bits - 1);
+    value &= (sign << 1) - 1;
+    return (int32_t)(value ^ sign) - (int32_t)sign;
+}
+
+static void pause(uint32_t cycles)
+{
+    uint32_t start = now();
+    while (now() - start < cycles)
+        ;
+}
+
+// Polls until the busy bit clears, returns 0 on a time-out
+static int wait_idle(uint32_t address, uint32_t busy, uint32_t cycles, uint32_t *status)
+{
+    uint32_t start = now();
+    for (;;) {
+        *status = bus_read(address);
+        if (!(*status & busy))
+            return 1;
+        if (now() - start >= cycles)
+            return 0;
+    }
+}
+
+static void fault(enum fault code)
+{
+    faults = ((faults + 1) & 0xFFFFu) | ((uint32_t)code << 16);
+    bus_write(REG_FW_FAULTS, faults);
+}
+
+static void show_step(int element, enum step step)
+{
+    bus_write(REG_FW_STATE, (uint32_t)element | ((uint32_t)step << 4));
+}
+
+static void show_element(int element)
+{
+    const struct element_state *state = &copy.element[element].state;
+    uint32_t base = REG_FW_ELEMENT(element);
+
+    bus_write(base + FW_FITS,          state->fits);
+    bus_write(base + FW_FLAGS,         state->flags);
+    bus_write(base + FW_SKIPS,         (state->skips & 0xFFFFu) | (state->acquisitions << 16));
+    bus_write(base + FW_REFUSALS,      (state->refusals & 0xFFFFu) | (state->unusable << 16));
+    bus_write(base + FW_REPEATS,       (state->repeat_limits & 0xFFFFu) | (state->repeats << 16));
+    bus_write(base + FW_GAIN_RE,       (uint32_t)state->gain[0]);
+    bus_write(base + FW_GAIN_IM,       (uint32_t)state->gain[1]);
+    bus_write(base + FW_RESIDUAL,      (uint32_t)state->residual);
+    bus_write(base + FW_DELAY,         ((uint32_t)state->delay & 0xFFu)
+                                       | ((uint32_t)state->phase & 0x3Fu) << 8
+                                       | (state->known & 0x3u) << 16
+                                       | ((uint32_t)state->lag & 0x1Fu) << 24);
+    bus_write(base + FW_SWAP_TIME,     state->swap_time);
+    bus_write(base + FW_CAPTURE_START, state->capture_start);
+    bus_write(base + FW_CAPTURE_END,   state->capture_end);
+}
+
+// ============================================================================
+// Tables and swap
+// ============================================================================
+
+static uint32_t table_address(int element, int tap, int coefficient, int bank, int segment)
+{
+    return (uint32_t)element | (uint32_t)tap << 2 | (uint32_t)coefficient << 4
+           | (uint32_t)bank << 6 | (uint32_t)segment << 7;
+}
+
+static void table_write(uint32_t address, int32_t value_i, int32_t value_q)
+{
+    bus_write(REG_CPU_ADDR, address);
+    bus_write(REG_CPU_DATA_I, (uint32_t)value_i & 0x3FFFFu);
+    bus_write(REG_CPU_DATA_Q, (uint32_t)value_q & 0x3FFFFu);
+}
+
+static uint32_t refused_writes(void)
+{
+    return bus_read(REG_TBL_STATUS) >> 16;
+}
+
+// Waits until the element's applied bank equals its requested bank, and
+// returns the shadow bank, or -1 on a time-out
+static int shadow_bank(int element)
+{
+    uint32_t start = now();
+    for (;;) {
+        uint32_t status = bus_read(REG_STATUS);
+        int requested = (status & STATUS_REQUESTED(element)) != 0;
+        int applied = (status & STATUS_APPLIED(element)) != 0;
+        if (requested == applied)
+            return 1 - applied;
+        if (now() - start >= SWAP_CYCLES)
+            return -1;
+    }
+}
+
+static int swap(uint32_t mask, uint32_t banks)
+{
+    uint32_t request = (bus_read(REG_BANK_REQ) & ~mask) | (banks & mask);
+    bus_write(REG_BANK_REQ, request);
+
+    uint32_t start = now();
+    for (;;) {
+        uint32_t status = bus_read(REG_STATUS);
+        if ((((status >> 8) ^ request) & mask) == 0 && (((status >> 12) ^ request) & mask) == 0)
+            return 1;
+        if (now() - start >= SWAP_CYCLES)
+            return 0;
+    }
+}
+
+// Writes the 13 filled segments of every tap from the B-spline coefficients
+static int write_fit(int element, int bank)
+{
+    const struct element_state *state = &copy.element[element].state;
+    uint32_t refused = refused_writes();
+
+    for (int tap = 0; tap < DPD_TAPS; tap++) {
+        fit_segments(state, tap, segments);
+        for (int coefficient = 0; coefficient < COEFFICIENTS; coefficient++)
+            for (int segment = 0; segment < DPD_FILLED_SEGMENTS; segment++) {
+                const int32_t *value = &segments[2 * (COEFFICIENTS * segment + coefficient)];
+                table_write(table_address(element, tap, coefficient, bank, segment), value[0], value[1]);
+            }
+    }
+    return refused_writes() == refused;
+}
+
+// Unity gain in every segment of tap 0, zero elsewhere
+static int write_unity(int element, int bank)
+{
+    uint32_t refused = refused_writes();
+
+    for (int tap = 0; tap < DPD_TAPS; tap++)
+        for (int coefficient = 0; coefficient < COEFFICIENTS; coefficient++)
+            for (int segment = 0; segment < TABLE_SEGMENTS; segment++) {
+                int32_t value = tap == 0 && coefficient == 0 ? UNITY_TABLE : 0;
+                table_write(table_address(element, tap, coefficient, bank, segment), value, 0);
+            }
+    return refused_writes() == refused;
+}
+
+// ============================================================================
+// Start
+// ============================================================================
+
+// A refused write means the dsp domain is not ready, so the element is tried
+// again until its unity table is in, then the elements are swapped together
+static int restore_unity(uint32_t lost)
+{
+    uint32_t mask = 0, banks = 0;
+
+    for (int element = 0; element < ELEMENTS; element++) {
+        if (!(lost & (1u << element)))
+            continue;
+        uint32_t *words = (uint32_t *)&copy.element[element].state;
+        for (uint32_t w = 0; w < sizeof(struct element_state) / 4; w++)
+            words[w] = 0;
+        fit_unity(&copy.element[element].state);
+        for (int attempt = 0; attempt < UNITY_ATTEMPTS; attempt++) {
+            int bank = shadow_bank(element);
+            if (bank >= 0 && write_unity(element, bank)) {
+                mask |= 1u << element;
+                banks |= (uint32_t)bank << element;
+                break;
+            }
+            fault(FAULT_TABLE_REFUSED);
+            pause(RETRY_CYCLES);
+        }
+    }
+    if (!swap(mask, banks))
+        fault(FAULT_SWAP_TIMEOUT);
+    for (int element = 0; element < ELEMENTS; element++)
+        if (lost & (1u << element))
+            seal_element(element);
+    return mask == lost;
+}
+
+// A bad header loses every element, a bad element checksum that element
+static uint32_t start(void)
+{
+    uint32_t good = copy.magic == PERSIST_MAGIC && copy.size == sizeof copy
+                    && copy.checksum == header_checksum();
+    uint32_t starts = good ? copy.starts + 1 : 1;
+    uint32_t lost = 0;
+
+    if (!good) {
+        copy.magic = PERSIST_MAGIC;
+        copy.size = sizeof copy;
+        lost = 0xF;
+    } else {
+        for (int element = 0; element < ELEMENTS; element++)
+            if (copy.element[element].checksum != element_checksum(element))
+                lost |= 1u << element;
+    }
+    copy.starts = starts;
+    copy.checksum = header_checksum();
+    unity_due = lost;
+    return (lost == 0) | lost << 4 | starts << 16;
+}
+
+// The host owns the tables of an element until it sets its ADAPT bit, so a
+// lost copy is restored to unity only then, for all such elements at once
+static uint32_t adapting(void)
+{
+    uint32_t adapt = bus_read(REG_ADAPT) & 0xFu;
+    uint32_t due = unity_due & adapt;
+
+    if (due) {
+        start_word |= restore_unity(due) ? 2u : 6u;
+        unity_due &= ~due;
+        bus_write(REG_FW_START, start_word);
+    }
+    return adapt;
+}
+
+// ============================================================================
+// Capture and correlation
+// ============================================================================
+
+static enum capture_result capture(int element, struct correlation *found)
+{
+    struct element_state *state = &copy.element[element].state;
+    uint32_t status;
+
+    show_step(element, STEP_CAPTURE);
+    bus_write(REG_OBS_PHASE, (uint32_t)state->phase);
+    bus_write(REG_CAP_DELAY, (uint32_t)state->delay);
+    state->capture_start = now();
+    bus_write(REG_CAP_START, 1);
+
+    int finished = wait_idle(REG_CAP_STATUS, CAP_BUSY, CAPTURE_CYCLES, &status);
+    state->capture_end = now();
+    if (!finished) {
+        fault(FAULT_CAPTURE_TIMEOUT);
+        return CAPTURE_FAIL;
+    }
+    if (status & CAP_REFUSED) {
+        fault(FAULT_CAPTURE_REFUSED);
+        return CAPTURE_FAIL;
+    }
+
+    // A host write between the selects and the start must not pair this
+    // element's reference with another module's output
+    uint32_t taken = bus_read(REG_CAP_TAKEN);
+    if (TAKEN_ELEMENT(taken) != (uint32_t)element || TAKEN_SELECT(taken) != (uint32_t)element) {
+        fault(FAULT_CAPTURE_MISMATCH);
+        return CAPTURE_FAIL;
+    }
+    if (status & CAP_ELEMENT_OFF)
+        return CAPTURE_SKIP;
+    if ((status & (CAP_DONE | CAP_ABORTED)) != CAP_DONE)
+        return CAPTURE_FAIL;
+
+    // The correlator bound is 12 N + 100 acc_clk cycles, 7.5 N + 63 cpu_clk
+    uint32_t length = TAKEN_LENGTH(taken) ? TAKEN_LENGTH(taken) : FULL_LENGTH;
+    show_step(element, STEP_CORRELATE);
+    bus_write(REG_COR_START, 1);
+    if (!wait_idle(REG_COR_STATUS, COR_BUSY, 10u * length + 2000u, &status) || !(status & COR_DONE)) {
+        fault(FAULT_CORRELATE_TIMEOUT);
+        return CAPTURE_FAIL;
+    }
+    found->status = status;
+    found->lag = sign_extend(bus_read(REG_COR_LAG), 5);
+    found->fraction = (int32_t)bus_read(REG_COR_FRACTION);
+    if ((status & COR_USABLE) != COR_USABLE)
+        return CAPTURE_UNUSABLE;
+    found->peak_re = sign_extend(bus_read(REG_COR_R_RE(found->lag)), 26);
+    found->peak_im = sign_extend(bus_read(REG_COR_R_IM(found->lag)), 26);
+    found->energy = (int32_t)(bus_read(REG_COR_EA) & 0x3FFFFFFu);
+    return CAPTURE_USABLE;
+}
+
+// Windows of 15 lags from D = 8 up to 233 until one capture is usable
+static enum capture_result acquire(int element, struct correlation *found)
+{
+    struct element_state *state = &copy.element[element].state;
+
+    for (int32_t delay = ACQUIRE_FIRST; delay < ACQUIRE_END; delay += ACQUIRE_STEP) {
+        state->delay = delay;
+        enum capture_result result = capture(element, found);
+        if (result == CAPTURE_USABLE) {
+            state->delay = delay - found->lag;
+            state->phase = 0;
+            state->known |= KNOWN_DELAY;
+            return CAPTURE_USABLE;
+        }
+        if (result != CAPTURE_UNUSABLE)
+            return result;
+    }
+    state->flags |= VISIT_ACQUIRE_FAIL;
+    state->acquisitions++;
+    return CAPTURE_UNUSABLE;
+}
+
+// A fraction beyond one phase step moves D and f and captures again
+static enum capture_result aligned_capture(int element, struct correlation *found)
+{
+    struct element_state *state = &copy.element[element].state;
+
+    for (int attempt = 0; attempt <= LOOP_REPEATS; attempt++) {
+        enum capture_result result = capture(element, found);
+        if (result == CAPTURE_UNUSABLE) {
+            state->flags |= VISIT_UNUSABLE;
+            state->unusable++;
+            return result;
+        }
+        if (result != CAPTURE_USABLE)
+            return result;
+
+        state->flags = (state->flags & ~(0xFu << VISIT_REPEAT_SHIFT))
+                       | (uint32_t)attempt << VISIT_REPEAT_SHIFT;
+        if (found->fraction >= -1 && found->fraction <= 1) {
+            state->delay -= found->lag;
+            if (state->delay < 0 || state->delay > DELAY_MAX) {
+                state->flags |= VISIT_DELAY_RANGE;
+                state->known &= ~KNOWN_DELAY;
+                return CAPTURE_FAIL;
+            }
+            return CAPTURE_USABLE;
+        }
+        state->repeats++;
+        if (!fit_retune(state, found->lag, found->fraction)) {
+            state->flags |= VISIT_DELAY_RANGE;
+            state->known &= ~KNOWN_DELAY;
+            return CAPTURE_FAIL;
+        }
+    }
+    state->flags |= VISIT_REPEAT_LIMIT;
+    state->repeat_limits++;
+    return CAPTURE_UNUSABLE;
+}
+
+// ============================================================================
+// Accumulation, solve and swap
+// ============================================================================
+
+// Returns the count of accepted starts and resets seen at the end of the run
+static int accumulate(int element, const struct correlation *found, uint32_t *starts)
+{
+    const struct element_state *state = &copy.element[element].state;
+    uint32_t status;
+
+    show_step(element, STEP_ACCUMULATE);
+    bus_write(REG_ACC_OFFSET, (uint32_t)found->lag & 0x1Fu);
+    bus_write(REG_ACC_SCALE_I, (uint32_t)state->scale[0] & 0x3FFFFu);
+    bus_write(REG_ACC_SCALE_Q, (uint32_t)state->scale[1] & 0x3FFFFu);
+    bus_write(REG_ACC_START, 1);
+    if (!wait_idle(REG_ACC_STATUS, ACC_BUSY, ACCUMULATE_CYCLES, &status)) {
+        fault(FAULT_ACCUMULATE_TIMEOUT);
+        return 0;
+    }
+    if ((status & (ACC_DONE | ACC_REFUSED)) != ACC_DONE) {
+        fault(FAULT_ACCUMULATE_REFUSED);
+        return 0;
+    }
+    *starts = ACC_STARTS(status);
+    return 1;
+}
+
+// The Gram window has the layout of the solver's array, one 64-bit sum in
+// two words with the low word first, so the solver reads it in place. The
+// 33,280 bytes of the whole Gram would not fit the data memory.
+static int solve_and_swap(int element, uint32_t starts)
+{
+    struct element_state *state = &copy.element[element].state;
+    const int64_t *gram = (const int64_t *)BUS_ADDRESS(REG_ACC_GRAM);
+    struct fit_outcome outcome;
+
+    show_step(element, STEP_SOLVE);
+    for (int u = 0; u < 2 * DPD_UNKNOWNS; u++) {
+        uint32_t low = bus_read(REG_ACC_CROSS + 2 * u);
+        uint32_t high = bus_read(REG_ACC_CROSS + 2 * u + 1);
+        cross[u] = (int64_t)((uint64_t)high << 32 | low);
+    }
+    uint32_t energy_low = bus_read(REG_ACC_E_LO);
+    uint32_t energy_high = bus_read(REG_ACC_E_HI);
+    int64_t energy = (int64_t)((uint64_t)energy_high << 32 | energy_low);
+
+    // Knots bounded by the element's limit, at most the PA drive limit
+    int32_t drive_limit = (int32_t)(bus_read(REG_LIMIT(element)) & 0xFFFFu);
+    if (drive_limit > LOOP_DRIVE_MAX)
+        drive_limit = LOOP_DRIVE_MAX;
+    fit_solve(state, gram, cross, energy, drive_limit, &workspace, &outcome);
+
+    // A start or an acc reset during the reads clears or tears the sums
+    uint32_t status = bus_read(REG_ACC_STATUS);
+    if ((status & ACC_BUSY) || ACC_STARTS(status) != starts) {
+        fault(FAULT_SUMS_CHANGED);
+        state->flags |= VISIT_SUMS_CHANGED;
+        return 0;
+    }
+    state->gain[0] = outcome.result.gain[0];
+    state->gain[1] = outcome.result.gain[1];
+    state->residual = outcome.result.residual;
+    state->flags |= ((uint32_t)outcome.result.status & 0xFu) << VISIT_STATUS_SHIFT;
+    if (!outcome.accepted) {
+        state->flags |= VISIT_REFUSED;
+        state->refusals++;
+        return 0;
+    }
+    fit_commit(state, &outcome);
+    if (outcome.scale_clamped)
+        state->flags |= VISIT_SCALE_CLAMP;
+
+    // The copy now differs from the tables, so a CPU reset before the seal
+    // at the end of the visit finds this element's checksum bad and falls
+    // back to its unity table
+    show_step(element, STEP_WRITE);
+    int bank = shadow_bank(element);
+    if (bank < 0 || !write_fit(element, bank)) {
+        fault(bank < 0 ? FAULT_SWAP_TIMEOUT : FAULT_TABLE_REFUSED);
+        state->flags |= VISIT_SWAP_FAIL;
+        return 0;
+    }
+
+    show_step(element, STEP_SWAP);
+    if (!swap(1u << element, (uint32_t)bank << element)) {
+        fault(FAULT_SWAP_TIMEOUT);
+        state->flags |= VISIT_SWAP_FAIL;
+        return 0;
+    }
+    state->swap_time = now();
+    state->flags |= VISIT_SWAPPED;
+    state->fits++;
+    return 1;
+}
+
+// ============================================================================
+// One visit of one element
+// ============================================================================
+
+static void visit(int element)
+{
+    struct element_state *state = &copy.element[element].state;
+    struct correlation found;
+    enum capture_result result;
+
+    state->flags = 0;
+    show_step(element, STEP_SELECT);
+    uint32_t status = bus_read(REG_STATUS);
+    uint32_t control = bus_read(REG_CONTROL);
+    if ((status & STATUS_MUTED(element)) || !(control & CONTROL_PA_ENABLE(element))) {
+        result = CAPTURE_SKIP;
+    } else {
+        bus_write(REG_OBS_SELECT, (uint32_t)element);
+        bus_write(REG_CAP_ELEMENT, (uint32_t)element);
+        result = (state->known & KNOWN_DELAY) ? CAPTURE_USABLE : acquire(element, &found);
+        if (result == CAPTURE_USABLE)
+            result = aligned_capture(element, &found);
+    }
+
+    if (result == CAPTURE_SKIP) {
+        state->flags |= VISIT_SKIPPED;
+        state->skips++;
+    } else if (result == CAPTURE_FAIL) {
+        state->flags |= VISIT_CAPTURE_FAIL;
+        state->skips++;
+    } else if (result == CAPTURE_USABLE) {
+        state->lag = found.lag;
+        if (!(state->known & KNOWN_SCALE))
+            fit_first_scale(state, found.peak_re, found.peak_im, found.energy);
+        uint32_t starts;
+        if (accumulate(element, &found, &starts))
+            solve_and_swap(element, starts);
+    }
+
+    seal_element(element);
+    show_element(element);
+    show_step(element, STEP_IDLE);
+}
+
+int main(void)
+{
+    bus_write(REG_FW_VERSION, FIRMWARE_VERSION);
+    start_word = start();
+    bus_write(REG_FW_START, start_word);
+    for (int element = 0; element < ELEMENTS; element++)
+        show_element(element);
+
+    for (;;) {
+        uint32_t round_start = now();
+        bus_write(REG_FW_ROUND_START, round_start);
+        uint32_t adapt = adapting();
+        for (int element = 0; element < ELEMENTS; element++) {
+            if (!(adapt & (1u << element)))
+                continue;
+            uint32_t visit_start = now();
+            bus_write(REG_FW_VISIT_START, visit_start);
+            visit(element);
+            visits++;
+            bus_write(REG_FW_VISIT_CYCLES, now() - visit_start);
+            bus_write(REG_FW_VISITS, visits);
+        }
+        rounds++;
+        bus_write(REG_FW_ROUND_CYCLES, now() - round_start);
+        bus_write(REG_FW_ROUNDS, rounds);
+    }
+}

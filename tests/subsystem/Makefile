@@ -1,0 +1,157 @@
+# ============================================================================
+# Makefile   Subsystem test of the adaptation path and register block
+# ============================================================================
+
+ROOT  := $(abspath ../..)
+BUILD ?= $(ROOT)/build/subsystem
+HERE  := $(ROOT)/tests/subsystem
+
+export PYTHONPATH := $(ROOT)/model
+export DPD_BUILD  := $(BUILD)/model
+export TMPDIR     := /tmp
+export PYTHONDONTWRITEBYTECODE := 1
+
+# A failing step before a tee must fail the target
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FIRMWARE := $(BUILD)/firmware/firmware.hex
+HOST     := $(BUILD)/firmware/fit_host
+
+COMMON   := $(ROOT)/rtl/common/dpd_reset_sync.v $(ROOT)/rtl/common/dpd_mult.v
+CPU      := $(wildcard $(ROOT)/rtl/cpu/*.v)
+CAPTURE  := $(wildcard $(ROOT)/rtl/capture/*.v)
+ACC      := $(wildcard $(ROOT)/rtl/acc/*.v)
+OBS      := $(wildcard $(ROOT)/rtl/obs/*.v) $(ROOT)/rtl/io/dpd_xfifo.v
+REGS     := $(wildcard $(ROOT)/rtl/regs/*.v)
+UNITS    := $(OBS) $(CAPTURE) $(ACC) $(REGS)
+
+# The short runs take a plain two-flop dpd_sync, because the metastability
+# model of the about 45 synchronizers of the register block and the units
+# makes the bench four times slower. The full run keeps the model.
+PLAIN_SYNC := $(HERE)/plain_sync.v
+MODEL_SYNC := $(ROOT)/rtl/common/dpd_sync.v
+
+SHORT_LENGTH := 512
+SHORT_PERIOD := 4096
+FULL_LENGTH  := 16384
+FULL_PERIOD  := 20480
+
+# A port left unconnected fails the build, because the unit ports are still
+# changing and a missing one would silently read zero
+VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING \
+             --top-module tb_subsystem
+
+.PHONY: all firmware host-check units short short-round reset-sealed reset-open select sums full negative clean
+
+all: firmware host-check units short negative
+
+firmware:
+	$(MAKE) -C $(ROOT)/firmware BUILD=$(BUILD)/firmware all
+
+# ----------------------------------------------------------------------------
+# Host build of the fit against the model
+# ----------------------------------------------------------------------------
+
+host-check: firmware
+	python3 $(HERE)/model_fit.py --host $(HOST) --build $(BUILD)/host --length 512 --fits 4 \
+	    | tee $(BUILD)/host-check.log
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+units:
+	@for unit in obs/dpd_obs capture/dpd_capture acc/dpd_acc cpu/dpd_cpu_sys regs/dpd_regs; do \
+	    test -f $(ROOT)/rtl/$$unit.v || { echo "FAIL: rtl/$$unit.v is missing"; exit 1; }; done
+
+# One bench binary and one stimulus per configuration, several runs of each
+# $(1) binary folder, $(2) stimulus period, $(3) synchronizer
+define compile
+	mkdir -p $(1)
+	$(VERILATOR) -Mdir $(1) -o tb_subsystem -GPERIOD=$(2) '-GFIRMWARE="$(FIRMWARE)"' \
+	    $(HERE)/tb_subsystem.sv $(3) $(COMMON) $(CPU) $(UNITS) > $(1)/verilator.log 2>&1 \
+	    || (tail -30 $(1)/verilator.log; exit 1)
+endef
+
+define stimulus
+	mkdir -p $(BUILD)/stimulus-$(1)
+	python3 $(HERE)/make_stimulus.py $(BUILD)/stimulus-$(1) --period $(1) > $(BUILD)/stimulus-$(1)/stimulus.log
+endef
+
+# $(1) run, $(2) binary folder, $(3) stimulus period, $(4) length, $(5) visits,
+# $(6) time limit in us, $(7) further plusargs, $(8) checker options
+define run
+	rm -rf $(BUILD)/$(1)
+	mkdir -p $(BUILD)/$(1)
+	$(2)/tb_subsystem +stimulus=$(BUILD)/stimulus-$(3) +dir=$(BUILD)/$(1) +length=$(4) +visits=$(5) \
+	    +limit_us=$(6) $(7) | tee $(BUILD)/$(1)/sim.log
+	python3 $(HERE)/check_subsystem.py $(BUILD)/$(1) --host $(HOST) $(8) | tee $(BUILD)/$(1)/check.log
+endef
+
+# Short runs at N = 512 share one binary and run in parallel under -j: a
+# round, a CPU reset between visits with the copies sealed, a CPU reset in
+# the middle of the table writes of visit 1, a host write of OBS_SELECT just
+# before the first capture start of visit 1, and a host ACC_START in a solve
+$(BUILD)/obj/tb_subsystem: firmware units
+	$(call compile,$(BUILD)/obj,$(SHORT_PERIOD),$(PLAIN_SYNC))
+	$(call stimulus,$(SHORT_PERIOD))
+
+short-round: $(BUILD)/obj/tb_subsystem
+	$(call run,short,$(BUILD)/obj,$(SHORT_PERIOD),$(SHORT_LENGTH),4,300000)
+
+reset-sealed: $(BUILD)/obj/tb_subsystem
+	$(call run,reset-sealed,$(BUILD)/obj,$(SHORT_PERIOD),$(SHORT_LENGTH),6,400000,+event_mode=1 +event_visit=2)
+
+reset-open: $(BUILD)/obj/tb_subsystem
+	$(call run,reset-open,$(BUILD)/obj,$(SHORT_PERIOD),$(SHORT_LENGTH),5,400000,+event_mode=2 +event_visit=1 +event_write=100)
+
+select: $(BUILD)/obj/tb_subsystem
+	$(call run,select,$(BUILD)/obj,$(SHORT_PERIOD),$(SHORT_LENGTH),4,300000,+event_mode=3 +event_visit=1,--select-visit 1)
+
+# Host ACC_START in the solve of visit 4, the last of the run
+sums: $(BUILD)/obj/tb_subsystem
+	$(call run,sums,$(BUILD)/obj,$(SHORT_PERIOD),$(SHORT_LENGTH),5,400000,+event_mode=4 +event_visit=4,--sums-visit 4)
+
+short: short-round reset-sealed reset-open select sums
+
+# Full run: N = 16,384, a round
+full: firmware units
+	$(call compile,$(BUILD)/obj-full,$(FULL_PERIOD),$(MODEL_SYNC))
+	$(call stimulus,$(FULL_PERIOD))
+	$(call run,full,$(BUILD)/obj-full,$(FULL_PERIOD),$(FULL_LENGTH),4,600000)
+
+# ----------------------------------------------------------------------------
+# Every check seen to fail on a broken input
+# ----------------------------------------------------------------------------
+
+negative: firmware short-round select sums
+	if python3 $(HERE)/model_fit.py --host $(HOST) --build $(BUILD)/host-bad --length 512 --fits 2 \
+	    --refuse -1 --corrupt > $(BUILD)/host-bad.log; then \
+	    echo "FAIL: the host comparison passed a changed Gram word"; exit 1; fi
+	grep "coefficients differ" $(BUILD)/host-bad.log | head -1
+	sed '/<round_div>:/a\    1128:\t000780e7          \tjalr\ta5' $(BUILD)/firmware/firmware.lst > $(BUILD)/broken.lst
+	if python3 $(ROOT)/firmware/stack_depth.py $(BUILD)/broken.lst $(BUILD)/firmware/firmware.elf \
+	    > $(BUILD)/stack-bad.log; then echo "FAIL: the stack check passed an indirect call"; exit 1; fi
+	grep "indirect call" $(BUILD)/stack-bad.log
+	for fault in gram table bank; do \
+	    python3 $(HERE)/break_run.py $(BUILD)/short $(BUILD)/short-$$fault --fault $$fault || exit 1; \
+	    if python3 $(HERE)/check_subsystem.py $(BUILD)/short-$$fault --host $(HOST) \
+	        > $(BUILD)/short-$$fault/check.log; then \
+	        echo "FAIL: the subsystem check passed a changed $$fault word"; exit 1; fi; \
+	    grep "^FAIL" $(BUILD)/short-$$fault/check.log | head -2; \
+	done
+	python3 $(HERE)/break_run.py $(BUILD)/select $(BUILD)/select-bad --fault select
+	if python3 $(HERE)/check_subsystem.py $(BUILD)/select-bad --host $(HOST) --select-visit 1 \
+	    > $(BUILD)/select-bad/check.log; then \
+	    echo "FAIL: the subsystem check passed an accumulation after a moved select"; exit 1; fi
+	grep "^FAIL" $(BUILD)/select-bad/check.log | head -2
+	python3 $(HERE)/break_run.py $(BUILD)/sums $(BUILD)/sums-bad --fault sums
+	if python3 $(HERE)/check_subsystem.py $(BUILD)/sums-bad --host $(HOST) --sums-visit 4 \
+	    > $(BUILD)/sums-bad/check.log; then \
+	    echo "FAIL: the subsystem check passed a fit kept after the sums changed"; exit 1; fi
+	grep "^FAIL" $(BUILD)/sums-bad/check.log | head -2
+	echo "negative: every planted fault was caught"
+
+clean:
+	rm -rf $(BUILD)

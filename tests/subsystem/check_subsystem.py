@@ -1,0 +1,555 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_subsystem.py   Subsystem run against the model and the host build
+# ============================================================================
+
+import argparse
+import pathlib
+import subprocess
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests" / "subsystem"))
+
+from dpd import accumulate, correlate, framer, loop, solver  # noqa: E402
+from model_fit import read_result, write_sums  # noqa: E402
+
+ELEMENTS = 4
+PACKED   = solver.PACKED
+UNKNOWNS = solver.UNKNOWNS
+FILLED   = solver.FILLED
+
+REG_BANK_REQ   = 0x0011
+REG_CPU_ADDR   = 0x0024
+REG_OBS_SELECT = 0x0200
+REG_OBS_PHASE  = 0x0201
+REG_CAP_DELAY  = 0x0301
+REG_CAP_START  = 0x0303
+REG_CAP_STATUS = 0x0304
+REG_CAP_TAKEN  = 0x0306
+REG_ACC_START  = 0x0400
+REG_COR_STATUS = 0x0311
+REG_COR_LAG    = 0x0312
+REG_COR_FRAC   = 0x0313
+REG_COR_EA     = 0x0315
+REG_ACC_OFFSET = 0x0402
+REG_ACC_SCALE  = (0x0403, 0x0404)
+REG_FW_FAULTS  = 0x0509
+REG_FW_STATE   = 0x0501
+REG_FW_START   = 0x0508
+REG_FW_VISITS  = 0x0503
+REG_VISIT_START = 0x0506
+REG_FW_ELEMENT = 0x0510
+FLAG_CAPTURE_FAIL = 0x2
+FLAG_SUMS_CHANGED = 0x400
+REG_ACC_STATUS = 0x0401
+SEGMENTS_PER_TAP = 16
+
+
+class Checks:
+
+    def __init__(self):
+        self.failures = []
+        self.passed = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failures.append(message)
+            print(f"FAIL: {message}")
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+# ----------------------------------------------------------------------------
+# Run files
+# ----------------------------------------------------------------------------
+
+def read_trace(path):
+    """Splits the CPU's traced accesses into visits. A CPU reset (X) ends
+    the visit it interrupts, which is kept with its accesses so far. A host
+    write placed by the bench (H) and the cycles the CPU was held for the
+    snapshot (S) stay with the visit they fall in."""
+    visits, current = [], []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) != 4 or fields[0] not in ("R", "W", "X", "H", "S"):
+            sys.exit(f"check_subsystem: FAIL, unparsed trace line {number}: {line.strip()}")
+        access = (fields[0], int(fields[1]), int(fields[2], 16), int(fields[3], 16))
+        current.append(access)
+        if access[0] == "X" or (access[0] == "W" and access[2] == REG_FW_VISITS):
+            visits.append(current)
+            current = []
+    return visits
+
+
+def visit_element(accesses):
+    states = [value for kind, _, address, value in accesses
+              if kind == "W" and address == REG_FW_STATE and (value >> 4) & 7 == 1]
+    return states[-1] & 3 if states else -1
+
+
+def check_restart(checks, accesses, following, tables, run, limits):
+    """A reset between visits finds every copy sealed and goes on. A reset
+    inside a visit finds that element's checksum bad and restores its unity
+    table only, while the other elements go on from their copies."""
+    sealed = not any(kind == "W" and address == REG_VISIT_START for kind, _, address, _ in accesses)
+    lost = 0 if sealed else 1 << visit_element(accesses)
+    # FW_START is written at the start and again with bit 1 when a lost copy
+    # is restored, which waits for the element's ADAPT bit
+    start = [value for kind, _, address, value in following if kind == "W" and address == REG_FW_START]
+    restored = 0 if sealed else 2
+    checks.expect(len(start) in (1, 2) and (start[-1] & 1) == int(sealed) and (start[-1] >> 4) & 15 == lost
+                  and start[-1] & 6 == restored,
+                  f"after the CPU reset FW_START is {[hex(v) for v in start]}, lost copies expected {lost:#x}")
+    if sealed:
+        print("CPU reset with the copies sealed: the firmware went on from the copies")
+        return
+    index = visit_element(accesses)
+    begin = accesses[-1][1]
+    end = min(time for kind, time, address, _ in following if kind == "W" and address == REG_VISIT_START)
+    writes = writes_between(tables, begin, end)
+    unity = [w for w in writes if w[0] == "write"]
+    wrong = [w for w in unity if w[1] & 3 != index or
+             (w[2], w[3]) != ((65536 if (w[1] >> 2) & 15 == 0 else 0), 0)]
+    banks = [w[1] for w in writes if w[0] == "bank"]
+    checks.expect(len(unity) == 4 * 4 * SEGMENTS_PER_TAP and not wrong,
+                  f"unity restore wrote {len(unity)} words, {len(wrong)} of them not unity of element {index}")
+    checks.expect(len(banks) == 1, f"unity restore made {len(banks)} BANK_REQ writes")
+    applies = [w for w in writes if w[0] == "apply"]
+    checks.expect([w[1] for w in applies] == [index],
+                  f"unity restore applied elements {[w[1] for w in applies]}, expected only {index}")
+    run.elements[index] = loop.Element(index, length=16384, seed=run.seed)
+    run.elements[index].limit = limits[index]
+    print(f"CPU reset in the table writes of element {index}: {len(unity)} unity words written to its "
+          "shadow bank and swapped, the other elements went on from their copies")
+
+
+def read_tables(path):
+    """Table writes, refusals, BANK_REQ writes and applied banks with their TIME."""
+    writes = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if fields and fields[0] in ("write", "refused") and len(fields) == 5:
+            writes.append((int(fields[1]), fields[0], int(fields[2], 16), signed(int(fields[3], 16), 18),
+                           signed(int(fields[4], 16), 18)))
+        elif fields and fields[0] == "bank" and len(fields) == 3:
+            writes.append((int(fields[1]), "bank", int(fields[2], 16), 0, 0))
+        elif fields and fields[0] == "apply" and len(fields) == 4:
+            writes.append((int(fields[1]), "apply", int(fields[2]), int(fields[3]), 0))
+        else:
+            sys.exit(f"check_subsystem: FAIL, unparsed table line {number}: {line.strip()}")
+    return writes
+
+
+def check_banks(checks, tables, applied):
+    """Every applied bank follows a BANK_REQ write, no write reaches the
+    applied bank, and the final applied tables are those written last."""
+    request, current = 0, [0] * ELEMENTS
+    memory = {}
+    for element in range(ELEMENTS):
+        for bank in range(2):
+            for segment in range(SEGMENTS_PER_TAP):
+                memory[(element, bank, 0, 0, segment)] = (65536, 0)
+    bad_apply = bad_write = 0
+    for _, kind, value, part_i, part_q in tables:
+        if kind == "bank":
+            request = value
+        elif kind == "apply":
+            if (request >> value) & 1 != part_i:
+                bad_apply += 1
+            current[value] = part_i
+        elif kind == "write":
+            element, tap, coefficient = value & 3, (value >> 2) & 3, (value >> 4) & 3
+            bank, segment = (value >> 6) & 1, (value >> 7) & 15
+            if bank == current[element]:
+                bad_write += 1
+            memory[(element, bank, tap, coefficient, segment)] = (part_i, part_q)
+    checks.expect(bad_apply == 0, f"{bad_apply} banks applied without a BANK_REQ write requesting them")
+    checks.expect(bad_write == 0, f"{bad_write} table writes reached the applied bank")
+    mismatched = 0
+    for (element, bank, index), value in applied.items():
+        tap, coefficient, segment = index >> 6, (index >> 4) & 3, index & 15
+        checks.expect(bank == current[element], f"element {element}: bench applies bank {bank}, "
+                      f"the writes give {current[element]}")
+        if memory.get((element, bank, tap, coefficient, segment), (0, 0)) != value:
+            mismatched += 1
+    checks.expect(mismatched == 0, f"{mismatched} words of the applied tables differ from the last writes")
+    return current, memory
+
+
+def writes_between(writes, start, end):
+    return [write[1:] for write in writes if start < write[0] <= end]
+
+
+def read_snapshot(path):
+    snap = {"cor": {}, "acc": {}, "cross": [], "gram": [], "ref": [], "obs": []}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        key = fields[0]
+        if key in ("cap_status", "cap_stamp", "cap_taken", "length"):
+            snap[key] = int(fields[1])
+        elif key in ("cor", "acc"):
+            address, value = int(fields[1], 16), int(fields[2]) & 0xFFFFFFFF
+            if address in (0x0312, 0x0313) or 0x0320 <= address <= 0x0341:
+                value = signed(value, 32)
+            snap[key][address] = value
+        elif key in ("cross", "gram"):
+            snap[key].append(int(fields[1]) & 0xFFFFFFFF)
+        elif key in ("ref", "obs"):
+            word = int(fields[2], 16)
+            snap[key].append((signed(word >> 16, 16), signed(word, 16), int(fields[3])))
+        else:
+            sys.exit(f"check_subsystem: FAIL, unparsed snapshot line {number} of {path}")
+    return snap
+
+
+def window_values(words):
+    values = [signed(words[k] | words[k + 1] << 32, 64) for k in range(0, len(words), 2)]
+    return np.array(values[0::2], dtype=np.int64), np.array(values[1::2], dtype=np.int64)
+
+
+def buffer(entries):
+    return {"i": np.array([e[0] for e in entries], dtype=np.int64),
+            "q": np.array([e[1] for e in entries], dtype=np.int64),
+            "flags": np.array([e[2] for e in entries], dtype=np.int64)}
+
+
+# ----------------------------------------------------------------------------
+# Correlator and accumulator sums against the model
+# ----------------------------------------------------------------------------
+
+def check_sums(checks, name, snap):
+    reference, observation = buffer(snap["ref"]), buffer(snap["obs"])
+    cor = snap["cor"]
+    found = correlate.correlate(reference, observation)
+    checks.expect(cor[REG_COR_LAG] == found["lag"], f"{name}: COR_LAG {cor[REG_COR_LAG]} != model {found['lag']}")
+    checks.expect(cor[REG_COR_FRAC] == found["fraction"],
+                  f"{name}: COR_FRACTION {cor[REG_COR_FRAC]} != model {found['fraction']}")
+    checks.expect(cor[0x0314] == found["ref_energy"] and cor[REG_COR_EA] == found["obs_energy"],
+                  f"{name}: Ez, Ea {cor[0x0314]}, {cor[REG_COR_EA]} != model "
+                  f"{found['ref_energy']}, {found['obs_energy']}")
+    for index, lag in enumerate(found["lags"]):
+        re, im = cor[0x0320 + 2 * index], cor[0x0321 + 2 * index]
+        power = cor[0x0360 + 2 * index] | cor[0x0361 + 2 * index] << 32
+        checks.expect((re, im, power) == (found["re"][index], found["im"][index], found["power"][index]),
+                      f"{name}: R, P at lag {lag} differ from the model")
+
+    offset = signed(snap["acc"][REG_ACC_OFFSET], 5)
+    scale = (signed(snap["acc"][REG_ACC_SCALE[0]], 18), signed(snap["acc"][REG_ACC_SCALE[1]], 18))
+    sums = accumulate.accumulate(reference, observation, offset, *scale)
+    gram_re, gram_im = window_values(snap["gram"])
+    cross_re, cross_im = window_values(snap["cross"])
+    energy = signed(snap["acc"][0x0408] | snap["acc"][0x0409] << 32, 64)
+    checks.expect(np.array_equal(gram_re, sums["gram_re"]) and np.array_equal(gram_im, sums["gram_im"]),
+                  f"{name}: {int(np.sum(gram_re != sums['gram_re']) + np.sum(gram_im != sums['gram_im']))} "
+                  "Gram words differ from the model's accumulate()")
+    checks.expect(np.array_equal(cross_re, sums["cross_re"]) and np.array_equal(cross_im, sums["cross_im"]),
+                  f"{name}: cross terms differ from the model's accumulate()")
+    checks.expect(energy == sums["ref_energy"], f"{name}: E {energy} != model {sums['ref_energy']}")
+    checks.expect(snap["acc"][0x0405] == sums["rows"] and snap["acc"][0x0406] == sums["excluded"],
+                  f"{name}: rows, excluded {snap['acc'][0x0405]}, {snap['acc'][0x0406]} != model "
+                  f"{sums['rows']}, {sums['excluded']}")
+    window = {"gram_re": gram_re, "gram_im": gram_im, "cross_re": cross_re, "cross_im": cross_im,
+              "ref_energy": energy, "rows": snap["acc"][0x0405], "excluded": snap["acc"][0x0406]}
+    return window, offset, scale, sums["rows"]
+
+
+# ----------------------------------------------------------------------------
+# Decisions and tables against the loop model
+# ----------------------------------------------------------------------------
+
+def correlations(accesses):
+    """The correlator results the firmware read, one per capture."""
+    results, current = [], None
+    for kind, _, address, value in accesses:
+        if kind != "R":
+            continue
+        if address == REG_COR_STATUS:
+            current = {"interior": bool(value & 4), "correlated": bool(value & 8), "powered": bool(value & 16),
+                       "peak_re": 0, "peak_im": 0, "obs_energy": 0}
+            results.append(current)
+        elif current is not None and address == REG_COR_LAG:
+            current["lag"] = signed(value, 32)
+        elif current is not None and address == REG_COR_FRAC:
+            current["fraction"] = signed(value, 32)
+        elif current is not None and 0x0320 <= address <= 0x0341:
+            current["peak_re" if address % 2 == 0 else "peak_im"] = signed(value, 26)
+        elif current is not None and address == REG_COR_EA:
+            current["obs_energy"] = value
+    return results
+
+
+def captures(accesses):
+    """Delay and phase in force at every capture start, and the accumulator writes."""
+    delay = phase = None
+    taken, offset, scale = [], None, [None, None]
+    for kind, _, address, value in accesses:
+        if kind != "W":
+            continue
+        if address == REG_CAP_DELAY:
+            delay = value
+        elif address == REG_OBS_PHASE:
+            phase = value
+        elif address == REG_CAP_START:
+            taken.append((delay, phase))
+        elif address == REG_ACC_OFFSET:
+            offset = signed(value, 5)
+        elif address in REG_ACC_SCALE:
+            scale[REG_ACC_SCALE.index(address)] = signed(value, 18)
+    return taken, offset, tuple(scale)
+
+
+def model_visit(run, element, found_list, window):
+    """Runs the model's fit with the firmware's correlator results and sums."""
+    taken, queue = [], list(found_list)
+    calls = {}
+
+    def take(sent, observed, delay):
+        taken.append((delay, element.phase))
+        return None, None
+
+    def fake_correlate(reference, observation):
+        if not queue:
+            raise LookupError("the model asks for more captures than the firmware made")
+        return queue.pop(0)
+
+    def fake_accumulate(reference, observation, offset, scale_re, scale_im):
+        if window is None:
+            raise LookupError("the model accumulates a capture that the firmware did not")
+        calls.update(offset=offset, scale=(scale_re, scale_im))
+        return window
+
+    element.transmit = lambda xi, xq, unity=False: {}
+    element.observe = lambda sent: None
+    element.take = take
+    run.traffic = lambda level: (None, None)
+    saved = (loop.correlate.correlate, loop.accumulate.accumulate)
+    loop.correlate.correlate, loop.accumulate.accumulate = fake_correlate, fake_accumulate
+    try:
+        before = {"spline_re": element.spline_re.copy(), "spline_im": element.spline_im.copy(),
+                  "gain_prev": tuple(element.gain_prev)}
+        record = run.fit(element, measure=False)
+    finally:
+        loop.correlate.correlate, loop.accumulate.accumulate = saved
+    return record, taken, calls, before, len(queue)
+
+
+def check_tables(checks, name, element, index, writes, model_tables, host_segments):
+    table = [w for w in writes if w[0] == "write"]
+    refused = [w for w in writes if w[0] == "refused"]
+    banks = [w[1] for w in writes if w[0] == "bank"]
+    checks.expect(not refused, f"{name}: {len(refused)} table writes refused")
+    checks.expect(len(table) == 4 * 4 * FILLED, f"{name}: {len(table)} table writes, expected {4 * 4 * FILLED}")
+    used_banks = {(address >> 6) & 1 for _, address, _, _ in table}
+    checks.expect(len(used_banks) == 1, f"{name}: table writes to both banks")
+    if len(used_banks) == 1 and banks:
+        bank = used_banks.pop()
+        checks.expect((banks[-1] >> index) & 1 == bank, f"{name}: BANK_REQ does not select the written bank")
+    mismatched_model = mismatched_host = 0
+    for _, address, value_i, value_q in table:
+        elem, tap, coef, seg = address & 3, (address >> 2) & 3, (address >> 4) & 3, (address >> 7) & 15
+        checks.expect(elem == index and seg < FILLED, f"{name}: write to element {elem} segment {seg}")
+        if elem != index or seg >= FILLED:
+            continue
+        if (value_i, value_q) != (model_tables[0][tap, seg, coef], model_tables[1][tap, seg, coef]):
+            mismatched_model += 1
+        host = host_segments[tap]
+        if (value_i, value_q) != (host[2 * (4 * seg + coef)], host[2 * (4 * seg + coef) + 1]):
+            mismatched_host += 1
+    checks.expect(mismatched_model == 0, f"{name}: {mismatched_model} table writes differ from the model")
+    checks.expect(mismatched_host == 0, f"{name}: {mismatched_host} table writes differ from the host build")
+
+
+def check_select(checks, name, index, accesses, host, tables):
+    """The host moved OBS_SELECT to another element after the firmware's
+    selects, so the capture start is refused or its CAP_TAKEN mismatches and
+    the visit ends without an accumulation, a table write or a swap."""
+    checks.expect(host == [(index + 1) % ELEMENTS], f"{name}: host OBS_SELECT writes {host}")
+    starts = [time for kind, time, address, _ in accesses if kind == "W" and address == REG_CAP_START]
+    checks.expect(len(starts) == 1, f"{name}: {len(starts)} capture starts, one expected")
+    checks.expect(not any(kind == "W" and address == REG_ACC_START for kind, _, address, _ in accesses),
+                  f"{name}: accumulator started after a mismatched capture")
+    start = max(time for kind, time, address, _ in accesses if kind == "W" and address == REG_VISIT_START)
+    writes = [w for w in writes_between(tables, start, accesses[-1][1]) if w[0] != "apply"]
+    checks.expect(not writes, f"{name}: {len(writes)} table or bank writes after a mismatched capture")
+    flags = [value for kind, _, address, value in accesses
+             if kind == "W" and address == REG_FW_ELEMENT + 12 * index + 1]
+    checks.expect(len(flags) == 1 and flags[0] & FLAG_CAPTURE_FAIL, f"{name}: FLAGS {flags}, capture failed expected")
+    status = [value for kind, _, address, value in accesses if kind == "R" and address == REG_CAP_STATUS]
+    taken = [value for kind, _, address, value in accesses if kind == "R" and address == REG_CAP_TAKEN]
+    print(f"{name}: host moved OBS_SELECT, CAP_STATUS {[hex(v) for v in status]}, CAP_TAKEN "
+          f"{[hex(v) for v in taken]}, visit failed without a swap")
+
+
+def check_sums_changed(checks, name, index, accesses, host, tables):
+    """The host started the accumulator while the solve read the sums, so
+    ACC_STATUS[31:16] changed and the fit is discarded without a write."""
+    checks.expect(host == [1], f"{name}: host ACC_START writes {host}")
+    start = max(time for kind, time, address, _ in accesses if kind == "W" and address == REG_VISIT_START)
+    writes = [w for w in writes_between(tables, start, accesses[-1][1]) if w[0] != "apply"]
+    checks.expect(not writes, f"{name}: {len(writes)} table or bank writes after the sums changed")
+    flags = [value for kind, _, address, value in accesses
+             if kind == "W" and address == REG_FW_ELEMENT + 12 * index + 1]
+    checks.expect(len(flags) == 1 and flags[0] & FLAG_SUMS_CHANGED,
+                  f"{name}: FLAGS {[hex(v) for v in flags]}, sums changed expected")
+    status = [value for kind, _, address, value in accesses if kind == "R" and address == REG_ACC_STATUS]
+    print(f"{name}: host started the accumulator during the solve, ACC_STATUS {[hex(v) for v in status]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder")
+    parser.add_argument("--host", required=True)
+    parser.add_argument("--select-visit", type=int, default=-1,
+                        help="visit in which the host moved OBS_SELECT before the capture start")
+    parser.add_argument("--sums-visit", type=int, default=-1,
+                        help="last visit, in which the host started the accumulator during the solve")
+    args = parser.parse_args()
+    folder = pathlib.Path(args.folder)
+    checks = Checks()
+
+    status, applied = {}, {}
+    for number, line in enumerate(open(folder / "status.txt"), 1):
+        fields = line.split()
+        if fields and fields[0] == "applied" and len(fields) == 6:
+            applied[(int(fields[1]), int(fields[2]), int(fields[3]))] = (signed(int(fields[4], 16), 18),
+                                                                        signed(int(fields[5], 16), 18))
+        elif fields and fields[0] == "fw" and len(fields) == 3:
+            status[int(fields[1], 16)] = fields[2]
+        elif len(fields) == 2:
+            status[fields[0]] = fields[1]
+        else:
+            sys.exit(f"check_subsystem: FAIL, unparsed status line {number}: {line.strip()}")
+    checks.expect(int(status["failures"]) == 0, f"bench reported {status['failures']} failures")
+    faults = int(status[REG_FW_FAULTS], 16)
+    if args.sums_visit >= 0:
+        checks.expect(faults == (9 << 16 | 1), f"FW_FAULTS is {faults:#x}, one change of the sums expected")
+    elif args.select_visit < 0:
+        checks.expect(faults == 0, f"FW_FAULTS is {faults:#x}")
+    else:
+        # A refused start (2) is the rule, a taken start of the wrong select (8)
+        # is caught by the firmware's CAP_TAKEN check
+        checks.expect(faults & 0xFFFF == 1 and (faults >> 16) in (2, 8),
+                      f"FW_FAULTS is {faults:#x}, one capture start refused or mismatched expected")
+
+    visits = read_trace(folder / "trace.txt")
+    tables = read_tables(folder / "tables.txt")
+    final_banks, _ = check_banks(checks, tables, applied)
+    completed = sum(accesses[-1][0] != "X" for accesses in visits)
+    checks.expect(completed >= ELEMENTS, f"{completed} visits traced, a round needs {ELEMENTS}")
+
+    run = loop.Loop(modules=(0, 1, 2, 3), length=16384)
+    limits = [int(status[f"limit{index}"]) for index in range(ELEMENTS)]
+    for element, limit in zip(run.elements, limits):
+        element.limit = limit
+    resets = 0
+    completed_index = -1
+    fitted = swapped = 0
+    for number, accesses in enumerate(visits):
+        if accesses[-1][0] == "X":
+            resets += 1
+            following = visits[number + 1] if number + 1 < len(visits) else []
+            check_restart(checks, accesses, following, tables, run, limits)
+            continue
+        completed_index += 1
+        index = visit_element(accesses)
+        name = f"visit {completed_index} element {index}"
+        selects = [value for kind, _, address, value in accesses if kind == "W" and address == REG_OBS_SELECT]
+        checks.expect(selects == [index], f"{name}: OBS_SELECT writes {selects}")
+        element = run.elements[index]
+        host = [value for kind, _, address, value in accesses if kind == "H"]
+        if completed_index == args.select_visit:
+            check_select(checks, name, index, accesses, host, tables)
+            continue
+        if completed_index == args.sums_visit:
+            check_sums_changed(checks, name, index, accesses, host, tables)
+            continue
+        checks.expect(not host, f"{name}: unexpected host write {host}")
+        snapshot_path = folder / f"snapshot_{completed_index}.txt"
+        taken, offset, scale = captures(accesses)
+        found_list = correlations(accesses)
+        checks.expect(len(found_list) == len(taken), f"{name}: {len(taken)} captures, {len(found_list)} correlations")
+
+        window = None
+        if snapshot_path.exists():
+            snap = read_snapshot(snapshot_path)
+            window, snap_offset, snap_scale, rows = check_sums(checks, name, snap)
+            checks.expect((snap_offset, snap_scale) == (offset, scale),
+                          f"{name}: accumulator registers {snap_offset}, {snap_scale} != written {offset}, {scale}")
+
+        try:
+            record, model_taken, calls, before, left = model_visit(run, element, found_list, window)
+        except LookupError as error:
+            checks.expect(False, f"{name}: {error}")
+            continue
+        checks.expect(left == 0, f"{name}: the firmware made {left} captures more than the model")
+        checks.expect(model_taken == taken, f"{name}: captures (D, f) {taken} != model {model_taken}")
+        checks.expect((window is not None) == bool(calls), f"{name}: accumulated by the firmware "
+                      f"{window is not None}, by the model {bool(calls)}")
+        if not calls:
+            print(f"{name}: {record['status']}, captures {taken}")
+            continue
+        checks.expect((calls["offset"], tuple(calls["scale"])) == (offset, scale),
+                      f"{name}: offset and scale {offset}, {scale} != model {calls['offset']}, {calls['scale']}")
+        fitted += 1
+
+        # Host build on the sums the CPU read
+        sums_path = folder / f"sums_{completed_index}.txt"
+        drive_limit = min(element.limit, framer.LIMIT_CEILING, loop.DRIVE_MAX)
+        write_sums(sums_path, window, drive_limit, calls["scale"], before["gain_prev"],
+                   before["spline_re"], before["spline_im"])
+        output = subprocess.run([args.host, str(sums_path)], capture_output=True, text=True)
+        checks.expect(output.returncode == 0, f"{name}: host build failed: {output.stderr.strip()}")
+        if output.returncode != 0:
+            continue
+        host = read_result(output.stdout)
+        accepted = record["status"] == "swapped"
+        checks.expect(host["accepted"] == [int(accepted)], f"{name}: host accepted {host['accepted']}, "
+                      f"model {record['status']}")
+        checks.expect(host["gain"] == [record["gain_re"], record["gain_im"]] and
+                      host["residual"] == [record["residual"]],
+                      f"{name}: host gain and residual differ from the model")
+        # A visit starts at its VISIT_START write, after the unity writes of the start
+        start = max(time for kind, time, address, _ in accesses if kind == "W" and address == REG_VISIT_START)
+        visit_writes = [w for w in writes_between(tables, start, accesses[-1][1]) if w[0] != "apply"]
+        if accepted:
+            swapped += 1
+            model_tables = (element.coef_i[element.bank], element.coef_q[element.bank])
+            host_segments = [host[f"segments{tap}"] for tap in range(4)]
+            check_tables(checks, name, element, index, visit_writes, model_tables, host_segments)
+        else:
+            checks.expect(not visit_writes, f"{name}: {len(visit_writes)} table writes after a refused fit")
+        print(f"{name}: {record['status']}, captures {taken}, rows {rows}, held {record['held']}, "
+              f"gain ({record['gain_re']}, {record['gain_im']}), residual {record['residual']}")
+
+    # The applied tables at the end against the model's, segments reached by data
+    mismatched = 0
+    for index, element in enumerate(run.elements):
+        for tap in range(4):
+            for coefficient in range(4):
+                for segment in range(FILLED):
+                    word = applied.get((index, final_banks[index], 64 * tap + 16 * coefficient + segment))
+                    expected = (element.coef_i[element.bank][tap, segment, coefficient],
+                                element.coef_q[element.bank][tap, segment, coefficient])
+                    if word != expected:
+                        mismatched += 1
+    checks.expect(mismatched == 0, f"{mismatched} words of the final applied tables differ from the model")
+
+    print(f"stack used {status['stack_used']} bytes of 2048, {status['cycles']} cpu_clk cycles")
+    checks.expect(fitted > 0, "no visit reached the solve")
+    print(f"check_subsystem: {completed} visits, {resets} CPU resets, {fitted} solved, {swapped} swapped, "
+          f"{checks.passed} checks passed, {len(checks.failures)} failed")
+    if checks.failures:
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()

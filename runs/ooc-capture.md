@@ -139,11 +139,80 @@ table (largest delay over the four seeds).
 | acc_clk to dsp_clk | element, D and N, during the capture request | 3.45 ns | 16.7 ns |
 | dsp_clk to acc_clk | flags and stamp, during the capture acknowledge | 2.22 ns | 25.0 ns |
 
-## 5. Not checked
+## 5. Boundary registers after the first full place and route
 
-The unit has not been placed inside the full design, where the capture EBRs
-share the rows with the predistorter tables and the acc_clk margin (111.46
-MHz at worst against 106.7 MHz) may not hold. The crossings of the table
+The first place and route of the whole design missed dsp_clk on all four
+seeds (119.70 MHz on seed 1, 95.81 and 105.23 MHz on seeds 2 and 4). The
+worst path of seed 1 ran from `u_capture.u_write.state` to the clock enable
+of `u_capture.u_write.pair_read` in 8.35 ns, 7.24 ns of it routing. The
+writer's first register stage combined the framer outputs (placed at
+(103,71)), the observation epoch (64,51) and the writer state (83,44), so
+its flops sat between far sources and its logic. On seeds 2 and 4 the
+`released` flop of the clock calibration fed a far writer flop through 3.6
+ns of routing.
+
+Run 11 registers every dsp_clk input of the writer at the unit boundary
+before any logic. The boundary flops hold the inputs inverted, because
+yosys merges a plain copy with any flop of a source that registers the same
+signal (a `keep` attribute on the register does not stop it). The element
+selection then takes a second register, so the capture runs one cycle later
+again, with no change of sample index, pairing or D. Each buffer also loads
+its write row and data into one copy per quarter of its groups (eight EBRs),
+with enables that differ so that the copies stay apart. The run also adds
+the `obs_released` input for the start refusal and serves CAP_ELEMENT to
+CAP_LENGTH through a dsp or acc reset. The script now fails on a
+"Drivers conflicting" warning in the synthesis log. It was seen to fail on a
+copy whose correlator uses one loop variable in both operand processes,
+which is the cause of that warning in the earlier whole-design synthesis.
+
+The results are given in the following table (run 10 for comparison,
+`CAP_OOC_OUT=<build folder> flow/ooc_capture.sh 1 2 3 4`).
+
+| Run | RTL | LUT4 | CCU2C | LUT | FF | MULT | Seed | dsp_clk | acc_clk | cpu_clk | Result |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 10 | registered writer inputs | 3,404 | 599 | 4,602 | 3,805 | 6 | 1 to 4 | 197.90 to 215.24 | 111.46 to 115.61 | 194.67 to 224.47 | pass |
+| 11 | boundary registers, write copies per quarter | 3,605 | 599 | 4,803 | 4,188 | 6 | 1 | 221.73 | 115.14 | 229.10 | pass |
+| 11 | same | | | | | | 2 | 211.64 | 112.37 | 215.10 | pass |
+| 11 | same | | | | | | 3 | 198.14 | 115.13 | 223.36 | pass |
+| 11 | same | | | | | | 4 | 193.69 | 116.24 | 216.03 | pass |
+
+The worst dsp_clk path of run 11 (seed 4, 5.16 ns) now stays inside the
+writer, from its state through the count flags to an observation word flop.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_write.state_LUT4_B_Z_LUT4_Z_A_LUT4_C_Z_TRELLIS_FF_CE.Q
+Info:      setup  0.00  5.16 Source u_write.obs_write_LUT4_C_D_LUT4_D_Z_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.DI
+Info: 1.73 ns logic, 3.43 ns routing
+```
+
+Out of context the sources sit at the unit's pins, so these figures cannot
+show the long hops of the full design. They only show that the added stage
+and the copies cost no margin inside the unit.
+
+The whole design was synthesized with these changes (`read_verilog -defer`
+of every file under `rtl/`, `synth_ecp5 -nowidelut`, a stand-in program
+image) and placed and routed with `constraints/dpd.lpf`. The synthesis log
+has no "Drivers conflicting" warning. The inverted data flops of the
+boundary are present by name, and the capture holds 13 flops with a set
+reset, as many as the 11 inverted control flops and the two register bits
+that reset to one. Seeds 1 and 4 finished in the time available. Their
+worst dsp_clk paths no longer touch the capture, as the following table
+shows.
+
+| Seed | dsp_clk before | dsp_clk after | Worst dsp_clk path after |
+|---|---|---|---|
+| 1 | 119.70 MHz | 115.14 MHz | `u_clkcal.fill_error` to the clock enable of `u_clkcal.released`, 8.68 ns, 7.21 ns routing |
+| 4 | 105.23 MHz | 113.24 MHz | `u_clkcal.clock_ok_sync` to the clock enable of `u_clkcal.released`, 8.83 ns, 7.36 ns routing |
+
+Seed 2 was stopped in routing and seed 3 was not run. Seed 1 is slower
+than before, but on a path of the clock calibration, and the rest of the
+design changed between the two runs as well.
+
+## 6. Not checked
+
+The unit has been placed inside the full design on two seeds, where acc_clk
+reached 111.67 and 100.99 MHz against its 80 MHz. The dsp_clk misses of
+those seeds lie outside the capture and are not fixed here. The crossings of the table
 above are bounded by hand from the report, not by the project's routed
 crossing check. The acc_clk path through the EBR output is the first
 candidate if the full design misses, and it can only be cut by a third read
