@@ -78,6 +78,8 @@ STEPS = {
                      ["make", "verilator", "python3"], 900),
     "cpu-unit": Step("cpu-unit", ["make", "-C", "tests/unit/cpu", "all"],
                      ["make", "verilator", "python3", "riscv64-unknown-elf-gcc"], 900),
+    "cpu-lint": Step("cpu-lint", ["make", "-C", "tests/unit/cpu_dev", "lint"],
+                     ["make", "verilator"], 300),
 }
 
 # Steps run in order, and the first one that fails catches the fault
@@ -91,7 +93,7 @@ CHECKS = {
     "obs-unit": ["obs-unit"],
     "capture-unit": ["capture-unit"],
     "acc-unit": ["acc-unit"],
-    "cpu-unit": ["cpu-unit"],
+    "cpu-unit": ["cpu-unit", "cpu-lint"],
 }
 
 # Check of every file that a draw can pick, by path prefix. The longest
@@ -1164,8 +1166,14 @@ class Runner:
             return Outcome("crash", 0.0, None, "no TOP in flow/settings.mk")
         sources = sorted(str(path.relative_to(copy)) for path in (copy / "rtl").rglob("*.v"))
         includes = sorted({f"-I{Path(source).parent}" for source in sources})
-        script = (f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog {' '.join(includes)} "
-                  f"{' '.join(sources)}; hierarchy -check -top {self.top}; proc")
+
+        # The CPU's program memory reads an image; an empty one is enough to
+        # elaborate
+        image = copy / "build_check_firmware.hex"
+        image.write_text("00000000\n")
+        script = (f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog -defer {' '.join(includes)} "
+                  f"{' '.join(sources)}; chparam -set FIRMWARE \"{image}\" {self.top}; "
+                  f"hierarchy -check -top {self.top}; proc")
         synthesis = run_command(["yosys", "-q", "-p", script], copy, BUILD_TIMEOUT,
                                 log.with_suffix(".yosys.log"))
         if synthesis.status != "pass":
@@ -1363,7 +1371,7 @@ def equivalent(root, table, row_id, reason, build=None):
             lines[number - 1] = row["mutated"]
             (work / side / row["file"]).write_text("\n".join(lines))
         files = " ".join(f"{side}/{source}" for source in sources)
-        scripts.append(f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog {files}; "
+        scripts.append(f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog -defer {files}; "
                        f"hierarchy -top {module}; proc; memory; flatten; opt_clean; "
                        f"rename {module} {side}; design -stash {side}")
 

@@ -264,10 +264,34 @@ command. A lint of the P007 mutant gave
 
 No row has yet been drawn in the register block or the top level. The
 top-level check has run once, on P009 in a copy of the table, and the
-register block checks have not run under this script. The folders
-`rtl/obs`, `rtl/capture`, `rtl/acc` and `rtl/cpu` have no check in
-`FILE_CHECKS` yet, so `draw --kind rtl` fails until they are mapped, while
-draws with `--under` a mapped folder still work. Lines move often while the
+register block checks have not run under this script.
+
+## 7. Rows of the adaptation units
+
+The folders `rtl/obs`, `rtl/capture`, `rtl/acc` and `rtl/cpu` are mapped to
+their independent unit tests (`obs-unit`, `capture-unit`, `acc-unit`, and
+`cpu-unit` followed by `cpu-lint`, the Verilator `-Wall` lint of the CPU's
+development bench). One row was drawn in each with
+`flow/plant.py draw --seed 5 --count 1 --under rtl/<folder>`. The build check
+now reads the RTL with `read_verilog -defer` and gives the CPU an empty
+program image, because the design no longer elaborates without one; the
+first run of the four rows failed on exactly that (`Can not open file
+firmware.hex`). The run of the four rows gave the following lines.
+
+```
+P012  rtl/obs/dpd_obs_align.v:198      literal-plus-one  caught    7 s  by obs-unit: exit 2: %Warning-WIDTHTRUNC: ... dpd_obs_align.v:211:20
+P013  rtl/capture/dpd_correlator.v:448 invert-if         caught   31 s  by capture-unit: exit 2: capture_check: 29625 passed, 688 failed
+P014  rtl/acc/dpd_acc_engine.v:117     literal-plus-one  caught    8 s  by acc-unit: exit 2: %Warning-WIDTHTRUNC: ... dpd_acc_engine.v:117:48
+P015  rtl/cpu/dpd_cpu.v:279            literal-plus-one  FAIL     31 s  not caught by cpu-unit
+```
+
+P015 widens the wire of a multiplier output by one bit, which leaves the top
+bit undriven. The two-state directed test does not see it, and `equivalent`
+cannot decide it, because the MULT18X18D black box has no SAT model. The
+CPU's `-Wall` lint was added to the row's check, and the second run gave
+`P015 ... caught 32 s by cpu-lint: exit 2: %Warning-WIDTHTRUNC: ...
+dpd_cpu.v:285:78: Output port connection 'p' expects 36 bits`. The other
+three rows were not run again after that change. Lines move often while the
 RTL is being edited, so a run just before the table is committed shows
 whether every row is still in place, and `move` updates a row whose text
 occurs more than once.
