@@ -27,7 +27,7 @@ SOURCES := $(HERE)/crt0.S $(HERE)/main.c $(HERE)/fit.c $(CSRC)/solver.c $(CSRC)/
 OBJECTS := $(addprefix $(BUILD)/,$(notdir $(addsuffix .o,$(basename $(SOURCES)))))
 HEADERS := $(wildcard $(HERE)/*.h) $(wildcard $(CSRC)/*.h) $(HERE)/Makefile
 
-PROGRAM_WORDS := 6144
+PROGRAM_WORDS := 4096
 
 .PHONY: all size stack host clean
 

@@ -67,7 +67,7 @@ python3 - "$out" $seeds <<'PY'
 import json, pathlib, re, sys
 
 out, seeds = pathlib.Path(sys.argv[1]), sys.argv[2:]
-limits = {"MULT18X18D": 4, "DP16KD": 28}
+limits = {"MULT18X18D": 4, "DP16KD": 24}
 failed = []
 
 stat = (out / "stat.txt").read_text()

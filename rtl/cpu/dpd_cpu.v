@@ -8,10 +8,10 @@ module dpd_cpu (
     input  wire        clk,
     input  wire        rst,
 
-    output wire [12:0] fetch_addr,
+    output wire [11:0] fetch_addr,
     input  wire [31:0] fetch_word,
 
-    output wire [12:0] prog_addr,
+    output wire [11:0] prog_addr,
     input  wire [31:0] prog_rdata,
 
     output wire        data_en,
@@ -97,8 +97,8 @@ module dpd_cpu (
     wire id_legal = id_lui | id_auipc | id_jal | id_jalr | id_branch | id_load | id_store |
                     id_alu_imm | id_alu_reg | id_muldiv | id_fence | id_ecall | id_ebreak;
 
-    // Fetches beyond the 24 KB program memory decode as illegal
-    wire id_outside = id_pc[31:15] != 17'd0 || id_pc[14:13] == 2'b11;
+    // Fetches beyond the 16 KB program memory decode as illegal
+    wire id_outside = id_pc[31:14] != 18'd0;
 
     wire id_write = (id_lui | id_auipc | id_jal | id_jalr | id_load | id_alu_imm |
                      id_alu_reg | id_muldiv) && id_rd != 5'd0;
@@ -231,7 +231,7 @@ module dpd_cpu (
     wire  [1:0] size       = ex_funct3[1:0];
     wire        misaligned = (size == 2'b01 && address[0]) ||
                              (size == 2'b10 && address[1:0] != 2'b00);
-    wire        in_program = address[31:15] == 17'd0 && address[14:13] != 2'b11;
+    wire        in_program = address[31:14] == 18'd0;
     wire        in_data    = address[31:15] == 17'h00002;
     wire        in_bus     = address[31:18] == 14'h2000;
     wire        access_ok  = !misaligned && ((in_program && ex_load) || in_data ||
@@ -327,7 +327,7 @@ module dpd_cpu (
             default: byte_enable = 4'b1111;
         endcase
 
-    assign prog_addr  = address[14:2];
+    assign prog_addr  = address[13:2];
     assign data_addr  = address[14:2];
     assign data_en    = access && in_data;
     assign data_we    = (access && in_data && ex_store) ? byte_enable : 4'b0000;
@@ -370,7 +370,7 @@ module dpd_cpu (
 
     wire [31:0] fetch_pc = redirect ? target : (!id_valid || id_hold) ? id_pc : id_next;
 
-    assign fetch_addr = fetch_pc[14:2];
+    assign fetch_addr = fetch_pc[13:2];
 
     reg [31:0] ex_result;
 

@@ -31,7 +31,7 @@ CASES = {
     "jalr_misaligned": ["la x9, 1f", "jalr x1, 2(x9)", "nop", "1: nop", "ebreak"],
     "branch_misaligned": ["beq x0, x0, .+6", "nop", "nop", "ebreak"],
     "jal_misaligned": ["jal x1, .+10", "nop", "nop", "nop", "ebreak"],
-    "fetch_outside": ["li x9, 0x6000", "jalr x0, 0(x9)"],
+    "fetch_outside": ["li x9, 0x4000", "jalr x0, 0(x9)"],
     "fetch_data": ["jalr x0, 0(x5)"],
     "fall_through": ["j 2f", "1: ebreak", "2: la x9, 0x3ff8", "jalr x0, 0(x9)"],
     "not_taken_misaligned": ["bne x0, x0, .+6", "addi x7, x7, 1", "ecall"],
