@@ -389,13 +389,13 @@ findings are listed in the following table.
        bounded. Above 20,000 the module models re-expand, so part of the pass
        at LIMIT 32,767 rests on a region that no module has.
      - Serious
-     - Not fixed. Four table-side drive bounds held the drive but drifted to
-       -30.8 to -37.2 dB. The fix found is a LIMIT ceiling at the modules'
-       drive limit (LIMIT_CEILING = DRIVE_MAX), a build parameter of the
-       register block, the framers, the model and the limiter proof, which is
-       not made yet (README known issues).
-     - Model run ceiling: its check that no DAC word exceeds DRIVE_MAX fails
-       (seed 1: 20,214, 21,692, 18,137 and 24,227 on modules 0 to 3).
+     - Four table-side drive bounds held the drive but drifted to -30.8 to
+       -37.2 dB, so the limiter is the protection: the image's LIMIT ceiling
+       is the modules' drive limit (LIMIT_CEILING = DRIVE_MAX = 20,000), LIMIT
+       resets to it and a higher host value is held at it.
+     - Model run ceiling (LIMIT 32,767 written, largest DAC magnitude 19,998,
+       19,999.5, 18,137 and 19,999.8); top-level scenarios with LIMIT written
+       above the ceiling; limiter proof at ceiling 20,000.
    * - L2
      - KNOT_MAX bounds the B-spline coefficients, not the table coefficients:
        four tap-1 knots at +-KNOT_MAX with alternating signs convert to a c2

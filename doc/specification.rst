@@ -315,7 +315,10 @@ Limiter
 -------
 
 The limit L is the element's LIMIT register, clamped to the build-time
-ceiling LIMIT_CEILING (32,767 in this build). With ``p = ti*ti + tq*tq`` and
+ceiling LIMIT_CEILING. The image sets LIMIT_CEILING to 20,000, the drive limit
+of the PA modules (DRIVE_MAX), so no LIMIT that the host writes can let a
+sample overdrive a module. A LIMIT above the ceiling is kept and read back as
+written, and the limiter uses the ceiling. With ``p = ti*ti + tq*tq`` and
 ``m = isqrt(p)``, plus one when ``m*m != p``, the limiter passes the sample
 unchanged when ``m <= L``. Otherwise it computes the unsigned scale
 ``k = floor(L * 65536 / m)`` and gives
@@ -519,7 +522,7 @@ Address    Name        Type  Contents
 0x0030     OBS_WORD    RO    [23:0] last aligned observation word
 0x0100+    TRIM_I      RW    [17:0], reset 65536
 0x0101+    TRIM_Q      RW    [17:0], reset 0
-0x0102+    LIMIT       RW    [15:0], reset LIMIT_CEILING
+0x0102+    LIMIT       RW    [15:0], reset LIMIT_CEILING (20,000)
 0x0103+    POWER       RO    mean power of the last window
 0x0104+    CLIPS       RO    limited samples in the last window
 0x0105+    SWAP_STAMP  RO    element sample count of the last applied swap
@@ -760,10 +763,11 @@ coefficients, and the closed-loop runs require it to be zero.
 
 The bounds act on coefficients and do not bound the drive of a sample. A well
 excited coefficient of tap 0 is never bounded, so the fitted tables can
-expand a peak above D (to 24,260 on module 3 in the closed-loop runs). With L
-at or below DRIVE_MAX the limiter takes such a sample to L and flags it, and
-the accumulator leaves it out. With L above DRIVE_MAX the sample reaches the
-module, so the modules are protected only by a limit of at most DRIVE_MAX.
+expand a peak above D (to 24,260 on module 3 in the closed-loop runs). The
+limiter takes such a sample to L and flags it, and the accumulator leaves it
+out. The modules are protected only by a limit of at most DRIVE_MAX, which is
+why LIMIT_CEILING equals DRIVE_MAX. L then stays within the drive limit for
+every LIMIT that the host can write.
 A bound on the static gain of the table at 1,024-code steps kept the drive
 below DRIVE_MAX, but cost modules 0, 1 and 3 between 5 and 12 dB of NMSE,
 most likely because a cubic spline on the 4,096-code grid cannot follow the
@@ -1141,7 +1145,7 @@ memory map of the CPU is given in the following table.
 =======================  ======  ==============================================
 Byte address             Size    Contents
 =======================  ======  ==============================================
-0x0000_0000              24 KB   program memory, read-only to loads
+0x0000_0000              16 KB   program memory, read-only to loads
 0x0001_0000              32 KB   data memory
 0x8000_0000              256 KB  register bus, word address * 4
 =======================  ======  ==============================================
@@ -1182,7 +1186,8 @@ header with the start count has another. After a CPU reset the firmware
 checks the header and every element's copy. An element whose copy is good
 goes on from it. For an element whose checksum is bad, the firmware writes the
 table of its unity coefficients to that element's shadow bank and swaps it,
-because a table that cannot be read back must be assumed lost. A bad header
+because a table that cannot be read back must be assumed lost. It does so
+when the host first sets the element's ADAPT bit, never before. A bad header
 counts as a bad copy of every element.
 
 Firmware status
@@ -1298,10 +1303,12 @@ The firmware follows these rules where the loop model has no counterpart:
   is written at the end of the visit. A CPU reset in between therefore finds
   that element's checksum bad and restores its unity table, which is always
   safe, while the other elements go on from their copies.
+* An element whose ADAPT bit is clear is not visited, and nothing of it is
+  written.
 * The unity table (all 16 segments of every tap) is written to the shadow
-  bank of each element whose copy is bad, retried for a refused write every
-  50,000 cycles up to 100 times, and then those banks are swapped with one
-  BANK_REQ write.
+  bank of an element whose copy is bad when its ADAPT bit is first seen set,
+  retried for a refused write every 50,000 cycles up to 100 times, and then
+  the bank is swapped. FW_START[2:1] are updated then.
 
 Test signal, PA models and measures
 ===================================
@@ -1432,7 +1439,9 @@ Every module, 24 fits at -16 dBFS      settled NMSE of -40 dB or better, ACPR of
 Every module, 100 fits at -16 dBFS     as for 24 fits, and no table coefficient
                                        clamped
 Every module, 100 fits, LIMIT 32,767   as for 100 fits, and no DAC word of a
-                                       magnitude above DRIVE_MAX
+                                       magnitude above DRIVE_MAX, which shows
+                                       that the write of 32,767 is held at the
+                                       ceiling of 20,000
 Low traffic                            12 fits at -16 dBFS, 40 at -26 dBFS, then
                                        -40 dB again within 20 fits at -16 dBFS
 Limit below the expanded peaks         LIMIT of 16,000, 24 fits, largest

@@ -2,7 +2,9 @@
 // limiter_direct.sv   Output power bound of the limiter
 // ============================================================================
 
-module limiter_direct (
+module limiter_direct #(
+    parameter integer CEILING = 32767
+) (
     input wire               clk,
     input wire               rst,
     input wire               in_valid,
@@ -10,8 +12,6 @@ module limiter_direct (
     input wire signed [15:0] in_q,
     input wire        [15:0] in_limit
 );
-
-    localparam integer CEILING = 32767;
 
     wire               power_valid;
     wire        [31:0] power;

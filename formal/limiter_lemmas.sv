@@ -10,8 +10,9 @@
     else if ((stage) < FIRST) name``_assumed: assume (expr)
 
 module limiter_lemmas #(
-    parameter integer FIRST = 1,
-    parameter integer LAST  = 41
+    parameter integer CEILING = 32767,
+    parameter integer FIRST   = 1,
+    parameter integer LAST    = 41
 ) (
     input wire               clk,
     input wire               rst,
@@ -20,8 +21,6 @@ module limiter_lemmas #(
     input wire signed [15:0] in_q,
     input wire        [15:0] in_limit
 );
-
-    localparam integer CEILING = 32767;
 
     wire               power_valid;
     wire        [31:0] power;

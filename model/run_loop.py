@@ -31,7 +31,7 @@ PHASE_STEP     = 0.5
 LOW_FITS       = 40
 RETURN_FITS    = 20
 LIMIT_LOW      = 16000
-LIMIT_CEILING  = 32767
+LIMIT_FULL     = 32767
 OFFSET         = 1.02
 OFFSET_FITS    = 240
 MEASURE_EVERY  = 20
@@ -78,7 +78,7 @@ def long_run(module, fits, length, seed, arrangement, limit):
 
 
 def ceiling(module, fits, length, seed, arrangement, limit):
-    records = converge(module, LONG_FITS, length, seed, arrangement, LIMIT_CEILING)
+    records = converge(module, LONG_FITS, length, seed, arrangement, LIMIT_FULL)
     return [dict(record, scenario="ceiling") for record in records]
 
 

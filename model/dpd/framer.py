@@ -6,7 +6,8 @@ import numpy as np
 
 from .fixed import as_int, check_range, isqrt_ceil, rshift_round, sat
 
-LIMIT_CEILING = 32767
+# Drive limit of the PA modules, the same as DRIVE_MAX of the loop
+LIMIT_CEILING = 20000
 WINDOW        = 65536
 
 

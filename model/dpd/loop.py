@@ -53,6 +53,7 @@ class Element:
         self.gain_prev = (65536, 0)
         self.trim = (65536, 0)
         self.limit = OPERATING_LIMIT
+        self.ceiling = framer.LIMIT_CEILING
         self.noise_only = False
         self.fits = 0
         self.flags = {"correlation": 0, "repeats": 0, "refused": 0, "acquisition": 0}
@@ -67,7 +68,7 @@ class Element:
         else:
             coef_i, coef_q, bank = self.coef_i, self.coef_q, self.bank
         yi, yq, sat = predistorter.predistort(xi, xq, coef_i, coef_q, bank)
-        framed = framer.frame(yi, yq, self.trim[0], self.trim[1], self.limit)
+        framed = framer.frame(yi, yq, self.trim[0], self.trim[1], self.limit, ceiling=self.ceiling)
         pa = PowerAmplifier(self.module)
         w = pa.run(framed["oi"], framed["oq"])
         return {"yi": yi, "yq": yq, "sat": sat, "lim": framed["lim"], "w": w,
@@ -181,7 +182,7 @@ class Loop:
         sums = accumulate.accumulate(reference, observation, found["lag"], *element.scale)
         result = solver.solve(sums["gram_re"], sums["gram_im"], sums["cross_re"], sums["cross_im"],
                               sums["ref_energy"], element.spline_re, element.spline_im,
-                              drive_limit=min(element.limit, framer.LIMIT_CEILING, DRIVE_MAX))
+                              drive_limit=min(element.limit, element.ceiling, DRIVE_MAX))
         record.update(rows=sums["rows"], excluded=sums["excluded"], held=int(result["held"].sum()),
                       held_mask=result["held"],
                       gain_re=result["gain"][0], gain_im=result["gain"][1], residual=result["residual"],

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dpd_framer #(
-    parameter integer LIMIT_CEILING = 32767,
+    parameter integer LIMIT_CEILING = 20000,
     parameter integer LATENCY       = 47
 ) (
     input  wire               clk,

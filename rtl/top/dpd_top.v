@@ -556,6 +556,10 @@ module dpd_top #(
     // Framers
     // ========================================================================
 
+    // LIMIT is clamped to the drive limit of the PA modules, because a host
+    // value above it would let the fitted tables overdrive them
+    localparam integer LIMIT_CEILING = 20000;
+
     wire  [71:0] trim_i;
     wire  [71:0] trim_q;
     wire  [63:0] limit;
@@ -573,7 +577,9 @@ module dpd_top #(
 
     generate
         for (element = 0; element < 4; element = element + 1) begin : g_framer
-            dpd_framer u_framer (
+            dpd_framer #(
+                .LIMIT_CEILING (LIMIT_CEILING)
+            ) u_framer (
                 .clk         (dsp_clk),
                 .rst         (dsp_rst),
                 .in_valid    (pd_out_valid[element/2] && pd_out_slot[element/2] == (element % 2 == 1)),
@@ -840,7 +846,9 @@ module dpd_top #(
     // Registers and host port
     // ========================================================================
 
-    dpd_regs u_regs (
+    dpd_regs #(
+        .LIMIT_CEILING (LIMIT_CEILING)
+    ) u_regs (
         .cpu_clk        (cpu_clk),
         .por_rst        (cpu_por_rst),
         .cpu_rst        (cpu_rst),

@@ -235,11 +235,21 @@
     allow_mute_end("release");
   endtask
 
+  // A LIMIT at the ceiling is written as a larger value, 32,767 on even
+  // elements and 65,535 on odd ones. The framer must clamp it back, because
+  // the expected DAC words are taken at the ceiling.
+  function automatic logic [15:0] host_limit(int element);
+    logic [15:0] limit = cfg_mem[3*element + 2][15:0];
+    if (limit != 16'(LIMIT_CEILING))
+      return limit;
+    return (element % 2 == 0) ? 16'h7FFF : 16'hFFFF;
+  endfunction
+
   task automatic write_config();
     for (int e = 0; e < 4; e++) begin
       reg_write(element_reg(e, OFS_TRIM_I), {14'h0, cfg_mem[3*e][17:0]});
       reg_write(element_reg(e, OFS_TRIM_Q), {14'h0, cfg_mem[3*e + 1][17:0]});
-      reg_write(element_reg(e, OFS_LIMIT), {16'h0, cfg_mem[3*e + 2][15:0]});
+      reg_write(element_reg(e, OFS_LIMIT), {16'h0, host_limit(e)});
     end
   endtask
 
@@ -247,7 +257,7 @@
     for (int e = 0; e < 4; e++) begin
       reg_expect(element_reg(e, OFS_TRIM_I), 32'h3FFFF, {14'h0, cfg_mem[3*e][17:0]}, name);
       reg_expect(element_reg(e, OFS_TRIM_Q), 32'h3FFFF, {14'h0, cfg_mem[3*e + 1][17:0]}, name);
-      reg_expect(element_reg(e, OFS_LIMIT), 32'hFFFF, {16'h0, cfg_mem[3*e + 2][15:0]}, name);
+      reg_expect(element_reg(e, OFS_LIMIT), 32'hFFFF, {16'h0, host_limit(e)}, name);
     end
   endtask
 

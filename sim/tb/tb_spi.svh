@@ -27,7 +27,7 @@
   localparam logic [15:0] OFS_SWAP_STAMP = 16'h0005;
 
   localparam logic [31:0] ID_VALUE       = 32'h4450_4401;
-  localparam int          LIMIT_CEILING  = 32767;
+  localparam int          LIMIT_CEILING  = 20000;
 
   function automatic logic [15:0] element_reg(int element, logic [15:0] offset);
     return ELEMENT_BASE + 16'(16 * element) + offset;

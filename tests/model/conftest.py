@@ -18,7 +18,7 @@ TAPS         = 4
 SEGMENTS     = 16
 COEFFICIENTS = 4
 UNITY        = 65536
-CEILING      = 32767
+CEILING      = 20000
 WINDOW       = 65536
 
 

@@ -9,14 +9,15 @@ from dpd import framer
 from dpd.framer import frame
 
 UNITY_TRIM = (65536, 0)
-CEILING    = 32767
+CEILING    = 20000
+FULL       = 32767
 WINDOW     = 65536
 
 
-def run(y, trim=UNITY_TRIM, limit=CEILING, mute=None):
+def run(y, trim=UNITY_TRIM, limit=FULL, mute=None, ceiling=FULL):
     yi = np.array([v[0] for v in y], dtype=np.int64)
     yq = np.array([v[1] for v in y], dtype=np.int64)
-    out = frame(yi, yq, trim[0], trim[1], limit, mute)
+    out = frame(yi, yq, trim[0], trim[1], limit, mute, ceiling)
     return list(zip(out["oi"].tolist(), out["oq"].tolist())), out["lim"].tolist()
 
 
@@ -49,7 +50,7 @@ def test_trim_saturates():
     assert run(y, (0, 131071))[0] == [(32767, 0), (0, 32767), (0, 32767)]
 
     # Trim of 2 + 2j gives (-40000, 40000) and (40000, 40000) before clamping
-    out = frame(np.array([0, 20000]), np.array([20000, 0]), 131071, 131071, 65535)
+    out = frame(np.array([0, 20000]), np.array([20000, 0]), 131071, 131071, 65535, ceiling=FULL)
     assert out["ti"].tolist() == [-32768, 32767]
     assert out["tq"].tolist() == [32767, 32767]
 
@@ -99,6 +100,18 @@ def test_limit_above_ceiling():
         assert run(y, limit=limit) == (expected, [True, True, False, True, False])
 
 
+def test_product_ceiling_holds_every_limit():
+    # |(14142, 14143)| = 20000.5 is limited, |(14142, 14142)| = 19999.8 is not
+    y = [(-32768, -32768), (32767, 0), (0, -20001), (14142, 14143), (14142, 14142), (0, 20000)]
+    expected = [(-14142, -14142), (19999, 0), (0, -19999), (14141, 14142), (14142, 14142), (0, 20000)]
+    flags = [True, True, True, True, False, False]
+    for limit in (20000, 20001, 32767, 65535):
+        assert run(y, limit=limit, ceiling=CEILING) == (expected, flags)
+        out = frame(np.array(y)[:, 0], np.array(y)[:, 1], 65536, 0, limit)
+        assert (list(zip(out["oi"].tolist(), out["oq"].tolist())), out["lim"].tolist()) == (expected, flags)
+    assert run(y, limit=19999, ceiling=CEILING)[0][1] == (19998, 0)
+
+
 def test_limit_bound_random():
     # li^2 + lq^2 <= L^2 over trim outputs near and above the limit
     rng = np.random.default_rng(4)
@@ -108,7 +121,11 @@ def test_limit_bound_random():
     limit = rng.integers(0, 65536, count)
     limit[: count // 2] = rng.integers(0, 64, count // 2)
     out = frame(yi, yq, 65536, 0, limit)
-    bound = np.minimum(limit, 32767)
+    bound = np.minimum(limit, CEILING)
+    assert np.all(out["oi"] ** 2 + out["oq"] ** 2 <= bound ** 2)
+
+    out = frame(yi, yq, 65536, 0, limit, ceiling=FULL)
+    bound = np.minimum(limit, FULL)
     assert np.all(out["oi"] ** 2 + out["oq"] ** 2 <= bound ** 2)
 
     passed = ~out["lim"]
@@ -156,7 +173,7 @@ def test_power_uses_trimmed_sample():
 
 def test_power_full_scale_fits_32_bits():
     yi = np.full(WINDOW, -32768)
-    out = frame(yi, yi.copy(), 65536, 0, 32767)
+    out = frame(yi, yi.copy(), 65536, 0, 32767, ceiling=FULL)
     assert out["windows"] == [(1 << 31, WINDOW)]
 
 

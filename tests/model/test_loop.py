@@ -350,3 +350,20 @@ def test_ceiling_run_checks_the_drive():
         del record["drive"]
     assert not outcome("ceiling", records)["ceiling module 3 largest DAC magnitude"]
     assert all(outcome("long", settled_records(24227.5)).values())
+
+
+def test_full_limit_is_held_at_the_drive_limit():
+    # Full-scale samples through the unity table at LIMIT 32,767 and 65,535
+    run = Loop(modules=(3,), length=512, seed=1)
+    element = run.elements[0]
+    xi = np.array([32767, -32768, 23170, 0, 1000], dtype=np.int64)
+    xq = np.array([0, -32768, 23170, -32768, 1000], dtype=np.int64)
+    for limit in (32767, 65535):
+        element.limit = limit
+        sent = element.transmit(xi, xq)
+        assert sent["drive"].max() <= DRIVE_MAX
+        assert sent["lim"].tolist() == [True, True, True, True, False]
+
+    # A framer built with the full ceiling would pass them to the module
+    element.ceiling = 32767
+    assert element.transmit(xi, xq)["drive"].max() > DRIVE_MAX

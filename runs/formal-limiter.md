@@ -2,9 +2,9 @@
 
 ## 1. Property
 
-The limiter in `rtl/framer/dpd_limiter.v`, with the parameters that `dpd_framer` gives it, must never emit a sample with li^2 + lq^2 > L^2, where L = min(LIMIT, LIMIT_CEILING) is the limit taken with that sample. The proof covers every input sequence of the module. That is any `in_valid` pattern, any 16-bit I and Q parts, any 16-bit LIMIT value and a reset in any cycle after the first. LIMIT_CEILING is the build value of 32,767.
+The limiter in `rtl/framer/dpd_limiter.v`, with the parameters that `dpd_framer` gives it, must never emit a sample with li^2 + lq^2 > L^2, where L = min(LIMIT, LIMIT_CEILING) is the limit taken with that sample. The proof covers every input sequence of the module. That is any `in_valid` pattern, any 16-bit I and Q parts, any 16-bit LIMIT value and a reset in any cycle after the first. LIMIT_CEILING is the value that `rtl/top/dpd_top.v` gives the framers (20,000, the drive limit of the PA modules). The script reads it from there at every run and passes it to the harness, and it fails if the top level does not give it to the framer instance. `EXTRA_CEILINGS` names further ceilings, each proved by the five runs of section 3 in a folder of its own.
 
-`formal/run_formal.sh [BUILD_DIR]` runs the proof, the algebra and the failing run, and it fails unless every proof passes and every failing run stops on its named assertion. With `DIRECT=1` it also runs the direct attempts of section 2, where anything but a pass is a failure. The proof part takes 6 to 9 minutes on three cores, nearly all of it in the first run of section 3.
+`formal/run_formal.sh [BUILD_DIR]` runs the proof, the algebra and the failing runs, and it fails unless every proof passes and every failing run stops on its named assertion. With `DIRECT=1` it also runs the direct attempts of section 2, where anything but a pass is a failure. The proof part takes 6 to 9 minutes per ceiling on three cores, nearly all of it in the first run of section 3.
 
 ## 2. Direct property
 
@@ -48,7 +48,7 @@ Both cases give li^2 + lq^2 <= L^2.
 
 ## 5. Failing run
 
-The wrong limiter, written into the build folder by `formal/make_floor_limiter.py` from `rtl/framer/dpd_limiter.v` at every run, is the limiter with the two faults of finding M1 in the cancrinite-dpd Design Review, a floor square root (m = r) and floored products. The script requires each of the following runs to fail, and all of them did.
+The wrong limiter, written into the build folder by `formal/make_floor_limiter.py` from `rtl/framer/dpd_limiter.v` at every run, is the limiter with the two faults of finding M1 in the cancrinite-dpd Design Review, a floor square root (m = r) and floored products. A second wrong limiter, the open limiter, is written by `formal/run_formal.sh` from the same file with its clamp of LIMIT to CEILING removed. The script requires each of the following runs to fail, and all of them did.
 
 | Task | Method | Result |
 |---|---|---|
@@ -56,9 +56,29 @@ The wrong limiter, written into the build folder by `formal/make_floor_limiter.p
 | floor_magnitude | stages 21 and 22 | induction fails on `magnitude_round` |
 | floor_scaling | stages 38 to 41 | induction fails on `word_scaled` or `out_scaled_q` |
 | floor algebra | m = r in algebra 2, and x k + 65535 in algebra 5 | sat (both) |
+| open_ceiling | BMC from reset, depth 4, stages 1 to 4, on the limiter without its clamp to CEILING | FAIL at step 2 on `hold_limit_1` |
 
 The trace of floor_direct accepts I = -21,528, Q = 23,519 with LIMIT = 1,896 in step 1. The wrong limiter gives (-1,281, 1,398) in step 42, which is 1,896.14 against the limit of 1,896. The committed limiter gives (-1,280, 1,398), which is 1,895.47. The review's own case (707, 708) at L = 1,000 has a floor root of exactly 1,000 and passes the wrong limiter unclipped at 1,000.56. The unit testbench also fails with this limiter in place of the committed one (`tests/unit/framer/run_framer_tb.py --limiter` with the generated file), which gives 10,725 mismatches in 141,238 samples, among them (707, 708) at L = 1,000 passed unchanged.
 
 ## 6. Not covered
 
-Only LIMIT_CEILING = 32,767 is proved. The trim and mute stages of `dpd_framer` are outside the proof, and the mute only forces zero. The proof trusts the `*` operator of the RTL in stages 39 and 40 once its operands are proved, the read_slang front end, yices and z3. The direct property remains undecided, so the bound rests on the lemma chain and the algebra.
+The product ceiling of 20,000 is proved at every run, and 32,767 only when it is named in `EXTRA_CEILINGS` (section 7). The trim and mute stages of `dpd_framer` are outside the proof, and the mute only forces zero. The proof trusts the `*` operator of the RTL in stages 39 and 40 once its operands are proved, the read_slang front end, yices and z3. The direct property remains undecided, so the bound rests on the lemma chain and the algebra.
+
+## 7. Ceiling of the image
+
+The image's LIMIT_CEILING was lowered to 20,000, the drive limit of the PA modules, so that no LIMIT written by the host can let a sample above that magnitude reach a module. The harnesses took CEILING as a parameter, and the script now reads the value from the top level. The 32,767 of the earlier runs was proved once more on request.
+
+```
+EXTRA_CEILINGS=32767 sh formal/run_formal.sh BUILD_DIR
+```
+
+The results are given in the following table. The machine was shared with other simulations (load average 8 to 19), so the first run of each set took longer than the 5 min 12 s of section 3.
+
+| Ceiling | Runs | Result | stages_01_04 | Whole set |
+|---|---|---|---|---|
+| 20,000 | five lemma runs, four failing runs | every lemma run PASS, every failing run stops on its assertion | 8 min 35 s | 8 min 35 s |
+| 32,767 | five lemma runs | every lemma run PASS | 6 min 50 s | 6 min 50 s |
+
+The script reported 0 failures in 15 min 27 s, algebra included. Both sets together would take about half of the CI time, so CI and `make formal` prove the product ceiling alone and 32,767 is left to a run on request.
+
+The new failing run, open_ceiling, stopped at step 2 on `hold_limit_1`. Its trace accepts a sample with LIMIT = 32,768, which the open limiter holds as 0 (bits 14 to 0) where the clamp gives 20,000. An earlier form of the task ran as a proof at depth 2 and ended UNKNOWN on the same assertion, because the base case of depth 2 cannot reach an accepted sample, so it was made a BMC run of depth 4. The check of the top level was seen to fail on a copy of the tree whose framer instances were given 32,767 in place of LIMIT_CEILING, and on a copy without the localparam, each with `FAIL  no LIMIT_CEILING given to the framers in rtl/top/dpd_top.v` and exit status 1.

@@ -548,3 +548,60 @@ their sources are not kept. Seed 3 and the unequal carriers were not rerun,
 because the loop is unchanged. Their committed LIMIT 32,767 files of section
 7.4 peak at 19,666 to 21,228 on module 1 and 22,462 to 23,942 on module 3, so
 the target is missed there as well.
+
+### 7.7 Limit ceiling at the drive limit
+
+The build-time ceiling LIMIT_CEILING of the image is now DRIVE_MAX (20,000).
+LIMIT resets to 20,000, and the framer clamps any larger host value to it, so
+the limiter takes every peak of section 7.6 to at most 20,000 whatever LIMIT
+the host writes. The top level sets the value once and gives it to the four
+framers and the register block. In the model it is `LIMIT_CEILING` of
+`model/dpd/framer.py`, which every element takes as its own ceiling (the
+`ceiling` attribute of `model/dpd/loop.py`). The loop is unchanged, and the
+solve still uses ``D = min(L, DRIVE_MAX)``.
+
+The ceiling scenario still writes LIMIT 32,767 and was run on seed 1 with the
+equal carriers, with the build folder in DPD_BUILD.
+
+```
+python3 model/run_loop.py --scenario ceiling --seed 1 --jobs 4 --out OUT
+python3 -m pytest -q tests/model
+python3 model/make_fitted_tables.py --check
+```
+
+Every check passed, for example the following lines.
+
+```
+ceiling       module 3: 100 fits in 113 s
+  PASS  ceiling module 3 worst NMSE dB                     -41.915  limit -40.0
+  PASS  ceiling module 3 clamped table coefficients          0.000  limit 0
+  PASS  ceiling module 3 largest DAC magnitude           19999.795  limit 20000
+PASSED: 0 target checks failed
+```
+
+Every record of the run, except the scenario name and the time per fit, is
+identical to the 100-fit run at LIMIT 20,000 in `runs/model-loop/long.csv`,
+as section 7.6 expected. The figures before and after the change are given in
+the following table for modules 0 / 1 / 2 / 3.
+
+| Figure, LIMIT 32,767, seed 1 | Ceiling 32,767 | Ceiling 20,000 |
+|---|---|---|
+| Largest DAC magnitude | 20,214 / 21,692 / 18,137 / 24,227 | 19,998 / 19,999.5 / 18,137 / 19,999.8 |
+| Worst settled NMSE (dB) | -43.1 / -42.1 / -46.6 / -42.3 | -43.0 / -42.5 / -46.6 / -41.9 |
+| Least ACPR gain (dB) | 15.3 / 18.1 / 19.9 / 17.1 | 15.3 / 17.7 / 19.9 / 17.8 |
+| LIMIT 32,767 target | missed on 0, 1, 3 | met |
+
+The model tests passed (130 tests). `test_product_ceiling_holds_every_limit`
+and `test_full_limit_is_held_at_the_drive_limit` are new. On a copy of the
+model with `LIMIT_CEILING` set back to 32,767 the model tests failed 13
+tests, among them both new tests, the constant check and the short case's
+expected words. `python3 model/make_fitted_tables.py --check` reported that
+`tests/cases/fitted_tables.txt` matches a fresh run, because its loop runs at
+LIMIT 20,000.
+
+The committed LIMIT 32,767 files of section 7.4 (`ceiling.csv` in
+`runs/model-loop/` and its subfolders) were recorded with the ceiling of
+32,767 and were not rerun. Seed 2, seed 3 and the unequal carriers were not
+rerun with the new ceiling. Their LIMIT 32,767 runs would now repeat their
+LIMIT 20,000 runs (`long.csv`) of section 7.4, because the framer and the
+solve see the same limit, but this was shown on seed 1 only.
