@@ -16,10 +16,9 @@ operation faults, faults at limits, errors and mode changes, and budget
 faults. A second review of the plan worked further cases through the clock
 calibration, the adaptation loop, the crossing FIFO, the register crossings
 and the table swap. Every finding below was shown with a concrete failing
-case. The last column names the test or run that covers the finding. Rows
-marked not built have no test yet. Every other test or run has run and
-passed, except the model run of R2, whose coefficient-growth check fails (see
-the README's known issues).
+case. The last column names the test or run that covers the finding. Every
+test or run named has run and passed, except where the row says otherwise;
+the README's known issues list what is open.
 
 Findings of the first review
 ============================
@@ -44,7 +43,10 @@ The findings that would miss a requirement are listed in the following table.
      - Requested and applied banks are levels. A dsp reset reloads the applied
        bank from the requested one, the register bus is reset only at power-on,
        and writes are refused while the two differ.
-     - Top-level scenario ``swap``.
+     - Top-level scenario ``swap``; subsystem test ``reset-open``, a CPU
+       reset after 100 of 208 table writes with the real register block and
+       firmware: no write reaches an applied bank, the live tables stay, and
+       only that element is restored from its unity table.
    * - R2
      - The reference was captured before the limiter, so a limited peak was
        fitted as if it had reached the PA, and the top-segment gain rose fit
@@ -53,8 +55,9 @@ The findings that would miss a requirement are listed in the following table.
      - Every captured sample carries limiter, tap-sum saturation and
        observation full-scale flags, and rows that touch a flagged sample are
        left out.
-     - Model run R2 in the model-loop record (20 fits with the limit below the
-       expanded peaks).
+     - Model run limit in the model-loop record (24 fits with LIMIT 16,000:
+       largest coefficient within 1.4 % after the solver bound of section 7
+       of the record).
    * - R3
      - Loading toward zero and normalization by G(0) collapsed the rarely
        excited coefficients after low-level traffic, leaving the loop near
@@ -71,8 +74,10 @@ The findings that would miss a requirement are listed in the following table.
      - Serious
      - Muted or disabled elements are skipped, repeats are capped at three,
        and a fit is swapped only when its checks pass.
-     - Closed-loop test with one module replaced by noise. Not built yet
-       (capture, accumulator and CPU come later).
+     - Model run noise (element 1 never swapped). On the RTL the firmware
+       skips an element that STATUS shows muted or whose PA enable is off,
+       but no RTL run has muted an element or replaced a module by noise
+       yet.
    * - R5
      - Swaps, capture starts and register updates crossed at sample counts
        that depend on CPU timing, so the closed-loop RTL could not match the
@@ -80,8 +85,10 @@ The findings that would miss a requirement are listed in the following table.
      - Serious
      - These events take effect at dsp_clk sample boundaries and are stamped
        with the element's sample count, and the model replays the stamps.
-     - Top-level scenarios ``swap`` (swap stamps); the closed-loop comparison
-       is not built yet.
+     - Top-level scenario ``loop``: three fits of the firmware on the CPU,
+       every DAC word of the four elements (5.7 million each) and every
+       capture equal to the model replaying the stamps; two complete rounds
+       over the four elements not reached (simulation speed).
    * - R6
      - The integer loop delay was removed by delaying the observation path,
        which can never reach zero residual, and the two capture starts crossed
@@ -89,8 +96,9 @@ The findings that would miss a requirement are listed in the following table.
      - Serious
      - Both captures start from one dsp_clk event, the observation capture
        starts D samples later, and an integer residual becomes a read offset.
-     - Model loop runs with delays of 20 and 90 samples; the RTL test is not
-       built yet.
+     - Model loop runs with delays of 20 and 90 samples; top-level scenario
+       ``loop`` acquired and fitted the elements of 20.4, 47.8 and 63.6
+       samples in two runs; the element of 90.2 samples was not reached.
    * - R7
      - No check read the constraints, so a moved pin, a wrong IO_TYPE, a
        12 MHz clock constraint or another speed grade passed every test.
@@ -104,7 +112,10 @@ The findings that would miss a requirement are listed in the following table.
      - Serious
      - The capture length is a register, and a subsystem test completes a
        short fit and a full 64-unknown solve.
-     - Not built yet.
+     - Subsystem test (CI): capture, accumulator, CPU and register block with
+       the real firmware complete short fits (N = 512) and, outside CI, a
+       full round at N = 16,384 (309 ms), every Gram sum and table write
+       equal to the model and the host build.
 
 The minor findings are listed in the following table.
 
@@ -144,7 +155,9 @@ The minor findings are listed in the following table.
      - A 64-unknown factor in 64-bit words does not fit the CPU memory.
      - Minor
      - 32-bit storage with per-column scaling.
-     - Firmware map file. Not built yet.
+     - Firmware map record: the factor takes 16,640 of the 21,304 bytes of
+       bss, the Gram matrix is read in place through the bus, stack 388 of
+       2,048 bytes.
 
 Findings of the second review
 =============================

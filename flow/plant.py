@@ -1171,9 +1171,12 @@ class Runner:
         # elaborate
         image = copy / "build_check_firmware.hex"
         image.write_text("00000000\n")
+        top_text = "".join((copy / source).read_text() for source in sources
+                           if f"module {self.top}" in (copy / source).read_text())
+        firmware = (f"chparam -set FIRMWARE \"{image}\" {self.top}; "
+                    if "parameter FIRMWARE" in top_text else "")
         script = (f"read_verilog -lib +/ecp5/cells_bb.v; read_verilog -defer {' '.join(includes)} "
-                  f"{' '.join(sources)}; chparam -set FIRMWARE \"{image}\" {self.top}; "
-                  f"hierarchy -check -top {self.top}; proc")
+                  f"{' '.join(sources)}; {firmware}hierarchy -check -top {self.top}; proc")
         synthesis = run_command(["yosys", "-q", "-p", script], copy, BUILD_TIMEOUT,
                                 log.with_suffix(".yosys.log"))
         if synthesis.status != "pass":

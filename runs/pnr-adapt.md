@@ -1,0 +1,125 @@
+# Place and Route of the Whole Design with the Adaptation Path
+
+## 1. Setup
+
+The whole design (`dpd_top` with the data path, the observation unit, the
+capture and correlator, the accumulator and the RV32IM CPU with its firmware
+image in program memory) is synthesized once by `make -f flow/flow.mk synth`
+and placed and routed with the static placer on several seeds side by side
+on the LFE5U-85F, speed grade 8, CABGA554. The report step is the one of
+`runs/pnr-full.md`, section 1 (`flow/report.py`). The synthesis builds the
+firmware first (`firmware/`, riscv64-unknown-elf-gcc) and sets the CPU's
+FIRMWARE parameter to the image with `chparam` after `read_verilog -defer`.
+
+## 2. Runs
+
+The runs are listed in the following table. Runs 5 to 8 were made on
+snapshots of the working tree while the units were being finished; run 9 is
+the record run on the committed tree named in it.
+
+| Run | Tree | Seeds | dsp_clk (MHz) | acc_clk (MHz) | cpu_clk (MHz) | Result |
+|---|---|---|---|---|---|---|
+| 5 | working tree, first integration | 1, 2, 4 routed, 3 stopped | 119.70, 95.81, 105.23 | 114.81, 100.96, 102.41 | 77.10, 76.86, 69.55 | fail, dsp_clk on every seed |
+| 6 | working tree | none | | | | firmware link failed: program region overflowed by 456 bytes |
+| 7 | working tree | none | | | | stopped in synthesis for the clkcal fix of section 3.2 |
+| 8 | working tree, 24 KB program memory | 4 routed; 2 stopped after 33 min of routing with 59,000 arcs left; 1, 3, 5 to 8 see below | 132.00 (seed 4) | 100.37 | 61.03 | seed 4 passes every clock |
+| 9 | RUN9_COMMIT | RUN9_SEEDS | RUN9_DSP | RUN9_ACC | RUN9_CPU | RUN9_RESULT |
+
+Every other clock of runs 5 and 8 met its target: rx_sclk 146.9 to 151.5,
+obs_sclk 162.4 to 194.7, hold_clk 198.7 to 214.9 MHz. nextpnr reported no
+hold violation on any routed seed.
+
+## 3. Causes and fixes
+
+### 3.1 Capture inputs
+
+The worst dsp_clk path of run 5, seed 1 (8.35 ns, 7.24 ns of it routing)
+ran from the capture writer's state through logic that combined framer
+outputs placed at (103,71), the observation unit's epoch at (64,51) and the
+writer at (83,44):
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_capture.u_write.state_..._TRELLIS_FF_Q.Q
+Info:    routing  1.89  2.29 Net g_framer[0].u_framer.out_i_TRELLIS_FF_DI_Q[2] (103,71) -> (100,49)
+Info:    routing  1.76  6.54 Net u_obs.u_release.out_epoch_..._Z[2] (88,41) -> (64,51)
+Info:      setup  0.00  8.35 Source u_capture.u_write.pair_read_TRELLIS_FF_Q_1.CE
+```
+
+Every dsp_clk input of the capture writer is now registered at the unit's
+boundary before any logic (held inverted, because yosys merged plain copies
+back into their sources), and each quarter of the 32 EBRs of a buffer gets
+its own copy of the write row and data (`runs/ooc-capture.md`, section 5).
+
+### 3.2 Release flag of the clock calibration
+
+Seeds 2 and 4 of run 5 (95.81 and 105.23 MHz) ended at the clock enable of a
+flop whose next state was the `released` flag of `dpd_clkcal`, with 3.60 ns of
+routing from (20,76) to (67,47): the flag fed the register block and the
+capture, whose distance pulled the flop away from its own logic. The
+register block and the capture now take `released_copy`, a flop of the flag
+one cycle late. Both restart their sample counts long before the first
+sample reaches them, so no stamp moves; the top-level short scenario and the
+register and capture tests pass.
+
+### 3.3 CPU program memory
+
+Run 6 failed at the firmware link once the solver's knot bounds were in.
+The program memory was first grown to 24 KB (run 8), but the CPU then
+reached only 64.42 MHz out of context against its 67 MHz target, so the
+firmware is linked with link-time optimization instead and fits the 16 KB
+memory with 1,000 bytes free (`runs/firmware-map.md`).
+
+### 3.4 Routing time
+
+Several seeds of run 8 spent more than 30 minutes in the router with tens
+of thousands of arcs left (seed 2: 59,000 arcs left after 1,965 s, with a
+batch of 1,000 arcs taking 285 s), where seed 4 finished in about 25
+minutes. The design fills 35 % of the LUTs but 69 % of the EBRs and 86 % of
+the multipliers, and the congestion sits where the capture buffers, the
+predistorter tables and the accumulator banks share the EBR rows. No
+floorplan constraint was tried.
+
+## 4. Utilization per unit
+
+The utilization per unit comes from a hierarchical synthesis of the whole
+design (`synth_ecp5 -nowidelut -noflatten`) with the 16 KB program memory,
+against the estimates of the requirement, in the following table. The LUT
+column counts each carry cell as two LUTs and leaves out the LUT RAM.
+
+| Unit | LUT | FF | EBR | MULT18X18D | Estimate LUT / EBR / MULT |
+|---|---|---|---|---|---|
+| Input lanes, crossing FIFOs, calibration, watchdog, DAC lanes, resets | 1,292 | 1,200 | 4 | 0 | 3,200 / 4 / 0 |
+| Predistorters (2) | 4,516 | 15,768 | 32 | 84 | 19,000 / 36 / 72 |
+| Framers (4) | 4,968 | 8,376 | 0 | 16 | 4,000 / 0 / 8 |
+| Observation lanes and unit | 1,650 | 1,696 | 2 | 8 | 3,500 / 2 / 8 |
+| Capture and correlator | 4,818 | 4,199 | 64 | 6 | 5,000 / 64 / 6 |
+| Accumulator | 6,881 | 5,279 | 15 | 16 | 7,000 / 16 / 16 |
+| CPU and memories | 2,341 | 551 | 24 | 4 | 3,000 / 16 / 4 |
+| Register bus, SPI, table writes, firmware status | 2,005 | 2,446 | 0 | 0 | 2,500 / 2 / 0 |
+| Total | 28,471 | 39,515 | 141 | 134 | 47,200 / 140 / 114 |
+
+The flat synthesis of the flow gives 37,993 flip-flops and nextpnr 28,949
+LUT4 after packing (run 8), 45 % and 35 % of the device. The flip-flops sit
+mostly in the predistorters (15,768) and framers (8,376). Each predistorter
+tap carries the sample through 11 stages and two table coefficients through
+4 and 7 stages to meet its multiplier pipeline (748 flip-flops per tap, 5,984
+in all), and each limiter carries its sample through the divider and square
+root steps (1,608 per framer). Those delay lines were left in flip-flops:
+moving them into LUT RAM would save about 6,000 flip-flops for about 1,200
+LUTs of distributed RAM on the hardest paths of the design, while the
+flip-flops fill less than half of the device.
+
+## 5. Placement
+
+`flow/placement.py` drew the placement of run 8, seed 4
+(`runs/pnr-adapt/placement-run8-seed4.png`).
+
+## 6. Not checked
+
+The crossings that the report lists (for example cpu_clk to acc_clk
+10.40 ns into the capture's element register, a value that the start reads
+while no bus access can change it) are not checked one by one against
+their bounds in the routed design. nextpnr prints a hold line only when it
+finds violations. Several cross-domain entries through MULT18X18D cells
+(for example acc_clk to dsp_clk into a framer multiplier) belong to no real
+crossing and come from how nextpnr assigns the multiplier's clock pins.
