@@ -11,6 +11,9 @@ SEED  ?= 1
 PRIMS    := $(wildcard $(ROOT)/sim/prims/*.v)
 FIRMWARE := $(BUILD)/firmware/firmware.hex
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all xcheck negative cells cells-negative netlist firmware clean
 
 all: xcheck negative cells cells-negative

@@ -16,6 +16,9 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 export PYTHONPATH := $(ROOT)/model
 export TMPDIR     := /tmp
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all lint selftest sim check negative clean
 
 all: lint selftest sim check

@@ -14,6 +14,9 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
              -Wno-ZERODLY --top-module tb_acc_dev
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all lint sim negative clean
 
 all: lint sim negative

@@ -21,6 +21,9 @@ RELEASED := $(if $(shell grep -l "obs_released" $(UNIT) /dev/null),-DCAPTURE_OBS
 export PYTHONPATH := $(ROOT)/model
 export TMPDIR     := /tmp
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all lint sim check negative clean
 
 all: lint sim check

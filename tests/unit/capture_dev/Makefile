@@ -10,6 +10,9 @@ RTL      := $(wildcard $(ROOT)/rtl/capture/*.v)
 COMMON   := $(ROOT)/rtl/common/dpd_sync.v $(ROOT)/rtl/common/dpd_mult.v
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all lint bench bench-full
 
 all: lint bench

@@ -15,6 +15,9 @@ CFLAGS_AS := -march=rv32im -mabi=ilp32 -nostdlib -nostartfiles -T $(HERE)/link.l
 
 TB := $(BUILD)/obj_dir/tb_rv32im
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all selfcheck programs run negative clean
 
 all: selfcheck run

@@ -19,6 +19,9 @@ TB     := $(BUILD)/obj_dir/tb_cpu_dev
 SEEDS  := 1 2 3 4 5 6 7 8 9 10 11 12
 HALTS   = $(shell python3 $(HERE)/gen_halts.py $(BUILD)/halts/src)
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all lint random halts resets icarus netlist solve negative clean
 
 all: lint random halts resets icarus netlist solve

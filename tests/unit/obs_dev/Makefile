@@ -10,6 +10,9 @@ SOURCES := $(ROOT)/rtl/common/dpd_sync.v $(ROOT)/rtl/common/dpd_mult.v $(ROOT)/r
            $(ROOT)/rtl/regs/dpd_regs_cfg.v $(wildcard $(ROOT)/rtl/obs/*.v)
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
+# The steps of all run in order, whatever -j the caller gives
+.NOTPARALLEL:
+
 .PHONY: all lint weights sim negative clean
 
 all: lint weights sim negative
