@@ -174,7 +174,19 @@ fault failed its own check, as given in the following table.
 | Bit 0 of one receiver word flipped | `receiver words equal the channel model (2304618 words): word 857878 module 0 sample 857866: sent 01c08c, model 01c08d; 1 in all` |
 | Bit 0 of one CPU table write flipped | `element 0: every DAC word equals the model ... 06d7ef2f, expected 06d7ef2e` and `fit 0 (element 0): the 208 table writes ... got (-513, -656) expected (-514, -656)` |
 
-## 7. Not done
+## 7. Run for a whole round
+
+After the ADAPT register was added (the firmware visits an element only
+once the host sets its bit), the bench writes ADAPT = 0xF right after the
+power-on reset. A run of seed 1 with `LOOP_FITS=5 LOOP_MS=180` on the tree
+of commit 2526c12 was started to reach a round over the four elements. It
+passed the firmware's unity restore and the host set-up, and its first
+solve started at 7.66 ms of simulated time, but on a machine loaded with
+place and route (load average about 16 on 15 cores) it ran at about 4 us
+per second, and it was stopped after 77 minutes, inside that solve, because
+it could not finish before the landing. Its log was not checked.
+
+## 8. Not done
 
 The following was not done or not checked.
 
