@@ -23,5 +23,5 @@ SYNTH_OPTS  = -nowidelut
 # ----------------------------------------------------------------------------
 
 PLACER      = static
-SEED        = 1
-SEEDS_EXTRA = 2 3 4
+SEED        = 4
+SEEDS_EXTRA = 5 6 7

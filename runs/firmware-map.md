@@ -17,6 +17,12 @@ The program memory of 16,384 bytes holds the code and the read-only data. The se
 | .data | 0 | none |
 | Total | 15,272 | 93.2 % of 16,384, 1,112 bytes free |
 
+The ADAPT gate (the firmware visits an element and restores its unity table
+only once the host has set the element's bit) brought the image to 15,384
+bytes, 1,000 bytes free, in the build of commit 481fd99. A program memory of
+24 KB was tried and dropped, because the CPU then missed its out-of-context
+target (`runs/pnr-adapt.md`, section 3.3).
+
 The firmware changes after the review of the adaptation hardware (CAP_TAKEN check, correlator time-out from N, sums count check, one checksum per element) added 276 bytes to the previous firmware at `-Os` with the same solver sources. The solver and spline sources are shared with the model, so every change of `csrc/` must be followed by a firmware build, which fails at the link when the image no longer fits.
 
 ## 3. Data memory

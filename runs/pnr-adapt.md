@@ -23,11 +23,38 @@ the record run on the committed tree named in it.
 | 6 | working tree | none | | | | firmware link failed: program region overflowed by 456 bytes |
 | 7 | working tree | none | | | | stopped in synthesis for the clkcal fix of section 3.2 |
 | 8 | working tree, 24 KB program memory | 4 routed; 2 stopped after 33 min of routing with 59,000 arcs left; 1, 3, 5 to 8 see below | 132.00 (seed 4) | 100.37 | 61.03 | seed 4 passes every clock |
-| 9 | RUN9_COMMIT | RUN9_SEEDS | RUN9_DSP | RUN9_ACC | RUN9_CPU | RUN9_RESULT |
+| 9 | 481fd99 | 4 | 130.62 | 100.95 | 73.76 | pass, committed seed |
+| 9 | 481fd99 | 6 | 122.10 | 112.99 | 73.54 | pass |
+| 9 | 481fd99 | 1 | 118.68 | 110.62 | 68.19 | fail, dsp_clk 0.093 ns short |
+| 9 | 481fd99 | 2, 3, 5, 7, 8 | | | | routing not finished after 30 to 39 minutes (section 3.4) |
 
-Every other clock of runs 5 and 8 met its target: rx_sclk 146.9 to 151.5,
-obs_sclk 162.4 to 194.7, hold_clk 198.7 to 214.9 MHz. nextpnr reported no
-hold violation on any routed seed.
+Every other clock of the routed seeds met its target: rx_sclk 146.9 to
+167.3, obs_sclk 159.3 to 194.7, hold_clk 198.7 to 214.9 MHz. nextpnr
+reported no hold violation on any routed seed. Run 9 is the record of the
+whole design, on commit 481fd99 (the later commits change no RTL), with the
+firmware image of that commit. Its report of the committed seed gave the
+following lines.
+
+```
+Run seed4: PASS
+  LUT4             28042     28846     83640
+  FF               37989     37989     83640
+  EBR                141       141       208
+  MULT18X18D         134       134       156
+  dsp_clk     primary       120    130.62     0.677
+  acc_clk     primary        80    100.95     2.594
+  hold violations: 0
+  dsp_clk      7.66 ns  slack   0.677  u_clkcal.aligned_sync_... -> u_clkcal.released_..._DI.CE
+  acc_clk      9.91 ns  slack   2.594  u_capture.u_obs_buffer.g_group[11].lower.0.0.DOB15 -> u_capture.u_obs_buffer.rd_word_TRELLIS_FF_Q_15.DI
+  cpu_clk     13.56 ns  slack   6.443  u_cpu.program_memory.0.0.DOB2 -> u_cpu.program_memory.0.0.ADB6
+```
+
+The bitstream of seed 4 packed with ecppack (exit 0). Seeds 1 to 4 were the
+seed set of the earlier runs, with seed 1 committed. In run 9 seed 1 missed
+dsp_clk by 0.093 ns on the path of section 3.2 and seeds 2 and 3 had not
+finished routing, so the committed seed is now 4 and the reported set 4 to
+7 (`flow/settings.mk`); seeds 1, 2, 3 and 8 of the same run are listed
+above as well. The committed seed and seed 6 meet every clock.
 
 ## 3. Causes and fixes
 
@@ -69,7 +96,17 @@ reached only 64.42 MHz out of context against its 67 MHz target, so the
 firmware is linked with link-time optimization instead and fits the 16 KB
 memory with 1,000 bytes free (`runs/firmware-map.md`).
 
-### 3.4 Routing time
+### 3.4 Remaining dsp_clk path
+
+The worst dsp_clk path of every routed seed of run 9 still ends at the clock
+enable of the `released` flag's flop in `dpd_clkcal` (7.66 ns on seed 4,
+8.19 ns on seed 6, 8.43 ns on seed 1): six levels of logic from the
+synchronized alignment, fill and marker checks. Registering those checks one
+cycle before the release decision would shorten it. It was not made, because
+it moves the release and fill-error timing that the I/O chain test checks
+cycle by cycle, and no time was left for another run.
+
+### 3.5 Routing time
 
 Several seeds of run 8 spent more than 30 minutes in the router with tens
 of thousands of arcs left (seed 2: 59,000 arcs left after 1,965 s, with a
@@ -112,7 +149,10 @@ flip-flops fill less than half of the device.
 ## 5. Placement
 
 `flow/placement.py` drew the placement of run 8, seed 4
-(`runs/pnr-adapt/placement-run8-seed4.png`).
+(`runs/pnr-adapt/placement-run8-seed4.png`), and of run 9, seed 4
+(`runs/pnr-adapt/placement-run9-seed4.png`). The largest groups in run 9 are
+the accumulator (12,156 cells), the two predistorters (9,627 and 9,545), the
+capture (9,403) and the register block (4,013).
 
 ## 6. Not checked
 
