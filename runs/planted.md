@@ -295,3 +295,8 @@ three rows were not run again after that change. Lines move often while the
 RTL is being edited, so a run just before the table is committed shows
 whether every row is still in place, and `move` updates a row whose text
 occurs more than once.
+
+The CI run of commit c6ec051 ran the whole table of 15 rows after row P005
+was moved to its new line (`flow/plant.py move --id P005 --line 200`, after
+two lines were added above it) and gave `planted: 12 passed, 0 failed`, with
+P004, P006 and P008 skipped as equivalent and every other row caught.
