@@ -83,7 +83,7 @@ record in `runs/` gives the command lines and report lines of each.
 
 | Target | Figure | State | Commit | Run |
 |---|---|---|---|---|
-| Every clock met on the committed seed and one other, hold too | committed seed 4: dsp_clk 130.62, rx_sclk 151.06, obs_sclk 183.55, acc_clk 100.95, cpu_clk 73.76, hold_clk 200.00 MHz; seed 6 passes too (dsp_clk 122.10 MHz); seed 1 misses dsp_clk by 0.093 ns; seeds 2, 3, 5, 7 and 8 did not finish routing; no hold violation reported | met | 481fd99 | `runs/pnr-adapt.md`, run 9 |
+| Every clock met on the committed seed and one other, hold too | committed seed 4: dsp_clk 130.62, rx_sclk 151.06, obs_sclk 183.55, acc_clk 100.95, cpu_clk 73.76, hold_clk 200.00 MHz; seed 6 passes too (dsp_clk 122.10 MHz); seeds 7 and 1 miss dsp_clk (102.54 and 118.68 MHz); seeds 2, 3, 5 and 8 did not finish routing; no hold violation reported | met | 481fd99 | `runs/pnr-adapt.md`, run 9 |
 | Units out of context, a third above their clocks | predistorter 189.9 to 190.6 MHz; framer 178.6 to 183.7 MHz; observation 166.0 to 186.6 MHz dsp_clk and 201.1 to 202.4 MHz obs_sclk; capture 193.7 to 221.7 MHz dsp_clk and 112.4 to 116.2 MHz acc_clk; accumulator 120.1 to 129.0 MHz; CPU 72.8 to 76.2 MHz | met | fe75dd7, fabd46c, f558b1d, 2526c12, 0e93ccd, 54e8588 | `runs/ooc-*.md` |
 | Cascade NMSE of -40 dB, bit-exact model, three carriers | worst settled -41.9 dB over 24 and 100 fits, three traffic seeds, both carrier arrangements, LIMIT 20,000 and 32,767 | met | ba36feb, 481fd99 | `runs/model-loop.md`, sections 7.4 and 7.7 |
 | ACPR improvement of 15 dB | least 15.0 dB on the specified equal carriers (module 0, seed 3, fit 11); 13.9 dB on the added unequal arrangement (module 0, seed 3, fit 11) | met on the specified signal, missed on the unequal arrangement | ba36feb | `runs/model-loop.md`, section 7.4 |
@@ -153,9 +153,10 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    the CPU against the architecture's 20 to 40 ms. The refit rate is met.
 5. **Routing time and seeds.** Seed 1, the committed seed of the earlier runs,
    misses dsp_clk by 0.093 ns in run 9 on the path from the release checks of
-   the clock calibration to the release flag, and five of the eight seeds of
-   run 9 had not finished routing after 30 to 39 minutes. The committed seed
-   is now 4, which passes with seed 6 (`runs/pnr-adapt.md`, sections 2, 3.4
+   the clock calibration to the release flag, seed 7 misses it on the same
+   path (102.54 MHz), and four of the eight seeds of run 9 had not finished
+   routing after 39 to 53 minutes. The committed seed is now 4, which passes
+   with seed 6 (`runs/pnr-adapt.md`, sections 2, 3.4
    and 3.5). Registering the release checks one cycle earlier would shorten
    that path; it was not made for lack of time.
 6. **Primitive behaviour and budgets assumed.** The PLL dynamic phase step

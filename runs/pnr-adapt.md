@@ -26,7 +26,8 @@ the record run on the committed tree named in it.
 | 9 | 481fd99 | 4 | 130.62 | 100.95 | 73.76 | pass, committed seed |
 | 9 | 481fd99 | 6 | 122.10 | 112.99 | 73.54 | pass |
 | 9 | 481fd99 | 1 | 118.68 | 110.62 | 68.19 | fail, dsp_clk 0.093 ns short |
-| 9 | 481fd99 | 2, 3, 5, 7, 8 | | | | routing not finished after 30 to 39 minutes (section 3.4) |
+| 9 | 481fd99 | 7 | 102.54 | 104.57 | 59.63 | fail, dsp_clk on the path of section 3.4 |
+| 9 | 481fd99 | 2, 3, 5, 8 | | | | routing not finished after 39 to 53 minutes (section 3.5) |
 
 Every other clock of the routed seeds met its target: rx_sclk 146.9 to
 167.3, obs_sclk 159.3 to 194.7, hold_clk 198.7 to 214.9 MHz. nextpnr
@@ -54,7 +55,8 @@ seed set of the earlier runs, with seed 1 committed. In run 9 seed 1 missed
 dsp_clk by 0.093 ns on the path of section 3.2 and seeds 2 and 3 had not
 finished routing, so the committed seed is now 4 and the reported set 4 to
 7 (`flow/settings.mk`); seeds 1, 2, 3 and 8 of the same run are listed
-above as well. The committed seed and seed 6 meet every clock.
+above as well. The committed seed and seed 6 meet every clock, seed 7 misses
+dsp_clk and seed 5 had not finished routing.
 
 ## 3. Causes and fixes
 
@@ -100,7 +102,7 @@ memory with 1,000 bytes free (`runs/firmware-map.md`).
 
 The worst dsp_clk path of every routed seed of run 9 still ends at the clock
 enable of the `released` flag's flop in `dpd_clkcal` (7.66 ns on seed 4,
-8.19 ns on seed 6, 8.43 ns on seed 1): six levels of logic from the
+8.19 ns on seed 6, 8.43 ns on seed 1, 9.75 ns on seed 7): six levels of logic from the
 synchronized alignment, fill and marker checks. Registering those checks one
 cycle before the release decision would shorten it. It was not made, because
 it moves the release and fill-error timing that the I/O chain test checks
