@@ -156,9 +156,9 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    the clock calibration to the release flag, seed 7 misses it on the same
    path (102.54 MHz), and four of the eight seeds of run 9 had not finished
    routing after 39 to 53 minutes. The committed seed is now 4, which passes
-   with seed 6 (`runs/pnr-adapt.md`, sections 2, 3.4
-   and 3.5). Registering the release checks one cycle earlier would shorten
-   that path; it was not made for lack of time.
+   with seed 6 (`runs/pnr-adapt.md`, sections 2, 3.4 and 3.5). Registering the
+   release checks one cycle earlier would shorten that path; it was not made
+   for lack of time.
 6. **Primitive behaviour and budgets assumed.** The PLL dynamic phase step
    direction, the ECLKBRIDGECS switch away from a stopped clock, the
    IDDRX2F/ODDRX2F bit order, PLL_DSP stopping 150 ns after its reference and
