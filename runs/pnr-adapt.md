@@ -22,7 +22,7 @@ the record run on the committed tree named in it.
 | 5 | working tree, first integration | 1, 2, 4 routed, 3 stopped | 119.70, 95.81, 105.23 | 114.81, 100.96, 102.41 | 77.10, 76.86, 69.55 | fail, dsp_clk on every seed |
 | 6 | working tree | none | | | | firmware link failed: program region overflowed by 456 bytes |
 | 7 | working tree | none | | | | stopped in synthesis for the clkcal fix of section 3.2 |
-| 8 | working tree, 24 KB program memory | 4 routed; 2 stopped after 33 min of routing with 59,000 arcs left; 1, 3, 5 to 8 see below | 132.00 (seed 4) | 100.37 | 61.03 | seed 4 passes every clock |
+| 8 | working tree, 24 KB program memory | 4 routed; 2 stopped after 33 min of routing with 59,000 arcs left; 1, 3 and 5 to 8 stopped unfinished for run 9 | 132.00 (seed 4) | 100.37 | 61.03 | seed 4 passes every clock |
 | 9 | 481fd99 | 4 | 130.62 | 100.95 | 73.76 | pass, committed seed |
 | 9 | 481fd99 | 6 | 122.10 | 112.99 | 73.54 | pass |
 | 9 | 481fd99 | 1 | 118.68 | 110.62 | 68.19 | fail, dsp_clk 0.093 ns short |
