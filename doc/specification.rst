@@ -1304,7 +1304,8 @@ The firmware follows these rules where the loop model has no counterpart:
   that element's checksum bad and restores its unity table, which is always
   safe, while the other elements go on from their copies.
 * An element whose ADAPT bit is clear is not visited, and nothing of it is
-  written.
+  written. With no bit set the firmware waits, and no round is counted or
+  timed.
 * The unity table (all 16 segments of every tap) is written to the shadow
   bank of an element whose copy is bad when its ADAPT bit is first seen set,
   retried for a refused write every 50,000 cycles up to 100 times, and then

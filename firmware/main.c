@@ -19,6 +19,7 @@
 #define FULL_LENGTH        16384u
 #define SWAP_CYCLES        50000u
 #define RETRY_CYCLES       50000u
+#define IDLE_CYCLES        50000u
 #define UNITY_ATTEMPTS     100
 
 // ============================================================================
@@ -641,9 +642,15 @@ int main(void)
         show_element(element);
 
     for (;;) {
+        // With no element enabled there is no round to count or time
+        uint32_t adapt = adapting();
+        if (adapt == 0) {
+            pause(IDLE_CYCLES);
+            continue;
+        }
+
         uint32_t round_start = now();
         bus_write(REG_FW_ROUND_START, round_start);
-        uint32_t adapt = adapting();
         for (int element = 0; element < ELEMENTS; element++) {
             if (!(adapt & (1u << element)))
                 continue;

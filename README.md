@@ -197,7 +197,7 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
 12. **Recovery time.** Every restart of the link repeats the calibration
     sweep, so a fill error or a modem clock gap mutes the outputs for about
     12 to 15 us, and a clock loss for 2.67 us more.
-13. **Firmware margin.** The firmware fills 15,384 of the 16,384 bytes of
+13. **Firmware margin.** The firmware fills 15,436 of the 16,384 bytes of
     program memory with link-time optimization; a 24 KB memory missed the
     CPU's out-of-context target (64.4 MHz against 67 MHz).
 14. **Flip-flops in delay lines.** The predistorter taps and limiters carry

@@ -19,7 +19,8 @@ The program memory of 16,384 bytes holds the code and the read-only data. The se
 
 The ADAPT gate (the firmware visits an element and restores its unity table
 only once the host has set the element's bit) brought the image to 15,384
-bytes, 1,000 bytes free, in the build of commit 481fd99. A program memory of
+bytes, 1,000 bytes free, in the build of commit 481fd99, and the idle wait
+while no bit is set to 15,436 bytes, 948 free. A program memory of
 24 KB was tried and dropped, because the CPU then missed its out-of-context
 target (`runs/pnr-adapt.md`, section 3.3).
 
