@@ -1,0 +1,23 @@
+# CI Runs from an Empty Checkout
+
+## 1. Runs
+
+`.ci/run` was run in a fresh worktree of the named commit, with an empty
+build folder and an empty HOME (`env -i PATH=... HOME=<new folder>`), on a
+machine that was placing and routing up to eight seeds at the same time. The
+runs are given in the following table.
+
+| Run | Commit | Time | Result | Cause and fix |
+|---|---|---|---|---|
+| 1 | 481fd99 | 62 s | fail | The planted-fault build check set the CPU's FIRMWARE parameter on every top, and eight tests of `tests/unit/plant` on a small design failed with `Can't find object for defparam FIRMWARE`. The check now sets it only for a top that has the parameter (commit 37d9e15). |
+| 2 | 37d9e15 | 252 s | fail | `make -j4` reached the observation and capture unit tests with its job server, and their `check` step ran before `sim` had written `expect.json` (`FileNotFoundError`). The unit test Makefiles now run their steps in order (`.NOTPARALLEL`, commit 1f65ff3). |
+| 3 | 1f65ff3 | 889 s | fail | `planted: 11 passed, 1 failed`: row P005 was two lines below its recorded line after `released_copy` was added to the clock calibration. The row was moved with `flow/plant.py move --id P005 --line 200` and caught again (commit c6ec051). |
+| 4 | c6ec051 | 876 s | pass | `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed` with three rows equivalent. |
+
+## 2. Not run
+
+No CI run was made after commit c6ec051. The later commits change records,
+the README, the committed seed in `flow/settings.mk` (the audit of its seed
+set was run by hand and passes) and, in 93392d9, the firmware's idle wait,
+after which the subsystem short cases and the top-level short scenario were
+run again and pass.
