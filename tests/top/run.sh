@@ -80,6 +80,9 @@ else
         tb_includes="$tb_includes $tb/tb_loop.svh"
         dpi_sources="$tb/tb_loop_dpi.c $root/csrc/pa_model.c"
         dpi_flags="-I$root/csrc -ffp-contract=off"
+        # -O2 in place of Verilator's -Os runs this long scenario about a
+        # third faster
+        make_flags="-MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2"
     fi
 fi
 includes=$(for file in $sources; do dirname "$file"; done | sort -u | sed 's/^/-I/')
@@ -95,7 +98,7 @@ exec 9> "$objdir/.lock"
 flock 9
 stale=0
 [ -x "$binary" ] || stale=1
-echo "$sources $defines ${dpi_sources:-}" | tr ' ' '\n' | sort > "$list.new"
+echo "$sources $defines ${dpi_sources:-} ${make_flags:-}" | tr ' ' '\n' | sort > "$list.new"
 cmp -s "$list" "$list.new" || stale=1
 for file in $sources $tb_includes ${dpi_sources:-}; do
     [ "$file" -nt "$binary" ] && stale=1
@@ -105,7 +108,7 @@ if [ $stale = 1 ]; then
     echo "building $variant testbench"
     rm -f "$objdir/tb_top.next"
     verilator --binary --timing -j 3 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
-        --output-split 4000 --output-split-cfuncs 4000 \
+        --output-split 4000 --output-split-cfuncs 4000 ${make_flags:-} \
         ${dpi_sources:+-CFLAGS "$dpi_flags"} \
         --top-module tb_top --Mdir "$objdir" -o tb_top.next $defines $includes $sources ${dpi_sources:-} \
         > "$objdir/build.log" 2>&1 || { tail -30 "$objdir/build.log"; abort "Verilator build failed"; }
