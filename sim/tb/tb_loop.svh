@@ -213,6 +213,7 @@
     int          seed;
     int          length;
     int          fits;
+    int          mute;
     real         run_ms;
     longint      deadline;
     bit          ok;
@@ -221,12 +222,14 @@
     seed   = 1;
     length = 512;
     fits   = 4;
+    mute   = 0;
     run_ms = 50.0;
     void'($value$plusargs("loop_channel=%s", channel_file));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("loop_length=%d", length));
     void'($value$plusargs("loop_fits=%d", fits));
     void'($value$plusargs("loop_ms=%f", run_ms));
+    void'($value$plusargs("loop_mute=%h", mute));
     status = tb_loop_setup(channel_file, seed);
     check(status == 0, "receiver set-up file read", $sformatf("%s, status %0d", channel_file, status));
     if (status != 0)
@@ -259,8 +262,10 @@
     poll_register(REG_OBS_STATUS, 32'h6, 32'h4, 200.0, "observation FIFO released and settled", ok);
     reg_write(REG_IRQ_STATUS, 32'h1F);
 
-    // Unmute and PA enable, then traffic, and the firmware runs alone
-    set_control(32'h0000_00F0);
+    // Unmute and PA enable, then traffic, and the firmware runs alone.
+    // Elements in the mute mask stay muted with their PA enabled.
+    set_control(32'h0000_00F0 | 32'(mute & 4'hF));
+    note($sformatf("loop_mute %0d", mute & 4'hF));
     wait_ns(1000.0);
     note("check_begin");
     start_traffic();

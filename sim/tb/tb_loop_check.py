@@ -41,6 +41,10 @@ REG_ACC_GRAM  = 0x4000
 REG_FW_STATE  = 0x0501
 REG_FW_ELEM   = 0x0510
 
+VISIT_SKIPPED      = 0x0001
+VISIT_ACQUIRE_FAIL = 0x0004
+VISIT_SWAPPED      = 0x0040
+
 
 class LogError(Exception):
     pass
@@ -151,6 +155,12 @@ class Receiver:
             kernel = [float.fromhex(w) for w in words[position + 6:position + 6 + KERNEL_TAPS]]
             self.channels[module] = (whole, gain, noise, kernel)
             position += 6 + KERNEL_TAPS
+        self.sources = {}
+        while position < len(words):
+            if words[position] != "source" or position + 2 >= len(words):
+                raise ValueError(f"channel file word {position} not understood: {words[position]}")
+            self.sources[int(words[position + 1])] = float.fromhex(words[position + 2])
+            position += 3
         self.seed = mix(seed & 0xFFFFFFFF)
 
     def noise(self, module, sample):
@@ -158,6 +168,16 @@ class Receiver:
         radius = math.sqrt(-2.0 * math.log(uniform(key)))
         angle = 6.283185307179586 * uniform(key + 1)
         return radius * math.cos(angle), radius * math.sin(angle)
+
+    # Output of a failed module, drawn as tb_loop_dpi.c draws it
+    def source(self, module, count):
+        rms = self.sources[module]
+        w_re = np.zeros(count)
+        w_im = np.zeros(count)
+        for k in range(count):
+            a, b = self.noise(module + ELEMENTS, k)
+            w_re[k], w_im[k] = a * rms, b * rms
+        return w_re, w_im
 
     # Codes of samples n of one module from its PA output w (index = DAC word)
     def observe(self, module, w_re, w_im, samples):
@@ -188,11 +208,12 @@ class Receiver:
 # ============================================================================
 
 class LoopChecker:
-    def __init__(self, vectors, log, receiver, corrupt=None):
+    def __init__(self, vectors, log, receiver, corrupt=None, rounds=0):
         from dpd import accumulate, correlate, framer, observe, pa, predistorter, solver
         self.accumulate, self.correlate, self.observe = accumulate, correlate, observe
         self.framer, self.pa, self.predistorter, self.solver = framer, pa, predistorter, solver
         self.vectors, self.log, self.receiver, self.corrupt = vectors, log, receiver, corrupt
+        self.rounds = rounds
         self.results = []
         self.figures = {}
 
@@ -417,6 +438,8 @@ class LoopChecker:
             stream = self.streams(e, begin, self.base)
             self.expected.append(stream)
             expect = stream["words"][positions[:, 1]]
+            if self.muted >> e & 1:
+                expect = np.zeros_like(expect)
             if self.corrupt and self.corrupt[0] == e:
                 expect = expect.copy()
                 expect[min(self.corrupt[1], len(expect) - 1)] ^= 1
@@ -498,6 +521,9 @@ class LoopChecker:
             words = np.zeros(total, dtype=np.int64)
             words[first_word:] = [r[2][e] for r in log.receiver]
             oi, oq = signed_field(words >> 16, 16), signed_field(words, 16)
+            if e in self.receiver.sources:
+                self.w.append(self.receiver.source(e, total))
+                continue
             w = self.pa.PowerAmplifier(e, self.receiver.drive).run(oi, oq)
             self.w.append((np.ascontiguousarray(w.real), np.ascontiguousarray(w.imag)))
 
@@ -750,6 +776,8 @@ class LoopChecker:
         for t, args in log.event("cpu_halted"):
             self.result(False, "CPU running", f"halted at {t} ps, cause {args[0]} pc {args[1]}")
 
+        mutes = log.event("loop_mute")
+        self.muted = int(mutes[0][1][0]) if mutes else 0
         config = self.vectors.config
         self.trim = [(to_signed(int(c[0]), 18), to_signed(int(c[1]), 18)) for c in config]
         self.limit = [int(c[2]) for c in config]
@@ -779,7 +807,34 @@ class LoopChecker:
             self.result(len(values) <= 1, f"observation offset equal for the elements of slot {slot}",
                         f"offsets {offsets}")
         self.check_fits(captures)
+        self.check_visits(captures)
         self.times()
+
+    # ------------------------------------------------------------------
+    # (e) skipped elements and rounds
+    # ------------------------------------------------------------------
+    def check_visits(self, captures):
+        begin = min([t for t, _ in self.log.event("check_begin")], default=0)
+        writes = [(t, a, d) for t, kind, a, d in self.log.bus if kind == "W" and t > begin]
+        failed = set(self.receiver.sources)
+        for e in range(ELEMENTS):
+            flags = [d for t, a, d in writes if a == REG_FW_ELEM + 12 * e + 1]
+            swaps = self.figures.get(f"element_{e}_swaps", 0)
+            tables = [r for r in self.log.tables if r[0] > begin and r[1] == e]
+            self.figures[f"element_{e}_visit_flags"] = [f"{d:04x}" for d in flags]
+            if self.muted >> e & 1 or e in failed:
+                reason, bit = ("muted", VISIT_SKIPPED) if self.muted >> e & 1 else ("noise", VISIT_ACQUIRE_FAIL)
+                self.result(bool(flags) and all(d & bit and not d & VISIT_SWAPPED for d in flags),
+                            f"element {e} ({reason}): every visit flagged {bit:#06x} and none swapped",
+                            f"flags {[hex(d) for d in flags]}")
+                self.result(not tables and swaps == 0, f"element {e} ({reason}): tables kept",
+                            f"{len(tables)} table writes, {swaps} swaps")
+                if reason == "muted":
+                    taken = [c for c in captures if c["time"] > begin and c["element"] == e]
+                    self.result(not taken, f"element {e} (muted): never captured", f"{len(taken)} captures")
+            elif self.rounds:
+                self.result(swaps >= self.rounds, f"element {e}: swapped in each of {self.rounds} rounds",
+                            f"{swaps} stamped swaps")
 
 
 def main(argv=None):
@@ -792,6 +847,7 @@ def main(argv=None):
     run.add_argument("--seed", type=int)
     run.add_argument("--result", type=pathlib.Path)
     run.add_argument("--verbose", action="store_true")
+    run.add_argument("--rounds", type=int, default=0, help="swaps that every fitted element must reach")
     run.add_argument("--corrupt-expected", nargs=2, type=int, metavar=("ELEMENT", "INDEX"),
                      help="flip one expected bit, to show that the checker fails")
     args = parser.parse_args(argv)
@@ -805,7 +861,7 @@ def main(argv=None):
             seed = int(header[-1])
         vectors = Vectors(args.vectors)
         receiver = Receiver(args.vectors / "channel.txt", seed)
-        checker = LoopChecker(vectors, log, receiver, args.corrupt_expected)
+        checker = LoopChecker(vectors, log, receiver, args.corrupt_expected, args.rounds)
         checker.run()
         results, figures = checker.results, checker.figures
     except (VectorError, LogError, ImportError, OSError, ValueError) as error:

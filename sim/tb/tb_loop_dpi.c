@@ -36,6 +36,7 @@ struct channel {
     int    whole;
     double gain_re, gain_im;
     double noise_rms;
+    double source_rms;
     double kernel[KERNEL_TAPS];
 };
 
@@ -111,7 +112,17 @@ int tb_loop_setup(const char *path, int seed)
         if (channel->whole < 0 || lookahead + channel->whole < KERNEL_HALF
             || lookahead + channel->whole + KERNEL_HALF >= HISTORY)
             goto bad;
+        channel->source_rms = 0.0;
         count++;
+    }
+
+    // A failed module puts out noise in place of its amplified signal
+    while (fscanf(file, "%31s", name) == 1) {
+        double rms;
+        if (strcmp(name, "source") != 0 || fscanf(file, "%d %la", &module, &rms) != 2
+            || module < 0 || module >= ELEMENTS || !(rms > 0.0))
+            goto bad;
+        channels[module].source_rms = rms;
     }
     fclose(file);
 
@@ -148,6 +159,11 @@ void tb_loop_dac(int word0, int word1, int word2, int word3)
         pa_model_run(e, drive, &in_re, &in_im, &out_re, &out_im, 1, &amplifiers[e]);
         output_re[e][words % HISTORY] = out_re * FULL_SCALE;
         output_im[e][words % HISTORY] = out_im * FULL_SCALE;
+        if (channels[e].source_rms > 0.0) {
+            gaussian_pair(e + ELEMENTS, words, &out_re, &out_im);
+            output_re[e][words % HISTORY] = out_re * channels[e].source_rms;
+            output_im[e][words % HISTORY] = out_im * channels[e].source_rms;
+        }
     }
     words++;
 }

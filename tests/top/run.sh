@@ -134,7 +134,7 @@ run_one() {
 
     if [ "$case" = loop ]; then
         python3 "$tb/tb_loop_vectors.py" --out "$dir/vectors" --samples "$samples" --seed "$run_seed" \
-            > "$dir/vectors.txt" 2>&1 &&
+            ${LOOP_NOISE:+--noise-module "$LOOP_NOISE"} > "$dir/vectors.txt" 2>&1 &&
         python3 "$tb/tb_vectors.py" --vectors "$dir/vectors" --out "$dir/mem" --segments used \
             >> "$dir/vectors.txt" 2>&1
     elif [ "$case" = loopback ]; then
@@ -163,6 +163,7 @@ run_one() {
 
     local check_args=""
     [ "$case" = loopback ] && check_args="--loopback"
+    [ "$case" = loop ] && check_args="--rounds ${LOOP_ROUNDS:-0}"
     [ -n "${TB_CORRUPT:-}" ] && check_args="$check_args --corrupt-expected $TB_CORRUPT"
     local checker=$tb/tb_check.py
     [ "$case" = loop ] && checker=$tb/tb_loop_check.py
@@ -240,10 +241,13 @@ case $scenario in
         ;;
     loop)
         # Closed loop with the firmware: fits and wall-time limit from the
-        # environment, because a CPU solve costs minutes of simulation
+        # environment, because a CPU solve costs minutes of simulation.
+        # LOOP_MUTE is a mask of muted elements, LOOP_NOISE a module whose
+        # output is replaced by noise, LOOP_ROUNDS the swaps that every other
+        # element must reach.
         run_one loop loop loop 16384 "$seed" "${LOOP_WALL:-5400}" +obs_off +timeout_ps=10000000000000 \
             +loop_channel="$work/loop/vectors/channel.txt" +loop_fits="${LOOP_FITS:-2}" \
-            +loop_ms="${LOOP_MS:-200}" +loop_length="${LOOP_LENGTH:-512}"
+            +loop_ms="${LOOP_MS:-200}" +loop_length="${LOOP_LENGTH:-512}" +loop_mute="${LOOP_MUTE:-0}"
         ;;
     selftest)
         # Loopback: a clean run must pass, and each planted fault must fail
