@@ -158,11 +158,28 @@ Crossing FIFO
 Each element has a crossing FIFO of one EBR from rx_sclk to dsp_clk. One
 FIFO word holds one sample (I, Q and the frame marker). After the word
 aligner locks, the write side writes one word per sample period. The read side
-waits until the synchronized write count reaches the release fill, then reads
-one word per sample period in the element's slot. The fill is checked every
-sample period. Any deviation from the release fill, a reset of either side or
-a loss of lock mutes all four outputs, clears both pointers of all four FIFOs
-and repeats the alignment and release sequence.
+waits until the synchronized write count of element 0 reaches the release fill
+of 4 words, then reads one word per sample period in the element's slot. The
+fill is checked at every read. It must equal the release fill for elements 0
+and 2 and be one higher for elements 1 and 3, which are read a cycle later,
+after the write count has moved. The frame marker of every word is checked
+when the word leaves the FIFO, two cycles after its read. Any deviation from
+the release fill, a missing marker, a reset of either side or a loss of lock
+mutes all four outputs, clears both pointers of all four FIFOs and repeats
+the alignment and release sequence.
+
+The fill and marker checks and the loss of lock or lane alignment are
+registered once before they end the release, because they would otherwise
+sit on the enable of the release flag. A fill or marker error seen in cycle
+E ends the release and sets the release mute from cycle E+2. After a read
+with the wrong fill, one more read cycle therefore takes place, and after a
+read whose word lacks its marker, three more. A loss seen at the output of
+its synchronizer in cycle L ends the release from cycle L+2, so the read side
+reads in at most two cycles from L. Each read cycle takes one word from each
+FIFO of its slot. None of these words reaches the DAC pins unmuted, because a
+word needs more than 80 dsp_clk cycles from its read to the mute stage of its
+framer, which gives zero from the cycle after the mute rises. The clock-loss
+mute does not wait for the release flag.
 
 Predistorter arithmetic
 =======================

@@ -98,6 +98,8 @@ module dpd_clkcal #(
     reg       steady;
     reg [3:0] read_last;
     reg [3:0] read_word;
+    reg       read_error;
+    reg       link_lost;
 
     wire [9:0] fill0 = fill[9:0];
     wire [9:0] fill1 = fill[19:10];
@@ -108,8 +110,7 @@ module dpd_clkcal #(
 
     assign fifo_read = released ? (slot ? 4'b1010 : 4'b0101) : 4'b0000;
 
-    // Odd elements are read one cycle after even ones, when the write count
-    // has already moved, so their fill is one higher.
+    // Odd elements are read after the write count has moved, so their fill is one higher
     wire fill_wrong =
         (fifo_read[0] && fill0 != RELEASE_FILL) ||
         (fifo_read[2] && fill2 != RELEASE_FILL) ||
@@ -119,9 +120,8 @@ module dpd_clkcal #(
     // A word read in cycle R reaches the marker input in R+2
     wire marker_wrong = |(read_word & ~marker);
 
-    // release_mute is the complement of released in every cycle. It is a
-    // flop of its own for the framers' mute, so it can be placed near the DAC
-    // side, and its inverted polarity keeps synthesis from merging the two.
+    // release_mute is the complement of released, in a flop of its own placed
+    // near the framers. Its inverted polarity keeps synthesis from merging them.
     always @(posedge clk or posedge rst)
         if (rst) begin
             state          <= ST_RESTART;
@@ -244,7 +244,7 @@ module dpd_clkcal #(
                 end
 
                 default: begin
-                    if (fill_wrong || marker_wrong) begin
+                    if (read_error) begin
                         fill_error   <= 1'b1;
                         released     <= 1'b0;
                         release_mute <= 1'b1;
@@ -259,13 +259,30 @@ module dpd_clkcal #(
             // before the first sample reaches them.
             released_copy <= released;
 
-            if (state != ST_RESTART && (!clock_ok_sync || (!aligned_sync && state != ST_ALIGN))) begin
+            if (link_lost) begin
                 if (state == ST_RUN)
                     fill_error <= 1'b1;
                 released     <= 1'b0;
                 release_mute <= 1'b1;
                 state        <= ST_RESTART;
             end
+        end
+
+    // ------------------------------------------------------------------------
+    // Error and loss terms
+    // ------------------------------------------------------------------------
+    // Both are registered before the release flag acts on them, which keeps
+    // the fill comparisons off its enable. A fill or marker error is
+    // therefore acted on one cycle after the read side sees it, and a link
+    // loss one cycle after its synchronizer.
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            read_error <= 1'b0;
+            link_lost  <= 1'b0;
+        end else begin
+            read_error <= fill_wrong || marker_wrong;
+            link_lost  <= state != ST_RESTART && (!clock_ok_sync || (!aligned_sync && state != ST_ALIGN));
         end
 
 endmodule

@@ -123,7 +123,7 @@ module tb_io_chain #(
     wire [131:0] fifo_data;
     wire  [39:0] fifo_fill;
     wire   [3:0] fifo_read;
-    wire         fifo_clear, slot, released, calibrated, fill_error;
+    wire         fifo_clear, slot, released, release_mute, calibrated, fill_error;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_xfifo
@@ -141,7 +141,7 @@ module tb_io_chain #(
         .phase_step(phase_step), .fill(fifo_fill),
         .marker({fifo_data[131], fifo_data[98], fifo_data[65], fifo_data[32]}),
         .fifo_clear(fifo_clear), .fifo_read(fifo_read), .slot(slot), .released(released),
-        .calibrated(calibrated), .fill_error(fill_error));
+        .release_mute(release_mute), .calibrated(calibrated), .fill_error(fill_error));
 
     // ------------------------------------------------------------------------
     // Predistorter and framer timing, as in dpd_top with both as delay lines
@@ -362,6 +362,55 @@ module tb_io_chain #(
     end
 
     // ========================================================================
+    // Release after a read error or loss
+    // ========================================================================
+    // A read whose fill differs from the release fill (4, or 5 for the odd
+    // elements), a word without its frame marker or a synchronized loss of
+    // the modem clock or lane alignment, seen in cycle E, must leave released
+    // low and the release mute high from cycle E+2. A fill error therefore
+    // lets one more pair of words out, and a marker error three more pairs.
+
+    localparam [9:0] RELEASE_FILL = 10'd4;
+
+    int       error_events  = 0;
+    int       release_late  = 0;
+    int       error_age     = -1;
+    bit [3:0] reads_last    = 4'b0000;
+    bit [3:0] reads_earlier = 4'b0000;
+
+    // Sampled on the falling edge, clear of the race with the read enables
+    always @(negedge dsp_clk) begin : read_error_watch
+        bit       error_now;
+        bit [3:0] marker_now;
+        if (dsp_rst) begin
+            error_age     = -1;
+            reads_last    = 4'b0000;
+            reads_earlier = 4'b0000;
+        end else begin
+            marker_now = {fifo_data[131], fifo_data[98], fifo_data[65], fifo_data[32]};
+            error_now  = |(reads_earlier & ~marker_now) || !u_clkcal.clock_ok_sync || !u_clkcal.aligned_sync;
+            for (int e = 0; e < 4; e++)
+                if (fifo_read[e] && fifo_fill[10*e +: 10] != RELEASE_FILL + (e % 2 == 1 ? 10'd1 : 10'd0))
+                    error_now = 1'b1;
+            if (error_age >= 2 && (released || !release_mute)) begin
+                release_late++;
+                if (release_late <= 5)
+                    $display("[%0t ps] still released or unmuted %0d cycles after a read error", $time, error_age);
+            end
+            if (!released && release_mute)
+                error_age = -1;
+            else if (error_age >= 0)
+                error_age++;
+            else if (error_now) begin
+                error_events++;
+                error_age = 1;
+            end
+            reads_earlier = reads_last;
+            reads_last    = fifo_read;
+        end
+    end
+
+    // ========================================================================
     // Scenario steps
     // ========================================================================
 
@@ -508,6 +557,8 @@ module tb_io_chain #(
         check(step_errors == 0 && sweep_steps > 0 && move_steps > 0,
               $sformatf("phase steps 32 dsp_clk cycles apart in the sweep (%0d) and 8 in the final move (%0d)",
                         sweep_steps, move_steps));
+        check(release_late == 0 && error_events > 0,
+              $sformatf("release ended and muted two cycles after every read error or loss (%0d)", error_events));
         check(latency_errors == 0, $sformatf("latency unchanged, %0.0f to %0.0f ps over %0d releases",
                                              latency_low, latency_high, releases));
         $display("phase steps %0d in sweeps and %0d in final moves, %0d watchdog output order errors",
