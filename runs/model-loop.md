@@ -605,3 +605,33 @@ The committed LIMIT 32,767 files of section 7.4 (`ceiling.csv` in
 rerun with the new ceiling. Their LIMIT 32,767 runs would now repeat their
 LIMIT 20,000 runs (`long.csv`) of section 7.4, because the framer and the
 solve see the same limit, but this was shown on seed 1 only.
+
+### 7.8 Other seeds and arrangements at the ceiling of 20,000
+
+The sets of section 7.4 other than seed 1 on the equal carriers were run
+again on commit 52e5527, whose model has the ceiling of section 7.7, with
+the following command for each arrangement and seed, four processes each.
+
+```
+python3 model/run_loop.py --scenario converge --scenario long --scenario ceiling \
+    --scenario limit --arrangement ARRANGEMENT --seed SEED --jobs 4 --out runs/model-loop/ARRANGEMENT-seedSEED
+```
+
+The worst figures of each set over its four scenarios and four modules are
+given in the following table. The per-fit records in the subfolders of
+`runs/model-loop/` were replaced by these runs.
+
+| Set | Worst settled NMSE (dB) | Least ACPR gain (dB) | Clamped coefficients | Largest growth ratio | Wall time |
+|---|---|---|---|---|---|
+| Equal carriers, seed 2 | -42.9 | 16.05 | 0 | 1.012 | 275 s |
+| Equal carriers, seed 3 | -42.6 | 15.00 | 0 | 1.010 | 252 s |
+| Unequal carriers, seed 1 | -43.3 | 15.02 | 0 | 1.011 | 222 s |
+| Unequal carriers, seed 2 | -43.6 | 15.65 | 0 | 1.014 | 258 s |
+| Unequal carriers, seed 3 | -43.3 | 13.92 (miss) | 0 | 1.014 | 288 s |
+
+Four sets passed every check. The unequal carriers with seed 3 failed the
+ACPR check of module 0 in the converge, long and ceiling scenarios, each at
+13.916 dB, the same fit and figure as under the earlier ceiling, so the
+ceiling does not cause it. The least ACPR gain of the equal carriers with
+seed 3 is 15.000 dB, on the limit. The low-traffic, scale-offset and noise
+runs were not repeated.
