@@ -21,8 +21,16 @@
  * Integer helpers
  * ------------------------------------------------------------------------- */
 
+/* Shifts below 32 are done on the two words, because a variable 64-bit
+ * shift is a library call on the CPU */
 static int64_t shift_round(int64_t x, int shift)
 {
+    if (shift > 0 && shift < 32) {
+        uint64_t sum = (uint64_t)x + ((uint32_t)1 << (shift - 1));
+        uint32_t high = (uint32_t)(sum >> 32);
+        uint32_t low = ((uint32_t)sum >> shift) | (high << (32 - shift));
+        return (int64_t)((uint64_t)(uint32_t)((int32_t)high >> shift) << 32 | low);
+    }
     if (shift > 0)
         return (x + ((int64_t)1 << (shift - 1))) >> shift;
     return x * ((int64_t)1 << -shift);
@@ -31,7 +39,7 @@ static int64_t shift_round(int64_t x, int shift)
 static int64_t floor_div(int64_t numerator, int64_t denominator)
 {
     int64_t quotient = numerator / denominator;
-    if ((numerator % denominator) != 0 && ((numerator < 0) != (denominator < 0)))
+    if (numerator != quotient * denominator && ((numerator < 0) != (denominator < 0)))
         quotient--;
     return quotient;
 }
@@ -41,20 +49,93 @@ static int64_t round_div(int64_t numerator, int64_t denominator)
     return floor_div(2 * numerator + denominator, 2 * denominator);
 }
 
+/* Divisor 0 < value < 2^31, its copy shifted up to bit 31 and the
+ * reciprocal floor((2^64 - 1) / normal) - 2^32 of that copy */
+struct divisor {
+    uint32_t value;
+    uint32_t normal;
+    uint32_t reciprocal;
+    int shift;
+};
+
+static void divisor_init(struct divisor *d, int32_t value)
+{
+    uint32_t normal = (uint32_t)value;
+    int shift = 0;
+    for (int step = 16; step > 0; step >>= 1) {
+        if (normal < (uint32_t)1 << (32 - step)) {
+            normal <<= step;
+            shift += step;
+        }
+    }
+    d->value = (uint32_t)value;
+    d->normal = normal;
+    d->shift = shift;
+
+    /* The dividend 2^64 - 1 - 2^32 normal is below 2^63, so the signed
+     * 64-bit division that the firmware links anyway can take it */
+    int64_t dividend = (int64_t)((uint64_t)~normal << 32 | 0xFFFFFFFF);
+    d->reciprocal = (uint32_t)(dividend / (int64_t)normal);
+}
+
+/* (high:low) / normal for high < normal, by one multiply with the
+ * reciprocal and two corrections (Moller and Granlund, "Improved division
+ * by invariant integers"). The CPU divides only 32 by 32 bits, in 16
+ * cycles, and a 64-bit division in the library takes both of those and
+ * more. */
+static uint32_t divide_long(uint32_t high, uint32_t low, const struct divisor *d)
+{
+    uint64_t estimate = (uint64_t)d->reciprocal * high + ((uint64_t)high << 32 | low);
+    uint32_t quotient = (uint32_t)(estimate >> 32) + 1;
+    uint32_t rest = low - quotient * d->normal;
+    if (rest > (uint32_t)estimate) {
+        quotient--;
+        rest += d->normal;
+    }
+    if (rest >= d->normal)
+        quotient++;
+    return quotient;
+}
+
+/* floor(numerator / value) by the quotient of the complement for a
+ * negative numerator, so that only unsigned division is needed */
+static int64_t floor_div_short(int64_t numerator, const struct divisor *d)
+{
+    uint64_t magnitude = numerator < 0 ? ~(uint64_t)numerator : (uint64_t)numerator;
+    uint32_t high = (uint32_t)(magnitude >> 32);
+    uint32_t low = (uint32_t)magnitude;
+    uint32_t quotient_high = 0;
+    if (high >= d->value) {
+        quotient_high = high / d->value;
+        high %= d->value;
+    }
+    high = (high << d->shift) | (low >> (32 - d->shift));
+    uint64_t quotient = (uint64_t)quotient_high << 32 | divide_long(high, low << d->shift, d);
+    return (int64_t)(numerator < 0 ? ~quotient : quotient);
+}
+
+/* round_div(numerator, value), since floor(x / (2 value)) equals
+ * floor(floor(x / 2) / value) */
+static int64_t round_div_short(int64_t numerator, const struct divisor *d)
+{
+    int64_t twice = (int64_t)(2 * (uint64_t)numerator + d->value);
+    return floor_div_short(twice >> 1, d);
+}
+
 /* floor(a * c / 2^shift) for 0 < shift <= 32, exact while the result fits */
 static int64_t mul_shift(int64_t a, int32_t c, int shift)
 {
-    int64_t high = a >> 32;
-    int64_t low = (int64_t)(uint32_t)a;
-    return high * c * ((int64_t)1 << (32 - shift)) + ((low * c) >> shift);
+    int64_t high = (int64_t)(int32_t)((uint64_t)a >> 32) * c;
+    int64_t low = (int64_t)((uint64_t)(uint32_t)a * (uint64_t)(int64_t)c);
+    return (int64_t)(((uint64_t)high << (32 - shift)) + (uint64_t)(low >> shift));
 }
 
 /* round(a * 2^28 / d) for d > 0 without a 92-bit intermediate */
-static int64_t div_factor(int64_t a, int32_t d)
+static int64_t div_factor(int64_t a, const struct divisor *d)
 {
-    int64_t quotient = floor_div(a, d);
-    int64_t remainder = a - quotient * d;
-    return quotient * ((int64_t)1 << FACTOR_BITS) + round_div(remainder << FACTOR_BITS, d);
+    int64_t quotient = floor_div_short(a, d);
+    int64_t remainder = a - quotient * (int64_t)d->value;
+    return quotient * ((int64_t)1 << FACTOR_BITS) + round_div_short(remainder << FACTOR_BITS, d);
 }
 
 static uint64_t isqrt64(uint64_t v)
@@ -110,18 +191,64 @@ static int column_exponent(int64_t diagonal)
     return e;
 }
 
-/* y = A c over all unknowns, in LSB squared */
+/* Sum of mul_shift terms. Each term is 2^(32 - shift) times the upper 64
+ * bits of the 96-bit product plus the top bits of its low word, and the two
+ * parts are summed apart in wrapping arithmetic. The sum is the same and
+ * the 64-bit shift of every term is saved. The helpers are forced inline,
+ * because at -Os the call costs more than the product. */
+struct product_sum {
+    uint64_t whole;
+    uint32_t fraction;
+};
+
+__attribute__((always_inline))
+static inline void product_add(struct product_sum *sum, int64_t a, int32_t c, int shift)
+{
+    int64_t low = (int64_t)((uint64_t)(uint32_t)a * (uint64_t)(int64_t)c);
+    sum->whole += (uint64_t)((int64_t)(int32_t)((uint64_t)a >> 32) * c) + (uint64_t)(low >> 32);
+    sum->fraction += (uint32_t)low >> shift;
+}
+
+__attribute__((always_inline))
+static inline void product_subtract(struct product_sum *sum, int64_t a, int32_t c, int shift)
+{
+    int64_t low = (int64_t)((uint64_t)(uint32_t)a * (uint64_t)(int64_t)c);
+    sum->whole -= (uint64_t)((int64_t)(int32_t)((uint64_t)a >> 32) * c) + (uint64_t)(low >> 32);
+    sum->fraction -= (uint32_t)low >> shift;
+}
+
+static inline uint64_t product_total(const struct product_sum *sum, int shift)
+{
+    return (sum->whole << (32 - shift)) + (uint64_t)(int64_t)(int32_t)sum->fraction;
+}
+
+/* y = A c over all unknowns, in LSB squared. Entries left of the diagonal
+ * are the conjugates of packed column row, and the others are found in the
+ * columns to the right. A zero coefficient adds exactly nothing and is
+ * skipped, because most held unknowns have one. */
 static void gram_times(const int64_t *gram, const int32_t *c, int row, int64_t *re, int64_t *im)
 {
-    int64_t sum_re = 0, sum_im = 0;
+    struct product_sum sum_re = {0, 0}, sum_im = {0, 0};
+    int next = dpd_packed(0, row);
     for (int v = 0; v < DPD_UNKNOWNS; v++) {
-        int64_t ar, ai;
-        gram_entry(gram, row, v, &ar, &ai);
-        sum_re += mul_shift(ar, c[2 * v], VECTOR_BITS) - mul_shift(ai, c[2 * v + 1], VECTOR_BITS);
-        sum_im += mul_shift(ar, c[2 * v + 1], VECTOR_BITS) + mul_shift(ai, c[2 * v], VECTOR_BITS);
+        int entry = next;
+        next += v < row ? 1 : v + 1;
+        int32_t cr = c[2 * v];
+        int32_t ci = c[2 * v + 1];
+        if ((cr | ci) == 0)
+            continue;
+
+        int64_t ar = gram[2 * entry];
+        int64_t ai = gram[2 * entry + 1];
+        if (v < row)
+            ai = (int64_t)(0 - (uint64_t)ai);
+        product_add(&sum_re, ar, cr, VECTOR_BITS);
+        product_subtract(&sum_re, ai, ci, VECTOR_BITS);
+        product_add(&sum_im, ar, ci, VECTOR_BITS);
+        product_add(&sum_im, ai, cr, VECTOR_BITS);
     }
-    *re = sum_re;
-    *im = sum_im;
+    *re = (int64_t)product_total(&sum_re, VECTOR_BITS);
+    *im = (int64_t)product_total(&sum_im, VECTOR_BITS);
 }
 
 static int64_t magnitude(int64_t re, int64_t im)
@@ -144,10 +271,14 @@ static void scale_to(int32_t *value, int64_t size, int64_t bound)
 static void bound_knots(const int64_t *gram, int64_t lambda, const uint32_t *held,
                         int32_t drive_limit, int32_t *coef)
 {
+    /* The root is taken only for a power of at least (KNOT_MAX + 1)^2,
+     * which is exactly when the magnitude exceeds KNOT_MAX */
     for (int u = 0; u < DPD_UNKNOWNS; u++) {
-        int64_t size = magnitude(coef[2 * u], coef[2 * u + 1]);
-        if (size > KNOT_MAX)
-            scale_to(&coef[2 * u], size, KNOT_MAX);
+        int64_t re = coef[2 * u];
+        int64_t im = coef[2 * u + 1];
+        uint64_t power = (uint64_t)(re * re) + (uint64_t)(im * im);
+        if (power >= ((uint64_t)KNOT_MAX + 1) * ((uint64_t)KNOT_MAX + 1))
+            scale_to(&coef[2 * u], (int64_t)isqrt64(power), KNOT_MAX);
     }
     if (drive_limit <= 0)
         return;
@@ -250,66 +381,86 @@ int dpd_solve(const int64_t *gram, const int64_t *cross, int64_t ref_energy,
 
     /* Cholesky in place, M = U^H U with U upper and Q4.28 entries */
     for (int j = 0; j < n; j++) {
-        int64_t diagonal = (int64_t)factor[2 * dpd_packed(j, j)] << FACTOR_BITS;
-        for (int k = 0; k < j; k++) {
-            int64_t ur = factor[2 * dpd_packed(k, j)];
-            int64_t ui = factor[2 * dpd_packed(k, j) + 1];
-            diagonal -= ur * ur + ui * ui;
-        }
-        if (diagonal <= 0) {
+        int32_t *column = &factor[2 * dpd_packed(0, j)];
+        uint64_t diagonal = (uint64_t)(int64_t)column[2 * j] << FACTOR_BITS;
+        for (int k = 0; k < 2 * j; k++)
+            diagonal -= (uint64_t)((int64_t)column[k] * column[k]);
+        if ((int64_t)diagonal <= 0) {
             result->status |= DPD_NOT_DEFINITE;
             return result->status;
         }
-        int32_t pivot = (int32_t)isqrt64((uint64_t)diagonal);
+        int32_t pivot = (int32_t)isqrt64(diagonal);
         if (pivot <= 0) {
             result->status |= DPD_NOT_DEFINITE;
             return result->status;
         }
-        factor[2 * dpd_packed(j, j)] = pivot;
-        factor[2 * dpd_packed(j, j) + 1] = 0;
+        column[2 * j] = pivot;
+        column[2 * j + 1] = 0;
+
+        struct divisor divisor;
+        divisor_init(&divisor, pivot);
 
         for (int i = j + 1; i < n; i++) {
-            int64_t sr = (int64_t)factor[2 * dpd_packed(j, i)] * ((int64_t)1 << FACTOR_BITS);
-            int64_t si = (int64_t)factor[2 * dpd_packed(j, i) + 1] * ((int64_t)1 << FACTOR_BITS);
-            for (int k = 0; k < j; k++) {
-                int64_t ar = factor[2 * dpd_packed(k, j)];
-                int64_t ai = factor[2 * dpd_packed(k, j) + 1];
-                int64_t br = factor[2 * dpd_packed(k, i)];
-                int64_t bi = factor[2 * dpd_packed(k, i) + 1];
-                sr -= ar * br + ai * bi;
-                si -= ar * bi - ai * br;
+            int32_t *other = &factor[2 * dpd_packed(0, i)];
+            uint64_t sr = (uint64_t)(int64_t)other[2 * j] << FACTOR_BITS;
+            uint64_t si = (uint64_t)(int64_t)other[2 * j + 1] << FACTOR_BITS;
+            const int32_t *a = column;
+            const int32_t *b = other;
+            const int32_t *end = other + 2 * j;
+            while (b != end) {
+                int64_t ar = a[0];
+                int64_t ai = a[1];
+                int64_t br = b[0];
+                int64_t bi = b[1];
+                sr -= (uint64_t)(ar * br) + (uint64_t)(ai * bi);
+                si -= (uint64_t)(ar * bi) - (uint64_t)(ai * br);
+                a += 2;
+                b += 2;
             }
-            factor[2 * dpd_packed(j, i)] = (int32_t)round_div(sr, pivot);
-            factor[2 * dpd_packed(j, i) + 1] = (int32_t)round_div(si, pivot);
+            other[2 * j] = (int32_t)round_div_short((int64_t)sr, &divisor);
+            other[2 * j + 1] = (int32_t)round_div_short((int64_t)si, &divisor);
         }
     }
 
     /* Forward substitution, U^H w = r */
     for (int j = 0; j < n; j++) {
-        int64_t sr = rhs[2 * j], si = rhs[2 * j + 1];
+        const int32_t *column = &factor[2 * dpd_packed(0, j)];
+        struct product_sum sum_re = {0, 0}, sum_im = {0, 0};
         for (int k = 0; k < j; k++) {
-            int32_t ar = factor[2 * dpd_packed(k, j)];
-            int32_t ai = factor[2 * dpd_packed(k, j) + 1];
-            sr -= mul_shift(rhs[2 * k], ar, FACTOR_BITS) + mul_shift(rhs[2 * k + 1], ai, FACTOR_BITS);
-            si -= mul_shift(rhs[2 * k + 1], ar, FACTOR_BITS) - mul_shift(rhs[2 * k], ai, FACTOR_BITS);
+            int32_t ar = column[2 * k];
+            int32_t ai = column[2 * k + 1];
+            product_add(&sum_re, rhs[2 * k], ar, FACTOR_BITS);
+            product_add(&sum_re, rhs[2 * k + 1], ai, FACTOR_BITS);
+            product_add(&sum_im, rhs[2 * k + 1], ar, FACTOR_BITS);
+            product_subtract(&sum_im, rhs[2 * k], ai, FACTOR_BITS);
         }
-        int32_t pivot = factor[2 * dpd_packed(j, j)];
-        rhs[2 * j] = div_factor(sr, pivot);
-        rhs[2 * j + 1] = div_factor(si, pivot);
+        int64_t sr = (int64_t)((uint64_t)rhs[2 * j] - product_total(&sum_re, FACTOR_BITS));
+        int64_t si = (int64_t)((uint64_t)rhs[2 * j + 1] - product_total(&sum_im, FACTOR_BITS));
+        struct divisor divisor;
+        divisor_init(&divisor, column[2 * j]);
+        rhs[2 * j] = div_factor(sr, &divisor);
+        rhs[2 * j + 1] = div_factor(si, &divisor);
     }
 
     /* Back substitution, U d = w */
     for (int j = n - 1; j >= 0; j--) {
-        int64_t sr = rhs[2 * j], si = rhs[2 * j + 1];
+        const int32_t *entry = &factor[2 * dpd_packed(j, j)];
+        struct divisor divisor;
+        divisor_init(&divisor, entry[0]);
+        struct product_sum sum_re = {0, 0}, sum_im = {0, 0};
         for (int i = j + 1; i < n; i++) {
-            int32_t ar = factor[2 * dpd_packed(j, i)];
-            int32_t ai = factor[2 * dpd_packed(j, i) + 1];
-            sr -= mul_shift(step[2 * i], ar, FACTOR_BITS) - mul_shift(step[2 * i + 1], ai, FACTOR_BITS);
-            si -= mul_shift(step[2 * i + 1], ar, FACTOR_BITS) + mul_shift(step[2 * i], ai, FACTOR_BITS);
+            entry += 2 * i;
+            int32_t ar = entry[0];
+            int32_t ai = entry[1];
+            product_add(&sum_re, step[2 * i], ar, FACTOR_BITS);
+            product_subtract(&sum_re, step[2 * i + 1], ai, FACTOR_BITS);
+            product_add(&sum_im, step[2 * i + 1], ar, FACTOR_BITS);
+            product_add(&sum_im, step[2 * i], ai, FACTOR_BITS);
         }
-        int32_t pivot = factor[2 * dpd_packed(j, j)];
-        step[2 * j] = div_factor(sr, pivot);
-        step[2 * j + 1] = div_factor(si, pivot);
+        int64_t sr = (int64_t)((uint64_t)rhs[2 * j] - product_total(&sum_re, FACTOR_BITS));
+        int64_t si = (int64_t)((uint64_t)rhs[2 * j + 1] - product_total(&sum_im, FACTOR_BITS));
+        step[2 * j] = div_factor(sr, &divisor);
+        step[2 * j + 1] = div_factor(si, &divisor);
     }
 
     /* Full step for the gain and residual, damped step for the table */
@@ -360,6 +511,8 @@ int dpd_solve(const int64_t *gram, const int64_t *cross, int64_t ref_energy,
     /* Residual energy of the full step over the reference energy */
     int64_t cross_term = 0, quadratic = 0;
     for (int u = 0; u < DPD_UNKNOWNS; u++) {
+        if ((full[2 * u] | full[2 * u + 1]) == 0)
+            continue;
         int64_t qr, qi;
         gram_times(gram, full, u, &qr, &qi);
         cross_term += mul_shift(cross[2 * u], full[2 * u], VECTOR_BITS)

@@ -91,6 +91,37 @@ In the reset-open run the CPU reset came after 100 of the 208 table writes of el
 
 The negative step caught every planted fault: a changed Gram word given to the host build, an indirect call in the listing, a changed Gram word, a changed table write and a table write moved to the applied bank in copies of the short run, an ACC_START added after the host's select write in a copy of the select run, and a cleared sums flag in a copy of the sums run. A unit port left unconnected in the testbench fails the Verilator build (PINMISSING, enabled again after `-Wno-lint`). This was seen on the testbench without the connection of the new obs_released port.
 
-## 7. Not measured
+## 7. Solve time
+
+Sections 2, 5 and 6 give the figures of the earlier solver. That solver took 1.61 million cpu_clk cycles (32 ms) for 20 fitted unknowns, and most of them went into the products of the Gram rows with the coefficients, into the pairs of `__divdi3` and `__moddi3` calls of every rounded division, and into the Gram reads, each of which is a register-bus access. The solver in `csrc/solver.c` was then rewritten for speed with every output unchanged. The changes are listed below.
+
+- The Gram row product walks the packed row with a running index and skips zero coefficients, whose terms are exactly zero. Each `mul_shift` term is summed as the upper 64 bits of its 96-bit product and the top bits of its low word, in wrapping arithmetic, so the 64-bit shift of every term is gone. The residual skips the rows whose coefficient is zero.
+- The Cholesky loops and both substitutions run on pointers into the packed columns, and the substitutions use the same split sums.
+- Every division by a pivot uses a reciprocal of the normalized pivot, computed with one library division per pivot in each of the three passes, and one multiply with two corrections per quotient (Moller and Granlund, "Improved division by invariant integers"). A rounded division by p is taken as floor(floor((2n + p) / 2) / p), which equals the earlier floor((2n + p) / 2p).
+- `shift_round` shifts below 32 on the two words instead of calling `__ashldi3` and `__ashrdi3`, and the knot bound takes a square root only when the power reaches (KNOT_MAX + 1)^2.
+
+The firmware stays at `-Os`. An `-O2` build of the solver alone was about 2.5 KB larger, more than the free program memory. Its size and stack, from `make -C firmware`, are compared in the following table.
+
+| Figure | Earlier solver | Current solver |
+|---|---|---|
+| .text | 15,116 bytes | 14,972 bytes |
+| Image (.text and .rodata) | 15,436 bytes | 15,292 bytes |
+| Free program memory | 948 bytes | 1,092 bytes |
+| Worst-case stack depth | 416 bytes | 368 bytes |
+
+The solve times of the short run (N = 512) in cpu_clk cycles, from `tests/subsystem/visit_times.py`, are given in the following table. Visit 0 solved the same sums in both runs. The later visits captured other samples, because the shorter solve moves their captures in the stimulus, but they fitted the same number of unknowns.
+
+| Visit | Element | Fitted unknowns | Earlier solver | Current solver | Ratio |
+|---|---|---|---|---|---|
+| 0 | 0 | 20 | 1,607,493 | 452,974 | 3.55 |
+| 1 | 1 | 20 | 1,609,274 | 452,943 | 3.55 |
+| 2 | 2 | 20 | 1,608,364 | 452,743 | 3.55 |
+| 3 | 3 | 28 | 2,064,130 | 746,880 | 2.76 |
+
+The gain falls as more unknowns are fitted, because the Cholesky loop (n^3 / 6 complex products) gains least. Its exact 64-bit sums already take close to the fewest RV32IM instructions. The round of the short run fell from 7.52 million to 2.73 million cycles. The full run (N = 16,384, `make -C tests/subsystem full`) passed with 1,815 checks, solve times of 452,247 cycles for 20 unknowns and 745,779 for 28, and a round of 8.27 million cycles (165 ms) against the 15.4 million of section 5, whose element 3 fitted 52 unknowns. No element fitted more than 28 unknowns in these runs, so the solve of a fully excited element is still not measured, and the estimate of section 8 belongs to the earlier solver.
+
+Both solver sources were compiled into one host program and run on 2,400 inputs. These were 1,200 sums of the model's accumulator (three-carrier signals through a memory-polynomial PA, N from 64 to 16,384), 600 Gram matrices of random complex rows, and 600 degenerate inputs (zero, diagonal only, not definite, tiny, and entries near 2^45), each with random mu, nu, lambda_shift, hold_shift, drive_limit and coefficients. Every coefficient, result, status and full-step word was equal. The new division and shift helpers were also compared with `floor_div`, `round_div` and the earlier `shift_round` on 20 million operands with no difference. A copy with the rounding offset of `shift_round` lowered by one failed the solve comparison. A copy that rounds ties of the pivot division down passed it, because no exact tie occurs in those solves, and failed the operand comparison. The short subsystem runs, the host check and the model tests (188) passed.
+
+## 8. Not measured
 
 The solve of a fully excited element (60 fitted unknowns, the most that 16-bit observations reach) was not run, and its time is extrapolated from the table at about 5 million cycles. A CPU reset in the start's unity restore was not run. The firmware was not run on hardware.
