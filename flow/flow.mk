@@ -59,7 +59,7 @@ pack: $(NETLIST) $(LPF)
 # is still reported.
 $(FLOW_BUILD)/seed%/nextpnr.rc: $(NETLIST) $(LPF)
 	mkdir -p $(@D)
-	nextpnr-ecp5 -q $(PNR_ARGS) --placer $(PLACER) --seed $* --json $(NETLIST) --lpf $(LPF) --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config -l $(@D)/pnr.log; echo $$? > $@
+	nextpnr-ecp5 -q $(PNR_ARGS) --placer $(PLACER) --seed $* --json $(NETLIST) --lpf $(LPF) --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config --sdf $(@D)/routed.sdf -l $(@D)/pnr.log; echo $$? > $@
 
 pnr: $(FLOW_BUILD)/seed$(SEED)/nextpnr.rc
 	python3 flow/report.py --tables $(TABLES) --synth $(FLOW_BUILD)/synth_stat.json $(FLOW_BUILD)/seed$(SEED)
