@@ -181,6 +181,37 @@ word needs more than 80 dsp_clk cycles from its read to the mute stage of its
 framer, which gives zero from the cycle after the mute rises. The clock-loss
 mute does not wait for the release flag.
 
+Crossing delay bounds
+---------------------
+
+nextpnr does not time paths between unrelated clocks, so the routed delay of
+every crossing is checked after routing against a bound set by its protocol
+(`flow/crossings.py`). The check traces each register input back through
+logic to registers of another clock and adds the slow-corner delays from the
+launch clock pin to the capture pin, without setup. Every crossing must fit
+one class, and a crossing that fits none fails the check. The classes and
+their bounds are given in the following table.
+
+==============  ===================================  =========================
+Class           Capture register                     Bound
+==============  ===================================  =========================
+Gray pointer    first stage of a FIFO write count    skew, 1 faster period
+Synchronizer    first stage of dpd_sync, ready_sync  1 capture period
+Handshake data  data held during request and ack     2 capture periods
+Reset sync      dpd_reset_sync asynchronous reset    1 capture period
+Reset clear     clear by another domain's reset      1 capture period
+Clock control   ECLKSYNCB, CLKDIVF, bridge, IOLOGIC  5 hold_clk periods
+Word align      CLKDIVF ALIGNWD                      1 rx_sclk period
+Phase step      PLL_DSP PHASESTEP                    4 dsp_clk periods
+==============  ===================================  =========================
+
+Handshake data is launched no later than its request and is taken two capture
+cycles after the first synchronizer stage sees the request. A watchdog step
+lasts five hold_clk cycles, and a phase step pulse lasts four dsp_clk cycles.
+Block RAMs whose ports run on different clocks are listed without a bound.
+Their FIFO pointers and the capture's done handshake, not a routed delay,
+keep a word from being read while it is written.
+
 Predistorter arithmetic
 =======================
 

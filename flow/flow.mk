@@ -13,7 +13,7 @@ PNR_ARGS = $(DEVICE_FLAG) --package $(PACKAGE) --speed $(SPEED)
 NETLIST  = $(FLOW_BUILD)/$(TOP).json
 ALL_SEEDS = $(SEED) $(SEEDS_EXTRA)
 
-.PHONY: firmware synth pack pnr pnr-seeds bitstream floorplan audit
+.PHONY: firmware synth pack pnr pnr-seeds bitstream floorplan audit crossings
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -66,6 +66,15 @@ pnr: $(FLOW_BUILD)/seed$(SEED)/nextpnr.rc
 
 pnr-seeds: $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.rc)
 	python3 flow/report.py --tables $(TABLES) --synth $(FLOW_BUILD)/synth_stat.json --committed $(SEED) $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed))
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# The committed seed must have its routed output, and each extra seed is
+# checked once it has been routed
+crossings:
+	python3 flow/crossings.py --clocks $(TABLES)/clocks.csv $(FLOW_BUILD)/seed$(SEED) $(foreach seed,$(SEEDS_EXTRA),$(if $(wildcard $(FLOW_BUILD)/seed$(seed)/routed.json),$(FLOW_BUILD)/seed$(seed)))
 
 # ----------------------------------------------------------------------------
 # Bitstream and placement picture
