@@ -89,7 +89,7 @@ ooc:
 	flow/ooc_acc.sh 1 2
 	flow/ooc_cpu.sh 1 2
 
-pnr-full: pnr-seeds bitstream floorplan
+pnr-full: pnr-seeds crossings bitstream floorplan
 
 model-runs:
 	$(PYTHON) model/make_fitted_tables.py --check
