@@ -83,6 +83,8 @@
   int          loop_captures   = 0;
   logic [31:0] loop_stamps [0:3] = '{default: 32'h0};
   logic [31:0] loop_fw_state   = '0;
+  int          loop_passes_ended   = 0;
+  int          loop_passes_at_swap = 0;
   bit          loop_halted     = 1'b0;
 
   function automatic bit loop_read_logged(logic [15:0] address);
@@ -129,8 +131,12 @@
         $fwrite(log_fd, "B %0d W %04h %08h\n", $time, dut.cpu_bus_addr, dut.cpu_bus_wdata);
         if (dut.cpu_bus_addr == 16'h0310)
           loop_dump_buffers();
-        if (dut.cpu_bus_addr == REG_BANK_REQ && loop_log_on)
+        if (dut.cpu_bus_addr == REG_BANK_REQ && loop_log_on) begin
           loop_swaps++;
+          loop_passes_at_swap = loop_passes_ended;
+        end
+        if (dut.cpu_bus_addr == 16'h0501 && dut.cpu_bus_wdata[6:4] == 3'd0)
+          loop_passes_ended++;
         if (dut.cpu_bus_addr == 16'h0501 && dut.cpu_bus_wdata != loop_fw_state) begin
           loop_fw_state = dut.cpu_bus_wdata;
           $display("[%0t ps] firmware element %0d step %0d, %0d captures, %0d CPU swap requests",
@@ -273,9 +279,11 @@
     while (loop_swaps < fits && $time < deadline && !loop_halted)
       wait_ns(10000.0);
 
-    // The firmware writes the gain and residual of a pass after its swap
+    // The firmware writes the gain and residual of a pass after its swap.
+    // The idle step that ends the pass lasts a few us, so the snoop counts
+    // it rather than the poll.
     deadline = $time + 5_000_000_000;
-    while (loop_fw_state[6:4] != 3'd0 && $time < deadline && !loop_halted)
+    while (loop_passes_ended == loop_passes_at_swap && $time < deadline && !loop_halted)
       wait_ns(10000.0);
     note($sformatf("loop_end %0d swaps %0d captures", loop_swaps, loop_captures));
     check(loop_swaps >= fits, "firmware swaps reached",
