@@ -210,7 +210,38 @@ following table.
 | lcov file cut at 300 lines | `FAIL rtl/acc/dpd_acc_bank.v: missing from short.info` |
 | Target set to 99 % | `FAIL line coverage 98.4 %`, exit 1 |
 
-## 7. Not run
+## 7. Run from a clean checkout
+
+The run of sections 2 and 3 saw `dpd_top.v` and `dpd_framer.v` change
+while it ran. The flow was run again on a clean worktree of commit 92fddb4,
+which adds the registered release checks of the clock calibration, with
+the same command and `BUILD` in a build folder of its own. Its benches all
+passed, with the wall times of the following table on a machine running two
+place-and-route seeds and two loop simulations beside it.
+
+| Bench | Time (s) | Bench | Time (s) |
+|---|---|---|---|
+| pd | 20 | cpu-dev | 79 |
+| framer | 58 | cpu | 43 |
+| regs | 69 | subsystem | 189 |
+| io | 243 | top short | 262 |
+| obs-dev, obs | 24, 19 | top basic | 1,809 |
+| capture-dev, capture | 97, 29 | top domainreset | 340 |
+| acc-dev, acc | 33, 31 | top clockloss, gap | 151, 156 |
+
+The flow ended with the following line, and no file of `rtl/` changed
+during the run.
+
+```
+PASS line coverage 98.4 % (3060 of 3111 lines), target 90 %
+```
+
+The per-file figures equal those of section 3 except `rtl/io/dpd_clkcal.v`,
+which has 122 of 123 lines against 113 of 114, from the always block of the
+new error and loss terms. Its one uncovered line is still the restart at
+SWEEP_LIMIT of section 4.
+
+## 8. Not run
 
 The swap and relock scenarios, the loop scenario and the loopback self-test
 were not run with coverage. The self-test contains no RTL. The subsystem

@@ -186,19 +186,118 @@ place and route (load average about 16 on 15 cores) it ran at about 4 us
 per second, and it was stopped after 77 minutes, inside that solve, because
 it could not finish before the landing. Its log was not checked.
 
-## 8. Not done
+## 8. Simulation and solve speed
+
+Two changes brought two rounds within reach. The loop build is compiled
+with `-O2` in place of Verilator's `-Os` (commit 8f3cdfd): three builds of
+commit 2526c12's bench ran side by side for seven minutes and reached 8.9 ms
+(`-Os`), 11.5 ms (`-O2`) and 7.7 ms (`-O2` with four threads) of simulated
+time. A profile of the `-Os` build showed most of the time in the timing
+scheduler and trigger evaluation of the many edge-clock events, not in the
+design, which is why threads did not help. The solver in `csrc/solver.c`
+was made about 3.5 times faster with every output unchanged (commit
+0bd458e, `runs/firmware-map.md`, section 7), so a fit pass at N = 512 takes
+about 13 ms instead of 36 ms. The bench now runs at 23 to 29 us of
+simulated time per second on a machine running other jobs.
+
+## 9. Two rounds over the four elements
+
+A run of seed 1 on commit 0bd458e was made with the following command.
+
+```
+LOOP_FITS=8 LOOP_ROUNDS=2 LOOP_MS=300 LOOP_WALL=16000 BUILD=... tests/top/run.sh loop 1
+```
+
+The firmware visits every element whose ADAPT bit is set, and elements
+without PA enable are skipped. At the check window the round had reached
+element 3, so the fits came in the order 3, 0, 1, 2, 3, 0, 1, 2. The
+results are given in the following table.
+
+| Figure | Value |
+|---|---|
+| Simulated time, wall time | 121.3 ms, 4,380 s |
+| Swaps (element, SWAP_STAMP request time) | 3 at 19.09 ms, 0 at 31.94, 1 at 45.01, 2 at 61.17, 3 at 74.03, 0 at 86.90, 1 at 102.57, 2 at 116.20 ms |
+| Stamped swaps per element | 2, 2, 2, 2 |
+| Captures checked | 48 |
+| Observation offset by element | -49, -48, -49, -48 |
+| Solve, step 5 to step 6 | 9.06 to 12.65 ms |
+| Fit pass, PASS_CYCLES | 12.85 to 16.16 ms |
+| Round over the four elements, ROUND_CYCLES | 54.9 ms (the second round, every element fitted) |
+| Capture, CAPTURE_START to CAPTURE_END | 30.4 to 31.6 us |
+| Accumulation, ACC_START to the solve step | 264.3 us |
+| FW_START | 0x0001_00F2 |
+| Checker | 225 passed, 1 failed |
+
+Every DAC word of the four elements, every receiver word, both buffers of
+every capture, every offset, scale and sum read by the CPU, and the gain,
+residual and 208 table writes of all eight fits equal the model, and every
+element reached two stamped swaps. The failing line is the following.
+
+```
+FAIL fit 8 (element 3): pass finished before the end of the run: last firmware step 5
+```
+
+It is not a mismatch. After the eighth swap the bench waits for the idle
+step that ends the pass, but it polled every 10 us and the firmware stays
+in that step for about 2.3 us, so it waited out its 5 ms limit while the
+next pass (element 3, third round) started, and the run ended inside that
+pass's solve. The bus snoop now counts the idle steps (commit 92fddb4).
+
+FW_START reads 0x0001_00F2: one start, the checksummed copies of all four
+elements lost at power-on (bits 7:4) and the unity tables restored (bit 1).
+This is what the firmware source gives for a power-on, so the value of
+section 5 (0x0001_00F2 in seed 2) was no anomaly. The value 0x0001_0002 of
+the earlier seed 1 run says that no copy was lost, and it was not traced.
+
+The round of 54.9 ms at N = 512 refits every element about 18 times a
+second. At N = 16,384 the accumulation adds about 8 ms per pass; the
+subsystem run at that length measured a round of 165 ms
+(`runs/firmware-map.md`, section 7).
+
+## 10. Muted and failed modules
+
+The bench can leave elements muted (`LOOP_MUTE`, a mask written into
+CONTROL[3:0] with the PA enables) and can replace the output of one module
+by noise (`LOOP_NOISE`). The noise has the power that the unity tables give
+that module on the stimulus, computed by `tb_loop_vectors.py` through
+`dpd.pa` and written to the channel file, and is drawn by the bench's own
+generator with the key of module m + 4 and the DAC word index, which the
+checker reproduces. The checker then adds the checks of the following
+table.
+
+| Check | Rule |
+|---|---|
+| Muted element | Every DAC word zero, every visit flagged skipped (0x0001), never captured, no table write, no swap |
+| Noise module | Every visit flagged with a failed acquisition (0x0004), no table write, no swap, every DAC word equal to the model with the tables it had |
+| Rounds | Every other element reaches `LOOP_ROUNDS` stamped swaps |
+
+A first run of 14 ms (commit 52e5527, seed 3, module 0 noise, element 1
+muted) passed 139 checks and failed the two lines of a run ended by its
+time limit. A run of seed 2 on commit 0bd458e was made with the following
+command.
+
+```
+LOOP_NOISE=0 LOOP_MUTE=2 LOOP_FITS=3 LOOP_ROUNDS=1 LOOP_MS=200 LOOP_WALL=14000 BUILD=... tests/top/run.sh loop 2
+```
+
+It ran 52.8 ms of simulated time in 1,955 s. Element 0 (noise) was visited
+twice, each visit flagged 0x0004 after the 15 captures of the acquisition
+window (2.02 ms), with no table write. Element 1 (muted) was visited twice,
+each visit flagged 0x0001, and never captured. Element 3 was swapped twice
+and element 2 once, and the rounds took 14.0 and 28.6 ms. The checker
+passed 238 checks and failed one, the same cut pass as in section 9 (fit 3,
+element 2, at its solve), from the same cause.
+
+## 11. Not done
 
 The following was not done or not checked.
 
-* No run reached a round over the four elements or more than two swaps, so
-  convergence, NMSE and ACPR of the RTL loop were not measured. The bench
-  computes no NMSE or ACPR.
+* The bench computes no NMSE or ACPR, so the convergence of the RTL loop is
+  shown only through its equality with the model.
 * Only CAP_LENGTH 512 was run, never 16,384.
-* The wait for the end of the pass and the checker line for a pass still
-  running were built but not run to a swap.
 * The checks of section 6 were run by hand and are not part of the
   scenario. The scenario is too long for CI.
 * The observation offset is measured on the first capture of each element,
   not derived from the pipeline.
-* The log of seed 1 is 825 MB and its check takes about 8 minutes.
-* The table of scenarios in the testbench README does not list `loop` yet.
+* The log of the run of section 9 is about 1 GB, and its check takes
+  about 20 minutes.
