@@ -288,6 +288,12 @@ and element 2 once, and the rounds took 14.0 and 28.6 ms. The checker
 passed 238 checks and failed one, the same cut pass as in section 9 (fit 3,
 element 2, at its solve), from the same cause.
 
+The same command was run again on commit 92fddb4, whose bench counts the
+end of the pass. It stopped after the third swap at the end of that pass,
+with 43 captures, element 0 flagged 0x0004 and element 1 flagged 0x0001
+once each in the check window, element 3 swapped twice and element 2 once,
+and the checker passed 191 checks and failed none, in 1,795 s of wall time.
+
 ## 11. Not done
 
 The following was not done or not checked.
