@@ -609,7 +609,13 @@ class LoopChecker:
     # ------------------------------------------------------------------
     def check_fits(self, captures):
         log = self.log
-        starts = [t for t, kind, a, d in log.bus if kind == "W" and a == REG_ACC_START]
+        # The firmware runs on while the bench makes its final reads, and a
+        # pass that starts after the end of the run is left out
+        ends = [t for t, _ in log.event("loop_end")]
+        end = ends[0] if ends else float("inf")
+        every_start = [t for t, kind, a, d in log.bus if kind == "W" and a == REG_ACC_START]
+        starts = [t for t in every_start if t <= end]
+        self.figures["fits_started_after_the_end"] = len(every_start) - len(starts)
         writes = [(t, a, d) for t, kind, a, d in log.bus if kind == "W"]
         reads = [(t, a, d) for t, kind, a, d in log.bus if kind == "R"]
         spline_unity = np.zeros(self.solver.UNKNOWNS, dtype=np.int64)
@@ -619,7 +625,7 @@ class LoopChecker:
         fits = 0
         for number, t_start in enumerate(starts):
             capture = max((c for c in captures if c["time"] < t_start), key=lambda c: c["time"], default=None)
-            following = starts[number + 1] if number + 1 < len(starts) else float("inf")
+            following = every_start[number + 1] if number + 1 < len(every_start) else float("inf")
             if capture is None:
                 self.result(False, f"fit {number}: capture dump before ACC_START", "none")
                 continue

@@ -130,7 +130,8 @@ negative: firmware short-round select sums
 	    --refuse -1 --corrupt > $(BUILD)/host-bad.log; then \
 	    echo "FAIL: the host comparison passed a changed Gram word"; exit 1; fi
 	grep "coefficients differ" $(BUILD)/host-bad.log | head -1
-	sed '/<round_div>:/a\    1128:\t000780e7          \tjalr\ta5' $(BUILD)/firmware/firmware.lst > $(BUILD)/broken.lst
+	sed '/<main>:/a\    1128:\t000780e7          \tjalr\ta5' $(BUILD)/firmware/firmware.lst > $(BUILD)/broken.lst
+	! cmp -s $(BUILD)/firmware/firmware.lst $(BUILD)/broken.lst || (echo "FAIL: the indirect call was not planted"; exit 1)
 	if python3 $(ROOT)/firmware/stack_depth.py $(BUILD)/broken.lst $(BUILD)/firmware/firmware.elf \
 	    > $(BUILD)/stack-bad.log; then echo "FAIL: the stack check passed an indirect call"; exit 1; fi
 	grep "indirect call" $(BUILD)/stack-bad.log
