@@ -74,10 +74,12 @@ The findings that would miss a requirement are listed in the following table.
      - Serious
      - Muted or disabled elements are skipped, repeats are capped at three,
        and a fit is swapped only when its checks pass.
-     - Model run noise (element 1 never swapped). On the RTL the firmware
-       skips an element that STATUS shows muted or whose PA enable is off,
-       but no RTL run has muted an element or replaced a module by noise
-       yet.
+     - Model run noise (element 1 never swapped). Top-level scenario
+       ``loop`` with element 1 muted and module 0 replaced by noise of its
+       own power: every visit of both flagged (skipped, failed
+       acquisition), no capture of the muted element, no table write or
+       swap of either, every DAC word equal to the model, and elements 2 and
+       3 fitted and swapped (191 checks passed).
    * - R5
      - Swaps, capture starts and register updates crossed at sample counts
        that depend on CPU timing, so the closed-loop RTL could not match the
@@ -85,10 +87,10 @@ The findings that would miss a requirement are listed in the following table.
      - Serious
      - These events take effect at dsp_clk sample boundaries and are stamped
        with the element's sample count, and the model replays the stamps.
-     - Top-level scenario ``loop``: three fits of the firmware on the CPU,
-       every DAC word of the four elements (5.7 million each) and every
-       capture equal to the model replaying the stamps; two complete rounds
-       over the four elements not reached (simulation speed).
+     - Top-level scenario ``loop``: two complete rounds over the four
+       elements (eight fits, each element swapped twice), every DAC word,
+       capture, sum read by the CPU and table write equal to the model
+       replaying the stamps; 223 checks passed and none failed.
    * - R6
      - The integer loop delay was removed by delaying the observation path,
        which can never reach zero residual, and the two capture starts crossed
@@ -97,8 +99,8 @@ The findings that would miss a requirement are listed in the following table.
      - Both captures start from one dsp_clk event, the observation capture
        starts D samples later, and an integer residual becomes a read offset.
      - Model loop runs with delays of 20 and 90 samples; top-level scenario
-       ``loop`` acquired and fitted the elements of 20.4, 47.8 and 63.6
-       samples in two runs; the element of 90.2 samples was not reached.
+       ``loop`` acquired and fitted all four elements, with loop delays of
+       20.4, 47.8, 90.2 and 63.6 samples, twice each.
    * - R7
      - No check read the constraints, so a moved pin, a wrong IO_TYPE, a
        12 MHz clock constraint or another speed grade passed every test.
@@ -114,8 +116,8 @@ The findings that would miss a requirement are listed in the following table.
        short fit and a full 64-unknown solve.
      - Subsystem test (CI): capture, accumulator, CPU and register block with
        the real firmware complete short fits (N = 512) and, outside CI, a
-       full round at N = 16,384 (309 ms), every Gram sum and table write
-       equal to the model and the host build.
+       full round at N = 16,384 (165 ms with the faster solver), every Gram
+       sum and table write equal to the model and the host build.
 
 The minor findings are listed in the following table.
 

@@ -13,11 +13,10 @@ runs are given in the following table.
 | 2 | 37d9e15 | 252 s | fail | `make -j4` reached the observation and capture unit tests with its job server, and their `check` step ran before `sim` had written `expect.json` (`FileNotFoundError`). The unit test Makefiles now run their steps in order (`.NOTPARALLEL`, commit 1f65ff3). |
 | 3 | 1f65ff3 | 889 s | fail | `planted: 11 passed, 1 failed`: row P005 was two lines below its recorded line after `released_copy` was added to the clock calibration. The row was moved with `flow/plant.py move --id P005 --line 200` and caught again (commit c6ec051). |
 | 4 | c6ec051 | 876 s | pass | `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed` with three rows equivalent. |
+| 5 | aecc4eb | 763 s | fail | `FAIL: the stack check passed an indirect call` in the subsystem negative step. The step plants a `jalr` after the `<round_div>:` label of the firmware listing, and the faster solver of 0bd458e left no such label, so nothing was planted. The call now goes after `<main>:`, and the step fails when the listing is unchanged (commit 35de1bc). `make -C tests/subsystem negative` then caught every planted fault. |
+| 6 | 35de1bc | 907 s | pass | `test: 10 passed, 0 failed`, on a machine running one place-and-route seed and two loop checkers (load average about 7). |
 
 ## 2. Not run
 
-No CI run was made after commit c6ec051. The later commits change records,
-the README, the committed seed in `flow/settings.mk` (the audit of its seed
-set was run by hand and passes) and, in 93392d9, the firmware's idle wait,
-after which the subsystem short cases and the top-level short scenario were
-run again and pass.
+No CI run was made after commit 35de1bc. The later commits change records,
+the README and the review table.

@@ -228,10 +228,12 @@ results are given in the following table.
 | FW_START | 0x0001_00F2 |
 | Checker | 225 passed, 1 failed |
 
-Every DAC word of the four elements, every receiver word, both buffers of
-every capture, every offset, scale and sum read by the CPU, and the gain,
+Every DAC word of the four elements (6,914,966 per element), every
+receiver word (6,918,064), both buffers of every capture, every offset,
+scale and sum read by the CPU (1,153 to 1,348 per fit), and the gain,
 residual and 208 table writes of all eight fits equal the model, and every
-element reached two stamped swaps. The failing line is the following.
+element reached two stamped swaps. These counts come from the checker run
+again with `--verbose --rounds 2` on the same log. The failing line is the following.
 
 ```
 FAIL fit 8 (element 3): pass finished before the end of the run: last firmware step 5
@@ -242,6 +244,22 @@ step that ends the pass, but it polled every 10 us and the firmware stays
 in that step for about 2.3 us, so it waited out its 5 ms limit while the
 next pass (element 3, third round) started, and the run ended inside that
 pass's solve. The bus snoop now counts the idle steps (commit 92fddb4).
+
+The same command was run again on commit 92fddb4. It stopped 0.27 ms after
+the eighth swap, at 116.6 ms of simulated time, in 3,924 s. Its fits,
+swaps, solves and passes have the same times as above, because the runs
+differ only in the bench's end. Its first check failed two lines, for a
+ninth pass (element 3) whose ACC_START came 0.11 ms after the bench's end of
+run, while the bench made its final register reads and the firmware ran on.
+Such a pass cannot finish inside the run, so the checker now counts a pass
+that starts after the `loop_end` event but does not check it (commit
+35de1bc). Run again on the same log with `--rounds 2 --verbose`, it passed
+223 checks and failed none: every DAC word of the four elements (6,630,566
+per element), every receiver word (6,633,664), the 47 captures, the sums,
+gains, residuals and table writes of the eight fits equal the model, and
+every element was swapped twice. The first run's log still fails its cut
+pass with the new checker, because that pass started 5 ms before its end
+of run.
 
 FW_START reads 0x0001_00F2: one start, the checksummed copies of all four
 elements lost at power-on (bits 7:4) and the unity tables restored (bit 1).
@@ -293,6 +311,14 @@ end of the pass. It stopped after the third swap at the end of that pass,
 with 43 captures, element 0 flagged 0x0004 and element 1 flagged 0x0001
 once each in the check window, element 3 swapped twice and element 2 once,
 and the checker passed 191 checks and failed none, in 1,795 s of wall time.
+
+The new checks were seen to fail on this log. With the flags word of
+element 1's visit changed from 0x0001 to 0x0041 (swapped), the checker
+failed `element 1 (muted): every visit flagged 0x0001 and none swapped:
+flags ['0x41']`. With the `loop_mute` event changed to 0, it failed
+`element 1: every DAC word equals the model (2517566 words, 0 non-zero, 0
+stamped swaps)` and the rounds line of element 1. With `--rounds 2` it
+failed `element 2: swapped in each of 2 rounds: 1 stamped swaps`.
 
 ## 11. Not done
 
