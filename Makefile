@@ -10,7 +10,7 @@ include flow/flow.mk
 
 .PHONY: test lint docs model-test unit-test unit-pd unit-framer unit-regs unit-io \
         unit-obs unit-capture unit-acc unit-cpu subsystem top-x top-gate \
-        formal top-short planted ci-flow full ooc pnr-full model-runs top-long subsystem-full coverage
+        formal top-short planted ci-flow full ooc pnr-full model-runs top-long top-loop subsystem-full coverage
 
 # ============================================================================
 # CI
@@ -79,7 +79,7 @@ planted:
 # Full-size runs, outside CI
 # ============================================================================
 
-full: test ooc pnr-full model-runs top-long top-gate subsystem-full coverage
+full: test ooc pnr-full model-runs top-long top-loop top-gate subsystem-full coverage
 
 ooc:
 	flow/ooc_pd.sh 1 2
@@ -99,6 +99,12 @@ top-long:
 	for scenario in basic swap relock clockloss gap domainreset; do \
 	    tests/top/run.sh $$scenario $(SEED) || exit 1; \
 	done
+
+# Two rounds over the four elements, then a muted element and a module
+# replaced by noise, about an hour and half an hour of simulation
+top-loop:
+	LOOP_FITS=8 LOOP_ROUNDS=2 LOOP_MS=300 LOOP_WALL=16000 tests/top/run.sh loop 1
+	LOOP_NOISE=0 LOOP_MUTE=2 LOOP_FITS=3 LOOP_ROUNDS=1 LOOP_MS=200 LOOP_WALL=14000 tests/top/run.sh loop 2
 
 subsystem-full:
 	$(MAKE) -C tests/subsystem full BUILD=$(CURDIR)/build/subsystem-full

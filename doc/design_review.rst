@@ -158,8 +158,9 @@ The minor findings are listed in the following table.
      - Minor
      - 32-bit storage with per-column scaling.
      - Firmware map record: the factor takes 16,640 of the 21,304 bytes of
-       bss, the Gram matrix is read in place through the bus, stack 388 of
-       2,048 bytes.
+       bss, the Gram matrix is read in place through the bus; with the
+       faster solver the program takes 15,292 of 16,384 bytes and the stack
+       368 of 2,048 bytes.
 
 Findings of the second review
 =============================
@@ -265,6 +266,18 @@ table.
      - Table writes are refused for eight cpu_clk cycles after any change of
        the requested bank.
      - Register unit test, table writes.
+   * - W5
+     - The fill, marker and loss checks of the clock calibration reached the
+       enable of its release flag through five LUT levels, and that path
+       limited dsp_clk on every routed seed (102.5 to 130.6 MHz), so two of
+       four seeds missed 120 MHz.
+     - Minor
+     - The checks are registered before they act on the flag. The release
+       cycle and the latency are unchanged, and an error or loss ends the
+       release one cycle later, which no unmuted word can reach.
+     - I/O chain unit test (mute two cycles after every error, seen to fail
+       with the error action removed); relock scenario; place and route run
+       10 (seeds 4, 1, 6 and 7 at 131.98 to 144.18 MHz).
 
 Findings of the review of the adaptation hardware
 =================================================

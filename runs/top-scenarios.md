@@ -51,7 +51,23 @@ compared, and swap 139 passed, 0 failed, with 211,662 words per element and
 225 passed, clockloss 82, gap 51 and domainreset 198, none failed, and the
 latency stayed at 54.824 to 54.832 sample periods.
 
-## 4. Not run
+## 4. Registered release checks
+
+After the release checks of the clock calibration were registered (commit
+85c7455), the scenarios that exercise the release were run again on seed 1
+with that RTL, with the results of the following table.
+
+| Scenario | Result |
+|---|---|
+| short | 46 passed, 0 failed |
+| relock | 225 passed, 0 failed; latency 438.601 to 438.638 bit times over the four runs |
+| clockloss | 82 passed, 0 failed |
+| gap | 51 passed, 0 failed |
+
+The latency is the one of section 1, so the change moved neither the release
+nor the latency.
+
+## 5. Not run
 
 Only seed 1 was run on aa90f45; clockloss also ran on seed 2 at 7adbb79. The
 observation receiver is off in most scenarios (`+obs_off`).
