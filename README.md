@@ -72,9 +72,10 @@ which adds the out-of-context timing of every unit, place and route of the
 whole design on four seeds with the bitstream and placement picture, the
 closed-loop model runs, the long top-level scenarios, the gate-level smoke
 test on the synthesized netlist, the full-length subsystem round and the
-line-coverage run. The closed-loop top-level scenario is run on its own
-(`LOOP_FITS=N LOOP_MS=T tests/top/run.sh loop SEED`), because a fit costs
-about 30 minutes of simulation.
+line-coverage run, the crossing check of the routed seeds and the two
+closed-loop runs at the top level (`make top-loop`): two rounds over the
+four elements, which take about an hour of simulation, and a run with a
+muted element and a module replaced by noise, about half an hour.
 
 ## Status
 
@@ -83,23 +84,25 @@ record in `runs/` gives the command lines and report lines of each.
 
 | Target | Figure | State | Commit | Run |
 |---|---|---|---|---|
-| Every clock met on the committed seed and one other, hold too | committed seed 4: dsp_clk 130.62, rx_sclk 151.06, obs_sclk 183.55, acc_clk 100.95, cpu_clk 73.76, hold_clk 200.00 MHz; seed 6 passes too (dsp_clk 122.10 MHz); seeds 7 and 1 miss dsp_clk (102.54 and 118.68 MHz); seeds 2, 3, 5 and 8 did not finish routing; no hold violation reported | met | 481fd99 | `runs/pnr-adapt.md`, run 9 |
+| Every clock met on the committed seed and one other, hold too | committed seed 4: dsp_clk 144.18, rx_sclk 156.10, obs_sclk 203.96, acc_clk 107.89, cpu_clk 58.75, hold_clk 207.90 MHz; seeds 1, 6 and 7 pass too (dsp_clk 131.98, 132.75 and 132.66 MHz); seed 5 was stopped unrouted after 2 h 16 min of routing; no hold violation reported | met | 8ec3c24 | `runs/pnr-adapt.md`, run 10 |
+| Every clock crossing within the bound of its protocol | 193 crossings on each of seeds 4, 1, 6 and 7, all classed, none over its bound | met | 8ec3c24 (check 5d6ffa0) | `runs/pnr-adapt.md`, run 10 |
 | Units out of context, a third above their clocks | predistorter 189.9 to 190.6 MHz; framer 178.6 to 183.7 MHz; observation 166.0 to 186.6 MHz dsp_clk and 201.1 to 202.4 MHz obs_sclk; capture 193.7 to 221.7 MHz dsp_clk and 112.4 to 116.2 MHz acc_clk; accumulator 120.1 to 129.0 MHz; CPU 72.8 to 76.2 MHz | met | fe75dd7, fabd46c, f558b1d, 2526c12, 0e93ccd, 54e8588 | `runs/ooc-*.md` |
-| Cascade NMSE of -40 dB, bit-exact model, three carriers | worst settled -41.9 dB over 24 and 100 fits, three traffic seeds, both carrier arrangements, LIMIT 20,000 and 32,767 | met | ba36feb, 481fd99 | `runs/model-loop.md`, sections 7.4 and 7.7 |
-| ACPR improvement of 15 dB | least 15.0 dB on the specified equal carriers (module 0, seed 3, fit 11); 13.9 dB on the added unequal arrangement (module 0, seed 3, fit 11) | met on the specified signal, missed on the unequal arrangement | ba36feb | `runs/model-loop.md`, section 7.4 |
+| Cascade NMSE of -40 dB, bit-exact model, three carriers | worst settled -41.9 dB over 24 and 100 fits, three traffic seeds, both carrier arrangements, LIMIT 20,000 and 32,767; the five sets other than seed 1 rerun at the ceiling of 20,000 reach -42.6 dB or better | met | ba36feb, 481fd99, 52e5527 | `runs/model-loop.md`, sections 7.4, 7.7 and 7.8 |
+| ACPR improvement of 15 dB | least 15.0 dB on the specified equal carriers (module 0, seed 3); 13.9 dB on the added unequal arrangement (module 0, seed 3, fit 11), unchanged at the ceiling of 20,000 | met on the specified signal, missed on the unequal arrangement | ba36feb, 52e5527 | `runs/model-loop.md`, sections 7.4 and 7.8 |
 | Output power within 0.05 dB, phase within 0.5 degrees fit to fit | 0.023 dB and 0.31 degrees worst over the six sets | met | ba36feb | `runs/model-loop.md`, section 7.4 |
 | No table coefficient clamped over 100 fits; largest coefficient within 2 % at LIMIT 16,000 (review R2) | 0 clamped; growth 1.014 worst | met | ba36feb | `runs/model-loop.md`, section 7.4 |
 | Loop at any legal LIMIT (review L1) | LIMIT 32,767 written is held at the drive limit of 20,000: largest DAC magnitude 19,999.8, worst NMSE -41.9 dB | met | 481fd99 | `runs/model-loop.md`, section 7.7 |
 | Low-level traffic then normal level returns to -40 dB (review R3) | -41.2 dB or better from the second normal fit | met | ba36feb | `runs/model-loop.md`, section 7.4 |
-| RTL DAC words equal to the model | every word of all four elements in scenarios basic, swap, relock, clockloss, gap, domainreset and short, and in the closed loop (5.7 million words per element over three fits); with the adaptation path in the top, basic, domainreset, clockloss, gap and short passed again in the coverage run, and short and basic at 481fd99 | met | aa90f45, c65ea3e, 2526c12, 481fd99 | `runs/top-scenarios.md`, `runs/top-loop.md`, `runs/coverage.md` |
-| Closed loop at the top level: two rounds over four elements equal to the model | three fits on three elements reached, every DAC word, capture and table write equal to the model | open | 2526c12 | `runs/top-loop.md` |
-| Latency equal across elements and unchanged by reset and relock | 438.6 bit times (54.83 samples), spread 0.11 bit time over elements, resets, gaps and 20 relocks | met | aa90f45 | `runs/top-scenarios.md` |
+| RTL DAC words equal to the model | every word of all four elements in scenarios basic, swap, relock, clockloss, gap, domainreset and short, and in the closed loop over two rounds; basic, domainreset, clockloss, gap and short passed again in the coverage run of 92fddb4 | met | aa90f45, c65ea3e, 0bd458e, 92fddb4 | `runs/top-scenarios.md`, `runs/top-loop.md`, `runs/coverage.md` |
+| Closed loop at the top level: two rounds over four elements equal to the model | two rounds over the four elements on seed 1, eight fits in the order 3, 0, 1, 2, 3, 0, 1, 2 and every element swapped twice; every DAC word (6,630,566 per element), receiver word, capture, sum, gain and table write equal to the model (223 checks passed, 0 failed); loop delays 20.4 to 90.2 samples (review R6) | met | 92fddb4, checker 35de1bc | `runs/top-loop.md`, section 9 |
+| Muted and failed modules skipped, flagged and kept (review R4) | element 1 muted and module 0 replaced by noise: both flagged on every visit, no capture of the muted one, no table write or swap, every DAC word equal to the model; elements 2 and 3 fitted (191 checks passed) | met | 92fddb4 | `runs/top-loop.md`, section 10 |
+| Latency equal across elements and unchanged by reset and relock | 438.6 bit times (54.83 samples), spread 0.11 bit time over elements, resets, gaps and 20 relocks; the relock scenario again with the registered release checks gave 438.601 to 438.638 | met | aa90f45, 85c7455 | `runs/top-scenarios.md`, sections 1 and 4 |
 | Mute within 1 us of modem clock loss | last non-zero word 91.9 ns after the last modem clock edge over 6 stops; longest DAC word at the clock switch 25.0 ns against the assumed DAC budget of 29.2 ns | met | aa90f45, f14ad06 | `runs/top-scenarios.md`, `runs/clock-switch.md` |
-| Each element refitted at least once a second | round of the four elements 309 ms at N = 16,384 (subsystem test with the CPU RTL and real firmware); capture 295 us, correlation 2.47 ms, accumulation 8.20 ms, solve 32 to 86 ms | met | 2526c12 | `runs/firmware-map.md`, section 5 |
+| Each element refitted at least once a second | round of the four elements 165 ms at N = 16,384 (subsystem test with the CPU RTL and real firmware), 54.9 ms at N = 512 in the closed loop at the top level; capture 295 us, correlation 2.47 ms, accumulation 8.20 ms, solve 9.0 to 14.9 ms for 20 to 28 fitted unknowns | met | 0bd458e | `runs/firmware-map.md`, section 7, `runs/top-loop.md`, section 9 |
 | Limiter never exceeds L | proved for every input, LIMIT and reset sequence at the product ceiling of 20,000 (and 32,767 on request), and the wrong limiters fail | met | 481fd99 | `runs/formal-limiter.md` |
-| Line coverage of 90 % | 98.4 % of the procedural RTL lines (3,051 of 3,102) over the unit, subsystem and five top-level runs | met, on a tree that changed during the run (before 2526c12) | 2526c12 | `runs/coverage.md` |
+| Line coverage of 90 % | 98.4 % of the procedural RTL lines (3,060 of 3,111) over the unit, subsystem and five top-level runs, from a clean worktree | met | 92fddb4 | `runs/coverage.md`, section 7 |
 | Smoke test on the synthesized netlist; four-state run after reset | short passes on the netlist (every DAC word equal); no unknown control output in 2,398 dsp_clk cycles after reset | met | 2526c12 | `runs/gate-level.md` |
-| Every LOCATE, IO_TYPE and FREQUENCY audited, planted faults caught | audit pass; of 15 planted rows, 12 caught and 3 proven equivalent | met | c6ec051 | CI audit, `runs/planted.md` |
+| Every LOCATE, IO_TYPE and FREQUENCY audited, planted faults caught | audit pass; of 15 planted rows, 12 caught and 3 proven equivalent | met | c6ec051, 35de1bc (CI) | CI audit, `runs/planted.md`, `runs/ci.md` |
 
 The resources of the whole design are given below against the requirement's
 estimates. They are estimates, and the design is neither padded nor cut to
@@ -116,50 +119,47 @@ The predistorters use 42 multipliers each against the estimate's 36, because
 the complex products use four multipliers (review M2), and each framer uses 4
 against 2. The CPU's memories take 24 EBRs against 16, because the factor of
 the solve alone takes 16,640 bytes (review H12). The LUT count is below the
-estimate, mostly in the predistorters (4,516 against 19,000).
+estimate, mostly in the predistorters (4,516 against 19,000). Run 10
+(commit 8ec3c24) gives 28,837 LUT4 and 37,991 flip-flops with the same EBR
+and multiplier counts.
 
-The CI run of `.ci/run` (`make -j4 -O test`) on c6ec051 took 14 min 36 s
-from an empty build folder and an empty HOME, on a machine that was placing
-and routing eight seeds at the same time (load average about 16 on 15
-cores); it ended with `test: 10 passed, 0 failed`.
+The CI run of `.ci/run` (`make -j4 -O test`) on 35de1bc took 15 min 7 s
+from an empty build folder and an empty HOME, on a machine running one
+place-and-route seed and two loop checkers beside it (load average about
+7 on 15 cores); it ended with `test: 10 passed, 0 failed`. The run before
+it, on aecc4eb, failed in the subsystem's negative step (`runs/ci.md`).
 
 ## Known issues
 
 Each entry gives the reason. Tests that fail stay in and are listed here.
 
-1. **Closed loop at the top level.** The scenario `loop` reached three fits
-   (elements 0 and 1 on seed 1, element 3 on seed 2), with every DAC word,
-   capture and table write equal to the model, but not two complete rounds
-   over the four elements, because the top-level bench simulates about 16 to
-   20 us per second with traffic and a solve is about 32 ms of simulated time.
-   The element with the loop delay of 90 samples (review R6) was not reached,
-   and no RTL run has muted an element or replaced a module by noise (review
-   R4, covered by the model run and the firmware's skip rule only). A run for
-   a whole round with the ADAPT gate reached its first solve and was stopped
-   for time (`runs/top-loop.md`, section 7).
-2. **ACPR on the unequal carriers.** On the added arrangement with the
+1. **ACPR on the unequal carriers.** On the added arrangement with the
    +5 MHz carrier 6 dB down, seed 3, module 0 reached 13.9 dB at fit 11, its
    second settled fit, and 15.3 dB or better from fit 12; on the specified
-   equal carriers module 0 has 15.0 dB at the same fit of seed 3. The solver
-   bound does not cause it (the same fits without it give 13.9 dB).
-3. **Tap-0 coefficient 0 drifts.** The weak knot at the bottom of the table
+   equal carriers module 0 has 15.0 dB at the same fit of seed 3. Neither the
+   solver bound (the same fits without it give 13.9 dB) nor the ceiling of
+   20,000 (13.9 dB again in the rerun of 52e5527) causes it.
+2. **Tap-0 coefficient 0 drifts.** The weak knot at the bottom of the table
    rises from 1.11 to 1.95 on module 3 over 100 fits and reaches KNOT_MAX at
    fit 109 of a 220-fit run. Output power moves 0.03 dB over those fits, and
    no target measures the coefficient.
-4. **Fit pass time.** The accumulation, the requirement's fit pass, takes
+3. **Fit pass time.** The accumulation, the requirement's fit pass, takes
    8.20 ms for 16,384 rows (40 cycles per row), against about 7 ms in the
    requirement and 7.8 ms in the architecture; 152 complex products per row
-   on 16 multipliers need at least 38 cycles. The solve takes 32 to 86 ms on
-   the CPU against the architecture's 20 to 40 ms. The refit rate is met.
-5. **Routing time and seeds.** Seed 1, the committed seed of the earlier runs,
-   misses dsp_clk by 0.093 ns in run 9 on the path from the release checks of
-   the clock calibration to the release flag, seed 7 misses it on the same
-   path (102.54 MHz), and four of the eight seeds of run 9 had not finished
-   routing after 39 to 53 minutes. The committed seed is now 4, which passes
-   with seed 6 (`runs/pnr-adapt.md`, sections 2, 3.4 and 3.5). Registering the
-   release checks one cycle earlier would shorten that path; it was not made
-   for lack of time.
-6. **Primitive behaviour and budgets assumed.** The PLL dynamic phase step
+   on 16 multipliers need at least 38 cycles. The solve takes 9.0 to 14.9 ms
+   for the 20 to 28 unknowns that the runs fitted (commit 0bd458e). The solve
+   of a fully excited element (60 to 64 unknowns) was not run on the RTL; a
+   cycle model of the CPU puts it at about 3.9 million cycles (78 ms),
+   against the architecture's 20 to 40 ms. The refit rate is met.
+4. **Routing time and seeds.** Seed 5 of run 10 did not finish routing: it
+   stayed at 8,500 to 9,500 arcs left for an hour and was stopped after
+   2 h 16 min. Where it was congested was not traced; in runs 8 and 9 the
+   unfinished seeds were congested where the capture buffers, tables and
+   accumulator banks share the EBR rows, and no floorplan constraint was
+   tried. Seeds 4, 1, 7 and 6 routed in 37 to 77 minutes. The worst dsp_clk
+   slack of the routed seeds of run 10 is 0.76 ns (seed 1), and cpu_clk of
+   seed 7 reaches 53.17 MHz against 50 MHz (`runs/pnr-adapt.md`, section 2).
+5. **Primitive behaviour and budgets assumed.** The PLL dynamic phase step
    direction, the ECLKBRIDGECS switch away from a stopped clock, the
    IDDRX2F/ODDRX2F bit order, PLL_DSP stopping 150 ns after its reference and
    the DP16KD and MULT18X18D behaviour of the gate-level models are taken
@@ -168,16 +168,19 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    longest clock period (16.7 ns), the receiver's frequency lock to the DAC
    rate and its switch settle time (10 us), and the insertion delay of the
    observation clock through the left ECLKBRIDGECS is not characterized.
-7. **Not run.** The closed loop at N = 16,384 on the top level, a
-   per-crossing check of routed delays against their bounds (the report lists
-   the longest path of each clock pair only; several entries through
-   MULT18X18D cells belong to no real crossing), the swap, relock and loop
-   scenarios on the netlist, a coverage run from a clean checkout (the
-   recorded run saw `dpd_top.v` and `dpd_framer.v` change during it), and the
-   model runs of seeds 2 and 3 and of the unequal carriers with the new LIMIT
-   ceiling (their records are from the ceiling of 32,767).
-   nextpnr prints a hold line only when it finds violations, so "no hold
-   violation" is read from its silence.
+6. **Not run.** The closed loop at the top level with CAP_LENGTH 16,384 (the
+   loop runs use 512, and the bench computes no NMSE or ACPR, so the RTL
+   loop is judged by its equality with the model); the swap, relock and loop
+   scenarios on the netlist; the low-traffic, scale-offset and noise model
+   runs of the other seeds at the ceiling of 20,000. nextpnr prints a hold
+   line only when it finds violations, so "no hold violation" is read from
+   its silence.
+7. **Crossing check limits.** The check gives the two-cycle handshake bound
+   to every crossing launched from the five modules that hold data by a
+   handshake, matched by file name, so a crossing there that its protocol
+   does not hold would be judged by the wrong bound. A Gray bus named
+   otherwise than the FIFO pointers is checked as synchronizer inputs only,
+   and no bound is set inside the dual-clock block RAMs.
 8. **Simulation shortcuts.** The subsystem's short runs use a plain
    two-flop synchronizer instead of the metastability model (only `full`
    keeps it), and its bank-apply side in dsp_clk is a small model, not the
@@ -197,10 +200,18 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
 12. **Recovery time.** Every restart of the link repeats the calibration
     sweep, so a fill error or a modem clock gap mutes the outputs for about
     12 to 15 us, and a clock loss for 2.67 us more.
-13. **Firmware margin.** The firmware fills 15,436 of the 16,384 bytes of
+13. **Firmware margin.** The firmware fills 15,292 of the 16,384 bytes of
     program memory with link-time optimization; a 24 KB memory missed the
     CPU's out-of-context target (64.4 MHz against 67 MHz).
 14. **Flip-flops in delay lines.** The predistorter taps and limiters carry
     about 12,400 flip-flops of delay lines; they were left in flip-flops
     (45 % of the device in all), because LUT RAM would sit on the hardest
     paths (`runs/pnr-adapt.md`, section 4).
+15. **Registered release checks.** The fill, marker and loss checks of the
+    clock calibration act one cycle later than before (specification section
+    "Crossing FIFO"). A loss that reaches its synchronizer in the very cycle
+    of a release now leaves the FIFOs released for one cycle and counts a
+    fill error, where the earlier logic did not release; no test drives that
+    cycle. The margin of more than 80 dsp_clk cycles between a FIFO read and
+    the framer's mute stage comes from the RTL latencies and is not checked
+    by a simulation.

@@ -28,6 +28,11 @@ the record run on the committed tree named in it.
 | 9 | 481fd99 | 1 | 118.68 | 110.62 | 68.19 | fail, dsp_clk 0.093 ns short |
 | 9 | 481fd99 | 7 | 102.54 | 104.57 | 59.63 | fail, dsp_clk on the path of section 3.4 |
 | 9 | 481fd99 | 2, 3, 5, 8 | | | | routing not finished after 39 to 53 minutes (section 3.5) |
+| 10 | 8ec3c24 | 4 | 144.18 | 107.89 | 58.75 | pass, committed seed |
+| 10 | 8ec3c24 | 1 | 131.98 | 114.40 | 72.83 | pass |
+| 10 | 8ec3c24 | 7 | 132.66 | 99.86 | 53.17 | pass |
+| 10 | 8ec3c24 | 6 | 132.75 | 103.51 | 79.15 | pass |
+| 10 | 8ec3c24 | 5 | | | | stopped after 2 h 16 min of routing, with 8,500 to 9,500 arcs left for its last hour |
 
 Every other clock of the routed seeds met its target: rx_sclk 146.9 to
 167.3, obs_sclk 159.3 to 194.7, hold_clk 198.7 to 214.9 MHz. nextpnr
@@ -57,6 +62,60 @@ finished routing, so the committed seed is now 4 and the reported set 4 to
 7 (`flow/settings.mk`); seeds 1, 2, 3 and 8 of the same run are listed
 above as well. The committed seed and seed 6 meet every clock, seed 7 misses
 dsp_clk and seed 5 had not finished routing.
+
+Run 10 is the record of the whole design on commit 8ec3c24, with the
+release checks of the clock calibration registered (section 3.4) and the
+faster solver in the firmware image. It was run with the following
+commands, the seeds side by side.
+
+```
+make -f flow/flow.mk FLOW_BUILD=BUILD synth
+make -j5 -k -f flow/flow.mk FLOW_BUILD=BUILD BUILD/seed4/nextpnr.rc ... BUILD/seed1/nextpnr.rc
+python3 flow/report.py --tables constraints --synth BUILD/synth_stat.json --committed 4 BUILD/seed4 BUILD/seed1 BUILD/seed7
+python3 flow/crossings.py --clocks constraints/clocks.csv BUILD/seed4 BUILD/seed1 BUILD/seed7
+make -f flow/flow.mk FLOW_BUILD=BUILD floorplan bitstream
+```
+
+Synthesis took 5 minutes, and seeds 4, 1, 7 and 6 finished in 37, 39, 41
+and 77 minutes. Seed 5 did not converge: its router reached 8,500 arcs left
+after about 80 minutes and stayed between 8,500 and 9,500 for the next hour,
+with 1,000 iterations taking up to 260 s, and it was stopped after 2 h 16
+min of routing. Where it was congested was not traced. Every routed seed meets every clock, and nextpnr reported no hold
+violation. Its report of the committed seed gave the following lines.
+
+```
+Run seed4: PASS
+  LUT4             28033     28837     83640
+  FF               37991     37991     83640
+  EBR                141       141       208
+  MULT18X18D         134       134       156
+  dsp_clk     primary       120    144.18     1.397
+  acc_clk     primary        80    107.89     3.231
+  cpu_clk     primary        50     58.75     2.980
+  hold violations: 0
+  dsp_clk      6.94 ns  slack   1.397  u_clkcal.clock_ok_sync_... -> u_clkcal.aligned_sync_..._TRELLIS_FF_CE_Q.CE
+  cpu_clk     17.02 ns  slack    2.98  u_cpu.program_memory.0.0.DOB3 -> u_cpu.program_memory.0.2.ADB11
+  acc_clk      9.27 ns  slack   3.231  u_acc.u_engine.g_bank[4].u_bank.words.0.0.DOA17 -> u_acc.u_engine.host_data_TRELLIS_FF_Q_17.DI
+```
+
+The worst dsp_clk paths of seeds 4 and 6 (6.94 and 7.53 ns) still end at
+the clock enable of a clock calibration flop fed from the synchronized
+clock and alignment checks, now with 1.40 and 0.80 ns of slack. That of
+seed 1 runs into the read enable of a crossing
+FIFO (7.58 ns) and that of seed 7 from a predistorter table to its
+coefficient register (7.54 ns). The other clocks of the four seeds lie at rx_sclk 156.1 to 169.1,
+obs_sclk 192.1 to 204.0 and hold_clk 207.9 to 220.1 MHz. cpu_clk of seed 7
+has the least margin, 53.17 MHz on the program memory's read path. The
+bitstream of seed 4 packed with ecppack (exit 0).
+
+The crossing check (`flow/crossings.py`, specification section "Crossing
+delay bounds") read the SDF of seeds 4, 1, 7 and 6 and found 193 crossings in
+each, all classed and none over its bound, with the following summary.
+
+```
+  clock control 13, gray pointer 5, handshake data 93, phase step 1, reset clear 7, reset sync 10, synchronizer 63, word align 1
+  193 crossings, 0 unclassified, 0 failing
+```
 
 ## 3. Causes and fixes
 
@@ -103,10 +162,12 @@ memory with 1,000 bytes free (`runs/firmware-map.md`).
 The worst dsp_clk path of every routed seed of run 9 still ends at the clock
 enable of the `released` flag's flop in `dpd_clkcal` (7.66 ns on seed 4,
 8.19 ns on seed 6, 8.43 ns on seed 1, 9.75 ns on seed 7): six levels of logic from the
-synchronized alignment, fill and marker checks. Registering those checks one
-cycle before the release decision would shorten it. It was not made, because
-it moves the release and fill-error timing that the I/O chain test checks
-cycle by cycle, and no time was left for another run.
+synchronized alignment, fill and marker checks. In commit 85c7455 the fill,
+marker and loss checks are registered before they act on the flag, which
+takes the enable of the flag from five LUT levels to three; the release
+itself and the latency are unchanged, and the error and loss terms act one
+cycle later (specification section "Crossing FIFO"). In run 10 dsp_clk rose
+to 144.18 MHz on seed 4, 131.98 on seed 1 and 132.66 on seed 7.
 
 ### 3.5 Routing time
 
@@ -152,16 +213,16 @@ flip-flops fill less than half of the device.
 
 `flow/placement.py` drew the placement of run 8, seed 4
 (`runs/pnr-adapt/placement-run8-seed4.png`), and of run 9, seed 4
-(`runs/pnr-adapt/placement-run9-seed4.png`). The largest groups in run 9 are
+(`runs/pnr-adapt/placement-run9-seed4.png`), and of run 10, seed 4
+(`runs/pnr-adapt/placement-run10-seed4.png`). The largest groups in run 9 are
 the accumulator (12,156 cells), the two predistorters (9,627 and 9,545), the
 capture (9,403) and the register block (4,013).
 
 ## 6. Not checked
 
-The crossings that the report lists (for example cpu_clk to acc_clk
-10.40 ns into the capture's element register, a value that the start reads
-while no bus access can change it) are not checked one by one against
-their bounds in the routed design. nextpnr prints a hold line only when it
+The crossings of runs 5 to 9 were not checked one by one against their
+bounds; those of run 10 were (section 2). The crossing check sets no bound
+inside the dual-clock block RAMs. nextpnr prints a hold line only when it
 finds violations. Several cross-domain entries through MULT18X18D cells
 (for example acc_clk to dsp_clk into a framer multiplier) belong to no real
 crossing and come from how nextpnr assigns the multiplier's clock pins.
