@@ -168,9 +168,10 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    longest clock period (16.7 ns), the receiver's frequency lock to the DAC
    rate and its switch settle time (10 us), and the insertion delay of the
    observation clock through the left ECLKBRIDGECS is not characterized.
-6. **Not run.** The closed loop at the top level with CAP_LENGTH 16,384 (the
-   loop runs use 512, and the bench computes no NMSE or ACPR, so the RTL
-   loop is judged by its equality with the model); the swap, relock and loop
+6. **Not run.** A round of the closed loop at the top level with CAP_LENGTH
+   16,384 (one fit was run at that length, the rounds at 512, and the bench
+   computes no NMSE or ACPR, so the RTL loop is judged by its equality with
+   the model); the swap, relock and loop
    scenarios on the netlist; the low-traffic, scale-offset and noise model
    runs of the other seeds at the ceiling of 20,000. nextpnr prints a hold
    line only when it finds violations, so "no hold violation" is read from

@@ -320,13 +320,39 @@ flags ['0x41']`. With the `loop_mute` event changed to 0, it failed
 stamped swaps)` and the rounds line of element 1. With `--rounds 2` it
 failed `element 2: swapped in each of 2 rounds: 1 stamped swaps`.
 
-## 11. Not done
+## 11. Full capture length
+
+One fit at the full capture length was run on commit 0973bc2 with the
+following command.
+
+```
+LOOP_LENGTH=16384 LOOP_FITS=1 LOOP_MS=150 LOOP_WALL=7200 BUILD=... tests/top/run.sh loop 3
+```
+
+It ran 48.5 ms of simulated time in 1,435 s. The firmware acquired element
+0 in eight captures, fitted it and swapped, and the checker passed 71 checks
+and failed none: every DAC word, both buffers of the eight 16,384-word
+captures, the sums, gain, residual and table writes equal the model. The
+step times are given in the following table.
+
+| Step | Time |
+|---|---|
+| Capture, CAP_START write to COR_START write | 294.6 to 295.7 us |
+| Correlation, COR_START to the next step | 2.458 to 2.469 ms |
+| Accumulation, ACC_START to the solve step | 8.200 ms |
+| Solve | 9.04 ms |
+| Fit pass with the acquisition, PASS_CYCLES | 41.9 ms |
+
+These are the times of the subsystem's full run (`runs/firmware-map.md`,
+sections 5 and 7) to within 0.5 %.
+
+## 12. Not done
 
 The following was not done or not checked.
 
 * The bench computes no NMSE or ACPR, so the convergence of the RTL loop is
   shown only through its equality with the model.
-* Only CAP_LENGTH 512 was run, never 16,384.
+* CAP_LENGTH 16,384 was run for one fit only, not for a round.
 * The checks of section 6 were run by hand and are not part of the
   scenario. The scenario is too long for CI.
 * The observation offset is measured on the first capture of each element,
