@@ -75,6 +75,8 @@ pnr-seeds: $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.rc)
 # checked once it has been routed
 crossings:
 	python3 flow/crossings.py --clocks $(TABLES)/clocks.csv $(FLOW_BUILD)/seed$(SEED) $(foreach seed,$(SEEDS_EXTRA),$(if $(wildcard $(FLOW_BUILD)/seed$(seed)/routed.json),$(FLOW_BUILD)/seed$(seed)))
+	@for seed in $(SEEDS_EXTRA); do [ -f $(FLOW_BUILD)/seed$$seed/routed.json ] || \
+	    echo "crossings: seed $$seed has no routed output and was not checked"; done
 
 # ----------------------------------------------------------------------------
 # Bitstream and placement picture
