@@ -19,4 +19,7 @@ runs are given in the following table.
 ## 2. Not run
 
 No CI run was made after commit 35de1bc. The later commits change records,
-the README and the review table.
+the README, the review table, the full-size targets of the Makefile (the
+closed-loop runs) and the crossing target of `flow/flow.mk`, after which the
+constraint audit, which reads that file, and the audit tests were run by
+hand and pass.
