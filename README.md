@@ -171,11 +171,10 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
 6. **Not run.** A round of the closed loop at the top level with CAP_LENGTH
    16,384 (one fit was run at that length, the rounds at 512, and the bench
    computes no NMSE or ACPR, so the RTL loop is judged by its equality with
-   the model); the swap, relock and loop
-   scenarios on the netlist; the low-traffic, scale-offset and noise model
-   runs of the other seeds at the ceiling of 20,000. nextpnr prints a hold
-   line only when it finds violations, so "no hold violation" is read from
-   its silence.
+   the model); the swap, relock and loop scenarios on the netlist; the
+   low-traffic, scale-offset and noise model runs of the other seeds at the
+   ceiling of 20,000. nextpnr prints a hold line only when it finds
+   violations, so "no hold violation" is read from its silence.
 7. **Crossing check limits.** The check gives the two-cycle handshake bound
    to every crossing launched from the five modules that hold data by a
    handshake, matched by file name, so a crossing there that its protocol
@@ -216,3 +215,11 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
     cycle. The margin of more than 80 dsp_clk cycles between a FIFO read and
     the framer's mute stage comes from the RTL latencies and is not checked
     by a simulation.
+16. **End of the loop runs.** The first two-round run (0bd458e) and the
+    first muted and noise run failed one checker line each, a pass cut at
+    the end of the run, because the bench's poll missed the 2.3 us idle step
+    after the last swap; both logs still fail that line. The bench now counts
+    the idle step (92fddb4), and the checker leaves out a pass that starts
+    after the bench's end of run, while it makes its final register reads
+    (35de1bc). Every other check of both runs passed (`runs/top-loop.md`,
+    sections 9 and 10).
