@@ -123,11 +123,11 @@ estimate, mostly in the predistorters (4,516 against 19,000). Run 10
 (commit 8ec3c24) gives 28,837 LUT4 and 37,991 flip-flops with the same EBR
 and multiplier counts.
 
-The CI run of `.ci/run` (`make -j4 -O test`) on 35de1bc took 15 min 7 s
-from an empty build folder and an empty HOME, on a machine running one
-place-and-route seed and two loop checkers beside it (load average about
-7 on 15 cores); it ended with `test: 10 passed, 0 failed`. The run before
-it, on aecc4eb, failed in the subsystem's negative step (`runs/ci.md`).
+The CI run of `.ci/run` (`make -j4 -O test`) on 5c280ab took 11 min 34 s
+from an empty build folder and an empty HOME, with no other job on the
+machine, and 15 min 7 s on 35de1bc beside one place-and-route seed and two
+loop checkers; both ended with `test: 10 passed, 0 failed`. The run on
+aecc4eb failed in the subsystem's negative step (`runs/ci.md`).
 
 ## Known issues
 

@@ -15,11 +15,9 @@ runs are given in the following table.
 | 4 | c6ec051 | 876 s | pass | `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed` with three rows equivalent. |
 | 5 | aecc4eb | 763 s | fail | `FAIL: the stack check passed an indirect call` in the subsystem negative step. The step plants a `jalr` after the `<round_div>:` label of the firmware listing, and the faster solver of 0bd458e left no such label, so nothing was planted. The call now goes after `<main>:`, and the step fails when the listing is unchanged (commit 35de1bc). `make -C tests/subsystem negative` then caught every planted fault. |
 | 6 | 35de1bc | 907 s | pass | `test: 10 passed, 0 failed`, on a machine running one place-and-route seed and two loop checkers (load average about 7). |
+| 7 | 5c280ab | 694 s | pass | `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`, with no other job on the machine. |
 
 ## 2. Not run
 
-No CI run was made after commit 35de1bc. The later commits change records,
-the README, the review table, the full-size targets of the Makefile (the
-closed-loop runs) and the crossing target of `flow/flow.mk`, after which the
-constraint audit, which reads that file, and the audit tests were run by
-hand and pass.
+No CI run was made after commit 5c280ab. The later commits change the
+README only.
