@@ -93,6 +93,60 @@ def check_unreported_clock(run, name, errors, notes):
 
 
 # ----------------------------------------------------------------------------
+# Hold analysis of the routed design
+# ----------------------------------------------------------------------------
+
+# nextpnr analyses hold only in its timing report after routing, and it prints
+# nothing for hold unless a path violates. That report must therefore be
+# present before a missing count can be read as zero.
+ROUTED = "Routing complete"
+REPORT_START = "Critical path report for "
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing (\d+) worst paths\):$")
+HOLD_LISTED = re.compile(r"Hold/min time violation for (clock|path) ")
+
+# nextpnr adds the clock-to-clock delay of two related clocks to the hold
+# slack, so a late capture clock looks safe and a late launch clock fails.
+# Hold between such clocks is not trusted.
+RELATED = re.compile(r"^Info: +clk-to-clk |^Info: Clock to clock delay ")
+
+
+def read_hold(log, errors):
+    """Hold violations in the routed timing report of a nextpnr log."""
+    ends = [index for index, line in enumerate(log) if ROUTED in line]
+    if not ends:
+        errors.append("hold not analysed: no end of routing in the log")
+        return None
+    report = log[ends[-1]:]
+    if not any(REPORT_START in line for line in report):
+        errors.append("hold not analysed: no timing report after routing")
+        return None
+
+    count, listed, related = None, 0, set()
+    for line in report:
+        match = HOLD_COUNT.match(line.rstrip())
+        if match:
+            if count is not None:
+                errors.append("two hold violation counts after routing")
+            count = int(match.group(1))
+        elif "Hold/min time violations" in line:
+            errors.append(f"unparsed hold line: {line.strip()}")
+        if HOLD_LISTED.search(line):
+            listed += 1
+        if RELATED.search(line):
+            related.add(line.strip())
+
+    if count is None and listed:
+        errors.append(f"{listed} hold violations listed without their count")
+    if count is not None and listed != min(count, 10):
+        errors.append(f"{count} hold violations counted but {listed} listed")
+    if count:
+        errors.append(f"{count} hold violations")
+    for line in sorted(related):
+        errors.append(f"hold between related clocks not trusted: {line}")
+    return count or 0
+
+
+# ----------------------------------------------------------------------------
 # One run
 # ----------------------------------------------------------------------------
 
@@ -129,13 +183,10 @@ def analyse(run, clocks, pack_only):
         for warning in FATAL_WARNINGS:
             if warning in line:
                 errors.append(line.strip())
-        match = re.search(r"(\d+) Hold/min time violations", line)
-        if match:
-            result["hold"] = int(match.group(1))
-        if line.startswith("ERROR:"):
+        if line.startswith("ERROR:") and not HOLD_LISTED.search(line):
             errors.append(line.strip())
-    if result["hold"]:
-        errors.append(f"{result['hold']} hold violations")
+    if not pack_only:
+        result["hold"] = read_hold(log, errors)
     if not any("Program finished normally" in line for line in log) and \
             not any(line.startswith("ERROR:") for line in log):
         errors.append("the log ends before nextpnr finished")
@@ -242,7 +293,8 @@ def write_run(result, clocks, synth, pack_only):
                 lines.append(f"  {name:<10}{clock['network']:>9}{target:>10g}{achieved:>10.2f}{slack:>10.3f}")
             else:
                 lines.append(f"  {name:<10}{clock['network']:>9}{target:>10g}{'-':>10}{'-':>10}")
-        lines.append(f"  hold violations: {result['hold']}")
+        hold = "not analysed" if result["hold"] is None else result["hold"]
+        lines.append(f"  hold violations: {hold}")
         lines.append("")
         lines.append("Worst path per clock")
         for source, _, delay, slack, start, end in sorted(result["paths"], key=lambda p: p[3] or 0):

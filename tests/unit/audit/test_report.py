@@ -33,6 +33,8 @@ def run_folder(folder, clocks, status=0, extra_log=(), fmax_scale=2.0):
         "Info: \t          MULT18X18D:       0/    156     0%",
         "Info: \t          TRELLIS_FF:     410/  83640     0%",
         "Info: \t        TRELLIS_COMB:     135/  83640     0%",
+        "Info: Routing complete.",
+        "Info: Critical path report for clock '$glbnet$dsp_clk' (posedge -> posedge):",
     ]
     log += list(extra_log)
     log.append("Info: Program finished normally.")
@@ -104,6 +106,15 @@ def test_timing_failure(tmp_path, clocks):
     assert status == 1, output
     assert "nextpnr exited with status 1" in output
     assert "MHz achieved" in output
+
+
+def test_hold_not_analysed(tmp_path, clocks):
+    folder = run_folder(tmp_path / "seed1", clocks)
+    text = (folder / "pnr.log").read_text().replace("Info: Routing complete.\n", "")
+    (folder / "pnr.log").write_text(text)
+    status, output = run_report(folder)
+    assert status == 1, output
+    assert "hold not analysed: no end of routing in the log" in output
 
 
 def test_hold_violation(tmp_path, clocks):

@@ -24,6 +24,7 @@ The documents are in `doc/`:
 | `doc/interface.rst` | ports, interface timing budgets, latency and mute at the pins, registers of the adaptation path |
 | `doc/pins.rst` | the frozen pin and bank plan, clock plan and reset plan |
 | `doc/blocks.rst` | internal block ports |
+| `doc/timing.rst` | hold analysis and its coverage by path class |
 | `doc/design_review.rst` | review findings, fixes and the test or run that covers each |
 
 ## Layout
@@ -173,8 +174,12 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    computes no NMSE or ACPR, so the RTL loop is judged by its equality with
    the model); the swap, relock and loop scenarios on the netlist; the
    low-traffic, scale-offset and noise model runs of the other seeds at the
-   ceiling of 20,000. nextpnr prints a hold line only when it finds
-   violations, so "no hold violation" is read from its silence.
+   ceiling of 20,000. nextpnr prints hold results only for violations, so
+   the report reads zero only where the log has the timing report after
+   routing. The edge clock to divided clock transfer inside IDDRX2F and
+   ODDRX2F, hold between clocks and skew within a primary clock are not
+   checked, and 13 multipliers of seed 4 clocked on CLK2 are timed by
+   nextpnr against the clock on CLK0, for setup too (`doc/timing.rst`).
 7. **Crossing check limits.** The check gives the two-cycle handshake bound
    to every crossing launched from the five modules that hold data by a
    handshake, matched by file name, so a crossing there that its protocol
