@@ -188,29 +188,75 @@ nextpnr does not time paths between unrelated clocks, so the routed delay of
 every crossing is checked after routing against a bound set by its protocol
 (`flow/crossings.py`). The check traces each register input back through
 logic to registers of another clock and adds the slow-corner delays from the
-launch clock pin to the capture pin, without setup. Every crossing must fit
-one class, and a crossing that fits none fails the check. The classes and
-their bounds are given in the following table.
+launch clock pin to the capture pin, without setup. It then classes the
+crossing from the cells and nets of the routed netlist alone. Instance names
+and source files are used only to label the report. A crossing that fits no
+class fails the check. The classes and their bounds are given in the
+following table.
 
-==============  ===================================  =========================
-Class           Capture register                     Bound
-==============  ===================================  =========================
-Gray pointer    first stage of a FIFO write count    skew, 1 faster period
-Synchronizer    first stage of dpd_sync, ready_sync  1 capture period
-Handshake data  data held during request and ack     2 capture periods
-Reset sync      dpd_reset_sync asynchronous reset    1 capture period
-Reset clear     clear by another domain's reset      1 capture period
-Clock control   ECLKSYNCB, CLKDIVF, bridge, IOLOGIC  5 hold_clk periods
-Word align      CLKDIVF ALIGNWD                      1 rx_sclk period
-Phase step      PLL_DSP PHASESTEP                    4 dsp_clk periods
-==============  ===================================  =========================
+==============  ==================================================  =====================
+Class           Structure in the routed netlist                     Bound
+==============  ==================================================  =====================
+Synchronizer    one flop drives, through wire or logic that reads   1 capture period
+                no other signal, a flop without enable that feeds
+                only flops of its clock without enable
+Gray pointer    two or more such first stages whose launch flops    skew, 1 faster period
+                share a counter and step one bit at a time
+Handshake data  clock enable or data logic of the capture register  2 capture periods
+                reads the second stage of a synchronizer between
+                the same two clocks
+Reset sync      asynchronous reset of a flop in a chain that        1 capture period
+                starts at a constant and shares that reset
+Reset clear     asynchronous reset driven by the last flop of       1 capture period
+                such a chain
+Clock control   ECLKSYNCB, CLKDIVF, bridge, DCCA or IOLOGIC reset   5 hold_clk periods
+                stepped from hold_clk
+Word align      CLKDIVF ALIGNWD stepped from rx_sclk                1 rx_sclk period
+Phase step      EHXPLLL PHASESTEP stepped from dsp_clk              4 dsp_clk periods
+==============  ==================================================  =====================
 
-Handshake data is launched no later than its request and is taken two capture
-cycles after the first synchronizer stage sees the request. A watchdog step
-lasts five hold_clk cycles, and a phase step pulse lasts four dsp_clk cycles.
+Handshake data is launched no later than its request. The capture register
+takes it when the second synchronizer stage shows the request, which is two
+capture cycles after the first stage sees it, so an enable taken from the
+first stage does not count. The same rule covers the reverse direction, in
+which a register of the requesting side is loaded under the synchronized
+acknowledge. The check does not pair a data register with its own request,
+and a synchronizer of another protocol between the same two clocks is
+accepted as its enable.
+
+A Gray pointer is recognized by exploring every state that its launch flops
+and the counters behind them reach from reset, with every other input free.
+At most one pointer bit may change per launch clock, except on a return to
+the reset value, which a FIFO clear or reset makes on both sides together.
+The exploration gives up, and leaves the bits as plain synchronizers, above
+64 flops, 8 free inputs or 65,536 states. Synchronizer groups whose launch
+flops share a counter but that do not step as a Gray code are listed in the
+report and checked bit by bit. A watchdog step lasts five hold_clk cycles,
+and a phase step pulse lasts four dsp_clk cycles.
+
 Block RAMs whose ports run on different clocks are listed without a bound.
-Their FIFO pointers and the capture's done handshake, not a routed delay,
-keep a word from being read while it is written.
+The protocol that keeps a read from meeting a write to the same word is
+given for each in the following table.
+
+================  ==================  ========================================================
+Memory            Write / read        Protocol
+================  ==================  ========================================================
+Crossing FIFOs    rx_sclk / dsp_clk   Reads trail the synchronized Gray write count by the
+                                      release fill of 4 of 512 words, and any other fill
+                                      mutes and restarts both sides.
+Observation FIFO  obs_sclk / dsp_clk  Reads trail the synchronized Gray write count by the
+                                      release fill of 8 of 512 words.
+Capture buffers   dsp_clk / acc_clk   The correlator and accumulator start only while no
+                                      capture runs, and a capture starts only while neither
+                                      runs. A bus read may meet a capture write.
+Predistorter      cpu_clk / dsp_clk   Writes go only to the bank that the element does not
+tables                                apply, and are refused while the requested and the
+                                      synchronized applied bank differ.
+================  ==================  ========================================================
+
+The CPU program and data memories are clocked by cpu_clk alone. A bus read
+of a capture buffer during a capture returns the word as it stands, and a
+read in the cycle that writes the same word gives no defined value.
 
 Predistorter arithmetic
 =======================

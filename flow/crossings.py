@@ -6,7 +6,6 @@
 import argparse
 import collections
 import csv
-import fnmatch
 import json
 import pathlib
 import re
@@ -22,39 +21,28 @@ class CheckError(Exception):
 # ============================================================================
 # Crossing classes
 # ============================================================================
-# A rule matches a capture pin by its kind (data, asynchronous reset or hard
-# clock control), the names of the capture and launch registers and the
-# launch clock. Names are the netlist aliases of the register output, the
-# cell name and "src:" with the RTL file of the register. The bound is a
-# number of periods of the capture clock, the launch clock or the faster of
-# the two. A skew rule bounds the spread of the bit delays of the crossing
-# instead of the longest delay.
+# The bound of a class is a number of periods of the capture clock, the
+# launch clock or the faster of the two. A skew bound limits the spread of
+# the bit delays of the crossing instead of the longest delay.
 
-Rule = collections.namedtuple("Rule", "cls capture launch pins source cycles basis skew")
+Bound = collections.namedtuple("Bound", "cycles basis skew")
 
-RULES = [
-    # Gray-coded write count of the crossing FIFOs
-    Rule("gray pointer", "*.u_count_sync.meta*", "*.wr_gray*|*.wr_count*", "data", "*", 1, "faster", True),
+BOUNDS = {
+    "gray pointer":   Bound(1, "faster",  True),
+    "synchronizer":   Bound(1, "capture", False),
+    "handshake data": Bound(2, "capture", False),
+    "reset sync":     Bound(1, "capture", False),
+    "reset clear":    Bound(1, "capture", False),
+    "clock control":  Bound(5, "launch",  False),
+    "word align":     Bound(1, "launch",  False),
+    "phase step":     Bound(4, "launch",  False),
+}
 
-    # Reset synchronizers and reset clears
-    Rule("reset sync", "src:rtl/common/dpd_reset_sync.v", "*", "LSR", "*", 1, "capture", False),
-    Rule("reset clear", "*", "src:rtl/common/dpd_reset_sync.v", "LSR", "*", 1, "capture", False),
-
-    # Edge clock and gearing control
-    Rule("clock control", "u_*_eclk|u_*_div|u_dsp_bridge|*$IOL", "src:rtl/io/dpd_watchdog.v",
-         "async|LSR", "hold_clk", 5, "launch", False),
-    Rule("word align", "u_rx_div", "src:rtl/io/dpd_rx_lanes.v", "async", "rx_sclk", 1, "launch", False),
-    Rule("phase step", "u_pll_dsp", "src:rtl/io/dpd_clkcal.v", "async", "dsp_clk", 4, "launch", False),
-
-    # Level and toggle synchronizers
-    Rule("synchronizer", "src:rtl/common/dpd_sync.v|*.ready_sync*", "*", "data", "*", 1, "capture", False),
-
-    # Data held by a request and acknowledge handshake
-    Rule("handshake data", "*", "src:rtl/regs/dpd_regs_cfg.v|src:rtl/regs/dpd_regs_xfer.v",
-         "data", "*", 2, "capture", False),
-    Rule("handshake data", "*", "src:rtl/acc/dpd_acc.v", "data", "*", 2, "capture", False),
-    Rule("handshake data", "*", "src:rtl/capture/dpd_capture.v|src:rtl/capture/dpd_capture_write.v",
-         "data", "*", 2, "capture", False),
+# Hard clock pins and the clock of the logic that steps them
+CLOCK_PINS = [
+    ("CLKDIVF", "ALIGNWD",   "word align",    "rx_sclk"),
+    ("EHXPLLL", "PHASESTEP", "phase step",    "dsp_clk"),
+    ("*",       "*",         "clock control", "hold_clk"),
 ]
 
 
@@ -183,14 +171,10 @@ class Netlist:
         names = sorted(self.aliases.get(bit, ()), key=len)
         for name in names:
             if name.startswith("$glbnet$"):
-                return name[len("$glbnet$"):]
+                return re.sub(r"\$TRELLIS_IO_IN$", "", name[len("$glbnet$"):])
         if not names:
             raise CheckError(f"clock pin {cell_name}/{port} has an unnamed net")
-        return re.sub(r"\$eclk\d_\d$", "", names[0])
-
-    def sources_of(self, cell_name):
-        text = self.cells[cell_name].get("attributes", {}).get("src", "")
-        return [entry.split(":")[0] for entry in text.split("|") if entry.startswith("rtl/")]
+        return re.sub(r"\$eclk\d_\d$|\$TRELLIS_IO_IN$", "", names[0])
 
     def source_line(self, cell_name):
         text = self.cells[cell_name].get("attributes", {}).get("src", "")
@@ -199,17 +183,11 @@ class Netlist:
                 return re.sub(r"^(rtl/\S+?\.v:\d+).*$", r"\1", entry)
         return None
 
-    def names(self, cell_name, port):
-        names = {cell_name}
-        bit = self.net(cell_name, port) if port else None
-        if bit is not None:
-            names.update(self.aliases.get(bit, ()))
-        names.update("src:" + source for source in self.sources_of(cell_name))
-        return names
-
     def register_name(self, cell_name, port):
         """RTL name of a register, or its source line where synthesis left it
-        none."""
+        none. The blocks of one memory share a name."""
+        if self.cells[cell_name]["type"] == "DP16KD":
+            return memory_name(cell_name)
         if "$" in cell_name:
             return re.sub(r"\[\d+\]$", "", cell_name.split("$")[0])
         bit = self.net(cell_name, port) if port else None
@@ -293,6 +271,10 @@ class Netlist:
         return ""
 
 
+def memory_name(cell_name):
+    return re.sub(r"\[\d+\]", "[*]", re.sub(r"(\.g_group\[\d+\]\.\w+)?(\.\d+)*$", "", cell_name))
+
+
 def asynchronous_reset(cell):
     if cell["type"] == "TRELLIS_FF":
         return cell["parameters"].get("SRMODE", "LSR_OVER_CE") == "ASYNC"
@@ -352,31 +334,413 @@ class Timing:
 
 
 # ============================================================================
+# Netlist structure
+# ============================================================================
+
+LOGIC_INPUTS = ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB")
+
+# Search limits of the Gray counter proof
+CLOSURE_LIMIT = 64
+INPUT_LIMIT = 8
+STATE_LIMIT = 1 << 16
+
+Stage = collections.namedtuple("Stage", "source launch_clock clock seconds")
+
+
+class Structure:
+    """Synchronizers, load enables and Gray counters, found from the cells
+    and their connections without the names."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.cells = netlist.cells
+        self.sinks = collections.defaultdict(list)
+        for cell_name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            self.sinks[bit].append((cell_name, port))
+        self.reached = {}
+        self.leaf_cache = {}
+        self.first_stages = self.find_first_stages()
+        self.second_stages = {second: first for first, stage in self.first_stages.items()
+                              for second in stage.seconds}
+        self.gray = {}
+
+    # ------------------------------------------------------------------------
+    # Flops
+    # ------------------------------------------------------------------------
+
+    def is_flop(self, cell_name):
+        return self.cells[cell_name]["type"] == "TRELLIS_FF"
+
+    def data_port(self, cell_name):
+        return "DI" if self.cells[cell_name]["parameters"].get("SD", "0").strip() == "1" else "M"
+
+    def enabled(self, cell_name):
+        return self.cells[cell_name]["parameters"].get("CEMUX", "1").strip() in ("CE", "INV")
+
+    def clock(self, cell_name):
+        return self.netlist.clock_name(cell_name, "CLK")
+
+    def driving_flop(self, cell_name, port):
+        """The one flop that a pin depends on, through wire or logic that
+        reads no other signal, or None."""
+        order, stops = self.cone(cell_name, [port])
+        if len(stops) != 1:
+            return None
+        driver = self.netlist.driver.get(next(iter(stops)))
+        if driver and driver[1] == "Q" and self.is_flop(driver[0]):
+            return driver[0]
+        return None
+
+    # ------------------------------------------------------------------------
+    # Two-flop synchronizers
+    # ------------------------------------------------------------------------
+
+    def find_first_stages(self):
+        # The first stage takes a flop of another clock straight on its data
+        # pin, has no enable and feeds only second stages, which are flops of
+        # its own clock without enable
+        stages = {}
+        for cell_name in self.cells:
+            if not self.is_flop(cell_name) or self.enabled(cell_name):
+                continue
+            source = self.driving_flop(cell_name, self.data_port(cell_name))
+            if source is None:
+                continue
+            clock, launch_clock = self.clock(cell_name), self.clock(source)
+            if clock == launch_clock:
+                continue
+            followers = self.sinks.get(self.netlist.net(cell_name, "Q"), [])
+            seconds = tuple(sorted(follower for follower, port in followers
+                                   if self.is_flop(follower) and port == self.data_port(follower)
+                                   and not self.enabled(follower) and self.clock(follower) == clock))
+            if followers and len(seconds) == len(followers):
+                stages[cell_name] = Stage(source, launch_clock, clock, seconds)
+        return stages
+
+    def logic_before_stage(self, cell_name):
+        """A flop shaped like a first stage whose data comes through logic."""
+        if not self.is_flop(cell_name) or self.enabled(cell_name) or cell_name in self.first_stages:
+            return False
+        clock = self.clock(cell_name)
+        followers = self.sinks.get(self.netlist.net(cell_name, "Q"), [])
+        return bool(followers) and all(self.is_flop(follower) and port == self.data_port(follower)
+                                       and not self.enabled(follower) and self.clock(follower) == clock
+                                       for follower, port in followers)
+
+    # ------------------------------------------------------------------------
+    # Load enables
+    # ------------------------------------------------------------------------
+
+    def synchronized(self, bit):
+        """Second synchronizer stages that reach a net through logic alone."""
+        if bit in self.reached:
+            return self.reached[bit]
+        self.reached[bit] = frozenset()
+        result = set()
+        driver = self.netlist.driver.get(bit)
+        if driver is not None:
+            cell_name, port = driver
+            if cell_name in self.second_stages and port == "Q":
+                result.add(cell_name)
+            elif self.cells[cell_name]["type"] == "TRELLIS_COMB":
+                for pin in LOGIC_INPUTS:
+                    for source in self.cells[cell_name]["connections"].get(pin, []):
+                        if isinstance(source, int):
+                            result |= self.synchronized(source)
+        self.reached[bit] = frozenset(result)
+        return self.reached[bit]
+
+    def enables(self, cell_name, clock_pin):
+        """Synchronizer outputs in the logic ahead of the clock enable and data
+        pins that a clock pin samples, resets left out."""
+        result = set()
+        cell = self.cells[cell_name]
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "input" or port == "LSR" or port.startswith("RST"):
+                continue
+            if self.netlist.capture_pin(cell_name, port) != clock_pin:
+                continue
+            for bit in bits:
+                if isinstance(bit, int):
+                    result |= self.synchronized(bit)
+        return result
+
+    def handshake(self, cell_name, clock_pin, launch_clock, capture_clock):
+        return any(self.first_stages[self.second_stages[second]].launch_clock == launch_clock
+                   and self.first_stages[self.second_stages[second]].clock == capture_clock
+                   for second in self.enables(cell_name, clock_pin))
+
+    # ------------------------------------------------------------------------
+    # Resets
+    # ------------------------------------------------------------------------
+
+    def reset_stage(self, cell_name):
+        """A flop of a reset synchronizer chain: asynchronous reset, and data
+        from a constant or from a flop of its clock on the same reset net."""
+        cell = self.cells[cell_name]
+        if not self.is_flop(cell_name) or not asynchronous_reset(cell) or self.enabled(cell_name):
+            return False
+        bit = self.netlist.net(cell_name, self.data_port(cell_name))
+        driver = self.netlist.driver.get(bit)
+        if driver is None:
+            return False
+        source = self.cells[driver[0]]
+        if source["type"] == "TRELLIS_COMB" and not any(source["connections"].get(pin) for pin in LOGIC_INPUTS):
+            return True
+        return (driver[1] == "Q" and self.is_flop(driver[0]) and self.clock(driver[0]) == self.clock(cell_name)
+                and self.netlist.net(driver[0], "LSR") == self.netlist.net(cell_name, "LSR")
+                and self.reset_stage(driver[0]))
+
+    # ------------------------------------------------------------------------
+    # Gray counters
+    # ------------------------------------------------------------------------
+
+    def cone(self, cell_name, ports):
+        """Logic cells ahead of the given pins, in evaluation order, and the
+        flops and other cells where the search stops."""
+        order, stops, seen = [], set(), set()
+
+        def visit(bit):
+            if bit in seen:
+                return
+            seen.add(bit)
+            driver = self.netlist.driver.get(bit)
+            if driver is None:
+                stops.add(bit)
+                return
+            source = self.cells[driver[0]]
+            if source["type"] != "TRELLIS_COMB":
+                stops.add(bit)
+                return
+            for pin in LOGIC_INPUTS:
+                for inner in source["connections"].get(pin, []):
+                    if isinstance(inner, int):
+                        visit(inner)
+            order.append(driver[0])
+
+        for port in ports:
+            bit = self.netlist.net(cell_name, port)
+            if bit is not None:
+                visit(bit)
+        return order, stops
+
+    def flop_ports(self, cell_name):
+        ports = [self.data_port(cell_name)]
+        if self.enabled(cell_name):
+            ports.append("CE")
+        if self.netlist.net(cell_name, "LSR") is not None:
+            ports.append("LSR")
+        return ports
+
+    def state_leaves(self, cell_name, data_only=False):
+        """Flops in the logic ahead of a flop's pins."""
+        key = (cell_name, data_only)
+        if key not in self.leaf_cache:
+            ports = [self.data_port(cell_name)] if data_only else self.flop_ports(cell_name)
+            order, stops = self.cone(cell_name, ports)
+            flops = set()
+            for bit in stops:
+                driver = self.netlist.driver.get(bit)
+                if driver and driver[1] == "Q" and self.is_flop(driver[0]):
+                    flops.add(driver[0])
+            self.leaf_cache[key] = flops
+        return self.leaf_cache[key]
+
+    def counter_state(self, cell_name):
+        """Flops of its clock that hold their own state and feed the data pin
+        of a flop, itself included."""
+        clock = self.clock(cell_name)
+        return {flop for flop in self.state_leaves(cell_name, data_only=True) | {cell_name}
+                if self.clock(flop) == clock and flop in self.state_leaves(flop)}
+
+    def gray_counter(self, pointer):
+        """Explore every state that the pointer flops and the counters behind
+        them reach from reset, with every input free, and return None if at
+        most one pointer bit changes per clock except on a return to the reset
+        value, or else the reason why not."""
+        clock = self.clock(pointer[0])
+        closure = list(pointer)
+        index = 0
+        while index < len(closure):
+            for leaf in sorted(self.state_leaves(closure[index])):
+                if leaf not in closure and self.clock(leaf) == clock and leaf in self.state_leaves(leaf):
+                    closure.append(leaf)
+            index += 1
+            if len(closure) > CLOSURE_LIMIT:
+                return f"more than {CLOSURE_LIMIT} flops behind the pointer"
+
+        operations, stops = [], set()
+        for flop in closure:
+            order, flop_stops = self.cone(flop, self.flop_ports(flop))
+            operations += [name for name in order if name not in operations]
+            stops |= flop_stops
+        state_bits = {self.netlist.net(flop, "Q"): position for position, flop in enumerate(closure)}
+        inputs = sorted(bit for bit in stops if bit not in state_bits)
+        if len(inputs) > INPUT_LIMIT:
+            return f"{len(inputs)} free inputs, more than {INPUT_LIMIT}"
+        program = [self.compile_logic(name) for name in operations]
+
+        reset = tuple(1 if self.cells[flop]["parameters"].get("REGSET", "RESET") == "SET" else 0 for flop in closure)
+        width = len(pointer)
+        queue = collections.deque([reset])
+        seen = {reset}
+        while queue:
+            state = queue.popleft()
+            for combination in range(1 << len(inputs)):
+                values = {bit: state[position] for bit, position in state_bits.items()}
+                values.update({bit: (combination >> number) & 1 for number, bit in enumerate(inputs)})
+                for step in program:
+                    step(values)
+                following = tuple(self.next_state(flop, values, state[position])
+                                  for position, flop in enumerate(closure))
+                changed = sum(state[position] != following[position] for position in range(width))
+                if changed > 1 and following[:width] != reset[:width]:
+                    return (f"{changed} pointer bits change together, from "
+                            f"{''.join(map(str, state[:width]))} to {''.join(map(str, following[:width]))}")
+                if following not in seen:
+                    seen.add(following)
+                    queue.append(following)
+                    if len(seen) > STATE_LIMIT:
+                        return f"more than {STATE_LIMIT} states, undecided"
+        return None
+
+    def next_state(self, flop, values, current):
+        cell = self.cells[flop]
+        if self.netlist.net(flop, "LSR") is not None:
+            reset = values[self.netlist.net(flop, "LSR")] ^ (cell["parameters"].get("LSRMUX", "LSR").strip() == "INV")
+            if reset:
+                return 1 if cell["parameters"].get("REGSET", "RESET") == "SET" else 0
+        mux = cell["parameters"].get("CEMUX", "1").strip()
+        if mux in ("CE", "INV") and not values[self.netlist.net(flop, "CE")] ^ (mux == "INV"):
+            return current
+        return values[self.netlist.net(flop, self.data_port(flop))]
+
+    def compile_logic(self, cell_name):
+        cell = self.cells[cell_name]
+        mode = cell["parameters"].get("MODE", "LOGIC")
+        if mode not in ("LOGIC", "CCU2") or cell["connections"].get("OFX"):
+            raise CheckError(f"{cell_name}: {mode} cell in a Gray pointer cone is not modelled")
+        table = int(cell["parameters"].get("INITVAL", "0"), 2)
+        # An open LUT input reads high, as nextpnr assumes when it folds
+        # constants into a carry cell
+        pins = [self.netlist.net(cell_name, pin) for pin in "ABCD"]
+        fixed = sum(1 << number for number, bit in enumerate(pins) if bit is None)
+        output = self.netlist.net(cell_name, "F")
+        carry_in = self.netlist.net(cell_name, "FCI")
+        carry_out = self.netlist.net(cell_name, "FCO")
+        inject = cell["parameters"].get("CCU2_INJECT1", "NO") == "YES"
+
+        def step(values):
+            entry = fixed | sum(values[bit] << number for number, bit in enumerate(pins) if bit is not None)
+            lut = (table >> entry) & 1
+            if mode == "LOGIC":
+                values[output] = lut
+                return
+            carry = values[carry_in] if carry_in is not None else 0
+            propagate = 0 if inject else (table >> (entry & 3)) & 1
+            if output is not None:
+                values[output] = lut ^ (0 if inject else carry)
+            if carry_out is not None:
+                values[carry_out] = ((1 - lut) & propagate) | (lut & carry)
+
+        return step
+
+    def gray_pointer(self, first):
+        """None for a lone synchronizer, "gray" for a bit of a Gray pointer,
+        or the reason why the group of the bit is not a Gray pointer."""
+        if not self.gray:
+            self.group_stages()
+        return self.gray[first]
+
+    def group_stages(self):
+        # First stages between the same two clocks are one bus when the flops
+        # that launch them share a counter or feed one another. Control flops
+        # that merely enable or reset them do not join buses.
+        groups = collections.defaultdict(list)
+        for first, stage in self.first_stages.items():
+            groups[(stage.launch_clock, stage.clock)].append(first)
+        for members in groups.values():
+            parent = {first: first for first in members}
+
+            def root(first):
+                while parent[first] != first:
+                    parent[first] = parent[parent[first]]
+                    first = parent[first]
+                return first
+
+            sources = {self.first_stages[first].source for first in members}
+            owner = {}
+            for first in members:
+                source = self.first_stages[first].source
+                shared = self.counter_state(source) | (self.state_leaves(source, data_only=True) & sources)
+                for flop in shared | {source}:
+                    if flop in owner:
+                        parent[root(first)] = root(owner[flop])
+                    else:
+                        owner[flop] = first
+            buses = collections.defaultdict(list)
+            for first in members:
+                buses[root(first)].append(first)
+            for bus in buses.values():
+                pointer = sorted({self.first_stages[first].source for first in bus})
+                if len(pointer) == 1:
+                    result = None
+                else:
+                    result = self.gray_counter(pointer) or "gray"
+                for first in bus:
+                    self.gray[first] = result
+
+
+# ============================================================================
 # Check of one seed
 # ============================================================================
 
-def matches(names, pattern):
-    return any(fnmatch.fnmatchcase(name, option) for name in names for option in pattern.split("|"))
+def classify(structure, cell_name, port, clock_pin, pin_kind, launch, launch_clock, capture_clock):
+    """Class of one crossing, or None and the reason that it fits none."""
+    cell = structure.cells[cell_name]
+    launch_cell, launch_port = launch
+
+    # Hard clock pins
+    if pin_kind == "async" or (pin_kind == "LSR" and not structure.is_flop(cell_name)):
+        for kind, pin, cls, clock in CLOCK_PINS:
+            if kind in ("*", cell["type"]) and pin in ("*", port):
+                if clock == launch_clock:
+                    return cls, None
+                return None, f"{cls} pin driven from {launch_clock}, not {clock}"
+
+    # Asynchronous resets
+    if pin_kind == "LSR":
+        if structure.reset_stage(cell_name):
+            return "reset sync", None
+        if launch_port == "Q" and structure.is_flop(launch_cell) and structure.reset_stage(launch_cell):
+            return "reset clear", None
+        return None, "asynchronous reset not taken from a reset synchronizer"
+
+    # Synchronizers and Gray pointers
+    if cell_name in structure.first_stages and port == structure.data_port(cell_name):
+        group = structure.gray_pointer(cell_name)
+        return ("gray pointer" if group == "gray" else "synchronizer"), None
+
+    # Handshake data
+    if structure.handshake(cell_name, clock_pin, launch_clock, capture_clock):
+        return "handshake data", None
+    if structure.logic_before_stage(cell_name):
+        return None, "synchronizer stage fed through logic from more than one flop"
+    return None, f"no load enable from a {launch_clock} to {capture_clock} synchronizer"
 
 
-def classify(capture_names, launch_names, pin_kind, launch_clock):
-    for rule in RULES:
-        if pin_kind not in rule.pins.split("|"):
-            continue
-        if rule.source != "*" and rule.source != launch_clock:
-            continue
-        if matches(capture_names, rule.capture) and matches(launch_names, rule.launch):
-            return rule
-    return None
-
-
-def bound_ns(rule, launch_clock, capture_clock, periods, scale):
+def bound_ns(cls, launch_clock, capture_clock, periods, scale):
+    bound = BOUNDS[cls]
     clocks = {"capture": [capture_clock], "launch": [launch_clock],
-              "faster": [launch_clock, capture_clock]}[rule.basis]
+              "faster": [launch_clock, capture_clock]}[bound.basis]
     for clock in clocks:
         if clock not in periods:
             raise CheckError(f"no frequency for clock {clock}")
-    return rule.cycles * min(periods[clock] for clock in clocks) * scale
+    return bound.cycles * min(periods[clock] for clock in clocks) * scale
 
 
 def find_crossings(folder):
@@ -389,6 +753,7 @@ def find_crossings(folder):
         if cell_name and cell_name not in netlist.cells:
             raise CheckError(f"SDF cell {cell_name} is not in the netlist")
     timing = Timing(netlist, wires, arcs)
+    structure = Structure(netlist)
 
     crossings = {}
     unclassified = collections.Counter()
@@ -414,20 +779,25 @@ def find_crossings(folder):
                        if value[0] != capture_clock}
             if not foreign:
                 continue
-            capture_names = netlist.names(cell_name, capture_port)
-            for (launch_cell, launch_port), (launch_clock, longest, shortest) in foreign.items():
-                launch_names = netlist.names(launch_cell, launch_port)
-                rule = classify(capture_names, launch_names, pin_kind, launch_clock)
-                if rule is None:
+            for launch, (launch_clock, longest, shortest) in foreign.items():
+                cls, reason = classify(structure, cell_name, port, clock_pin, pin_kind, launch,
+                                       launch_clock, capture_clock)
+                if cls is None:
                     unclassified[(launch_clock, capture_clock,
                                   netlist.register_name(cell_name, capture_port), port,
-                                  netlist.register_name(launch_cell, launch_port))] += 1
+                                  netlist.register_name(*launch), reason)] += 1
                     continue
-                key = (rule.cls, netlist.register_name(cell_name, capture_port), launch_clock, capture_clock)
-                entry = crossings.setdefault(key, {"rule": rule, "longest": 0.0, "bits": {}})
+                key = (cls, netlist.register_name(cell_name, capture_port), launch_clock, capture_clock)
+                entry = crossings.setdefault(key, {"longest": 0.0, "bits": {}})
                 entry["longest"] = max(entry["longest"], longest)
                 low, high = entry["bits"].get((cell_name, port), (shortest, longest))
                 entry["bits"][(cell_name, port)] = (min(low, shortest), max(high, longest))
+
+    buses = collections.defaultdict(set)
+    for first, result in structure.gray.items():
+        if result not in (None, "gray"):
+            stage = structure.first_stages[first]
+            buses[(stage.launch_clock, stage.clock, result)].add(netlist.register_name(first, "Q"))
 
     memories = collections.Counter()
     for cell_name, cell in netlist.cells.items():
@@ -435,9 +805,8 @@ def find_crossings(folder):
             write = netlist.clock_name(cell_name, "CLKA") if netlist.net(cell_name, "CLKA") else None
             read = netlist.clock_name(cell_name, "CLKB") if netlist.net(cell_name, "CLKB") else None
             if write and read and write != read:
-                name = re.sub(r"\[\d+\]", "[*]", re.sub(r"(\.g_group\[\d+\]\.\w+)?(\.\d+)*$", "", cell_name))
-                memories[(name, write, read)] += 1
-    return crossings, unclassified, memories
+                memories[(memory_name(cell_name), write, read)] += 1
+    return crossings, unclassified, buses, memories
 
 
 # ============================================================================
@@ -450,7 +819,7 @@ def read_periods(path):
 
 
 def report(folder, periods, scale):
-    crossings, unclassified, memories = find_crossings(folder)
+    crossings, unclassified, buses, memories = find_crossings(folder)
     failures = 0
     counts = collections.Counter()
     print(f"Crossings of {folder}")
@@ -459,23 +828,25 @@ def report(folder, periods, scale):
     for key in sorted(crossings, key=lambda key: (key[0], key[2], key[3], key[1])):
         cls, name, launch_clock, capture_clock = key
         entry = crossings[key]
-        rule = entry["rule"]
-        if rule.skew:
+        if BOUNDS[cls].skew:
             worst = max(high for low, high in entry["bits"].values()) - \
                     min(low for low, high in entry["bits"].values())
         else:
             worst = entry["longest"]
-        bound = bound_ns(rule, launch_clock, capture_clock, periods, scale)
+        bound = bound_ns(cls, launch_clock, capture_clock, periods, scale)
         verdict = "" if worst <= bound else "  FAIL"
         failures += worst > bound
         counts[cls] += 1
         print(f"  {name:52s} {cls:15s} {launch_clock:9s} {capture_clock:9s} {len(entry['bits']):4d} "
               f"{worst:9.3f} {bound:9.3f} {bound - worst:8.3f}{verdict}")
-    for (launch_clock, capture_clock, capture, port, launch), count in sorted(unclassified.items()):
+    for (launch_clock, capture_clock, capture, port, launch, reason), count in sorted(unclassified.items()):
         print(f"  UNCLASSIFIED {launch_clock} to {capture_clock}: {capture} pin {port} "
-              f"from {launch} ({count} paths)  FAIL")
+              f"from {launch} ({count} paths), {reason}  FAIL")
         failures += 1
 
+    print("  Synchronizer groups on one counter that are not Gray pointers, checked bit by bit:")
+    for (launch_clock, capture_clock, reason), names in sorted(buses.items()):
+        print(f"    {launch_clock} to {capture_clock}: {', '.join(sorted(names))}: {reason}")
     print("  Dual-clock block RAMs, crossing inside the RAM:")
     for (name, write, read), count in sorted(memories.items()):
         print(f"    {name:50s} {write:9s} {read:9s} {count:4d}")

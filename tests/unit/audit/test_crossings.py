@@ -11,66 +11,111 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 CHECK = ROOT / "flow" / "crossings.py"
 CLOCKS = ROOT / "constraints" / "clocks.csv"
 
-# A two-bit Gray pointer from rx_sclk to dsp_clk and a status bit from
-# cpu_clk into a dpd_sync first stage. Net 1 is rx_sclk, 2 dsp_clk, 3 cpu_clk.
+# A two-bit Gray pointer from rx_sclk to dsp_clk, a status bit from cpu_clk
+# into a synchronizer, and a register copy from cpu_clk to dsp_clk loaded
+# under its synchronized request. Net 1 is rx_sclk, 2 dsp_clk, 3 cpu_clk.
 FLOPS = [
-    # cell                        clock  data  output  src
-    ("u_fifo.wr_gray_TRELLIS_FF_Q",     1, None,     10, "rtl/io/dpd_xfifo.v:37.5-47.8"),
-    ("u_fifo.wr_gray_TRELLIS_FF_Q_1",   1, None,     11, "rtl/io/dpd_xfifo.v:37.5-47.8"),
-    ("u_fifo.u_count_sync.meta_FF",     2,   10,     20, "rtl/common/dpd_sync.v:21.5-24.8"),
-    ("u_fifo.u_count_sync.meta_FF_1",   2,   11,     21, "rtl/common/dpd_sync.v:21.5-24.8"),
-    ("status_TRELLIS_FF_Q",             3, None,     12, "rtl/regs/dpd_regs.v:200.5-210.8"),
-    ("u_status_sync.meta_FF",           2,   12,     22, "rtl/common/dpd_sync.v:21.5-24.8"),
+    # cell                            clock  data  enable  output
+    ("u_fifo.wr_gray_TRELLIS_FF_Q",       1,   41,  None,     10),
+    ("u_fifo.wr_gray_TRELLIS_FF_Q_1",     1,   10,  None,     11),
+    ("u_fifo.u_count_sync.meta_FF",       2,   10,  None,     20),
+    ("u_fifo.u_count_sync.meta_FF_1",     2,   11,  None,     21),
+    ("u_fifo.u_count_sync.stable_FF",     2,   20,  None,     22),
+    ("u_fifo.u_count_sync.stable_FF_1",   2,   21,  None,     23),
+    ("status_TRELLIS_FF_Q",               3, None,  None,     12),
+    ("u_status_sync.meta_FF",             2,   12,  None,     24),
+    ("u_status_sync.stable_FF",           2,   24,  None,     25),
+    ("u_cfg.request_TRELLIS_FF_Q",        3, None,  None,     13),
+    ("u_cfg.snapshot_TRELLIS_FF_Q",       3, None,  None,     14),
+    ("u_cfg.u_request_sync.meta_FF",      2,   13,  None,     26),
+    ("u_cfg.u_request_sync.stable_FF",    2,   26,  None,     27),
+    ("u_cfg.dsp_data_TRELLIS_FF_Q",       2,   14,    42,     28),
+]
+# cell, table, inputs A and B, output
+LUTS = [
+    ("u_fifo.wr_gray_LUT4_Z", "0101010101010101", (11,),  41),
+    ("u_cfg.capture_LUT4_Z",  "1010101010101010", (27,),  42),
 ]
 NETS = {
-    "$glbnet$rx_sclk":          [1],
-    "$glbnet$dsp_clk":          [2],
-    "$glbnet$cpu_clk":          [3],
-    "u_fifo.wr_gray":           [10, 11],
-    "u_fifo.u_count_sync.meta": [20, 21],
-    "status":                   [12],
-    "u_status_sync.meta":       [22],
+    "$glbnet$rx_sclk":            [1],
+    "$glbnet$dsp_clk":            [2],
+    "$glbnet$cpu_clk":            [3],
+    "u_fifo.wr_gray":             [10, 11],
+    "u_fifo.u_count_sync.meta":   [20, 21],
+    "u_fifo.u_count_sync.stable": [22, 23],
+    "status":                     [12],
+    "u_status_sync.meta":         [24],
+    "u_status_sync.stable":       [25],
+    "u_cfg.request":              [13],
+    "u_cfg.snapshot":             [14],
+    "u_cfg.u_request_sync.meta":  [26],
+    "u_cfg.request_dsp":          [27],
+    "u_cfg.dsp_data":             [28],
 }
 WIRES = {
-    "u_fifo.u_count_sync.meta_FF":   450,
-    "u_fifo.u_count_sync.meta_FF_1": 520,
-    "u_status_sync.meta_FF":         900,
+    ("u_fifo.u_count_sync.meta_FF", "M"):   450,
+    ("u_fifo.u_count_sync.meta_FF_1", "M"): 520,
+    ("u_status_sync.meta_FF", "M"):         900,
 }
 
 
-def write_seed(folder, wires=None, src=None, extra_sdf=(), drop_wire=None):
+def write_seed(folder, wires=None, drop_wire=None, extra_sdf=(), flops=None, luts=None):
     folder.mkdir()
-    wires = dict(WIRES, **(wires or {}))
+    wires = {**WIRES, **(wires or {})}
+    flops = FLOPS if flops is None else flops
+    luts = LUTS if luts is None else luts
     cells = {}
-    for name, clock, data, output, source in FLOPS:
+    for name, clock, data, enable, output in flops:
         connections = {"CLK": [clock], "Q": [output]}
         directions = {"CLK": "input", "Q": "output"}
+        parameters = {"SRMODE": "ASYNC", "REGSET": "RESET", "SD": "0 ", "CEMUX": "1 "}
         if data is not None:
             connections["M"] = [data]
             directions["M"] = "input"
-        cells[name] = {"type": "TRELLIS_FF", "parameters": {"SRMODE": "ASYNC"},
-                       "attributes": {"src": (src or {}).get(name, source)},
+        if enable is not None:
+            connections["CE"] = [enable]
+            directions["CE"] = "input"
+            parameters["CEMUX"] = "CE"
+        cells[name] = {"type": "TRELLIS_FF", "parameters": parameters, "attributes": {},
                        "port_directions": directions, "connections": connections}
+    for name, table, inputs, output in luts:
+        pins = dict(zip("AB", inputs))
+        cells[name] = {"type": "TRELLIS_COMB", "parameters": {"INITVAL": table}, "attributes": {},
+                       "port_directions": {**{pin: "input" for pin in pins}, "F": "output"},
+                       "connections": {**{pin: [bit] for pin, bit in pins.items()}, "F": [output]}}
     netnames = {name: {"hide_name": 0, "bits": bits, "attributes": {}} for name, bits in NETS.items()}
     (folder / "routed.json").write_text(json.dumps({"modules": {"top": {"cells": cells, "netnames": netnames}}}))
 
+    drivers = {}
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "output":
+                drivers[bits[0]] = f"{name}/{port}"
     lines = ["(DELAYFILE", '  (SDFVERSION "3.0")', "  (TIMESCALE 1ps)",
              "  (CELL", '    (CELLTYPE "top")', "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
-    drivers = {output: name for name, clock, data, output, source in FLOPS}
-    for name, clock, data, output, source in FLOPS:
-        if data is not None and name != drop_wire:
-            delay = wires[name]
-            lines.append(f"        (INTERCONNECT {drivers[data]}/Q {name}/M ({delay}:{delay}:{delay}) "
-                         f"({delay}:{delay}:{delay}))")
+    for name, cell in cells.items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "input" and port != "CLK" and (name, port) != drop_wire:
+                delay = wires.get((name, port), 300)
+                lines.append(f"        (INTERCONNECT {drivers[bits[0]]} {name}/{port} "
+                             f"({delay}:{delay}:{delay}) ({delay}:{delay}:{delay}))")
     lines += ["      )", "    )", "  )"]
-    for name, clock, data, output, source in FLOPS:
-        lines += ["  (CELL", '    (CELLTYPE "TRELLIS_FF")', f"    (INSTANCE {name})", "    (DELAY",
-                  "      (ABSOLUTE", "        (IOPATH CLK Q (329:362:395) (329:362:395))", "      )", "    )",
-                  "    (TIMINGCHECK", "      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))",
-                  "    )", "  )"]
+    for name, cell in cells.items():
+        arc = "CLK Q" if cell["type"] == "TRELLIS_FF" else "A F"
+        lines += ["  (CELL", f'    (CELLTYPE "{cell["type"]}")', f"    (INSTANCE {name})", "    (DELAY",
+                  "      (ABSOLUTE", f"        (IOPATH {arc} (329:362:395) (329:362:395))", "      )", "    )"]
+        if cell["type"] == "TRELLIS_FF":
+            lines += ["    (TIMINGCHECK", "      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))", "    )"]
+        lines += ["  )"]
     lines += list(extra_sdf) + [")"]
     (folder / "routed.sdf").write_text("\n".join(lines) + "\n")
     return folder
+
+
+def replace_flop(name, **changes):
+    fields = ("name", "clock", "data", "enable", "output")
+    return [tuple(changes.get(field, value) for field, value in zip(fields, flop)) if flop[0] == name else flop
+            for flop in FLOPS]
 
 
 def run_check(*arguments):
@@ -82,14 +127,26 @@ def run_check(*arguments):
 def test_clean_seed_passes(tmp_path):
     status, output = run_check(write_seed(tmp_path / "seed"))
     assert status == 0, output
-    assert "gray pointer" in output and "synchronizer" in output
-    assert "2 crossings, 0 unclassified, 0 failing" in output
+    assert "gray pointer" in output and "synchronizer" in output and "handshake data" in output
+    assert "gray pointer 1, handshake data 1, synchronizer 2" in output
+    assert "4 crossings, 0 unclassified, 0 failing" in output
 
 
 def test_gray_skew_fails(tmp_path):
-    status, output = run_check(write_seed(tmp_path / "seed", wires={"u_fifo.u_count_sync.meta_FF_1": 9500}))
+    status, output = run_check(write_seed(tmp_path / "seed", wires={("u_fifo.u_count_sync.meta_FF_1", "M"): 9500}))
     assert status == 1
     assert "gray pointer" in output and "FAIL" in output
+
+
+def test_binary_pointer_is_not_gray(tmp_path):
+    # Bit 0 toggles and bit 1 adds its carry, so 01 goes to 10
+    luts = [("u_fifo.wr_count_LUT4_Z",   "0101010101010101", (10,),     41),
+            ("u_fifo.wr_count_LUT4_Z_1", "0110011001100110", (10, 11), 43)] + LUTS[1:]
+    flops = [("u_fifo.wr_gray_TRELLIS_FF_Q",   1, 41, None, 10),
+             ("u_fifo.wr_gray_TRELLIS_FF_Q_1", 1, 43, None, 11)] + FLOPS[2:]
+    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts))
+    assert "gray pointer" not in output
+    assert "u_fifo.u_count_sync.meta: 2 pointer bits change together" in output, output
 
 
 def test_lowered_bound_fails(tmp_path):
@@ -98,11 +155,26 @@ def test_lowered_bound_fails(tmp_path):
     assert "synchronizer" in output and "FAIL" in output
 
 
-def test_unclassified_crossing_fails(tmp_path):
-    seed = write_seed(tmp_path / "seed", src={"u_status_sync.meta_FF": "rtl/regs/dpd_regs.v:300.5-301.8"})
+def test_data_without_enable_fails(tmp_path):
+    seed = write_seed(tmp_path / "seed", flops=replace_flop("u_cfg.dsp_data_TRELLIS_FF_Q", enable=None))
     status, output = run_check(seed)
     assert status == 1
-    assert "UNCLASSIFIED cpu_clk to dsp_clk" in output
+    assert "UNCLASSIFIED cpu_clk to dsp_clk: u_cfg.dsp_data pin M from u_cfg.snapshot" in output
+    assert "no load enable from a cpu_clk to dsp_clk synchronizer" in output
+
+
+def test_enable_from_first_stage_fails(tmp_path):
+    luts = [LUTS[0], ("u_cfg.capture_LUT4_Z", "1010101010101010", (26,), 42)]
+    status, output = run_check(write_seed(tmp_path / "seed", luts=luts))
+    assert status == 1
+    assert "UNCLASSIFIED cpu_clk to dsp_clk: u_cfg.dsp_data pin M" in output
+
+
+def test_single_stage_fails(tmp_path):
+    flops = [flop for flop in FLOPS if flop[0] != "u_status_sync.stable_FF"]
+    status, output = run_check(write_seed(tmp_path / "seed", flops=flops))
+    assert status == 1
+    assert "UNCLASSIFIED cpu_clk to dsp_clk: u_status_sync.meta pin M from status" in output
 
 
 def test_unparsed_line_fails(tmp_path):
@@ -112,7 +184,7 @@ def test_unparsed_line_fails(tmp_path):
 
 
 def test_missing_delay_fails(tmp_path):
-    status, output = run_check(write_seed(tmp_path / "seed", drop_wire="u_status_sync.meta_FF"))
+    status, output = run_check(write_seed(tmp_path / "seed", drop_wire=("u_status_sync.meta_FF", "M")))
     assert status == 1
     assert "no routed delay to u_status_sync.meta_FF/M" in output
 
@@ -123,3 +195,43 @@ def test_missing_sdf_fails(tmp_path):
     status, output = run_check(seed)
     assert status == 1
     assert "routed.sdf is missing" in output
+
+
+# ============================================================================
+# Placed and routed case
+# ============================================================================
+
+CASE = ROOT / "tests" / "cases" / "crossing_pair.v"
+
+
+def route_case(folder, loose):
+    folder.mkdir()
+    commands = [
+        ["yosys", "-q", "-p", f"read_verilog {CASE}; chparam -set LOOSE {loose} crossing_pair; "
+                              f"synth_ecp5 -top crossing_pair -json {folder / 'synth.json'}"],
+        ["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1", "--threads", "1",
+         "--json", str(folder / "synth.json"), "--write", str(folder / "routed.json"),
+         "--sdf", str(folder / "routed.sdf"), "--log", str(folder / "pnr.log")],
+    ]
+    for command in commands:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=300)
+        assert result.returncode == 0, result.stdout + result.stderr
+    (folder / "clocks.csv").write_text("clock,frequency_mhz\nsrc_clk,100\ndst_clk,120\n")
+    result = subprocess.run([sys.executable, str(CHECK), "--clocks", str(folder / "clocks.csv"), str(folder)],
+                            capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_routed_handshake_passes(tmp_path):
+    status, output = route_case(tmp_path / "held", 0)
+    assert status == 0, output
+    assert "gray pointer 1, handshake data" in output
+    assert " 0 unclassified, 0 failing" in output
+
+
+def test_routed_copy_without_enable_fails(tmp_path):
+    status, output = route_case(tmp_path / "loose", 1)
+    assert status == 1
+    assert "UNCLASSIFIED src_clk to dst_clk" in output and "loose_data" in output
+    assert "no load enable from a src_clk to dst_clk synchronizer" in output
+    assert "held_data" in output and " 8 unclassified" in output

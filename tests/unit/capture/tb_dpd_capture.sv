@@ -358,6 +358,38 @@ module tb_dpd_capture;
     end
 
     // ========================================================================
+    // Buffer read and write apart
+    // ========================================================================
+    // A correlator read must not come within two acc_clk periods of a buffer
+    // write, in either order, because the two EBR ports run on unrelated
+    // clocks and give no defined word when they meet on one address. The
+    // port reads above are the bench's own and are left out.
+
+    localparam realtime APART_PS = 4.0 * ACC_HALF_PS;
+
+    realtime last_write_ps = -1.0e12;
+    realtime last_read_ps = -1.0e12;
+    int      reads_apart = 0;
+
+    always @(posedge dsp_clk)
+        if (u_capture.u_ref_buffer.write_enable != 16'd0 || u_capture.u_obs_buffer.write_enable != 16'd0) begin
+            if ($realtime - last_read_ps < APART_PS)
+                fail($sformatf("buffer write %0t ps after a correlator read", $realtime - last_read_ps));
+            last_write_ps = $realtime;
+        end
+
+    always @(posedge acc_clk)
+        if (u_capture.cor_rd_en) begin
+            if ($realtime - last_write_ps < APART_PS)
+                fail($sformatf("correlator read %0t ps after a buffer write", $realtime - last_write_ps));
+            last_read_ps = $realtime;
+            reads_apart  = reads_apart + 1;
+        end
+
+    final
+        $display("correlator reads checked against buffer writes: %0d", reads_apart);
+
+    // ========================================================================
     // Script
     // ========================================================================
 

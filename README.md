@@ -85,7 +85,7 @@ record in `runs/` gives the command lines and report lines of each.
 | Target | Figure | State | Commit | Run |
 |---|---|---|---|---|
 | Every clock met on the committed seed and one other, hold too | committed seed 4: dsp_clk 144.18, rx_sclk 156.10, obs_sclk 203.96, acc_clk 107.89, cpu_clk 58.75, hold_clk 207.90 MHz; seeds 1, 6 and 7 pass too (dsp_clk 131.98, 132.75 and 132.66 MHz); seed 5 was stopped unrouted after 2 h 16 min of routing; no hold violation reported | met | 8ec3c24 | `runs/pnr-adapt.md`, run 10 |
-| Every clock crossing within the bound of its protocol | 193 crossings on each of seeds 4, 1, 6 and 7, all classed, none over its bound | met | 8ec3c24 (check 5d6ffa0) | `runs/pnr-adapt.md`, run 10 |
+| Every clock crossing within the bound of its protocol | classed from the netlist on each of seeds 4, 1, 6 and 7: 125 crossings within their bounds, 32 unclassified (capture buffer read address and the mute status bit, known issue 7) | not met | 8ec3c24 | `runs/crossings.md` |
 | Units out of context, a third above their clocks | predistorter 189.9 to 190.6 MHz; framer 178.6 to 183.7 MHz; observation 166.0 to 186.6 MHz dsp_clk and 201.1 to 202.4 MHz obs_sclk; capture 193.7 to 221.7 MHz dsp_clk and 112.4 to 116.2 MHz acc_clk; accumulator 120.1 to 129.0 MHz; CPU 72.8 to 76.2 MHz | met | fe75dd7, fabd46c, f558b1d, 2526c12, 0e93ccd, 54e8588 | `runs/ooc-*.md` |
 | Cascade NMSE of -40 dB, bit-exact model, three carriers | worst settled -41.9 dB over 24 and 100 fits, three traffic seeds, both carrier arrangements, LIMIT 20,000 and 32,767; the five sets other than seed 1 rerun at the ceiling of 20,000 reach -42.6 dB or better | met | ba36feb, 481fd99, 52e5527 | `runs/model-loop.md`, sections 7.4, 7.7 and 7.8 |
 | ACPR improvement of 15 dB | least 15.0 dB on the specified equal carriers (module 0, seed 3); 13.9 dB on the added unequal arrangement (module 0, seed 3, fit 11), unchanged at the ceiling of 20,000 | met on the specified signal, missed on the unequal arrangement | ba36feb, 52e5527 | `runs/model-loop.md`, sections 7.4 and 7.8 |
@@ -175,12 +175,15 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    low-traffic, scale-offset and noise model runs of the other seeds at the
    ceiling of 20,000. nextpnr prints a hold line only when it finds
    violations, so "no hold violation" is read from its silence.
-7. **Crossing check limits.** The check gives the two-cycle handshake bound
-   to every crossing launched from the five modules that hold data by a
-   handshake, matched by file name, so a crossing there that its protocol
-   does not hold would be judged by the wrong bound. A Gray bus named
-   otherwise than the FIFO pointers is checked as synchronizer inputs only,
-   and no bound is set inside the dual-clock block RAMs.
+7. **Unclassified crossings.** The crossing check, which classes each
+   crossing from the routed netlist, fails on run 10. The capture buffers
+   load the bus address into their acc_clk read address in every free cycle
+   with no enable from the synchronized request, and the register block
+   synchronizes `mute`, an OR of four dsp_clk flops, so a glitch can reach
+   STATUS. Both need an RTL change (`runs/crossings.md`, section 4). The
+   check does not pair a data register with its own request, a non-Gray
+   count through synchronizers passes bit by bit, and bus reads of a capture
+   buffer during a capture are not checked against its writes.
 8. **Simulation shortcuts.** The subsystem's short runs use a plain
    two-flop synchronizer instead of the metastability model (only `full`
    keeps it), and its bank-apply side in dsp_clk is a small model, not the
