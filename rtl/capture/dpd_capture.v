@@ -247,8 +247,12 @@ module dpd_capture (
 
     // Buffer windows: CAP_REF and CAP_OBS from 0x8000, the flags from 0x2000
     wire        buffer_space = link_addr[15] || link_addr[15:12] == 4'h2;
-    wire        buffer_obs   = link_addr[15] ? link_addr[14] : link_addr[11];
-    wire [13:0] buffer_addr  = link_addr[15] ? link_addr[13:0] : {link_addr[10:0], 3'b000};
+
+    // The buffer address is taken into acc_clk with the synchronized request,
+    // because the read port samples it in cycles that the access does not own
+    reg         buffer_obs;
+    reg         buffer_words;
+    reg  [13:0] buffer_addr;
 
     // Result registers, R from 0x0320 and P from 0x0360, two words per lag
     wire [15:0] r_offset     = link_addr - 16'h0320;
@@ -294,6 +298,9 @@ module dpd_capture (
             link_refused <= 1'b0;
             link_state   <= LINK_IDLE;
             link_stale   <= 1'b1;
+            buffer_obs   <= 1'b0;
+            buffer_words <= 1'b0;
+            buffer_addr  <= 14'd0;
             cap_state    <= CAP_IDLE;
             cap_element  <= 2'd0;
             cap_delay    <= 8'd0;
@@ -342,14 +349,17 @@ module dpd_capture (
                             if (idle_all)
                                 cor_start <= 1'b1;
                         end else if (!dsp_rst_acc && !link_we && buffer_space && !cor_busy && !cor_start) begin
-                            link_ack   <= 1'b0;
-                            link_state <= LINK_BUFFER;
+                            link_ack     <= 1'b0;
+                            link_state   <= LINK_BUFFER;
+                            buffer_obs   <= link_addr[15] ? link_addr[14] : link_addr[11];
+                            buffer_words <= link_addr[15];
+                            buffer_addr  <= link_addr[15] ? link_addr[13:0] : {link_addr[10:0], 3'b000};
                         end else if (!dsp_rst_acc && !link_we && !buffer_space) begin
                             link_rdata <= register_value;
                         end
                     end
 
-                // The buffers read the bus address in every cycle that the
+                // The buffers read the held address in every cycle that the
                 // accumulator and the correlator leave free
                 LINK_BUFFER:
                     if (!acc_rd_en && !cor_rd_en)
@@ -359,7 +369,7 @@ module dpd_capture (
                     link_state <= LINK_DATA;
 
                 LINK_DATA: begin
-                    if (link_addr[15])
+                    if (buffer_words)
                         link_rdata <= buffer_obs ? obs_word[31:0] : ref_word[31:0];
                     else
                         link_rdata <= buffer_obs ? obs_flags : ref_flags;

@@ -567,6 +567,16 @@ module dpd_top #(
     wire   [3:0] cfg_loaded;
     wire   [3:0] mute = host_mute | {4{lost_dsp | release_mute}} | ~cfg_loaded;
 
+    // Registered for STATUS, so that its synchronizer sees one flop and no
+    // glitch of the OR
+    reg    [3:0] mute_status;
+
+    always @(posedge dsp_clk or posedge dsp_rst)
+        if (dsp_rst)
+            mute_status <= 4'hF;
+        else
+            mute_status <= mute;
+
     wire   [3:0] fr_valid;
     wire  [63:0] fr_i;
     wire  [63:0] fr_q;
@@ -878,7 +888,7 @@ module dpd_top #(
         .lanes_aligned  (rx_aligned),
         .clock_lost     (clock_lost),
         .fill_error     (fill_error),
-        .elem_muted     (mute),
+        .elem_muted     (mute_status),
         .dsp_clk        (dsp_clk),
         .dsp_rst        (dsp_rst),
         .fifo_released  (released_copy),
