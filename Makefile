@@ -96,7 +96,7 @@ model-runs:
 	$(PYTHON) model/run_loop.py --all --jobs 3
 
 top-long:
-	for scenario in basic swap relock clockloss gap domainreset; do \
+	for scenario in basic swap relock clockloss gap domainreset contend; do \
 	    tests/top/run.sh $$scenario $(SEED) || exit 1; \
 	done
 

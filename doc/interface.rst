@@ -13,10 +13,12 @@ Design
 
 The linearizer is one LFE5U-85F-8BG554 between a modem, four DACs and an
 observation receiver, controlled by a host over SPI. This document gives what
-is seen at the pins. The lane formats, the arithmetic, the register map, the
-SPI frames and the outcome of concurrent requests are given once, in the
-cancrinite-dpd Linearizer Specification, sections 2 and 9, and the pin
-numbers and banks in the cancrinite-dpd Pin and Clock Plan, sections 2 to 6.
+is seen at the pins and the registers. The lane formats, the arithmetic,
+the register map and the SPI frames are given once, in the cancrinite-dpd
+Linearizer Specification, sections 2 and 9, and the pin numbers and banks
+in the cancrinite-dpd Pin and Clock Plan, sections 2 to 6. The outcome of
+requests that meet on one register, unit or reset is given in the last
+section of this document.
 
 Ports
 =====
@@ -257,3 +259,226 @@ Address                Name          Type  Contents
 
 A start written while the capture, the correlator or the accumulator is busy
 is refused and leaves every result as it was.
+
+Concurrent requests
+===================
+
+The host and the firmware reach every register through one arbiter, and the
+units behind it keep running while either master writes. This section gives
+the outcome of every pair of requests that can meet on one register, one
+unit or one reset, or states that their order is free. The rule behind the
+arbiter is given in the specification, section "Registers and host SPI", and
+the reset of each domain alone in its section "Resets".
+
+The tables below name the test that shows each outcome by its bench and the
+check or script tag that fails when the outcome is wrong. The benches are
+``regs`` (``tests/unit/regs``), ``capture`` (``tests/unit/capture``),
+``capture_dev`` (``tests/unit/capture_dev``), ``obs`` (``tests/unit/obs``),
+``acc`` (``tests/unit/acc``), the runs of ``tests/subsystem`` by name, and
+the scenarios of ``tests/top/run.sh`` as top followed by the scenario. A row
+without a test says why none exists.
+
+Register bus
+------------
+
+The outcomes of two masters on one register are given in the following
+table. A cycle is a cpu_clk cycle.
+
+====  ==============================  ==============================================  ==================================================
+Case  Requests                        Outcome                                         Test
+====  ==============================  ==============================================  ==================================================
+B1    Host and CPU write one          Host granted first, then the CPU, so the        regs "CONTROL after a collision (the CPU's value
+      register in one cycle           CPU's value remains                             remains)", "LIMIT 2 after a collision"
+B2    Host read, CPU write of the     The host read returns the value before the      regs "host read in a collision returns the old
+      same register in one cycle      write                                           value"
+B3    Host write, CPU read of the     The CPU read, granted one cycle later,          regs "CPU read behind a host write of TRIM_I 3"
+      same register in one cycle      returns the host's value
+B4    Both masters commit a table     Both writes land, the host's first, each with   regs "host table write first and unmixed", "CPU
+      write in one cycle              its own staging set                             table write second and unmixed"
+B5    Staging writes of one master    Neither set changes the other, since each       regs "host write interleaved with CPU staging is
+      between those of the other      master writes only its own                      unmixed", "CPU TBL_ADDR after a host write"
+B6    Host access while a CPU access  The host access waits for the acknowledge of    regs "host read behind a CPU access"
+      to a unit is in flight          the CPU's access and is then granted
+B7    Access to a unit that never     Ends after 20 cycles with zero read data and    regs "timed-out read", "timed-out host read",
+      acknowledges                    sets IRQ_STATUS[3]                              "bus time-out sets IRQ_STATUS[3]"
+B8    IRQ_STATUS clear in the cycle   The event wins and the bit stays set            regs "IRQ_STATUS[4] kept when its clear meets a
+      of a new event of that bit                                                      new halt"
+B9    Refused table writes of both    Both are counted in the one TBL_STATUS, and     regs "host refusal seen in the CPU's TBL_STATUS"
+      masters                         either sets IRQ_STATUS[2]
+B10   Host writes to FW_STATUS        Taken in grant order like B1. The firmware      none, the arbiter is that of B1
+                                      rewrites its words at every visit, so a host
+                                      value lasts until then
+====  ==============================  ==============================================  ==================================================
+
+BANK_REQ is one word shared by both masters. The firmware swaps an element by
+reading BANK_REQ, changing its element's bit and writing the word back. A
+host write of BANK_REQ that is granted between that read and that write is
+undone by the firmware's write, whatever element it named, so the host must
+change BANK_REQ only while ADAPT is zero.
+The register-level outcome is shown by regs, "host request of element 1 lost
+to a CPU read-modify-write". The race with the firmware itself is not tested,
+because its window is a few cycles of one swap per visit.
+
+Banks and tables
+----------------
+
+The outcomes of table writes that meet a bank request are given in the
+following table. The rules of refusal are those of the specification,
+section "Table-write refusal".
+
+====  ==============================  ==============================================  ==================================================
+Case  Requests                        Outcome                                         Test
+====  ==============================  ==============================================  ==================================================
+T1    Table write committed after a   Refused and counted until the applied bank      regs "write right after the request", "write after
+      BANK_REQ change of its element  has returned to cpu_clk and 8 cycles have       a flipped and restored request", "write in the
+      by either master                passed since the change                         settle time", top swap "write in the request
+                                                                                      window refused"
+T2    Table write committed one       Accepted. It lands one cycle after the          regs "host commit one cycle before the CPU's
+      cycle before the other master   request changes, before the predistorter's      request, element N" and the landing monitor
+      requests the written bank       block RAM can read that bank, which needs       ("table write to bank B of element E landed N
+                                      two dsp_clk edges after the synchronized        dsp_clk edges after its request")
+                                      request changes
+T3    Table write naming the applied  Refused and counted                             regs "write to the applied bank of element N",
+      bank                                                                            top swap "write naming the applied bank refused"
+T4    Host table write to an element  Accepted like any other write to the shadow     regs "host write to the shadow bank of an element
+      whose ADAPT bit is set          bank, so a host write that falls between the    with ADAPT set"
+                                      firmware's table writes and its swap is put
+                                      in use by the swap
+T5    Host table write of any         The firmware counts the refusal as its own,     none, needs the firmware and a host write in a
+      element refused while the       ends the visit without a swap and reports       window of about 1 ms per visit
+      firmware writes a fit           FLAGS[7] and fault code 6
+T6    Host BANK_REQ change of an      In the table writes, the firmware's writes      none, as for T5
+      element in its table writes     are refused and the visit ends as in T5. In
+      or swap                         the swap, a change before the firmware's
+                                      write of BANK_REQ is overwritten, and a later
+                                      one stands while the firmware waits 50,000
+                                      cycles and reports fault code 7.
+T7    Two swaps of one element in     The stamp of the later swap is kept             regs "SWAP_STAMP 3 after two quick swaps"
+      one stamp transfer
+====  ==============================  ==============================================  ==================================================
+
+Adaptation units
+----------------
+
+The outcomes of host writes that meet a capture, a correlation or an
+accumulation are given in the following table. The firmware takes every
+decision from CAP_TAKEN, COR_STATUS and ACC_STATUS as the specification,
+section "Firmware status", describes.
+
+====  ==============================  ==============================================  ==================================================
+Case  Requests                        Outcome                                         Test
+====  ==============================  ==============================================  ==================================================
+A1    CAP_LENGTH written in a         Reads back the new value at once. The capture,  top contend "length: CAP_TAKEN keeps N 2048,
+      capture, correlation or         CAP_TAKEN, the correlator and the accumulator   element and select 2", "length: observation word
+      accumulation                    keep the N of the last accepted start           2047 written", capture "cap_length kept through a
+                                                                                      write or a refused start", acc tag "busy.status"
+A2    CAP_ELEMENT or CAP_DELAY        Taken by the next start only                    top contend "element: CAP_TAKEN keeps element 2
+      written in a capture                                                            and N 2048"
+A3    OBS_SELECT, OBS_PHASE or a      Starts a settle time, which aborts the          top contend "select: CAP_STATUS at the end",
+      correction register of the      capture, even when the value is unchanged       capture tag "settlerun.status", obs "settles
+      selected element written in a                                                   timed"
+      capture
+A4    Correction register of another  No settle time and no abort                     obs "writes without settle"
+      element written in a capture
+A5    Start while OBS_SELECT differs  Refused and counted, CAP_TAKEN kept             top contend "element: start refused while
+      from CAP_ELEMENT                                                                OBS_SELECT differs from CAP_ELEMENT", capture tag
+                                                                                      "select.status", subsystem select
+A6    CAP_START, COR_START or         Refused, every result kept. CAP_START and       capture tags "busy.second.status",
+      ACC_START while a capture, the  ACC_START are counted, COR_START is not.        "busy.cap.during.cor.status", "accbusy.status",
+      correlator or the accumulator                                                   acc tag "refusedcap.status", top contend
+      runs                                                                            "refused: COR_START in a capture leaves the last
+                                                                                      done"
+A7    COR_START refused, or a new     COR_STATUS keeps done and the results of the    top contend "refused: results of the last
+      capture, after a correlation    last correlation until the next accepted        correlation kept"
+                                      COR_START
+A8    CAP_START and ACC_START by the  The arbiter passes one unit access at a time,   capture tag "accbusy.status", acc tag
+      two masters                     so the first granted is taken and the other     "refusedcap.status"
+                                      refused
+A9    PA enable or host mute changed  The capture runs on. CAP_STATUS shows the       capture tag "change.status", top contend
+      in a capture, fit or swap       state at the start and at the end only, and a   "refused: CAP_STATUS at the end", a change in a
+                                      change after the capture stops neither the      fit or swap is not tested
+                                      fit nor the swap
+A10   LIMIT or TRIM written in a      The capture runs on, and the framer uses the    top contend "refused: capture busy after the
+      capture or a fit                new value from its next register block copy.    CONTROL and LIMIT writes", the solve read is not
+                                      The solve reads LIMIT when it solves.           tested
+A11   ACC_OFFSET or ACC_SCALE         Taken at the accepted start, so the run in      acc tags "busy.offset.read", "busy.status" and
+      written in an accumulation      progress keeps its values                       the sums of case "busy"
+A12   Host ACC_START in the           The sums are cleared, and the firmware          subsystem sums
+      firmware's solve                discards the fit with FLAGS[10] and fault 9
+A13   Bus read of a buffer while the  Zero while the correlator runs. Served in a     capture_dev "reference word while correlating",
+      correlator or the accumulator   cycle that the accumulator leaves free          capture "bus words during port reads"
+      reads it
+A14   Read of an accumulator window   Zero                                            acc tags "busy0.gram" to "busy3.e"
+      in an accumulation
+====  ==============================  ==============================================  ==================================================
+
+While any ADAPT bit is set, the firmware owns CAP_ELEMENT, CAP_DELAY,
+OBS_SELECT, OBS_PHASE, ACC_OFFSET, ACC_SCALE_I, ACC_SCALE_Q and the three
+starts. A host write to one of them between the firmware's write and its
+start is used by the firmware's run. Only a changed CAP_ELEMENT or OBS_SELECT
+is caught, by CAP_TAKEN (A5). A changed delay or scale goes unnoticed and is
+left to the checks of the fit. A host start between two of the firmware's
+steps either makes the firmware's start refused or, for COR_START, makes the
+firmware read the previous correlation (A7). None of these is tested with the
+firmware running.
+
+The firmware reads ADAPT once at the start of each round. A bit cleared in a
+round takes effect at the next round, so the visit in progress and the
+remaining visits of the round still capture, write tables and swap. The host
+owns the element's tables again at the end of that round, which the firmware
+marks by writing FW_ROUNDS. This is not tested.
+
+Domain resets
+-------------
+
+The outcomes of a domain reset that meets an access are given in the
+following table.
+
+====  ==============================  ==============================================  ==================================================
+Case  Requests                        Outcome                                         Test
+====  ==============================  ==============================================  ==================================================
+D1    Table write from the cycle the  Refused and counted until every register        regs "write in the cycle the dsp reset asserts",
+      dsp reset asserts until the     block is reloaded                               "write during the dsp reset", "write in the first
+      reload                                                                          cycle after the dsp reset", top domainreset
+                                                                                      "table write after dsp reset accepted or refused
+                                                                                      once"
+D2    TRIM, LIMIT or CONTROL written  Taken in cpu_clk. The element stays muted       regs "write during a dsp reset", "element 1
+      in a dsp reset                  until a copy of the latest values is loaded     loaded in the first dsp cycle only with the write
+                                                                                      made during reset", "swept reset N"
+D3    BANK_REQ changed around a dsp   The applied bank reloads from the request,      regs "SWAP_STAMP kept through a dsp reset", top
+      reset                           without a stamp                                 swap "applied bank follows requested bank",
+                                                                                      "BANK_REQ kept through the reset"
+D4    Capture, or a capture port      The capture aborts. The port answers at once    capture tags "dsp0.during.status" to
+      access, in a dsp reset          with zero and no effect, except CAP_ELEMENT,    "dsp1.first", capture_dev "status during dsp
+                                      CAP_DELAY and CAP_LENGTH, which are taken       reset"
+D5    Observation register access in  Taken, and the release that follows starts a    obs tags "dsp_write.first.write",
+      a dsp reset                     settle time                                     "dsp_read.first.read"
+D6    Access to the capture or        Refused except the registers held in cpu_clk.   acc tags "rst0.status" to "rst1.first.readback",
+      accumulator in an acc reset     A capture or a correlation stops and its        "first.read", capture tags "acc0.during.status" to
+                                      results clear, ACC_STATUS[31:24] counts the     "acc1.first", "accrun.status"
+                                      reset
+D7    acc reset in the firmware's     The firmware sees ACC_STATUS change and         none, the detection is that of A12
+      solve                           discards the fit
+D8    Observation register access in  Refused, so a write is lost and a read gives    obs tags "obs_write.during.kept",
+      an obs reset                    zero. A capture aborts at the release loss.     "obs_read.first.read", capture tag
+                                                                                      "obsrst.status", top domainreset "after obs
+                                                                                      reset: OBS_WORD holds the test pattern"
+D9    CPU reset with a CPU access to  The access completes at the unit, and its       regs "first CPU read after a reset in a unit
+      a unit in flight                acknowledge is not given to the next request    access"
+D10   CPU reset in a host SPI frame   The frame is ignored to its end, and register   regs "CONTROL after a frame cut by a CPU reset",
+                                      values are kept                                 "CONTROL after a cut frame ending in a write", top
+                                                                                      domainreset "access after CPU reset applied whole
+                                                                                      or not at all"
+D11   CPU reset in a visit            The elements whose copy is sealed go on, the    subsystem reset-sealed, reset-open
+                                      visited element falls back to its unity table
+D12   Capture in a link restart (rx   The capture aborts at the loss of the modem     capture_dev "modem FIFO loss", regs "SWAP_STAMP
+      reset, clock loss or relock)    FIFO release. Table writes are not refused,     2 before the release", table writes in a restart
+                                      and a swap applies and is stamped zero.         are not tested
+D13   Access within 3 cycles of the   The cpu_clk side of the unit sees its reset     none, every bench waits 6 cycles or more
+      start of an obs, dsp or acc     through a two-stage synchronizer, so the
+      reset                           access can still be taken. It is taken whole
+                                      or refused whole (order free).
+====  ==============================  ==============================================  ==================================================
+
+The watchdog reset (hold_clk) comes from the power-on reset only, so no
+access can meet it.

@@ -566,7 +566,11 @@ Address    Name        Type  Contents
                              bank, [10:7] segment, [11] set (write 0)
 0x0021     TBL_DATA_I  RW    [17:0] I part
 0x0022     TBL_DATA_Q  RW    [17:0] Q part; a write commits the table write
-0x0023     TBL_STATUS  RO    [15:0] writes accepted, [31:16] writes refused
+0x0023     TBL_STATUS  RO    [15:0] writes accepted, [31:16] writes refused,
+                             by both masters
+0x0024     CPU_ADDR    RW    as TBL_ADDR, the CPU's staging set
+0x0025     CPU_DATA_I  RW    as TBL_DATA_I
+0x0026     CPU_DATA_Q  RW    as TBL_DATA_Q; a CPU write commits the table write
 0x0030     OBS_WORD    RO    [23:0] last aligned observation word
 0x0100+    TRIM_I      RW    [17:0], reset 65536
 0x0101+    TRIM_Q      RW    [17:0], reset 0
@@ -588,9 +592,14 @@ after a reset is acknowledged.
 
 The host and the CPU share the register bus through one arbiter that grants
 one access per cpu_clk cycle, the host first when both request. Each master
-has its own table-write staging registers, so their writes never mix. Writes
-by both masters to one register take effect in grant order, so the CPU's
-value remains.
+has its own table-write staging registers, so their writes never mix. The
+host writes only TBL_ADDR to TBL_DATA_Q and the CPU only CPU_ADDR to
+CPU_DATA_Q, and a write by the other master is ignored, while both can read
+either set. Accesses by both masters to one register take effect in grant
+order, so of two writes in one cycle the CPU's value remains, and a read
+granted first returns the value before the other master's write. The
+outcome of every request that meets another on one register or unit is
+given in the interface datasheet, section "Concurrent requests".
 
 Adaptation loop
 ===============

@@ -775,6 +775,110 @@
   endtask
 
   // ==========================================================================
+  // Scenario: contend
+  // ==========================================================================
+  // Host writes that meet a capture or a correlation, with the firmware idle
+  // because ADAPT stays zero. None of them changes a DAC word.
+  localparam logic [15:0] ADDR_OBS_STATUS  = 16'h0202;
+  localparam logic [15:0] ADDR_CAP_ELEMENT = 16'h0300;
+  localparam logic [15:0] ADDR_CAP_DELAY   = 16'h0301;
+  localparam logic [15:0] ADDR_CAP_LENGTH  = 16'h0302;
+  localparam logic [15:0] ADDR_CAP_START   = 16'h0303;
+  localparam logic [15:0] ADDR_CAP_STATUS  = 16'h0304;
+  localparam logic [15:0] ADDR_CAP_TAKEN   = 16'h0306;
+  localparam logic [15:0] ADDR_COR_START   = 16'h0310;
+  localparam logic [15:0] ADDR_COR_STATUS  = 16'h0311;
+  localparam logic [15:0] ADDR_COR_EZ      = 16'h0314;
+  localparam logic [15:0] ADDR_CAP_OBS     = 16'hC000;
+
+  // The receiver ramp has Q equal to the complement of I, so every word of
+  // the identity correction has I + Q = -16
+  function automatic bit capture_word_is_ramp(logic [31:0] word);
+    return 16'(word[31:16] + word[15:0]) == 16'hFFF0;
+  endfunction
+
+  task automatic start_capture(int length, string name);
+    bit ok;
+    reg_write(ADDR_CAP_LENGTH, length);
+    poll_register(ADDR_OBS_STATUS, 32'h7, 32'h5, 100.0, {name, ": observation released and settled"}, ok);
+    reg_write(ADDR_CAP_START, 32'h1);
+    reg_expect(ADDR_CAP_STATUS, 32'h7, 32'h1, {name, ": capture busy after its start"});
+  endtask
+
+  task automatic wait_capture(logic [31:0] status, string name);
+    bit ok;
+    poll_register(ADDR_CAP_STATUS, 32'h1, 32'h0, 400.0, {name, ": capture ends"}, ok);
+    reg_expect(ADDR_CAP_STATUS, 32'h3FF, status, {name, ": CAP_STATUS at the end"});
+  endtask
+
+  task automatic scenario_contend();
+    logic [31:0] data;
+    logic [31:0] energy;
+    logic [31:0] status;
+    bit          ok;
+    bring_up();
+    wait_samples(200);
+    check_observation("contend");
+    set_obs_select(2'd2);
+    reg_write(ADDR_CAP_ELEMENT, 32'h2);
+    reg_write(ADDR_CAP_DELAY, 32'h8);
+
+    // CAP_LENGTH written in a capture reads back at once and leaves the
+    // capture, CAP_TAKEN and the correlation on the N of the start
+    start_capture(2048, "length");
+    reg_write(ADDR_CAP_LENGTH, 32'd100);
+    reg_expect(ADDR_CAP_LENGTH, 32'h7FFF, 32'd100, "length: CAP_LENGTH reads the value written in the capture");
+    reg_expect(ADDR_CAP_STATUS, 32'h1, 32'h1, "length: capture still busy after the write");
+    wait_capture(32'h202, "length");
+    reg_expect(ADDR_CAP_TAKEN, 32'hF7FFF, 32'h0A0800, "length: CAP_TAKEN keeps N 2048, element and select 2");
+    for (int word = 100; word < 2048; word += 1947) begin
+      reg_read(ADDR_CAP_OBS + 16'(word), data);
+      check(capture_word_is_ramp(data), $sformatf("length: observation word %0d written", word),
+            $sformatf("CAP_OBS %0d is %08h", word, data));
+    end
+    reg_write(ADDR_COR_START, 32'h1);
+    poll_register(ADDR_COR_STATUS, 32'h3, 32'h2, 600.0, "length: correlation ends", ok);
+    reg_read(ADDR_COR_EZ, energy);
+    check(energy != 0, "length: correlation over the captured words", "Ez is zero");
+
+    // COR_START in a capture is refused without trace, so COR_STATUS and the
+    // results still show the last correlation. A PA enable switched off and
+    // a LIMIT rewritten with its own value do not abort the capture.
+    start_capture(4096, "refused");
+    reg_write(ADDR_COR_START, 32'h1);
+    reg_expect(ADDR_COR_STATUS, 32'h3, 32'h2, "refused: COR_START in a capture leaves the last done");
+    reg_expect(ADDR_COR_EZ, 32'hFFFF_FFFF, energy, "refused: results of the last correlation kept");
+    set_control(control_value & ~32'h40);
+    reg_write(element_reg(2, OFS_LIMIT), {16'h0, host_limit(2)});
+    reg_expect(ADDR_CAP_STATUS, 32'h7, 32'h1, "refused: capture busy after the CONTROL and LIMIT writes");
+    wait_capture(32'h282, "refused");
+    set_control(control_value | 32'h40);
+    check_control_pins();
+
+    // Any OBS_SELECT write starts a settle time, which aborts the capture,
+    // even with the value already selected
+    start_capture(2048, "select");
+    set_obs_select(2'd2);
+    wait_capture(32'h204, "select");
+    reg_expect(ADDR_CAP_TAKEN, 32'hF7FFF, 32'h0A0800, "select: CAP_TAKEN shows the start of the aborted capture");
+
+    // CAP_ELEMENT and CAP_DELAY are taken at the start, so writes in the
+    // capture change only the next start, which the select then refuses
+    start_capture(2048, "element");
+    reg_write(ADDR_CAP_ELEMENT, 32'h1);
+    reg_write(ADDR_CAP_DELAY, 32'd200);
+    wait_capture(32'h202, "element");
+    reg_expect(ADDR_CAP_TAKEN, 32'hF7FFF, 32'h0A0800, "element: CAP_TAKEN keeps element 2 and N 2048");
+    reg_read(ADDR_CAP_STATUS, status);
+    reg_write(ADDR_CAP_START, 32'h1);
+    reg_expect(ADDR_CAP_STATUS, 32'hFFFF_000F, {status[31:16] + 16'd1, 16'h000A},
+               "element: start refused while OBS_SELECT differs from CAP_ELEMENT");
+    reg_expect(ADDR_CAP_TAKEN, 32'hF7FFF, 32'h0A0800, "element: refused start leaves CAP_TAKEN");
+    wait_samples(200);
+    final_status();
+  endtask
+
+  // ==========================================================================
   // Scenario: selftest (loopback fixture, no SPI slave)
   // ==========================================================================
   task automatic scenario_selftest();
@@ -809,11 +913,13 @@
   initial begin wait (scenario_start); if (scenario == "gap")         begin scenario_gap();         scenario_done = 1'b1; end end
   initial begin wait (scenario_start); if (scenario == "domainreset") begin scenario_domainreset(); scenario_done = 1'b1; end end
   initial begin wait (scenario_start); if (scenario == "short")       begin scenario_short();       scenario_done = 1'b1; end end
+  initial begin wait (scenario_start); if (scenario == "contend")     begin scenario_contend();     scenario_done = 1'b1; end end
   initial begin wait (scenario_start); if (scenario == "selftest")    begin scenario_selftest();    scenario_done = 1'b1; end end
 
   task automatic run_scenario();
     note($sformatf("scenario %s", scenario));
-    if (!(scenario inside {"basic", "swap", "relock", "clockloss", "gap", "domainreset", "short", "selftest"})) begin
+    if (!(scenario inside {"basic", "swap", "relock", "clockloss", "gap", "domainreset", "short", "contend",
+                         "selftest"})) begin
       check(1'b0, "scenario name", $sformatf("unknown scenario %s", scenario));
       return;
     end

@@ -8,7 +8,7 @@ scenario=${1:-}
 seed=${2:-1}
 if [ -z "$scenario" ]; then
     echo "usage: tests/top/run.sh SCENARIO [SEED]"
-    echo "scenarios: basic swap relock clockloss gap domainreset short loop selftest"
+    echo "scenarios: basic swap relock clockloss gap domainreset contend short loop selftest"
     exit 2
 fi
 case $seed in
@@ -218,6 +218,9 @@ case $scenario in
         ;;
     domainreset)
         run_one domainreset trim domainreset 4096 "$seed" 7200 +spare_banks=2
+        ;;
+    contend)
+        run_one contend basic contend 4096 "$seed" 7200 +spare_banks=0
         ;;
     short)
         run_one short short short 512 "$seed" 280 +traffic_bank=1 +spare_banks=0 +obs_off

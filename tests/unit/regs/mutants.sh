@@ -26,6 +26,8 @@ stale-ack           @dpd_regs.v     @(ext_done && !ext_host && cpu_waiting);    
 no-time-out         @dpd_regs.v     @wire        timed_out  = ext_busy && ext_timer == 6'"'"'d0;@wire        timed_out  = 1'"'"'b0;
 shared-staging      @dpd_regs.v     @bus_write && host_grant && bus_addr == ADDR_TBL_ADDR@bus_write && bus_addr == ADDR_TBL_ADDR
 irq-clear-all       @dpd_regs.v     @(irq_status & ~irq_clear) | irq_event              @(write_irq ? 5'"'"'b00000 : irq_status) | irq_event
+irq-clear-wins      @dpd_regs.v     @(irq_status & ~irq_clear) | irq_event              @(irq_status | irq_event) & ~irq_clear
+write-one-cycle-late @dpd_regs.v    @decision_valid   <= commit;\n            decision_refused <= refuse;@begin : late_stage\n                reg commit_late;\n                reg refuse_late;\n                decision_valid   <= commit_late;\n                decision_refused <= refuse_late;\n                commit_late      <= commit;\n                refuse_late      <= refuse;\n            end
 length-unchecked    @dpd_regs_spi.v @bit_count == WRITE_BITS                            @bit_count >= WRITE_BITS
 unarmed-after-reset @dpd_regs_spi.v @if (frame_open && armed)                           @if (frame_open)
 '
@@ -41,6 +43,7 @@ run_mutant() {
 import sys
 path, original, replacement = sys.argv[1], sys.argv[2], sys.argv[3]
 original = original.replace('\\n', '\n')
+replacement = replacement.replace('\\n', '\n')
 text = open(path).read()
 if text.count(original) != 1:
     sys.exit('pattern found %d times' % text.count(original))

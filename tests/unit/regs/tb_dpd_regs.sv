@@ -438,16 +438,72 @@ module tb_dpd_regs;
 
     table_write_t table_writes [$];
 
+    // The block RAM reads a bank one dsp_clk edge after the applied bank
+    // switches to it, so a write that lands between the two is still safe
+    logic [3:0] applied_last = 4'h0;
+    int         edges_since_switch [0:3] = '{default: 100};
+
+    always @(posedge dsp_clk) begin
+        #0.01;
+        for (int e = 0; e < 4; e++)
+            if (bank_applied[e] !== applied_last[e])
+                edges_since_switch[e] = 0;
+            else if (edges_since_switch[e] < 100)
+                edges_since_switch[e]++;
+        applied_last = bank_applied;
+    end
+
     always @(posedge cpu_clk) begin
         if (wr_en == 2'b11)
             check(0, "both predistorter write strobes high");
         if (wr_en != 2'b00) begin
-            automatic logic [1:0] e = {wr_en[1], wr_elem};
+            automatic logic [1:0] e    = {wr_en[1], wr_elem};
+            automatic logic       bank = wr_bank;
             table_writes.push_back('{e, wr_tap, wr_coef, wr_bank, wr_seg, wr_data});
-            check(wr_bank != bank_applied[e],
-                  $sformatf("table write to the applied bank %0d of element %0d", wr_bank, e));
+            #0.5;
+            check(bank != bank_applied[e] || edges_since_switch[e] == 0,
+                  $sformatf("table write to the applied bank %0d of element %0d", bank, e));
         end
     end
+
+    // ========================================================================
+    // Table write landing against the bank request in dsp_clk
+    // ========================================================================
+    // The predistorter registers a read address of the requested bank at the
+    // first dsp_clk edge after bank_req_dsp changes and reads the block RAM
+    // at the next one, so a write to that bank must land before that second
+    // edge. The count is taken 0.5 ns after the landing edge, which also
+    // counts a dsp_clk edge that coincides with it.
+
+    logic [3:0] request_dsp_last = 4'h0;
+    int         edges_since_request [0:3] = '{default: 100};
+    int         late_landings = 0;
+    int         close_landings = 0;
+
+    always @(posedge dsp_clk) begin
+        #0.01;
+        for (int e = 0; e < 4; e++)
+            if (bank_req_dsp[e] !== request_dsp_last[e])
+                edges_since_request[e] = 0;
+            else if (edges_since_request[e] < 100)
+                edges_since_request[e]++;
+        request_dsp_last = bank_req_dsp;
+    end
+
+    always @(posedge cpu_clk)
+        if (wr_en != 2'b00) begin
+            automatic logic [1:0] e    = {wr_en[1], wr_elem};
+            automatic logic       bank = wr_bank;
+            #0.5;
+            if (bank_req_dsp[e] == bank) begin
+                close_landings++;
+                if (edges_since_request[e] >= 2) begin
+                    late_landings++;
+                    check(0, $sformatf("table write to bank %0d of element %0d landed %0d dsp_clk edges after its request",
+                                       bank, e, edges_since_request[e]));
+                end
+            end
+        end
 
     // ========================================================================
     // Host SPI master

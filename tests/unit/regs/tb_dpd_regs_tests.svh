@@ -1041,6 +1041,122 @@
         spi_write(IRQ_STATUS, 32'h10);
     endtask
 
+    // ========================================================================
+    // Shared registers and the bank request between the masters
+    // ========================================================================
+
+    task automatic test_contention;
+        logic [31:0] value;
+        logic [31:0] address;
+        int          accepted_0, refused_0, accepted, refused;
+        int          close_before;
+
+        cpu_write(BANK_REQ, 32'h0);
+        wait_applied(4'h0);
+        cpu_write(IRQ_STATUS, 32'h1F);
+        table_writes.delete();
+
+        // CPU read in the cycle after a host write of the same register
+        fork
+            spi_write(elem_addr(3, TRIM_I), 32'h0000_4321);
+            begin
+                do begin
+                    @(posedge cpu_clk);
+                    #1;
+                end while (!dut.host_req);
+                cpu_req  = 1'b1;
+                cpu_we   = 1'b0;
+                cpu_addr = elem_addr(3, TRIM_I);
+                #1;
+                check(dut.host_grant && !dut.cpu_grant, "host write granted before the CPU read");
+                @(posedge cpu_clk);
+                @(posedge cpu_clk);
+                #1;
+                check(cpu_ack, "CPU read acknowledged after the host write");
+                check_eq("CPU read behind a host write of TRIM_I 3", cpu_rdata, 32'h0000_4321);
+                cpu_req = 1'b0;
+            end
+        join
+        exp_trim_i[3] = 32'h0000_4321;
+
+        // A W1C clear granted in the cycle of a new event keeps the bit
+        fork
+            spi_write(IRQ_STATUS, 32'h10);
+            begin
+                do begin
+                    @(posedge cpu_clk);
+                    #1;
+                end while (!dut.host_req);
+                cpu_halted = 1'b1;
+                #1;
+                check(dut.write_irq && dut.irq_event[4], "IRQ_STATUS clear and halt event in one cycle");
+            end
+        join
+        cpu_expect(IRQ_STATUS, 32'h10, "IRQ_STATUS[4] kept when its clear meets a new halt");
+        cpu_halted = 1'b0;
+        spi_write(IRQ_STATUS, 32'h10);
+        cpu_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS[4] cleared after the event");
+
+        // BANK_REQ is one word, so a host write between the CPU's read and
+        // its write of the whole register is undone
+        cpu_read(BANK_REQ, value);
+        spi_write(BANK_REQ, value | 32'h2);
+        cpu_write(BANK_REQ, value | 32'h1);
+        spi_expect(BANK_REQ, 32'h1, "host request of element 1 lost to a CPU read-modify-write");
+        wait_applied(4'h1);
+        cpu_write(BANK_REQ, 32'h0);
+        wait_applied(4'h0);
+
+        // One pair of counts for both masters
+        read_counts(accepted_0, refused_0);
+        spi_write(TBL_ADDR, tbl_addr(2, 0, 0, 0, 3));
+        spi_write(TBL_DATA_Q, 32'd1);
+        expect_no_table_write("host write to the applied bank");
+        read_counts(accepted, refused);
+        check(accepted == accepted_0 && refused == refused_0 + 1,
+              $sformatf("host refusal seen in the CPU's TBL_STATUS: +%0d accepted, +%0d refused",
+                        accepted - accepted_0, refused - refused_0));
+        cpu_write(IRQ_STATUS, 32'h4);
+
+        // ADAPT does not guard the tables
+        spi_write(16'h0016, 32'h0000_000F);
+        address = tbl_addr(3, 1, 2, 1, 6);
+        spi_write(TBL_ADDR, address);
+        spi_write(TBL_DATA_I, 32'h0000_1357);
+        spi_write(TBL_DATA_Q, 32'h0000_2468);
+        expect_table_write("host write to the shadow bank of an element with ADAPT set", address,
+                           18'h0_1357, 18'h0_2468);
+        spi_write(16'h0016, 32'h0000_0000);
+
+        // Host commit granted one cycle before the CPU requests the written
+        // bank: accepted, and it lands before any read of that bank
+        close_before = close_landings;
+        for (int n = 0; n < 12; n++) begin
+            automatic int e = n % 4;
+            address = tbl_addr(e, n % 3, (n + 1) % 4, 1, n);
+            spi_write(TBL_ADDR, address);
+            spi_write(TBL_DATA_I, 32'h0000_0100 + 32'(n));
+            #(real'($urandom_range(0, 83)) * 0.1);
+            fork
+                spi_write(TBL_DATA_Q, 32'h0000_0200 + 32'(n));
+                collide_cpu_write(BANK_REQ, 32'(1 << e));
+            join
+            expect_table_write($sformatf("host commit one cycle before the CPU's request, element %0d", e),
+                               address, 18'h0_0100 + 18'(n), 18'h0_0200 + 18'(n));
+            wait_applied(4'(1 << e));
+            cpu_write(BANK_REQ, 32'h0);
+            wait_applied(4'h0);
+        end
+        // Most of the twelve writes must land after their request has
+        // reached dsp_clk, or the race was not met
+        check(close_landings - close_before >= 10,
+              $sformatf("%0d of 12 writes landed after their request reached dsp_clk", close_landings - close_before));
+        check(late_landings == 0, $sformatf("%0d table writes landed too late", late_landings));
+        cpu_write(IRQ_STATUS, 32'h1F);
+        cpu_cycles(20);
+        check_dsp_copies("after the contention test");
+    endtask
+
     initial begin : main
         int seed = 1;
 
@@ -1062,6 +1178,7 @@
         $display("test: reset requests");  test_reset_requests();
         $display("test: SCK timing");      test_sck_timing();
         $display("test: units");           test_units();
+        $display("test: contention");      test_contention();
 
         $display("%0d checks, %0d failures", checks, errors);
         if (errors != 0 || checks < 500) begin
