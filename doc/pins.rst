@@ -248,6 +248,57 @@ primary network. Without the DCCA nextpnr routes the 240 MHz reference across
 the die on about 45 general-routing wires, which adds jitter to the DAC
 clock.
 
+Edge-clock delays
+-----------------
+
+The edge-clock delays to the lane cells are read from the routed design by
+``flow/io_skew.py``. It traces the clock pin of every IDDRX2F and ODDRX2F
+cell back through the edge-clock buffer, ECLKSYNCB and bridge to a pin or a
+PLL output in ``routed.sdf`` and adds the slow-corner delays. The figures of
+place-and-route run 10 are given in the following table. Seeds 1, 4, 6 and 7
+give the same values, and seed 5 did not finish routing.
+
+==========  =================================  =====  =========  =====  ==========  ===========================
+Edge clock  Source                             Cells  Insertion  Skew   Data pin    Figure
+                                                      (ps)       (ps)   (ps)
+==========  =================================  =====  =========  =====  ==========  ===========================
+rx_eclk     mdm_clk pin                        17     350        0      50          nextpnr, run 10, seeds 1,
+                                                                                    4, 6 and 7
+obs_eclk    obs_clk pin, left ECLKBRIDGECS     3      500        0      50          nextpnr, run 10, seeds 1,
+                                                                                    4, 6 and 7
+dsp_eclk    PLL_DSP CLKOS or PLL_HOLD CLKOP,   18     400        0      100         nextpnr, run 10, seeds 1,
+            right ECLKBRIDGECS                                                      4, 6 and 7
+==========  =================================  =====  =========  =====  ==========  ===========================
+
+Insertion is the delay from the source to the ECLK pin of the cells, and skew
+is its spread over the cells of one edge clock, across both DAC banks for
+dsp_eclk. The data column is the pad to IDDRX2F delay for the inputs and the
+ODDRX2F to pad delay for the outputs. These are nextpnr's figures, not
+characterized silicon delays. Its ECP5 model gives each of these arcs a
+fixed value and writes no delay for the edge-clock buffer, ECLKSYNCB and
+ECLKBRIDGECS cells themselves, so the skew of 0 ps only shows that the model
+gives every buffer-to-cell arc the same delay.
+
+The left bridge delays the observation clock by 150 ps more than the modem
+clock. The IDDRX2F setup and hold window of the lane budget in the
+cancrinite-dpd Interface Datasheet, section Interface timing, is assumed to
+include the insertion of a PCLK pin through ECLKSYNCB, as the modem lanes
+have it, so only the 150 ps of the bridge is added for the observation lanes.
+It moves the sampling point off the centre of the eye. Of the 593 ps margin
+of that budget, 296 ps lie on each side of the centre, so the worse side of
+an observation lane keeps 146 ps. The ODDRX2F lane-to-lane skew of the DAC
+budget stays assumed, because the tool's edge-clock skew of 0 ps does not
+cover the output cells and pads.
+
+The check is run on the seed folders of a routed run as follows. It fails
+when a seed has no ``routed.sdf`` or no clock figures in ``report.json``,
+when a line of the SDF is not understood, when a lane cell's clock cannot be
+traced to a source or when the skew exceeds the limit.
+
+.. code-block:: sh
+
+   flow/io_skew.py --skew-limit-ps 0 RUN/seed1 RUN/seed4 RUN/seed6 RUN/seed7
+
 Resets
 ======
 

@@ -181,6 +181,14 @@ word needs more than 80 dsp_clk cycles from its read to the mute stage of its
 framer, which gives zero from the cycle after the mute rises. The clock-loss
 mute does not wait for the release flag.
 
+A loss seen at the output of its synchronizer in cycle L, when the release
+fill is reached in the same cycle, does not stop that release, because the
+loss is registered first. The FIFOs are then released for cycle L+1 only, in
+which one word is read from each FIFO of that cycle's slot. The release ends
+and the release mute and the fill error (IRQ_STATUS bit 1) are set from
+cycle L+2, and the sequence restarts as after any other loss. The words of
+that single read reach their framers muted, by the margin above.
+
 Crossing delay bounds
 ---------------------
 

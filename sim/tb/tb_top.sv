@@ -62,6 +62,7 @@ module tb_top;
   endfunction
 
   task automatic finish_run();
+    release_margin_report();
     $fwrite(log_fd, "X %0d end %0d %0d\n", $time, checks_passed, checks_failed);
     $fclose(log_fd);
     $display("[%0t ps] %s: %0d testbench checks passed, %0d failed",
@@ -88,6 +89,70 @@ module tb_top;
   task automatic wait_ns(real delay);
     wait_ps(longint'(delay * 1000.0));
   endtask
+
+  // ==========================================================================
+  // Release margin
+  // ==========================================================================
+  // Every word read from a crossing FIFO must take more than 80 dsp_clk
+  // cycles to reach the mute stage of its framer, so that the words read
+  // after a fill error leave muted. The loopback self-test and the netlist
+  // (whose shell defines DPD_TOP_NETLIST) have no hierarchy to follow a word
+  // through, and log the check as not made.
+  int margin_required = 80;
+
+  initial void'($value$plusargs("release_margin=%d", margin_required));
+
+`ifdef TB_LOOPBACK
+  `define TB_NO_HIERARCHY
+`elsif DPD_TOP_NETLIST
+  `define TB_NO_HIERARCHY
+`endif
+
+`ifdef TB_NO_HIERARCHY
+  task automatic release_margin_report();
+    note("release_margin not_checked no_hierarchy");
+  endtask
+`else
+  longint margin_cycle  = 0;
+  longint margin_reads [4][$];
+  longint margin_low    = 64'd1 << 40;
+  int     margin_words  = 0;
+  int     margin_errors = 0;
+
+  wire [3:0] margin_arrive = {dut.g_framer[3].u_framer.limited_valid, dut.g_framer[2].u_framer.limited_valid,
+                              dut.g_framer[1].u_framer.limited_valid, dut.g_framer[0].u_framer.limited_valid};
+
+  // Sampled on the falling edge, clear of the race with the read enables
+  always @(negedge dut.dsp_clk) begin : release_margin
+    longint distance;
+    margin_cycle++;
+    for (int e = 0; e < 4; e++) begin
+      if (dut.dsp_rst) begin
+        margin_reads[e].delete();
+      end else begin
+        if (margin_arrive[e] && margin_reads[e].size() == 0) begin
+          margin_errors++;
+        end else if (margin_arrive[e]) begin
+          distance = margin_cycle - margin_reads[e].pop_front();
+          margin_words++;
+          if (distance < margin_low)
+            margin_low = distance;
+          if (distance <= margin_required)
+            margin_errors++;
+        end
+        if (dut.fifo_read[e])
+          margin_reads[e].push_back(margin_cycle);
+      end
+    end
+  end
+
+  task automatic release_margin_report();
+    note($sformatf("release_margin %0d words least %0d cycles", margin_words, margin_low));
+    check(margin_words > 0 && margin_errors == 0, "FIFO read to framer mute stage above the release margin",
+          $sformatf("%0d of %0d words within %0d cycles of their read or without a read, least %0d",
+                    margin_errors, margin_words, margin_required, margin_low));
+  endtask
+`endif
 
   // ==========================================================================
   // Reference clock

@@ -4,6 +4,10 @@
 `timescale 1ps/1ps
 `default_nettype none
 
+// The testbench reads this after the shell, and leaves out the checks that
+// follow a word through the RTL hierarchy
+`define DPD_TOP_NETLIST
+
 module dpd_top #(
     parameter FIRMWARE = "firmware.hex"
 ) (

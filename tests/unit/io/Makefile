@@ -139,7 +139,8 @@ icarus:
 # phase correction from later calibrations. The chain is also built with a
 # watchdog threshold of 12 cycles, which switches to PLL_HOLD only after
 # PLL_DSP has stopped, and with a calibration copy that never acts on a fill
-# or marker error. The latency comparison gets a run whose predistorter
+# or marker error, and with one that acts a cycle late on a loss seen in the
+# cycle of a release. The latency comparison gets a run whose predistorter
 # stand-in is two cycles longer, which passes on its own. The switch sweep is
 # run with a bridge model that gates PLL_HOLD on one falling edge late.
 
@@ -170,6 +171,18 @@ $(NO_ERROR): $(HERE)/tb_io_chain.sv $(HERE)/tb_modem_lanes.svh $(COMMON) $(IO) $
 	cd $(BUILD)/chain_no_error && $(VERILATOR) --top-module tb_io_chain $(HERE)/tb_io_chain.sv $(COMMON) \
 	    $(filter-out %/dpd_clkcal.v,$(IO)) $(BUILD)/chain_no_error/dpd_clkcal.v $(PRIMS) -o tb_io_chain
 
+# The calibration copy registers a loss only once the release has begun, so
+# a loss seen in the cycle of the release edge is acted on a cycle late
+LATE_LOSS := $(BUILD)/chain_late_loss/obj_dir/tb_io_chain
+
+$(LATE_LOSS): $(HERE)/tb_io_chain.sv $(HERE)/tb_modem_lanes.svh $(COMMON) $(IO) $(PRIMS)
+	mkdir -p $(BUILD)/chain_late_loss
+	sed 's/link_lost  <= state != ST_RESTART/link_lost  <= state == ST_RUN/' $(ROOT)/rtl/io/dpd_clkcal.v \
+	    > $(BUILD)/chain_late_loss/dpd_clkcal.v
+	grep -q 'link_lost  <= state == ST_RUN' $(BUILD)/chain_late_loss/dpd_clkcal.v
+	cd $(BUILD)/chain_late_loss && $(VERILATOR) --top-module tb_io_chain $(HERE)/tb_io_chain.sv $(COMMON) \
+	    $(filter-out %/dpd_clkcal.v,$(IO)) $(BUILD)/chain_late_loss/dpd_clkcal.v $(PRIMS) -o tb_io_chain
+
 # The bridge copy gates PLL_HOLD on one falling edge late
 SWITCH_LATE := $(BUILD)/switch_late/obj_dir/tb_dac_switch
 
@@ -182,7 +195,7 @@ $(SWITCH_LATE): $(HERE)/tb_dac_switch.sv $(ROOT)/rtl/io/dpd_tx_lanes.v $(PRIMS)
 	    $(BUILD)/switch_late/ECLKBRIDGECS.v -o tb_dac_switch
 
 negative: prims $(BUILD)/rx/obj_dir/tb_rx_lanes $(BUILD)/obs/obj_dir/tb_obs_lanes $(CHAIN) $(LONG) $(SLOW) \
-          $(NO_ERROR) $(SWITCH_LATE) $(BUILD)/chain/run_0_11_0.log
+          $(NO_ERROR) $(LATE_LOSS) $(SWITCH_LATE) $(BUILD)/chain/run_0_11_0.log
 	@$(call expect_fail,$(BUILD)/prims/obj_dir/tb_prims +seed=1 +swap_oddr,reversed ODDRX2F word)
 	@$(call expect_fail,$(BUILD)/rx/obj_dir/tb_rx_lanes +seed=1 +bad_frame,broken frame pattern)
 	@$(call expect_fail,$(BUILD)/obs/obj_dir/tb_obs_lanes +seed=1 +bad_pattern,broken test pattern)
@@ -194,6 +207,9 @@ negative: prims $(BUILD)/rx/obj_dir/tb_rx_lanes $(BUILD)/obs/obj_dir/tb_obs_lane
 	@$(call expect_fail,$(NO_ERROR) +seed=15 +offset=4,fill and marker errors ignored)
 	@grep -q "FAIL release ended and muted two cycles after every read error" $(BUILD)/negative.log || \
 	    (echo "fill and marker errors ignored: failed for another reason"; exit 1)
+	@$(call expect_fail,$(LATE_LOSS) +seed=11 +offset=0,loss in the release cycle acted on late)
+	@grep -q "FAIL lock loss at release: FIFOs released for exactly one cycle" $(BUILD)/negative.log || \
+	    (echo "loss in the release cycle acted on late: failed for another reason"; exit 1)
 	@$(call expect_fail,$(SWITCH_LATE) +switches=600,bridge gating PLL_HOLD on late)
 	@grep -q "FAIL word spacing within the worst case" $(BUILD)/negative.log || \
 	    (echo "bridge gating PLL_HOLD on late: failed for another reason"; exit 1)

@@ -337,12 +337,15 @@ module tb_io_chain #(
             if (zero) begin
                 zero_words++;
             end else begin
-                // every element carries the same sample
-                n = longint'(word_i[0][13:0]);
+                // Every element carries the same sample. I holds only 14 bits
+                // of its number, so the rest is taken from the modem's count,
+                // which runs less than 16,384 samples ahead.
+                n = (modem_bit - modem_base) / 8;
+                n = n - ((n - longint'(word_i[0][13:0])) % 16384);
                 for (int e = 0; e < 4; e++)
                     if (word_i[e] != sample_i(e, n) || word_q[e] != sample_q(e, n))
                         element_mismatch++;
-                latency = dac_edges[7] - sample_time[n];
+                latency = dac_edges[7] - sample_time[n % 16384];
                 if (reference_latency < 0.0)
                     reference_latency = latency;
                 if (latency < latency_low)  latency_low  = latency;
@@ -512,6 +515,72 @@ module tb_io_chain #(
         expect_data(name);
     endtask
 
+    // ========================================================================
+    // Loss in the cycle of a release
+    // ========================================================================
+    // After an rx reset has restarted the sequence, the loss is forced onto a
+    // synchronizer output of dpd_clkcal in cycle L, in which the release fill
+    // is reached. The FIFOs must be released for exactly cycle L+1, with the
+    // fill error set and the release mute high from L+2 until the next
+    // release. The mute must stay high for more than the release margin of
+    // 80 cycles, so that the words read in L+1 reach their framers muted.
+
+    localparam [3:0] ST_FILL = 4'd5;
+
+    task automatic loss_at_release(input bit alignment, input string name);
+        int      released_cycles;
+        int      muted_cycles;
+        bit      mute_open;
+        bit      error_late;
+        int      errors_before;
+        realtime started;
+
+        soft_rx = 1'b1;
+        #200_000 soft_rx = 1'b0;
+
+        started = $realtime;
+        do
+            @(negedge dsp_clk);
+        while (!(u_clkcal.state == ST_FILL && fifo_fill[9:0] == RELEASE_FILL) &&
+               $realtime - started < 200_000_000.0);
+        check(u_clkcal.state == ST_FILL, {name, ": release reached"});
+
+        errors_before = error_events;
+        if (alignment)
+            force u_clkcal.aligned_sync = 1'b0;
+        else
+            force u_clkcal.clock_ok_sync = 1'b0;
+
+        released_cycles = 0;
+        muted_cycles    = 0;
+        mute_open       = 1'b0;
+        error_late      = 1'b0;
+        for (int cycle = 1; cycle <= 120; cycle++) begin
+            @(negedge dsp_clk);
+            if (cycle == 4) begin
+                release u_clkcal.aligned_sync;
+                release u_clkcal.clock_ok_sync;
+            end
+            if (released)
+                released_cycles++;
+            if (cycle >= 2 && release_mute)
+                muted_cycles++;
+            if (cycle >= 2 && (released || !release_mute))
+                mute_open = 1'b1;
+            if (cycle >= 2 && !fill_error)
+                error_late = 1'b1;
+        end
+
+        $display("%s: released for %0d cycle, fill error %0b, muted %0d of 119 cycles from L+2",
+                 name, released_cycles, fill_error, muted_cycles);
+        check(released_cycles == 1, {name, ": FIFOs released for exactly one cycle"});
+        check(!error_late, {name, ": fill error set from L+2"});
+        check(!mute_open && muted_cycles == 119, {name, ": release mute high from L+2 beyond the release margin"});
+        check(error_events > errors_before, {name, ": the error watch saw the loss"});
+        wait_release(name);
+        expect_data(name);
+    endtask
+
     int offset;
 
     initial begin
@@ -551,6 +620,9 @@ module tb_io_chain #(
         #200_000 soft_dsp = 1'b0;
         wait_release("dsp reset");
         expect_data("dsp reset");
+
+        loss_at_release(1'b0, "lock loss at release");
+        loss_at_release(1'b1, "alignment loss at release");
 
         check(element_mismatch == 0, "all four elements leave with the same sample");
         check(order_errors == 0, "edge clocks stopped in watchdog reset and around every divider reset");

@@ -106,7 +106,8 @@ against 6,989.9 us). Every later event moved by the same amount. The
 netlist was synthesized from the RTL at the start of this work, and only
 `rtl/cpu/` changed before the RTL run, so the cause is most likely a
 different outcome of the clock calibration when clock edges of two domains
-fall on the same picosecond. It was not traced further.
+fall on the same picosecond. Section 6 traces it to the models' random
+draws instead.
 
 ### 3.2 Smoke Test, Empty Program Memory
 
@@ -205,3 +206,81 @@ runs no host access after reset.
 
 The `xcheck` and `negative` targets fail on the RTL until the declarations
 in `dpd_acc.v` are moved.
+
+## 6. Release Time of the Netlist Run
+
+### 6.1 Cause
+
+The later release of section 3.1 comes from the random draws of the
+simulation models, not from the netlist and not from coincident clock
+edges. The PLL model (`sim/prims/EHXPLLL.v`) seeds its lock phase from
+`+seed` and a hash of its instance path. Under the netlist shell every PLL
+path gains the level `netlist`, so all three PLLs lock at other phases. The
+netlist also has no synchronizer models, because its synchronizers are plain
+flip-flops. Its PLL_HOLD and PLL_SYS phases equal those of the RTL run under
+the shell (section 6.2), but its PLL_DSP phase does not, which points to the
+synchronizer models' draws between the seeding of PLL_DSP and its lock.
+
+In the netlist run dsp_clk came out on the other dsp_eclk edge, and the
+calibration started from another point of its sweep. It needed 3 sweep
+steps in the RTL run and 19 in the netlist run, and 16 steps of 32 cycles
+are 4.27 us. Both end at the same phase against rx_sclk, so the latency in
+samples is the same. The STATUS poll that first shows the release comes one
+poll period (6.65 us) later, which moves the traffic start and every later
+event.
+
+```
+RTL      S 6996600000 R 0001 0000ffef
+netlist  S 6996600000 R 0001 0000ff6f
+netlist  S 7003250000 R 0001 0000ffef
+```
+
+### 6.2 Runs
+
+The netlist of the current RTL was synthesized (`make -f flow/flow.mk
+FLOW_BUILD=build/flow synth`) and written with `flow/netlist.sh -e`. Three
+testbenches were built with the command of `tests/top/run.sh` and one
+added file that binds a probe into every EHXPLLL and prints its lock phases
+and each PHASESTEP pulse. The first is the RTL. The second is the RTL with
+`dpd_top` renamed `dpd_top_gate` and placed under the netlist shell, which
+gives it the netlist's instance paths and nothing else. The third is the
+netlist. Each ran the short scenario with seed 1, as `tests/top/run.sh
+short 1` runs it. The results are compared in the following table.
+
+| Run | PLL_DSP lock phase, CLKOS | First phase step | Steps of the first calibration | First `dac_frame_slip` | Latency (bit times) | Latency (samples) | Checks |
+|---|---|---|---|---|---|---|---|
+| RTL | 3,625.3 ps | 6,987,158,833 ps | 19 (3 + 16) | 6,989.946 us | 438.593 to 438.639 | 54.827 | 46 passed |
+| RTL under the netlist shell | 479.2 ps | 6,987,151,521 ps | 47 (31 + 16) | 6,997.413 us | 438.583 to 438.630 | 54.825 | 45 passed |
+| Netlist | 3,541.9 ps | 6,987,154,584 ps | 35 (19 + 16) | 6,994.213 us | 438.553 to 438.600 | 54.822 | 45 passed |
+
+Every later calibration of the three runs took 32 steps (16 + 16). The
+first phase step of the netlist run came 4,249 ps before that of the RTL
+run, which is half a dsp_clk period (4,167 ps) from the other divider
+phase plus the 83 ps between the two lock phases. The 83 ps stays through
+the calibration, because the sweep moves in whole steps from the lock
+phase, and it is the latency difference of 0.04 bit times. The RTL under
+the shell changed only the instance paths and moved the release by 7.47 us
+(28 steps), so the release time follows the draws. The netlist run gave the
+same event times as the netlist of section 3.1, and the RTL run the same as
+its RTL run.
+
+The RTL run has one check more, the release margin of
+`runs/release-checks.md`, which the netlist and the shell cannot make.
+
+### 6.3 Fix
+
+No change was made to the RTL or the netlist, because the two give the same
+latency and the same DAC words. Event times of the RTL and netlist runs can
+be compared one for one only if the models draw the same phases in both.
+That needs the PLL model to seed from its instance name below `dut` and to
+draw from a seed variable of its own, so that neither the shell nor the
+synchronizer models change its draws. That change to `sim/prims/` was not
+made, and whether the dsp divider would then also restart on the same edge
+was not tried.
+
+### 6.4 Not Checked
+
+`make top-gate` itself was not run. The netlist testbench was built by hand
+with `-j 2` and the probe file (17 min build, 860 s run). Coincident
+edges were not tested with a one-picosecond offset, because the run under
+the shell already moves the release without any change of edge timing.
