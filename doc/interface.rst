@@ -83,8 +83,10 @@ Margin                                     593
 
 The observation clock passes through the left ECLKBRIDGECS before its edge
 clock, which adds an insertion delay that the transmitter's centre alignment
-must absorb. That delay is not yet characterized and is listed as open in
-the README.
+must absorb. The routed design gives the bridge 150 ps more insertion than
+the modem clock (nextpnr's delay model, run 10, pin plan section "Edge-clock
+delays"). That figure is the tool's, not a silicon delay, so the window above
+stays assumed.
 
 DAC outputs
 -----------
