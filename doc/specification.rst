@@ -735,7 +735,16 @@ E          sum of abs(z)^2                     46 bits unsigned
 These widths hold for any sample values over 16,384 rows, because no
 regressor part exceeds 21,846 in magnitude. Entry ``A(i, j)`` is stored at
 index ``j*(j+1)/2 + i`` of 2,080 complex entries. Each row updates 136 Gram
-entries and 16 cross terms. As in the recursive identification of the
+entries and 16 cross terms.
+
+An entry whose i and j belong to the same tap (``floor(i/16) = floor(j/16)``)
+is real. Its two regressors scale one observation word by two real basis
+values, so the imaginary part of their product is only the difference of
+two roundings. That part is not accumulated and reads zero, and the real part
+is the sum of ``phi_i.re*phi_j.re + phi_i.im*phi_j.im`` as for any entry. A
+row has 40 such entries (ten per tap, the four diagonal ones among them).
+
+As in the recursive identification of the
 reference thesis, section 2.3.3.1, only this square matrix is kept, never the
 regression matrix of all rows.
 
@@ -1051,7 +1060,7 @@ accumulator read port gives both words 2 acc_clk cycles after the cycle in
 which acc_rd_en and the addresses are presented. The accesses other than
 CAP_ELEMENT to CAP_LENGTH cross to acc_clk by four-phase request and
 acknowledge. A buffer read waits for the first acc_clk cycle in which
-acc_rd_en is low. The accumulator reads in one cycle of every 40, which
+acc_rd_en is low. The accumulator reads in one cycle of every 33, which
 leaves the acknowledge within 12 cpu_clk cycles, a back-to-back access
 waiting for the last acknowledge to fall included. The bound of 16 holds as
 long as acc_rd_en is low in at least one cycle of every four.
@@ -1102,69 +1111,121 @@ accumulator is busy returns zero.
 Accumulator pipeline
 --------------------
 
-The accumulator takes one row per frame of 40 acc_clk cycles. Its 16
-multipliers form four complex lanes, and each lane makes one update of a sum
-per cycle. A row needs 136 Gram and 16 cross updates, which fill 38 cycles.
-The frame is made of ten groups of four cycles, each of which pairs the
-regressors of one tap on the left with those of one tap on the right, in the
-order given in the following table.
+The accumulator takes one row per frame of 33 acc_clk cycles. Its 16
+multipliers form four lanes of four, and each lane makes one update of a bank
+word per cycle. A cross-tap Gram entry or a cross term takes all four
+multipliers of its lane. The entries of one tap are updated per observation
+sample instead of per row. Tap 3 of row k is observation word k - 3, which
+was tap 0 of row k - 3, tap 1 of row k - 2 and tap 2 of row k - 1. In the
+frame of row k its ten products ``phi_a.re*phi_b.re + phi_a.im*phi_b.im``
+(a <= b, the bases of the tap) are added to the matching entry of all four
+taps, each tap only when the row that it belongs to is taken. Taps 0 and 1
+share a bank word for each such entry, tap 0 in the real half and tap 1 in
+the imaginary half, and taps 2 and 3 share another. The 40 same-tap entries
+of a row therefore take 20 updates of two multipliers each. With the 96
+cross-tap Gram updates and the 16 cross updates they fill the 33 cycles of
+four lanes. The groups of the frame are given in the following table, each
+holding one tap on the left and one on the right.
 
 =======  ================  ===================================================
 Cycles   Taps              Updates
 =======  ================  ===================================================
-0-3      0 and 0           10 Gram and 4 cross updates of tap 0
-4-7      0 and 1           16 Gram updates
-8-11     0 and 2           16 Gram updates
-12-15    1 and 1           10 Gram and 4 cross updates of tap 1
-16-19    0 and 3           16 Gram updates
-20-23    2 and 2           10 Gram and 4 cross updates of tap 2
-24-27    1 and 2           16 Gram updates
-28-31    1 and 3           16 Gram updates
-32-35    3 and 3           10 Gram and 4 cross updates of tap 3
-36-39    2 and 3           16 Gram updates
+0-3      0 and 1           16 Gram updates
+4        0                 4 cross updates of tap 0
+5-8      0 and 2           16 Gram updates
+9-12     0 and 3           16 Gram updates
+13-16    1 and 2           16 Gram updates
+17       1                 4 cross updates of tap 1
+18-21    1 and 3           16 Gram updates
+22-25    2 and 3           16 Gram updates
+26       2                 4 cross updates of tap 2
+27       3                 4 cross updates of tap 3
+28-32    3 and 3           20 same-tap updates of observation word k - 3
 =======  ================  ===================================================
 
-In cycles 3, 15, 23 and 35 two lanes are free, and their eight multipliers
-compute the normalization, the squares, the cubes, the products by 43,691 and
-the regressors of the next observation samples. The magnitude is taken one
-bit per cycle. A sample passes through these steps in two frames, so row k
-is accumulated two frames after observation word k and reference word
-``k + l*`` are read. The read port is used once per frame, in its first
-cycle. E is accumulated on the first diagonal update of tap 0, whose two
-imaginary products are zero and compute ``|z|^2`` instead.
+In cycle c of a Gram group, lane l updates basis c on the left with basis l
+on the right, and in a cross cycle lane l takes basis l. The same-tap
+updates are given in the following table as the bases (a, b) and the pair,
+P0 for taps 0 and 1 and P1 for taps 2 and 3.
 
-The sums are held in five banks of 512 words, each word holding the real and
-imaginary parts in 46 bits each, in three EBRs per bank. The place of each
-sum is given in the following table, where ``base(j)`` is the sum of
-``ceil(n/5)`` over n = 1 to j.
+=====  ============  ============  ============  ============
+Cycle  Lane 0        Lane 1        Lane 2        Lane 3
+=====  ============  ============  ============  ============
+28     P0 (0, 0)     P0 (0, 1)     P0 (0, 2)     P0 (0, 3)
+29     P0 (1, 1)     P0 (1, 2)     P0 (1, 3)     P0 (2, 3)
+30     P0 (2, 2)     P0 (3, 3)     P1 (0, 1)     P1 (0, 3)
+31     P1 (0, 0)     P1 (0, 2)     P1 (1, 2)     P1 (1, 3)
+32     P1 (1, 1)     P1 (2, 2)     P1 (2, 3)     P1 (3, 3)
+=====  ============  ============  ============  ============
 
-==========  ==================  ====================================
-Sum         Bank                Word
-==========  ==================  ====================================
-A(i, j)     ``(i + j) mod 5``   ``base(j) + floor(i/5)``, 0 to 441
-b(i)        ``2*i mod 5``       ``442 + floor(i/5)``
-==========  ==================  ====================================
+A same-tap update uses units 0 and 1 of its lane. Units 2 and 3 of every
+lane are free in cycles 28 to 32, and these eight multipliers compute E and
+the regressor pipeline, where sample n is the observation word read in the
+current frame. Their use is given in the following table.
 
-Every update of one cycle then goes to a different bank, whatever the
-segments of the row. Word 511 of every bank is never updated. A read through
-the windows reads the addressed word in its bank and word 511 in the others
-and takes the OR of the five. ACC_START first writes zero to all 512 words of
-every bank, which takes 512 cycles. A run then takes
-``512 + 40*(N - |l*| + 2) + 8`` acc_clk cycles from the accepted start, which
-is 655,960 cycles (8.20 ms at 80 MHz) for N = 16,384 and l* = 0. When
-``N - |l*|`` is 3 or less, the offset leaves no rows, and the run ends after
-the clearing with zero sums, ACC_ROWS and ACC_EXCLUDED at zero and done set.
+=====  ==============================================================
+Cycle  Products
+=====  ==============================================================
+28     ``|z|^2`` of row k on lane 0 as ``zi*zi - zq*(-zq)``, the
+       normalization of sample n, ``u*u`` and ``v*v`` of sample n - 1
+29     the three products by 43,691 of sample n - 2
+30     the eight regressors of sample n - 3
+31     the cube partial products of sample n - 1
+32     the squares of y of sample n
+=====  ==============================================================
+
+The magnitude is taken one bit per cycle from cycle 2 of the next frame. A
+sample enters the tap rings at cycle 30 of the fourth frame after its read,
+so row k is accumulated five frames after observation word k and reference
+word ``k + l*`` are read. The read port is used once per frame, in its first
+cycle. The same-tap words of the last row are written three frames after
+it, so a run has ``N - |l*| + 8`` frames.
+
+The sums are held in five banks of 512 words, each word holding two parts of
+46 bits, in three EBRs per bank. The place of each sum is given in the
+following table, where ``base(j)`` is the sum of ``ceil(n/5)`` over n = 1 to
+j and i <= j.
+
+=======================  ======================  ========================  ===============
+Sum                      Bank                    Word                      Parts held
+=======================  ======================  ========================  ===============
+A(i, j), taps differ     ``(i + j) mod 5``       ``base(j) + floor(i/5)``  real, imaginary
+A(i, j), tap 0 or 2      ``(i + j) mod 5``       ``base(j) + floor(i/5)``  real half
+A(i, j), tap 1 or 3      as A(i - 16, j - 16)    as A(i - 16, j - 16)      imaginary half
+b(i)                     ``2*i mod 5``           ``442 + floor(i/5)``      real, imaginary
+=======================  ======================  ========================  ===============
+
+A same-tap entry reads its half as the real part and zero as the imaginary
+part. The words of the same-tap entries of taps 1 and 3 are never updated.
+Every update of one cycle goes to a different bank, whatever the segments of
+the row, because all updates of a cycle belong to one group and the segments
+move their banks alike. In a Gram cycle the banks are ``c + l`` apart, in a
+cross cycle ``2*l``, and in a same-tap cycle ``a + b + 4*p`` (p = 0 for P0
+and 1 for P1), and these differ over the four lanes modulo 5. The development
+bench checks this on the RTL. It fails on any cycle in which a bank takes two
+updates and runs two captures that together hold a de Bruijn sequence of the
+12 segments (0 to 11), so that every sequence of four segments is the taps of
+one row. Word 511 of every bank is never updated. A read through the windows
+reads the addressed word in its bank and word 511 in the others and takes the
+OR of the five.
+
+ACC_START first writes zero to all 512 words of every bank, which takes 512
+cycles. A run then takes ``512 + 33*(N - |l*| + 8) + 8`` acc_clk cycles from
+the accepted start, which is 541,456 cycles (6.77 ms at 80 MHz) for
+N = 16,384 and l* = 0. When ``N - |l*|`` is 3 or less, the offset leaves no
+rows, and the run ends after the clearing with zero sums, ACC_ROWS and
+ACC_EXCLUDED at zero and done set.
 
 An update reads its word two cycles after its products enter the
 multipliers and writes the new sum three cycles after the read. A second
-update of the same sum issued within those three cycles would read the old
-sum and lose one of the two terms. In this schedule an entry is updated at
-most once per row, and always in the same group, because its taps fix the
-group. Two updates of one entry are therefore at least 37 cycles apart, and
-the hazard cannot arise, so no forwarding path is built. The closest case
-is a run of rows that fall in the same segments, where the same 152 entries
-are updated in every frame. A capture of equal observation samples drives
-it through the normal ports.
+update of the same word issued within those three cycles would read the old
+sum and lose one of the two terms. In this schedule a word is updated at
+most once per frame, and always in the same group, because its taps fix the
+group. The longest group that updates one word has five cycles, so two
+updates of one word are at least 29 cycles apart, the hazard cannot arise
+and no forwarding path is built. The closest case is a run of rows that fall
+in the same segments, where the same 132 words are updated in every frame. A
+capture of equal observation samples drives it through the normal ports.
 
 ACC_OFFSET, ACC_SCALE_I and ACC_SCALE_Q are kept in cpu_clk and acknowledged
 in the next cycle. Every other access crosses to acc_clk by toggle request

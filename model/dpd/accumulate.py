@@ -102,7 +102,10 @@ def accumulate(reference, observation, offset, scale_re, scale_im):
         for b in range(a, 4 * TAPS):
             entry = packed_index(local_c[a], local_c[b])
             np.add.at(gram_re, entry, local_i[a] * local_i[b] + local_q[a] * local_q[b])
-            np.add.at(gram_im, entry, local_i[a] * local_q[b] - local_q[a] * local_i[b])
+
+            # Both regressors of one tap scale the same word, so the entry is real
+            if a // 4 != b // 4:
+                np.add.at(gram_im, entry, local_i[a] * local_q[b] - local_q[a] * local_i[b])
 
     ref_energy = int(np.sum(target_i * target_i + target_q * target_q))
 

@@ -223,6 +223,8 @@ module dpd_acc (
     reg   [2:0] search_bit;
     reg  [11:0] search_rest;
     reg         host_cross;
+    reg         host_same;
+    reg         host_odd;
     reg   [5:0] host_row;
     reg   [5:0] host_column;
     wire  [2:0] host_bank_map;
@@ -247,7 +249,12 @@ module dpd_acc (
         .addr   (host_addr_map)
     );
 
-    wire [45:0] host_part  = request_addr[1] ? host_data[45:0] : host_data[91:46];
+    // Entries of one tap are real. Taps 1 and 3 share the words of taps 0
+    // and 2 and sit in their imaginary halves. The imaginary part of such an
+    // entry addresses no bank, so every bank reads its zero spare word.
+    wire        found_same = found_row[5:4] == search_column[5:4];
+    wire        host_high  = host_same ? host_odd : request_addr[1];
+    wire [45:0] host_part  = host_high ? host_data[45:0] : host_data[91:46];
     wire [63:0] host_value = {{18{host_part[45]}}, host_part};
 
     // Start request
@@ -263,6 +270,8 @@ module dpd_acc (
             search_bit    <= 3'd0;
             search_rest   <= 12'd0;
             host_cross    <= 1'b0;
+            host_same     <= 1'b0;
+            host_odd      <= 1'b0;
             host_row      <= 6'd0;
             host_column   <= 6'd0;
             host_bank     <= 3'd0;
@@ -284,6 +293,8 @@ module dpd_acc (
                         endcase
 
                         host_cross    <= request_cross;
+                        host_same     <= 1'b0;
+                        host_odd      <= 1'b0;
                         host_row      <= request_addr[7:2];
                         host_column   <= 6'd0;
                         search_column <= 6'd0;
@@ -303,13 +314,15 @@ module dpd_acc (
                 end
 
                 PORT_ROW: begin
-                    host_column <= search_column;
-                    host_row    <= found_row[5:0];
+                    host_column <= {search_column[5], search_column[4] & !found_same, search_column[3:0]};
+                    host_row    <= {found_row[5], found_row[4] & !found_same, found_row[3:0]};
+                    host_same   <= found_same;
+                    host_odd    <= found_same && search_column[4];
                     port_state  <= PORT_MAP;
                 end
 
                 PORT_MAP: begin
-                    host_bank  <= host_bank_map;
+                    host_bank  <= host_same && request_addr[1] ? 3'd7 : host_bank_map;
                     host_addr  <= host_addr_map;
                     port_state <= PORT_READ;
                 end
@@ -331,7 +344,7 @@ module dpd_acc (
     // Run control
     // ========================================================================
 
-    localparam [5:0] LAST_CYCLE  = 6'd39;
+    localparam [5:0] LAST_CYCLE  = 6'd32;
     localparam [3:0] DRAIN_CYCLES = 4'd8;
 
     reg               [5:0] cycle;
@@ -349,8 +362,11 @@ module dpd_acc (
     wire        [4:0]  offset_size   = offset[4] ? 5'd0 - offset : offset;
     wire signed [15:0] start_samples = {1'b0, cap_length} - {11'd0, offset_size};
 
+    // Observation word k is tap 0 in frame k + 5, and the same-tap words of
+    // the last rows are written in the three frames after them
     wire        [15:0] frame_next = frame + 16'd1;
-    wire signed [15:0] last_frame = samples + 16'sd1;
+    wire signed [15:0] last_row   = samples + 16'sd4;
+    wire signed [15:0] last_frame = samples + 16'sd7;
 
     always @(posedge acc_clk or posedge acc_rst)
         if (acc_rst) begin
@@ -420,7 +436,7 @@ module dpd_acc (
 
                     if (cycle == LAST_CYCLE) begin
                         frame      <= frame_next;
-                        row_enable <= frame_next >= 16'd5 && $signed(frame_next) <= last_frame;
+                        row_enable <= frame_next >= 16'd8 && $signed(frame_next) <= last_row;
                         if ($signed(frame_next) < samples) begin
                             acc_rd_en    <= 1'b1;
                             acc_obs_addr <= obs_base + frame_next[13:0];

@@ -30,7 +30,7 @@ module dpd_acc_engine (
     localparam LANES = 4;
     localparam BANKS = 5;
 
-    localparam [5:0] LAST_CYCLE = 6'd39;
+    localparam [5:0] LAST_CYCLE = 6'd32;
 
     // Never written by an update, and cleared at every start
     localparam [8:0] SPARE_ADDR = 9'd511;
@@ -38,68 +38,104 @@ module dpd_acc_engine (
     // ========================================================================
     // Frame schedule
     // ========================================================================
-    // A frame of 40 cycles makes the 136 Gram and 16 cross updates of one
-    // row, four per cycle. Cycles 3, 15, 23 and 35 leave lanes 2 and 3 idle,
-    // and the regressor pipeline uses their eight multipliers then.
+    // A frame of 33 cycles makes the 96 cross-tap Gram updates and the 16
+    // cross updates of one row, and the 20 updates of the same-tap words,
+    // four per cycle. In the five same-tap cycles (28 to 32) units 2 and 3
+    // of every lane are free, and the regressor pipeline and the energy use
+    // them.
     //
-    // Slot code: [6] energy, [5:4] kind (0 idle, 1 Gram, 2 cross), [3:2]
-    // basis on the left, [1:0] basis on the right. The taps on either side
-    // follow from the group.
+    // Slot code: [6:5] kind, [4] tap pair of a same-tap word, [3:2] basis on
+    // the left, [1:0] basis on the right. The taps follow from the group.
 
     localparam [1:0] IDLE  = 2'd0;
     localparam [1:0] GRAM  = 2'd1;
     localparam [1:0] CROSS = 2'd2;
+    localparam [1:0] SAME  = 2'd3;
 
     localparam CODE = 7;
 
     function [CODE-1:0] gram_term;
         input [1:0] basis_a;
         input [1:0] basis_b;
-        gram_term = {1'b0, GRAM, basis_a, basis_b};
+        gram_term = {GRAM, 1'b0, basis_a, basis_b};
     endfunction
 
     function [CODE-1:0] cross_term;
         input [1:0] basis;
-        cross_term = {1'b0, CROSS, basis, 2'd0};
+        cross_term = {CROSS, 1'b0, basis, 2'd0};
     endfunction
 
-    // Diagonal block of one tap: ten Gram and four cross updates whose
-    // banks differ within each cycle for any segment. The energy rides on
-    // the first diagonal entry of tap 0.
-    function [CODE-1:0] diagonal;
-        input       first;
-        input [1:0] step;
+    function [CODE-1:0] same_term;
+        input       pair;
+        input [1:0] basis_a;
+        input [1:0] basis_b;
+        same_term = {SAME, pair, basis_a, basis_b};
+    endfunction
+
+    // Same-tap words of tap 3: ten entries for each tap pair, and the four
+    // banks of one cycle differ for any segment
+    function [CODE-1:0] same_block;
+        input [2:0] step;
         input [1:0] lane;
         case ({step, lane})
-            4'h0: diagonal = gram_term(2'd0, 2'd0) | {first, 6'd0};
-            4'h1: diagonal = gram_term(2'd0, 2'd1);
-            4'h2: diagonal = gram_term(2'd0, 2'd2);
-            4'h3: diagonal = gram_term(2'd1, 2'd3);
-            4'h4: diagonal = gram_term(2'd2, 2'd3);
-            4'h5: diagonal = gram_term(2'd3, 2'd3);
-            4'h6: diagonal = gram_term(2'd1, 2'd1);
-            4'h7: diagonal = gram_term(2'd2, 2'd2);
-            4'h8: diagonal = cross_term(2'd0);
-            4'h9: diagonal = cross_term(2'd3);
-            4'hA: diagonal = cross_term(2'd1);
-            4'hB: diagonal = gram_term(2'd0, 2'd3);
-            4'hC: diagonal = cross_term(2'd2);
-            4'hD: diagonal = gram_term(2'd1, 2'd2);
-            default: diagonal = {CODE{1'b0}};
+            5'h00: same_block = same_term(1'b0, 2'd0, 2'd0);
+            5'h01: same_block = same_term(1'b0, 2'd0, 2'd1);
+            5'h02: same_block = same_term(1'b0, 2'd0, 2'd2);
+            5'h03: same_block = same_term(1'b0, 2'd0, 2'd3);
+            5'h04: same_block = same_term(1'b0, 2'd1, 2'd1);
+            5'h05: same_block = same_term(1'b0, 2'd1, 2'd2);
+            5'h06: same_block = same_term(1'b0, 2'd1, 2'd3);
+            5'h07: same_block = same_term(1'b0, 2'd2, 2'd3);
+            5'h08: same_block = same_term(1'b0, 2'd2, 2'd2);
+            5'h09: same_block = same_term(1'b0, 2'd3, 2'd3);
+            5'h0A: same_block = same_term(1'b1, 2'd0, 2'd1);
+            5'h0B: same_block = same_term(1'b1, 2'd0, 2'd3);
+            5'h0C: same_block = same_term(1'b1, 2'd0, 2'd0);
+            5'h0D: same_block = same_term(1'b1, 2'd0, 2'd2);
+            5'h0E: same_block = same_term(1'b1, 2'd1, 2'd2);
+            5'h0F: same_block = same_term(1'b1, 2'd1, 2'd3);
+            5'h10: same_block = same_term(1'b1, 2'd1, 2'd1);
+            5'h11: same_block = same_term(1'b1, 2'd2, 2'd2);
+            5'h12: same_block = same_term(1'b1, 2'd2, 2'd3);
+            5'h13: same_block = same_term(1'b1, 2'd3, 2'd3);
+            default: same_block = {CODE{1'b0}};
         endcase
     endfunction
 
-    // Groups in frame order: diagonal 0, (0,1), (0,2), diagonal 1, (0,3),
-    // diagonal 2, (1,2), (1,3), diagonal 3, (2,3)
+    // Groups in frame order: (0,1) and cross 0, (0,2), (0,3), (1,2) and
+    // cross 1, (1,3), (2,3) and cross 2, cross 3 and the same-tap words
+    // Decoded by value, because comparisons against constants become carry
+    // chains
     function [CODE-1:0] slot;
         input [5:0] at;
         input [1:0] lane;
-        case (at[5:2])
-            4'd0:                   slot = diagonal(1'b1, at[1:0], lane);
-            4'd3, 4'd5, 4'd8:       slot = diagonal(1'b0, at[1:0], lane);
-            4'd1, 4'd2, 4'd4, 4'd6,
-            4'd7, 4'd9:             slot = gram_term(at[1:0], lane);
-            default:                slot = {CODE{1'b0}};
+        case (at)
+            6'd0, 6'd1, 6'd2, 6'd3:
+                slot = gram_term(at[1:0], lane);
+            6'd4, 6'd17, 6'd26, 6'd27:
+                slot = cross_term(lane);
+            6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd10, 6'd11, 6'd12, 6'd13, 6'd14, 6'd15, 6'd16:
+                slot = gram_term(at[1:0] - 2'd1, lane);
+            6'd18, 6'd19, 6'd20, 6'd21, 6'd22, 6'd23, 6'd24, 6'd25:
+                slot = gram_term(at[1:0] - 2'd2, lane);
+            6'd28, 6'd29, 6'd30, 6'd31, 6'd32:
+                slot = same_block(at[2:0] - 3'd4, lane);
+            default:
+                slot = {CODE{1'b0}};
+        endcase
+    endfunction
+
+    // Taps of each cycle, {left, right}
+    function [3:0] cycle_taps;
+        input [5:0] at;
+        case (at)
+            6'd0, 6'd1, 6'd2, 6'd3, 6'd4:             cycle_taps = {2'd0, 2'd1};
+            6'd5, 6'd6, 6'd7, 6'd8:                   cycle_taps = {2'd0, 2'd2};
+            6'd9, 6'd10, 6'd11, 6'd12:                cycle_taps = {2'd0, 2'd3};
+            6'd13, 6'd14, 6'd15, 6'd16, 6'd17:        cycle_taps = {2'd1, 2'd2};
+            6'd18, 6'd19, 6'd20, 6'd21:               cycle_taps = {2'd1, 2'd3};
+            6'd22, 6'd23, 6'd24, 6'd25, 6'd26:        cycle_taps = {2'd2, 2'd3};
+            default:                                  cycle_taps = {2'd3, 2'd3};
         endcase
     endfunction
 
@@ -107,43 +143,42 @@ module dpd_acc_engine (
 
     // Decoded a cycle ahead
     reg [CODE*LANES-1:0] slot_q;
-    reg                shared_q;
-    reg          [1:0] shared_step_q;
+    reg                  shared_q;
+    reg            [2:0] shared_step_q;
 
     integer lane_index;
 
     always @(posedge clk) begin
         for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1)
             slot_q[CODE*lane_index +: CODE] <= slot(cycle_next, lane_index[1:0]);
-        shared_q      <= cycle_next == 6'd3 || cycle_next == 6'd15 ||
-                         cycle_next == 6'd23 || cycle_next == 6'd35;
-        shared_step_q <= cycle_next == 6'd3  ? 2'd0 :
-                         cycle_next == 6'd15 ? 2'd1 :
-                         cycle_next == 6'd23 ? 2'd2 : 2'd3;
+        shared_q      <= cycle_next[5] || cycle_next[4:2] == 3'b111;  // 28 to 32
+        shared_step_q <= cycle_next[2:0] - 3'd4;
     end
 
     // ========================================================================
     // Regressor pipeline
     // ========================================================================
     // One observation sample per frame. Each step loads at a fixed cycle of
-    // the frame, and the later steps of a sample fall in the next frame:
+    // the shared cycles, and a sample takes four frames to the tap rings:
     //
-    //   cycle  2  words in            cycle 35  u*u, v*v
-    //   cycle  3  normalize           cycle  3' u^3, v^3 partial products
-    //   cycle 15  squares             cycle 15' times 43691
-    //   cycle 18  square root, 16     cycle 23' regressors
-    //                                 cycle 38' into the tap rings
+    //   frame f    cycle  2  words in        frame f+2  cycle 29  times 43691
+    //              cycle 28  normalize       frame f+3  cycle 30  regressors
+    //              cycle 32  squares of y    frame f+4  cycle 30  into the rings
+    //   frame f+1  cycle  2  square root, 16
+    //              cycle 28  u*u, v*v
+    //              cycle 31  cube partial products
 
     wire signed [35:0] product [0:4*LANES-1];
 
-    // the cube and square steps use only the low bits of their products
+    // Shared product k is unit 2 + k%2 of lane k/2. The cube and square
+    // steps use only the low bits of their products.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire signed [35:0] shared_0 = product[8];
-    wire signed [35:0] shared_1 = product[9];
-    wire signed [35:0] shared_2 = product[10];
-    wire signed [35:0] shared_3 = product[11];
-    wire signed [35:0] shared_4 = product[12];
-    wire signed [35:0] shared_5 = product[13];
+    wire signed [35:0] shared_0 = product[2];
+    wire signed [35:0] shared_1 = product[3];
+    wire signed [35:0] shared_2 = product[6];
+    wire signed [35:0] shared_3 = product[7];
+    wire signed [35:0] shared_4 = product[10];
+    wire signed [35:0] shared_5 = product[11];
     wire signed [35:0] shared_6 = product[14];
     wire signed [35:0] shared_7 = product[15];
     /* verilator lint_on UNUSEDSIGNAL */
@@ -155,6 +190,8 @@ module dpd_acc_engine (
     // keep the operand inside 18 bits
     localparam signed [36:0] B1_OFFSET  = 37'sd5726841515;
     localparam signed [36:0] PHI_HALF   = 37'sd32768;
+
+    localparam DELAY = 5;
 
     // ------------------------------------------------------------------------
     // Words in
@@ -191,6 +228,8 @@ module dpd_acc_engine (
     reg signed [36:0] norm_i, norm_q;
     reg signed [15:0] y1_i, y1_q;
     reg signed [15:0] y2_i, y2_q;
+    reg signed [15:0] y3_i, y3_q;
+    reg signed [15:0] y4_i, y4_q;
 
     // the low 14 bits drop out in the shift
     /* verilator lint_off UNUSEDSIGNAL */
@@ -200,17 +239,21 @@ module dpd_acc_engine (
 
     always @(posedge clk)
         if (run) begin
-            if (cycle == 6'd5) begin
-                norm_i <= {shared_0[35], shared_0} - {shared_1[35], shared_1} + NORM_HALF;
-                norm_q <= {shared_2[35], shared_2} + {shared_3[35], shared_3} + NORM_HALF;
+            if (cycle == 6'd30) begin
+                norm_i <= {shared_2[35], shared_2} - {shared_3[35], shared_3} + NORM_HALF;
+                norm_q <= {shared_4[35], shared_4} + {shared_5[35], shared_5} + NORM_HALF;
             end
-            if (cycle == 6'd6) begin
+            if (cycle == 6'd31) begin
                 y1_i <= sat16(norm_i_shift[22:0]);
                 y1_q <= sat16(norm_q_shift[22:0]);
             end
             if (cycle == LAST_CYCLE) begin
                 y2_i <= y1_i;
                 y2_q <= y1_q;
+                y3_i <= y2_i;
+                y3_q <= y2_q;
+                y4_i <= y3_i;
+                y4_q <= y3_q;
             end
         end
 
@@ -222,12 +265,12 @@ module dpd_acc_engine (
     wire [15:0] magnitude;
 
     always @(posedge clk)
-        if (run && cycle == 6'd17)
+        if (run && cycle == 6'd1)
             radicand <= shared_0[31:0] + shared_1[31:0];
 
     dpd_acc_isqrt u_isqrt (
         .clk      (clk),
-        .load     (run && cycle == 6'd18),
+        .load     (run && cycle == 6'd2),
         .radicand (radicand),
         .root     (magnitude)
     );
@@ -250,11 +293,11 @@ module dpd_acc_engine (
     // v*(v*v >> 8) reaches 2^28 at u = 0, so 29 bits are kept. The low 20
     // bits of the cubes drop out in the shift.
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [36:0] cube_u_full = {shared_4[28:0], 8'd0} + {17'd0, shared_5[19:0]};
-    wire [36:0] cube_v_full = {shared_6[28:0], 8'd0} + {17'd0, shared_7[19:0]};
-    wire signed [36:0] basis0_full = {shared_2[35], shared_2} + BASIS_HALF;
-    wire signed [36:0] basis1_full = {shared_3[35], shared_3} + B1_OFFSET;
-    wire signed [36:0] basis3_full = {shared_4[35], shared_4} + BASIS_HALF;
+    wire [36:0] cube_u_full = {shared_0[28:0], 8'd0} + {17'd0, shared_1[19:0]};
+    wire [36:0] cube_v_full = {shared_2[28:0], 8'd0} + {17'd0, shared_3[19:0]};
+    wire signed [36:0] basis0_full = {shared_0[35], shared_0} + BASIS_HALF;
+    wire signed [36:0] basis1_full = {shared_1[35], shared_1} + B1_OFFSET;
+    wire signed [36:0] basis3_full = {shared_2[35], shared_2} + BASIS_HALF;
     /* verilator lint_on UNUSEDSIGNAL */
 
     // 3*u3 - 6*u2 + 4*65536 - 131073 stays inside 18 bits signed
@@ -266,71 +309,103 @@ module dpd_acc_engine (
 
     always @(posedge clk)
         if (run) begin
-            if (cycle == 6'd37) begin
-                square_u <= shared_0[23:8];
-                rest_u   <= shared_0[7:0];
-                square_v <= shared_1[24:8];
-                rest_v   <= shared_1[7:0];
+            if (cycle == 6'd30) begin
+                square_u <= shared_6[23:8];
+                rest_u   <= shared_6[7:0];
+                square_v <= shared_7[24:8];
+                rest_v   <= shared_7[7:0];
             end
-            if (cycle == 6'd5) begin
+            if (cycle == 6'd0) begin
                 cube_u <= cube_u_full[36:20];
                 cube_v <= cube_v_full[36:20];
             end
-            if (cycle == 6'd6)
+            if (cycle == 6'd1)
                 six1_offset <= six1_sum[17:0];
-            if (cycle == 6'd17) begin
+            if (cycle == 6'd31) begin
                 basis0 <= basis0_full[35:18];
                 basis1 <= basis1_full[35:18];
                 basis3 <= basis3_full[35:18];
             end
-            if (cycle == 6'd18)
+            if (cycle == LAST_CYCLE)
                 basis2 <= 18'sd65536 - basis0 - basis1 - basis3;
         end
 
     // ------------------------------------------------------------------------
-    // Regressors, flags and targets
+    // Regressors, segments, flags and targets
     // ------------------------------------------------------------------------
     // Tap m of the row in the current frame is observation k - m: four
-    // regressors on I and Q, the segment and the flag of the pair
+    // regressors on I and Q and the segment. A row is written when none of
+    // its four word pairs carries a flag.
 
     reg signed [15:0] phi_new [0:7];
-    reg         [3:0] segment2;
-    reg               flag1;
-    reg signed [15:0] target1_i, target1_q;
-    reg signed [15:0] target_i, target_q;
-
-    reg        [3:0] history_flag;
+    reg         [3:0] segment_delay [0:2];
+    reg signed [15:0] target_i_delay [0:DELAY-1];
+    reg signed [15:0] target_q_delay [0:DELAY-1];
+    reg         [7:0] flag_delay;
 
     genvar phi_index;
     generate
         for (phi_index = 0; phi_index < 8; phi_index = phi_index + 1) begin : g_phi
+            wire signed [35:0] phi_product = phi_index == 0 ? shared_0 : phi_index == 1 ? shared_1 :
+                                             phi_index == 2 ? shared_2 : phi_index == 3 ? shared_3 :
+                                             phi_index == 4 ? shared_4 : phi_index == 5 ? shared_5 :
+                                             phi_index == 6 ? shared_6 : shared_7;
             // the low 16 bits drop out in the shift
             /* verilator lint_off UNUSEDSIGNAL */
-            wire signed [36:0] rounded = {product[8 + phi_index][35], product[8 + phi_index]} + PHI_HALF;
+            wire signed [36:0] rounded = {phi_product[35], phi_product} + PHI_HALF;
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk)
-                if (run && cycle == 6'd25)
+                if (run && cycle == LAST_CYCLE)
                     phi_new[phi_index] <= rounded[31:16];
         end
     endgenerate
 
+    integer delay_index;
+
     always @(posedge clk)
-        if (run) begin
-            if (cycle == LAST_CYCLE) begin
-                segment2  <= magnitude[15:12];
-                flag1     <= flag0;
-                target1_i <= target0_i;
-                target1_q <= target0_q;
-                target_i  <= target1_i;
-                target_q  <= target1_q;
-                history_flag <= {history_flag[2:0], flag1};
+        if (run && cycle == LAST_CYCLE) begin
+            segment_delay[0] <= magnitude[15:12];
+            segment_delay[1] <= segment_delay[0];
+            segment_delay[2] <= segment_delay[1];
+            target_i_delay[0] <= target0_i;
+            target_q_delay[0] <= target0_q;
+            for (delay_index = 1; delay_index < DELAY; delay_index = delay_index + 1) begin
+                target_i_delay[delay_index] <= target_i_delay[delay_index - 1];
+                target_q_delay[delay_index] <= target_q_delay[delay_index - 1];
             end
+            flag_delay <= {flag_delay[6:0], flag0};
         end
 
-    assign row_touched = |history_flag;
+    wire signed [15:0] target_i = target_i_delay[DELAY-1];
+    wire signed [15:0] target_q = target_q_delay[DELAY-1];
+
+    // Word pairs k to k - 3 of the row
+    assign row_touched = |flag_delay[7:4];
 
     wire write_row = row_enable && !row_touched;
+
+    // ------------------------------------------------------------------------
+    // Same-tap word enables
+    // ------------------------------------------------------------------------
+    // Tap 3 of row k is observation k - 3, which was tap 0 of row k - 3,
+    // tap 1 of row k - 2 and tap 2 of row k - 1. Its same-tap products are
+    // therefore added once, in the frame of row k, to all four taps, each
+    // half of a word enabled by the row that the tap belongs to. The history
+    // is cleared outside a run, so rows before the first add nothing.
+
+    reg [2:0] written;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            written <= 3'd0;
+        else if (!run)
+            written <= 3'd0;
+        else if (cycle == LAST_CYCLE)
+            written <= {written[1:0], write_row};
+
+    // {pair 1 high, pair 1 low, pair 0 high, pair 0 low}
+    wire [3:0] same_enable = {write_row, written[0], written[1], written[2]};
 
     // ------------------------------------------------------------------------
     // Shared multiplier operands
@@ -345,32 +420,36 @@ module dpd_acc_engine (
     // adds no multiplexer input
     always @* begin
         for (shared_index = 0; shared_index < 8; shared_index = shared_index + 1) begin
-            shared_a[shared_index] = extend(shared_index < 4 ? y2_i : y2_q);
+            shared_a[shared_index] = extend(shared_index < 4 ? y4_i : y4_q);
             shared_b[shared_index] = shared_index % 4 == 0 ? basis0 :
                                      shared_index % 4 == 1 ? basis1 :
                                      shared_index % 4 == 2 ? basis2 : basis3;
         end
         case (shared_step_q)
-            2'd0: begin
-                shared_a[0] = extend(obs_i_q);            shared_b[0] = scale_i;
-                shared_a[1] = extend(obs_q_q);            shared_b[1] = scale_q;
-                shared_a[2] = extend(obs_i_q);            shared_b[2] = scale_q;
-                shared_a[3] = extend(obs_q_q);            shared_b[3] = scale_i;
-                shared_a[4] = {6'd0, fraction_u};         shared_b[4] = {2'd0, square_u};
-                shared_a[5] = {6'd0, fraction_u};         shared_b[5] = {10'd0, rest_u};
-                shared_a[6] = {5'd0, fraction_v};         shared_b[6] = {1'b0, square_v};
-                shared_a[7] = {5'd0, fraction_v};         shared_b[7] = {10'd0, rest_v};
+            3'd0: begin
+                shared_a[0] = extend(target_i);           shared_b[0] = extend(target_i);
+                shared_a[1] = extend(target_q);           shared_b[1] = -extend(target_q);
+                shared_a[2] = extend(obs_i_q);            shared_b[2] = scale_i;
+                shared_a[3] = extend(obs_q_q);            shared_b[3] = scale_q;
+                shared_a[4] = extend(obs_i_q);            shared_b[4] = scale_q;
+                shared_a[5] = extend(obs_q_q);            shared_b[5] = scale_i;
+                shared_a[6] = {6'd0, fraction_u};         shared_b[6] = {6'd0, fraction_u};
+                shared_a[7] = {5'd0, fraction_v};         shared_b[7] = {5'd0, fraction_v};
             end
-            2'd1: begin
+            3'd1: begin
+                shared_a[0] = {1'b0, cube_v};             shared_b[0] = SIXTH;
+                shared_a[1] = six1_offset;                shared_b[1] = SIXTH;
+                shared_a[2] = {1'b0, cube_u};             shared_b[2] = SIXTH;
+            end
+            3'd3: begin
+                shared_a[0] = {6'd0, fraction_u};         shared_b[0] = {2'd0, square_u};
+                shared_a[1] = {6'd0, fraction_u};         shared_b[1] = {10'd0, rest_u};
+                shared_a[2] = {5'd0, fraction_v};         shared_b[2] = {1'b0, square_v};
+                shared_a[3] = {5'd0, fraction_v};         shared_b[3] = {10'd0, rest_v};
+            end
+            3'd4: begin
                 shared_a[0] = extend(y1_i);               shared_b[0] = extend(y1_i);
                 shared_a[1] = extend(y1_q);               shared_b[1] = extend(y1_q);
-                shared_a[2] = {1'b0, cube_v};             shared_b[2] = SIXTH;
-                shared_a[3] = six1_offset;                shared_b[3] = SIXTH;
-                shared_a[4] = {1'b0, cube_u};             shared_b[4] = SIXTH;
-            end
-            2'd3: begin
-                shared_a[0] = {6'd0, fraction_u};         shared_b[0] = {6'd0, fraction_u};
-                shared_a[1] = {5'd0, fraction_v};         shared_b[1] = {5'd0, fraction_v};
             end
             default: ;
         endcase
@@ -379,9 +458,10 @@ module dpd_acc_engine (
     // ========================================================================
     // Complex lanes
     // ========================================================================
-    // Lane products: Re = ia*ib + qa*qb and Im = ia*qb - qa*ib. The energy
-    // slot is a diagonal entry, whose imaginary part is zero, so its two
-    // imaginary multipliers form |z|^2 as zi*zi - zq*(-zq) instead.
+    // Lane products: Re = ia*ib + qa*qb and Im = ia*qb - qa*ib. A same-tap
+    // slot uses only the real pair and writes it to either half of its word.
+    // The energy takes units 2 and 3 of lane 0 in cycle 28 as
+    // zi*zi - zq*(-zq).
 
     // Gram products stay below 2^30 and cross products below 2^31
     reg  signed [31:0] lane_re [0:LANES-1];
@@ -389,63 +469,64 @@ module dpd_acc_engine (
     reg  signed [33:0] energy_term;
 
     reg          [LANES-1:0] valid1, valid2;
+    reg          [LANES-1:0] low1, low2, high1, high2;
+    reg          [LANES-1:0] same1, same2;
     reg          [LANES-1:0] cross1;
     reg          [6*LANES-1:0] row1, column1;
-    reg          [LANES-1:0] energy1, energy2;
     wire         [3*LANES-1:0] bank2;
     wire         [9*LANES-1:0] addr2;
     reg          [3*LANES-1:0] bank2_q;
     reg          [9*LANES-1:0] addr2_q;
+    reg                      energy1, energy2, energy3;
 
     // ------------------------------------------------------------------------
     // Tap rings and group rows
     // ------------------------------------------------------------------------
-    // Each four-cycle group reads one tap on the left and one on the right,
-    // held in a row register for the group. The taps sit in two rings of four
-    // words that rotate by one place per step, so the row always loads from
-    // place 0 and no wide multiplexer is needed. In state k place 0 holds
-    // tap k. A frame rotates each ring three places in all, and the new
-    // sample then replaces tap 3 in place 0 at cycle 38, which leaves state 0.
-    // The state count has no reset and moves with the words. Outside a run
-    // the rings turn back to state 0, so a reset in mid-frame cannot leave
-    // them misaligned.
+    // Each group reads one tap on the left and one on the right, held in a
+    // row register for the group. The taps sit in two rings of four words
+    // that rotate by one place per step, so the row always loads from place
+    // 0 and no wide multiplexer is needed. In state k place 0 holds tap k.
+    // The new sample replaces tap 3 in place 0 at cycle 30, after the last
+    // group has loaded its rows, which leaves state 0. The right ring then
+    // turns once more, because the first group reads tap 1 on the right.
+    // The state counts have no reset and move with the words. Outside a run
+    // the rings turn back to their frame start, so a reset in mid-frame
+    // cannot leave them misaligned.
 
     localparam WORD = 132;
 
-    // Steps after each group, {left, right}
-    function [3:0] group_steps;
-        input [3:0] group;
-        case (group)
-            4'd0:    group_steps = {2'd0, 2'd1};
-            4'd1:    group_steps = {2'd0, 2'd1};
-            4'd2:    group_steps = {2'd1, 2'd3};
-            4'd3:    group_steps = {2'd3, 2'd2};
-            4'd4:    group_steps = {2'd2, 2'd3};
-            4'd5:    group_steps = {2'd3, 2'd0};
-            4'd6:    group_steps = {2'd0, 2'd1};
-            4'd7:    group_steps = {2'd2, 2'd0};
-            4'd8:    group_steps = {2'd3, 2'd0};
-            default: group_steps = {2'd1, 2'd0};
-        endcase
-    endfunction
+    localparam [5:0] RING_LOAD = 6'd30;
 
-    wire [WORD-1:0] new_word = {segment2, phi_new[7], phi_new[6], phi_new[5], phi_new[4],
+    wire [WORD-1:0] new_word = {segment_delay[2], phi_new[7], phi_new[6], phi_new[5], phi_new[4],
                                 phi_new[3], phi_new[2], phi_new[1], phi_new[0]};
-
-    wire [3:0] steps = group_steps(cycle[5:2]);
 
     reg [WORD-1:0] left_ring [0:3];
     reg [WORD-1:0] right_ring [0:3];
     reg      [1:0] left_state, right_state;
     reg [WORD-1:0] left_row, right_row;
 
-    wire ring_load    = run && cycle == 6'd38;
-    wire left_rotate  = run ? cycle[1:0] < steps[3:2] : left_state != 2'd0;
-    wire right_rotate = run ? cycle[1:0] < steps[1:0] : right_state != 2'd0;
+    // The ring enables drive the 1,056 ring flip-flops, so the steps are
+    // decoded a cycle ahead. The row load decodes the cycle itself, because
+    // it must also fire in every cycle of the clearing.
+    reg left_step, right_step, ring_step;
+
+    always @(posedge clk) begin
+        left_step  <= cycle_next == 6'd9 || cycle_next == 6'd18 || cycle_next == 6'd22;
+        right_step <= cycle_next == 6'd0 || cycle_next == 6'd5 || cycle_next == 6'd9 ||
+                      cycle_next == 6'd10 || cycle_next == 6'd11 || cycle_next == 6'd13 ||
+                      cycle_next == 6'd31;
+        ring_step  <= cycle_next == RING_LOAD;
+    end
+
+    wire row_load     = cycle == LAST_CYCLE || cycle == 6'd4 || cycle == 6'd8 || cycle == 6'd12 ||
+                        cycle == 6'd17 || cycle == 6'd21 || cycle == 6'd26;
+    wire ring_load    = run && ring_step;
+    wire left_rotate  = run ? left_step : left_state != 2'd0;
+    wire right_rotate = run ? right_step : right_state != 2'd1;
 
     initial begin
         left_state  = 2'd0;
-        right_state = 2'd0;
+        right_state = 2'd1;
     end
 
     always @(posedge clk) begin
@@ -471,7 +552,7 @@ module dpd_acc_engine (
         if (right_rotate || ring_load)
             right_state <= right_state + 2'd1;
 
-        if (cycle_next[1:0] == 2'd0) begin
+        if (row_load) begin
             left_row  <= left_ring[0];
             right_row <= right_ring[0];
         end
@@ -484,36 +565,24 @@ module dpd_acc_engine (
     wire [63:0] right_q       = right_row[127:64];
     wire  [3:0] right_segment = right_row[131:128];
 
-    // Taps of each group, {left, right}
-    function [3:0] group_taps;
-        input [3:0] group;
-        case (group)
-            4'd1:    group_taps = {2'd0, 2'd1};
-            4'd2:    group_taps = {2'd0, 2'd2};
-            4'd3:    group_taps = {2'd1, 2'd1};
-            4'd4:    group_taps = {2'd0, 2'd3};
-            4'd5:    group_taps = {2'd2, 2'd2};
-            4'd6:    group_taps = {2'd1, 2'd2};
-            4'd7:    group_taps = {2'd1, 2'd3};
-            4'd8:    group_taps = {2'd3, 2'd3};
-            4'd9:    group_taps = {2'd2, 2'd3};
-            default: group_taps = {2'd0, 2'd0};
-        endcase
-    endfunction
-
-    wire [3:0] taps = group_taps(cycle[5:2]);
-    wire [1:0] left_tap  = taps[3:2];
-    wire [1:0] right_tap = taps[1:0];
+    wire [3:0] taps = cycle_taps(cycle);
 
     genvar lane, unit;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
             wire [CODE-1:0] code = slot_q[CODE*lane +: CODE];
-            wire        energy_slot = code[6];
-            wire  [1:0] kind    = code[5:4];
-            wire  [1:0] left    = code[3:2];
-            wire  [1:0] right   = code[1:0];
+            wire  [1:0] kind     = code[6:5];
+            wire        pair     = code[4];
+            wire  [1:0] left     = code[3:2];
+            wire  [1:0] right    = code[1:0];
             wire        is_cross = kind == CROSS;
+            wire        is_same  = kind == SAME;
+
+            // A same-tap word of pair p sits where the entries of tap 2p were
+            wire  [1:0] left_tap  = is_same ? {pair, 1'b0} : taps[3:2];
+            wire  [1:0] right_tap = is_same ? {pair, 1'b0} : taps[1:0];
+            wire        low_on    = is_same ? same_enable[2*pair] : write_row;
+            wire        high_on   = is_same ? same_enable[2*pair + 1] : write_row;
 
             wire signed [15:0] a_i = left_i[16*left +: 16];
             wire signed [15:0] a_q = left_q[16*left +: 16];
@@ -528,15 +597,9 @@ module dpd_acc_engine (
                 operand_a[1] = extend(a_q);  operand_b[1] = extend(b_q);
                 operand_a[2] = extend(a_i);  operand_b[2] = extend(b_q);
                 operand_a[3] = extend(a_q);  operand_b[3] = extend(b_i);
-                if (energy_slot) begin
-                    operand_a[2] = extend(target_i);  operand_b[2] = extend(target_i);
-                    operand_a[3] = extend(target_q);  operand_b[3] = -extend(target_q);
-                end
-                if (lane >= 2 && shared_q) begin
-                    operand_a[0] = shared_a[4*(lane-2)];      operand_b[0] = shared_b[4*(lane-2)];
-                    operand_a[1] = shared_a[4*(lane-2) + 1];  operand_b[1] = shared_b[4*(lane-2) + 1];
-                    operand_a[2] = shared_a[4*(lane-2) + 2];  operand_b[2] = shared_b[4*(lane-2) + 2];
-                    operand_a[3] = shared_a[4*(lane-2) + 3];  operand_b[3] = shared_b[4*(lane-2) + 3];
+                if (shared_q) begin
+                    operand_a[2] = shared_a[2*lane];      operand_b[2] = shared_b[2*lane];
+                    operand_a[3] = shared_a[2*lane + 1];  operand_b[3] = shared_b[2*lane + 1];
                 end
             end
 
@@ -555,18 +618,20 @@ module dpd_acc_engine (
 
             always @(posedge clk or posedge rst)
                 if (rst) begin
-                    valid1[lane]  <= 1'b0;
-                    valid2[lane]  <= 1'b0;
-                    energy1[lane] <= 1'b0;
-                    energy2[lane] <= 1'b0;
+                    valid1[lane] <= 1'b0;
+                    valid2[lane] <= 1'b0;
                 end else begin
-                    valid1[lane]  <= write_row && kind != IDLE && !(lane >= 2 && shared_q);
-                    valid2[lane]  <= valid1[lane];
-                    energy1[lane] <= write_row && energy_slot;
-                    energy2[lane] <= energy1[lane];
+                    valid1[lane] <= kind != IDLE && (low_on || high_on);
+                    valid2[lane] <= valid1[lane];
                 end
 
             always @(posedge clk) begin
+                low1[lane]            <= low_on;
+                low2[lane]            <= low1[lane];
+                high1[lane]           <= high_on;
+                high2[lane]           <= high1[lane];
+                same1[lane]           <= is_same;
+                same2[lane]           <= same1[lane];
                 cross1[lane]          <= is_cross;
                 row1[6*lane +: 6]     <= row_column;
                 column1[6*lane +: 6]  <= col_column;
@@ -589,8 +654,8 @@ module dpd_acc_engine (
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk) begin
-                lane_re[lane] <= sum_re[31:0];
-                lane_im[lane] <= energy2[lane] ? 32'sd0 : sum_im[31:0];
+                lane_re[lane] <= low2[lane] ? sum_re[31:0] : 32'sd0;
+                lane_im[lane] <= !high2[lane] ? 32'sd0 : same2[lane] ? sum_re[31:0] : sum_im[31:0];
             end
 
             if (lane == 0) begin : g_energy
@@ -604,14 +669,16 @@ module dpd_acc_engine (
     // Reference energy
     // ------------------------------------------------------------------------
 
-    reg energy3;
-
     always @(posedge clk or posedge rst)
         if (rst) begin
+            energy1 <= 1'b0;
+            energy2 <= 1'b0;
             energy3 <= 1'b0;
             energy  <= 46'd0;
         end else begin
-            energy3 <= energy2[0];
+            energy1 <= write_row && shared_q && shared_step_q == 3'd0;
+            energy2 <= energy1;
+            energy3 <= energy2;
             if (clear)
                 energy <= 46'd0;
             else if (energy3)
@@ -622,10 +689,10 @@ module dpd_acc_engine (
     // Sum banks
     // ========================================================================
     // An update reads its word in the cycle after the map, adds in the next
-    // and writes two cycles later. One entry is updated at most once per
-    // frame and always within the same four-cycle group, so two updates of
-    // one entry are at least 37 cycles apart and never overlap the four
-    // cycles from read to write.
+    // and writes two cycles later. A word is updated at most once per frame
+    // and always within the same group of at most five cycles, so two
+    // updates of one word are at least 29 cycles apart and never overlap the
+    // four cycles from read to write.
 
     wire [92*BANKS-1:0] bank_data;
 

@@ -86,7 +86,7 @@ def main():
                   for tag, resets in data["notes"]["reset_count"].items() if tag != "first.read"}
         values["first.read"] = data["notes"]["reset_count"]["first.read"] << 24
         cases = data["cases"]
-        events = [("busy", 520 + 40 * (cases[name]["length"] - abs(cases[name]["offset"]) + 2), 0) for name in busy]
+        events = [("busy", 520 + 33 * (cases[name]["length"] - abs(cases[name]["offset"]) + 8), 0) for name in busy]
         perfect_log(arguments.directory, events, arguments.selftest or None,
                     {**values, **{f"busy{number}.{side}": BUSY for number in range(4)
                                   for side in ("before", "after")}})
@@ -119,9 +119,9 @@ def main():
         case = lengths[name]
         rows = case["length"] - abs(case["offset"])
         if name != "reset" and rows > 3:
-            # A run takes 512 + 40*(N - |l*| + 2) + 8 cycles from the start,
+            # A run takes 512 + 33*(N - |l*| + 8) + 8 cycles from the start,
             # and the busy flag may lag the start by a cycle at either end
-            bound = 512 + 40 * (rows + 2) + 8
+            bound = 512 + 33 * (rows + 8) + 8
             checker.check(abs(int(event[1]) - bound) <= 2,
                           f"pass {name}: busy for {event[1]} acc_clk cycles, the run takes {bound}")
             checker.count("run times compared")

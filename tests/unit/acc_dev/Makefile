@@ -44,11 +44,15 @@ sim: $(BUILD)/sim/Vtb_acc_dev
 # Broken copies that the bench must fail
 # ----------------------------------------------------------------------------
 # cube keeps 28 bits of v*(v*v >> 8), which overflows at u = 0. twice puts
-# the diagonal entry (0, 0) into two cycles in a row, so its second update
-# reads the word before the first is written back.
+# the same-tap word (0, 2) of taps 0 and 1 into two cycles two apart, so its
+# second update reads the word before the first is written back. bank swaps
+# two same-tap words between cycles 28 and 29, which puts two updates of
+# each of those cycles into one bank.
 
-BROKEN_CUBE  := s/shared_6\[28:0\], 8'd0/1'b0, shared_6[27:0], 8'd0/
-BROKEN_TWICE := s/4'h4: diagonal = gram_term(2'd2, 2'd3);/4'h4: diagonal = gram_term(2'd0, 2'd0);/
+BROKEN_CUBE  := s/shared_2\[28:0\], 8'd0/1'b0, shared_2[27:0], 8'd0/
+BROKEN_TWICE := s/5'h04: same_block = same_term(1'b0, 2'd1, 2'd1);/5'h04: same_block = same_term(1'b0, 2'd0, 2'd2);/
+BROKEN_BANK  := s/5'h03: same_block = same_term(1'b0, 2'd0, 2'd3);/5'h03: same_block = same_term(1'b0, 2'd1, 2'd1);/; \
+                s/5'h04: same_block = same_term(1'b0, 2'd1, 2'd1);/5'h04: same_block = same_term(1'b0, 2'd0, 2'd3);/
 
 define broken
 	rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/rtl
@@ -67,6 +71,9 @@ negative:
 	grep -q "gram_re" $(BUILD)/cube/run.log
 	$(call broken,twice,$(BROKEN_TWICE))
 	grep -q "read before its last update was written" $(BUILD)/twice/cases/case0.log
+	! grep -q "updates in one cycle" $(BUILD)/twice/cases/case0.log
+	$(call broken,bank,$(BROKEN_BANK))
+	grep -q "bank [0-4] takes 2 updates in one cycle" $(BUILD)/bank/cases/case0.log
 
 clean:
 	rm -rf $(BUILD)

@@ -29,7 +29,61 @@ CASES = [
     (200, 1, 9, 300, 0.00),
     (8, 8, 10, 1000, 0.00),
     (16384, -3, 11, 32767, 0.001),
+    (16384, 0, 12, 20000, 0.00),
 ]
+
+
+# One observation word per segment 0 to 11, the largest that a saturated
+# 16-bit pair can reach
+SEGMENT_WORDS = [(4096 * s + 2048, 0) for s in range(8)] + \
+                [(int((4096 * s + 2048) / np.sqrt(2)), int((4096 * s + 2048) / np.sqrt(2))) for s in range(8, 11)] + \
+                [(32173, 32173)]
+
+
+def de_bruijn(symbols, order):
+    sequence, word = [], [0] * (order + 1)
+
+    def extend(t, p):
+        if t > order:
+            if order % p == 0:
+                sequence.extend(word[1:p + 1])
+            return
+        word[t] = word[t - p]
+        extend(t + 1, p)
+        for symbol in range(word[t - p] + 1, symbols):
+            word[t] = symbol
+            extend(t + 1, t)
+
+    extend(1, 1)
+    return sequence
+
+
+def segment_words(part):
+    # Every sequence of four segments appears as the taps of one row in one
+    # of the two parts
+    cycle = de_bruijn(len(SEGMENT_WORDS), 4)
+    line = cycle + cycle[:3]
+    half = len(cycle) // 2
+    chosen = line[:half + 3] if part == 0 else line[half:]
+    return np.array([SEGMENT_WORDS[s] for s in chosen], dtype=np.int64)
+
+
+def write_case(path, length, offset, scale_i, scale_q, reference, observation):
+    path.with_suffix(".par").write_text(f"{length} {offset} {scale_i} {scale_q}\n")
+    for suffix, words in ((".ref", reference), (".obs", observation)):
+        words = ebr_word(words["i"], words["q"], words["flags"])
+        path.with_suffix(suffix).write_text("".join(f"{int(w):09x}\n" for w in words))
+
+
+def make_segment_case(path, part):
+    words = segment_words(part)
+    length = len(words)
+    rng = np.random.default_rng(100 + part)
+    reference = {"i": rng.integers(-32768, 32768, length), "q": rng.integers(-32768, 32768, length),
+                 "flags": np.zeros(length, dtype=np.int64)}
+    observation = {"i": words[:, 0], "q": words[:, 1], "flags": np.zeros(length, dtype=np.int64)}
+    write_case(path, length, 0, 16384, 0, reference, observation)
+    return accumulate.accumulate(reference, observation, 0, 16384, 0)
 
 
 def make_case(path, length, offset, seed, amplitude, flag_rate):
@@ -51,13 +105,9 @@ def make_case(path, length, offset, seed, amplitude, flag_rate):
     scale_i = int(rng.integers(-131072, 131072)) if seed % 3 == 0 else int(rng.integers(12000, 24000))
     scale_q = int(rng.integers(-131072, 131072)) if seed % 3 == 0 else int(rng.integers(-6000, 6000))
 
-    path.with_suffix(".par").write_text(f"{length} {offset} {scale_i} {scale_q}\n")
-    for suffix, (i, q, f) in ((".ref", (ref_i, ref_q, ref_flags)), (".obs", (obs_i, obs_q, obs_flags))):
-        words = ebr_word(i, q, f)
-        path.with_suffix(suffix).write_text("".join(f"{int(w):09x}\n" for w in words))
-
     reference = {"i": ref_i, "q": ref_q, "flags": ref_flags}
     observation = {"i": obs_i, "q": obs_q, "flags": obs_flags}
+    write_case(path, length, offset, scale_i, scale_q, reference, observation)
     try:
         return accumulate.accumulate(reference, observation, offset, scale_i, scale_q)
     except ValueError as error:
@@ -101,14 +151,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sim", required=True, type=pathlib.Path)
     parser.add_argument("--work", required=True, type=pathlib.Path)
-    parser.add_argument("--cases", type=int, default=len(CASES))
+    parser.add_argument("--cases", type=int, default=len(CASES) + 2)
     args = parser.parse_args()
     args.work.mkdir(parents=True, exist_ok=True)
 
+    # The random cases, then the two parts of the segment sequence
     failed = 0
-    for number, (length, offset, seed, amplitude, flag_rate) in enumerate(CASES[:args.cases]):
+    for number in range(args.cases):
         path = args.work / f"case{number}"
-        expected = make_case(path, length, offset, seed, amplitude, flag_rate)
+        if number < len(CASES):
+            length, offset, seed, amplitude, flag_rate = CASES[number]
+            expected = make_case(path, length, offset, seed, amplitude, flag_rate)
+        else:
+            seed, offset = number, 0
+            expected = make_segment_case(path, number - len(CASES))
+            length = int(expected["rows"]) + 3
         out_path = path.with_suffix(".out")
         out_path.unlink(missing_ok=True)
         run = subprocess.run([str(args.sim), f"+case={path}", f"+out={out_path}", f"+seed={seed}"],
@@ -125,12 +182,17 @@ def main():
         else:
             errors.append("no output file")
             scalars = {}
+        # Clearing, one frame of 33 cycles per word pair and eight more, drain
+        samples = length - abs(offset)
+        run_cycles = 512 + (33 * (samples + 8) + 8 if samples > 3 else 0)
+        if scalars.get("cycles") != run_cycles:
+            errors.append(f"run of {scalars.get('cycles')} acc_clk cycles, {run_cycles} expected")
         rows = int(expected["rows"]) + int(expected["excluded"])
         per_row = (scalars.get("cycles", 0) / rows) if rows else 0.0
         status = "PASS" if not errors else "FAIL"
         print(f"case {number}: N {length:5d} offset {offset:3d} rows {expected['rows']:5d} "
               f"excluded {expected['excluded']:3d} cycles {scalars.get('cycles', 0):7d} "
-              f"({per_row:.1f} per row)  {status}")
+              f"({per_row:.1f} per row, {scalars.get('cycles', 0) / 80e3:.3f} ms)  {status}")
         for message in errors[:8]:
             print(f"    {message}")
         failed += bool(errors)

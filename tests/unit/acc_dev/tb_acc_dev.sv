@@ -129,6 +129,25 @@ module tb_acc_dev;
             end
     end
 
+    // Two updates of one cycle in one bank
+    int conflicts = 0;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_conflict
+        always @(posedge acc_clk)
+            if ($countones(dut.u_engine.g_bank[b].hit) > 1) begin
+                conflicts++;
+                fail($sformatf("bank %0d takes %0d updates in one cycle", b,
+                               $countones(dut.u_engine.g_bank[b].hit)));
+            end
+    end
+
+    // acc_clk cycles from the accepted start to done
+    longint busy_count = 0;
+
+    always @(posedge acc_clk)
+        if (acc_busy)
+            busy_count++;
+
     // ========================================================================
     // Bus
     // ========================================================================
@@ -185,7 +204,7 @@ module tb_acc_dev;
         int          length, offset, scale_i, scale_q, out_file, param_file;
         logic [31:0] value;
         logic [63:0] wide;
-        longint      start_time, busy_cycles;
+        longint      busy_cycles;
 
         if (!$value$plusargs("case=%s", case_path))
             $fatal(1, "no +case");
@@ -231,8 +250,8 @@ module tb_acc_dev;
         if (value != 32'(offset))
             fail($sformatf("ACC_OFFSET reads %08h", value));
 
+        busy_count = 0;
         write(ACC_START, 32'd1);
-        start_time = $time;
 
         // Probes early in the run, while it is surely busy
         repeat (100) @(posedge acc_clk);
@@ -249,7 +268,7 @@ module tb_acc_dev;
 
         while (acc_busy)
             @(posedge acc_clk);
-        busy_cycles = ($time - start_time) / 12.5;
+        busy_cycles = busy_count;
 
         read(ACC_STATUS, value);
         if (value[2:0] != 3'b110)
@@ -296,6 +315,7 @@ module tb_acc_dev;
             fail($sformatf("status %08h after the acc_clk reset", value));
 
         $display("hazards %0d", hazards);
+        $display("bank conflicts %0d", conflicts);
         $display("longest acknowledge %0d cpu_clk cycles", ack_most);
         $display("RESULT: %s (%0d failures)", failures == 0 ? "PASS" : "FAIL", failures);
         $finish;

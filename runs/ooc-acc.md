@@ -35,6 +35,14 @@ LUT column counts LUT4 cells plus two per CCU2C, against the estimate of
 | 2 | same | 2 | 129.03 | 271.89 | 5,249 | 781 | 6,811 | 5,314 | 15 | 16 | pass |
 | 2 | same | 3 | 120.09 | 235.13 | 5,249 | 781 | 6,811 | 5,314 | 15 | 16 | pass |
 | 3 | run 2 with 1,024-word banks, a planted fault | 1 | 121.39 | 236.63 | 4,746 | 781 | 6,308 | 4,339 | 30 | 16 | fail, as intended |
+| 2 | sources before the 33-cycle frame, run again | 1 | 119.27 | 217.49 | 5,249 | 789 | 6,827 | 5,331 | 15 | 16 | pass |
+| 2 | same | 2 | 121.01 | 175.10 | 5,249 | 789 | 6,827 | 5,331 | 15 | 16 | pass |
+| 4 | 33-cycle frame | 1 | 122.77 | 211.95 | 5,529 | 842 | 7,213 | 5,507 | 15 | 16 | timing met, over the LUT estimate |
+| 4 | same | 2 | 126.23 | 196.27 | 5,529 | 842 | 7,213 | 5,507 | 15 | 16 | timing met, over the LUT estimate |
+| 5 | cycle decode by value | 1 | 117.07 | 199.40 | 5,519 | 809 | 7,137 | 5,507 | 15 | 16 | timing met, over the LUT estimate |
+| 5 | same | 2 | 109.94 | 186.43 | 5,519 | 809 | 7,137 | 5,507 | 15 | 16 | timing met with 3 % margin |
+| 6 | ring steps registered (final) | 1 | 118.96 | 160.75 | 5,533 | 809 | 7,151 | 5,510 | 15 | 16 | timing met, over the LUT estimate |
+| 6 | same | 2 | 128.83 | 193.27 | 5,533 | 809 | 7,151 | 5,510 | 15 | 16 | timing met, over the LUT estimate |
 
 After packing, run 2 uses 7,119 TRELLIS_COMB cells and 5,314 flip-flops.
 Each bank of 512 words of 92 bits maps to three DP16KD cells in their
@@ -98,3 +106,91 @@ device will place the banks and multipliers among the other units. The
 run time of 40 cycles per row gives 8.20 ms for 16,384 rows at 80 MHz,
 above the 7.8 ms estimate, because two of the 40 cycles carry only half of
 the lane updates.
+
+## 5. Frame of 33 cycles
+
+Once the entries within one tap became real, the frame of 40 cycles per row
+(8.20 ms at N = 16,384) was shortened to 33. Putting two real entries of one
+row into one bank word does not work with a fixed map. The ten entries of a
+tap at segment s and those at segment s + 1 share six, so a fixed pairing
+would have to pair entry (s, s + 3) within the entries of row s and within
+those of column s + 3, whose only common entry is (s, s + 3) itself. This
+holds for every segment from 1 to 10. The same-tap products are therefore
+added per observation sample. Observation word k - 3 is tap 3 of row k, and
+in that frame its ten products are added to the entries of all four taps,
+each tap enabled by the row that it belongs to. Taps 0 and 1 share one word
+and taps 2 and 3 another, so a row takes 20 same-tap updates of two
+multipliers each. With the 96 cross-tap and 16 cross updates that makes 132
+lane updates, 33 cycles of four lanes, and units 2 and 3 of the five
+same-tap cycles leave 40 multipliers for the 25 products of the regressor
+pipeline and E. The pipeline grows from two frames to five, so a run has
+``N - |l*| + 8`` frames.
+
+The figures before and after the change are given in the following table.
+The run time after the change was measured in the development bench from the
+accepted start to done, at N = 16,384 and l* = 0.
+
+| Figure | Before (run 2 again) | After (run 6) |
+|---|---|---|
+| acc_clk cycles per row | 40 | 33 |
+| Run at N = 16,384 | 655,960 cycles, 8.20 ms | 541,456 cycles, 6.77 ms |
+| LUT4 | 5,249 | 5,533 |
+| CCU2C | 789 | 809 |
+| LUT4 + 2 CCU2C | 6,827 | 7,151 |
+| Flip-flops | 5,331 | 5,510 |
+| EBR | 15 | 15 |
+| MULT18X18D | 16 | 16 |
+| acc_clk, seeds 1 and 2 | 119.27, 121.01 MHz | 118.96, 128.83 MHz |
+
+The sources before the change were synthesized again for the comparison and
+give 789 CCU2C and 5,331 flip-flops instead of the 781 and 5,314 of run 2,
+with a lower acc_clk on both seeds. The cause was not traced. The run time
+before is the formula of the 40-cycle frame, which the loop runs measured as
+8.20 ms.
+
+Run 4 was the first placed run of the new frame. Its LUT count rose by 386,
+of which 106 came from 53 more CCU2C. The new cycle decode compared the cycle with
+constants, and Yosys builds such comparisons as carry chains. In run 5 the
+decode lists the cycle values instead, which saved 33 CCU2C. Seed 2 of run 5
+then reached only 109.94 MHz. Its worst path ran from the cycle counter
+through the shared decode logic into the clock enables of the tap rings.
+
+```
+clk-to-q  0.40  0.40 Source start_samples_..._TRELLIS_FF_CE_1.Q
+logic     0.35  1.62 Source u_engine.cycle_next_CCU2C_S1$CCU2_COMB1.FCO
+routing   1.42  9.10 Net u_engine.ring_load_LUT4_C_Z (51,51) -> (56,62)
+setup     0.00  9.10 Source u_engine.right_ring[0]_TRELLIS_FF_Q_128.CE
+2.16 ns logic, 6.94 ns routing
+```
+
+In run 6 the ring steps are decoded a cycle ahead into registers, and seed 2
+reaches 128.83 MHz. The worst path of seed 1 is again the map stage, as in
+run 2.
+
+```
+clk-to-q  0.40  0.40 Source u_engine.row1_TRELLIS_FF_Q_9.Q
+setup     0.00  8.41 Source u_engine.bank2_q_TRELLIS_FF_Q_7.DI
+2.52 ns logic, 5.89 ns routing
+```
+
+The LUT count of run 6 is 151 above the estimate of 7,000 for the unit. A
+synthesis that keeps the hierarchy puts the whole increase in the engine
+(236 LUT4 and 16 CCU2C more). The largest parts are the choice of the lane
+result for the imaginary half of a word (128 LUT4, because a same-tap word
+takes the real products in both halves) and two more inputs on the shared
+operand multiplexers. The flip-flops added are the longer delay lines of the
+targets, the normalized samples and the segments.
+
+The subsystem run at N = 16,384 (`make -C tests/subsystem full`) passes
+with the run 6 sources (2,028 checks, four visits swapped). Its accumulation
+step, from the ACC_START write to the end seen by the firmware, takes 338,475
+cpu_clk cycles (6.77 ms) in every visit, as `tests/subsystem/visit_times.py`
+reports.
+
+```
+visit element captures   capture correlate accumulate     solve     write    swap     visit
+    0       0        5    14,773   123,442    338,475   452,134   118,844  13,375 1,611,878
+```
+
+Only seeds 1 and 2 of runs 4 to 6 were run, out of context. The full device
+was not placed and routed with the new frame.
