@@ -5,12 +5,15 @@
 PYTHON ?= python3
 SEED   ?= 1
 
+OOC_UNITS = pd framer obs capture acc cpu
+
 FLOW_BUILD ?= build/flow
 include flow/flow.mk
 
 .PHONY: test lint docs model-test unit-test unit-pd unit-framer unit-regs unit-io \
         unit-obs unit-capture unit-acc unit-cpu subsystem top-x top-gate \
-        formal top-short planted ci-flow full ooc pnr-full model-runs top-long top-loop subsystem-full coverage
+        formal top-short planted ci-flow full ooc pnr-full model-runs top-long top-loop subsystem-full coverage \
+        $(addprefix ooc-,$(OOC_UNITS))
 
 # ============================================================================
 # CI
@@ -79,21 +82,30 @@ planted:
 # Full-size runs, outside CI
 # ============================================================================
 
+# Every stage runs side by side with the others, so give make the jobs, for
+# example make -j12 full
 full: test ooc pnr-full model-runs top-long top-loop top-gate subsystem-full coverage
+	@echo "full: every stage passed"
 
-ooc:
-	flow/ooc_pd.sh 1 2
-	flow/ooc_framer.sh
-	flow/ooc_obs.sh 1 2
-	flow/ooc_capture.sh 1 2
-	flow/ooc_acc.sh 1 2
-	flow/ooc_cpu.sh 1 2
+ooc: $(addprefix ooc-,$(OOC_UNITS))
+
+$(addprefix ooc-,$(OOC_UNITS)):
+	flow/ooc_$(@:ooc-%=%).sh $(if $(filter framer,$(@:ooc-%=%)),,1 2)
 
 pnr-full: pnr-seeds crossings bitstream floorplan
 
+# Seed 1 for 1,000 fits, the other seeds and the unequal carriers for 300,
+# and every other scenario on seed 1
+MODEL_RUNS = build/model-runs
+ENDURANCE  = $(PYTHON) model/run_loop.py --scenario endurance --jobs 4
+
 model-runs:
 	$(PYTHON) model/make_fitted_tables.py --check
-	$(PYTHON) model/run_loop.py --all --jobs 3
+	$(PYTHON) model/run_loop.py --all --jobs 3 --out $(MODEL_RUNS)/all-seed1
+	$(ENDURANCE) --endurance-fits 1000 --seed 1 --out $(MODEL_RUNS)/endurance-seed1
+	$(ENDURANCE) --endurance-fits 300 --seed 2 --out $(MODEL_RUNS)/endurance-seed2
+	$(ENDURANCE) --endurance-fits 300 --seed 3 --out $(MODEL_RUNS)/endurance-seed3
+	$(ENDURANCE) --endurance-fits 300 --seed 1 --arrangement unequal --out $(MODEL_RUNS)/endurance-unequal
 
 top-long:
 	for scenario in basic swap relock clockloss gap domainreset contend; do \
@@ -112,5 +124,5 @@ subsystem-full:
 coverage:
 	flow/coverage.sh
 
-top-gate:
+top-gate: $(NETLIST)
 	$(MAKE) -C tests/top/x netlist BUILD=$(CURDIR)/build/top-x FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) SEED=$(SEED)

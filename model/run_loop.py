@@ -22,7 +22,10 @@ sys.path.insert(0, str(MODEL))
 
 from dpd import loop, signal  # noqa: E402
 
-SCENARIOS      = ("converge", "long", "ceiling", "low-traffic", "limit", "scale-offset", "noise")
+SCENARIOS      = ("converge", "long", "ceiling", "low-traffic", "limit", "scale-offset", "noise",
+                  "endurance")
+# Left out of --all, because it runs for its own number of fits
+SHORT_SCENARIOS = SCENARIOS[:-1]
 SETTLED        = 10
 NMSE_TARGET    = -40.0
 ACPR_GAIN      = 15.0
@@ -36,6 +39,10 @@ OFFSET         = 1.02
 OFFSET_FITS    = 240
 MEASURE_EVERY  = 20
 LONG_FITS      = 100
+DRIFT_WINDOW   = 100
+DRIFT_LIMIT    = 0.02
+KNOT_BOUND     = 33423360 / (1 << 24)
+BOTTOM_BOUND   = 66846720 / (1 << 24)
 
 FIELDS = ["scenario", "module", "element", "stage", "fit", "level", "status", "nmse", "bare_nmse",
           "acpr_lower", "acpr_upper", "bare_lower", "bare_upper", "power", "phase", "gain_re",
@@ -54,6 +61,7 @@ def step(run, element, scenario, stage, level=loop.NORMAL_DBFS, measure=True):
                   coef_max=float(spline_magnitude(element).max()), seconds=time.time() - start)
     if element.scale is not None:
         record["scale_re"], record["scale_im"] = element.scale
+    record["spline"] = (element.spline_re + 1j * element.spline_im) / float(1 << 24)
     return record
 
 
@@ -129,7 +137,12 @@ def noise(module, fits, length, seed, arrangement, limit):
     return records
 
 
-RUNNERS = {"converge": converge, "long": long_run, "ceiling": ceiling, "low-traffic": low_traffic,
+def endurance(module, fits, length, seed, arrangement, limit):
+    records = converge(module, fits, length, seed, arrangement, limit)
+    return [dict(record, scenario="endurance") for record in records]
+
+
+RUNNERS = {"endurance": endurance, "converge": converge, "long": long_run, "ceiling": ceiling, "low-traffic": low_traffic,
            "limit": limited, "scale-offset": scale_offset, "noise": noise}
 
 
@@ -162,10 +175,46 @@ def check_settled(rows, label):
     return checks
 
 
+def check_drift(records, label):
+    """Mean of every B-spline coefficient over the last window of fits against
+    its mean over fits 100 to 199, so that fit-to-fit noise averages out."""
+    if len(records) < 3 * DRIFT_WINDOW:
+        return [(f"{label} fits for the drift check", len(records), 3 * DRIFT_WINDOW, False)]
+    splines = np.array([r["spline"] for r in records])
+    early = splines[DRIFT_WINDOW:2 * DRIFT_WINDOW].mean(axis=0)
+    late = splines[-DRIFT_WINDOW:].mean(axis=0)
+    drift = np.abs(late - early)
+    worst = int(np.argmax(drift))
+
+    # A coefficient held at its bound shows no drift, so reaching it fails too
+    bound = np.where(np.arange(splines.shape[1]) % 16 == 0, BOTTOM_BOUND, KNOT_BOUND)
+    margin = (bound - np.abs(splines)).min(axis=0)
+    closest = int(np.argmin(margin))
+    return [(f"{label} drift of coefficient {worst % 16} of tap {worst // 16}", float(drift[worst]),
+             DRIFT_LIMIT, drift[worst] <= DRIFT_LIMIT),
+            (f"{label} margin of coefficient {closest % 16} of tap {closest // 16} to its bound",
+             float(margin[closest]), 0.001, margin[closest] >= 0.001)]
+
+
+def write_splines(path, records):
+    with open(path, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["module", "fit"] + [f"{part}{u}" for u in range(64) for part in ("re", "im")])
+        for record in records:
+            values = [f"{v:.6f}" for c in record["spline"] for v in (c.real, c.imag)]
+            writer.writerow([record["module"], record["fit"]] + values)
+
+
 def evaluate(scenario, module, records):
     label = f"{scenario} module {module}"
     if scenario == "converge":
         return check_settled(settled(records, "normal"), label)
+
+    if scenario == "endurance":
+        clamped = sum(r.get("clamped", 0) for r in records)
+        checks = check_settled(settled(records, "normal"), label) + [
+            (f"{label} clamped table coefficients", clamped, 0, clamped == 0)]
+        return checks + check_drift(records, label)
 
     if scenario in ("long", "ceiling"):
         clamped = sum(r.get("clamped", 0) for r in records)
@@ -249,6 +298,7 @@ def main():
     parser.add_argument("--all", action="store_true", help="every scenario on every module")
     parser.add_argument("--modules", type=int, nargs="+", default=[0, 1, 2, 3])
     parser.add_argument("--fits", type=int, default=24)
+    parser.add_argument("--endurance-fits", type=int, default=1000)
     parser.add_argument("--length", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1, help="traffic and receiver noise seed")
     parser.add_argument("--arrangement", choices=sorted(signal.ARRANGEMENTS), default="equal",
@@ -259,13 +309,14 @@ def main():
     parser.add_argument("--out", default=str(MODEL.parent / "runs" / "model-loop"))
     options = parser.parse_args()
 
-    scenarios = SCENARIOS if options.all else (options.scenario or [])
+    scenarios = SHORT_SCENARIOS if options.all else (options.scenario or [])
     if not scenarios:
         parser.error("name a --scenario or give --all")
     tasks = []
     for scenario in scenarios:
         modules = [0] if scenario == "noise" else options.modules
-        tasks += [(scenario, module, options.fits, options.length, options.seed, options.arrangement,
+        fits = options.endurance_fits if scenario == "endurance" else options.fits
+        tasks += [(scenario, module, fits, options.length, options.seed, options.arrangement,
                    options.limit) for module in modules]
 
     out = pathlib.Path(options.out)
@@ -284,6 +335,7 @@ def main():
             print(f"  {'PASS' if passed else 'FAIL'}  {name:48s} {value:9.3f}  limit {limit}")
     for scenario, records in by_scenario.items():
         write_csv(out / f"{scenario}.csv", records)
+        write_splines(out / f"{scenario}-splines.csv", records)
     print(f"{'FAILED' if failed else 'PASSED'}: {failed} target checks failed")
     return 1 if failed else 0
 

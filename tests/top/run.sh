@@ -187,9 +187,14 @@ summary_args=""
 
 # The CPU runs the real firmware in every scenario. It visits no element
 # until the host sets ADAPT, so the data-path scenarios see it idle.
+# Runs started side by side share the image, so one builds it at a time
 command -v riscv64-unknown-elf-gcc >/dev/null || abort "missing tool riscv64-unknown-elf-gcc"
+mkdir -p "$build/firmware"
+exec 8> "$build/firmware/.lock"
+flock 8
 make -C "$root/firmware" BUILD="$build/firmware" "$build/firmware/firmware.hex" \
     > "$work/firmware.txt" 2>&1 || { tail -20 "$work/firmware.txt"; abort "firmware build failed"; }
+flock -u 8
 firmware=$build/firmware/firmware.hex
 
 case $scenario in
