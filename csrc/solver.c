@@ -12,6 +12,7 @@
 #define SCALE_MAX     131071
 #define SCALE_MIN     (-131072)
 #define KNOT_MAX      33423360
+#define BOTTOM_MAX    66846720
 #define KNOT_SPACING  4096
 
 /* Signed right shifts rely on arithmetic shifting, as gcc gives on every
@@ -181,6 +182,22 @@ static void gram_entry(const int64_t *gram, int row, int column, int64_t *re, in
     }
 }
 
+/* Knot 0 of a tap is centred below zero magnitude and is excited only by
+ * the smallest samples, far below the loading. Its least-squares value is
+ * stable but far from unity, and with the full loading the loop took
+ * hundreds of fits to reach it, so its loading is capped at its own
+ * diagonal. */
+static int bottom_knot(int u)
+{
+    return u % DPD_SPLINES == 0;
+}
+
+static int64_t bottom_loading(const int64_t *gram, int u, int64_t lambda)
+{
+    int64_t own = gram[2 * dpd_packed(u, u)];
+    return own < lambda ? own : lambda;
+}
+
 /* Smallest e with the loaded diagonal below 2^(28 + 2e), so every scaled
  * entry stays below 2^28 */
 static int column_exponent(int64_t diagonal)
@@ -271,14 +288,15 @@ static void scale_to(int32_t *value, int64_t size, int64_t bound)
 static void bound_knots(const int64_t *gram, int64_t lambda, const uint32_t *held,
                         int32_t drive_limit, int32_t *coef)
 {
-    /* The root is taken only for a power of at least (KNOT_MAX + 1)^2,
-     * which is exactly when the magnitude exceeds KNOT_MAX */
+    /* The root is taken only for a power of at least (bound + 1)^2, which
+     * is exactly when the magnitude exceeds the bound */
     for (int u = 0; u < DPD_UNKNOWNS; u++) {
         int64_t re = coef[2 * u];
         int64_t im = coef[2 * u + 1];
+        uint64_t bound = bottom_knot(u) ? BOTTOM_MAX : KNOT_MAX;
         uint64_t power = (uint64_t)(re * re) + (uint64_t)(im * im);
-        if (power >= ((uint64_t)KNOT_MAX + 1) * ((uint64_t)KNOT_MAX + 1))
-            scale_to(&coef[2 * u], (int64_t)isqrt64(power), KNOT_MAX);
+        if (power >= (bound + 1) * (bound + 1))
+            scale_to(&coef[2 * u], (int64_t)isqrt64(power), (int64_t)bound);
     }
     if (drive_limit <= 0)
         return;
@@ -371,7 +389,8 @@ int dpd_solve(const int64_t *gram, const int64_t *cross, int64_t ref_energy,
             ar = shift_round(ar, shift);
             ai = shift_round(ai, shift);
             if (p == q) {
-                ar += shift_round(lambda, 2 * exponent[index[q]]);
+                ar += shift_round(bottom_knot(index[q]) ? bottom_loading(gram, index[q], lambda)
+                                                        : lambda, 2 * exponent[index[q]]);
                 ai = 0;
             }
             factor[2 * dpd_packed(p, q)] = (int32_t)ar;

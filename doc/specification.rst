@@ -823,8 +823,10 @@ complex values in 32-bit words. The unity table is 1.0 in coefficients 0 to
    ``A(i, i) < Amax >> HOLD_SHIFT``, and ``lambda = Amax >> LAMBDA_SHIFT``.
 2. Every fitted column gets the smallest exponent ``e_i`` with
    ``A(i, i) + lambda < 2^(28 + 2*e_i)``. The scaled matrix
-   ``M(i, j) = A(i, j) / 2^(e_i + e_j)``, plus ``lambda / 2^(2*e_i)`` on the
-   diagonal, then has every entry below 2^28 and fits 32-bit words. Held
+   ``M(i, j) = A(i, j) / 2^(e_i + e_j)``, plus ``lambda_i / 2^(2*e_i)`` on the
+   diagonal, then has every entry below 2^28 and fits 32-bit words. The
+   loading ``lambda_i`` is lambda, except for coefficient 0 of every tap,
+   whose loading is the smaller of lambda and ``A(i, i)``. Held
    coefficients take no part in M.
 3. The right-hand side is ``(b(i) - sum over all 64 j of A(i, j)*c(j) / 2^24) /
    2^(4 + e_i)`` in Q.24, so held coefficients enter with their values.
@@ -834,7 +836,8 @@ complex values in 32-bit words. The unity table is 1.0 in coefficients 0 to
    ``d(i)`` is the scaled step divided by ``2^e_i``.
 6. The full step is ``c(i) + d(i)``, and the new coefficient is
    ``c(i) + MU*d(i)``. Held coefficients keep their value.
-7. Every new coefficient is bounded in magnitude by KNOT_MAX. When the
+7. Every new coefficient is bounded in magnitude by KNOT_MAX, and
+   coefficient 0 of every tap by BOTTOM_MAX. When the
    drive limit D is not zero, the weak coefficients are then bounded further,
    a coefficient being weak when it is fitted and ``A(i, i) < lambda``. For
    every index j = 2 to 15 within a tap, a budget is set to
@@ -852,6 +855,26 @@ complex values in 32-bit words. The unity table is 1.0 in coefficients 0 to
    observed samples of segment 0.
 9. The relative residual is
    ``(E - 2*Re(cf^H b) + Re(cf^H A cf)) / E`` in Q0.16.
+
+Coefficient 0 of a tap is centred on magnitude -4,096. It weights only the
+samples below 4,096, by at most 1/6, so its diagonal lies far below the
+loading (about 2^-13.6 of Amax on modules 0 and 3). Its weak direction mixes
+it with the bounded coefficient 5 of taps 0 and 3, and its least-squares
+value, given that bound, is stable from capture to capture, does not change
+with the receiver noise and lies far from unity. At LIMIT 20,000 it is about
+1.6 on module 0 and 2.3 on module 3 for tap 0, and it follows the drive
+limit (0.75 on module 3 at LIMIT 8,000). With the full loading every step
+took only a few thousandths of the distance, so the coefficient crept toward
+that value over hundreds of fits and, on module 3, stopped at KNOT_MAX.
+Capping its loading at its own diagonal keeps at least half of its
+least-squares step before MU and brings it there within about 30 fits.
+BOTTOM_MAX gives it the range that this value needs, and it is not a limit of
+the modules. The loading of the other coefficients, which keeps the nearly
+collinear memory taps from wandering, is unchanged. Tying coefficient 0 to
+coefficient 2 (zero slope at zero magnitude) or to the natural end condition
+(zero curvature) also stopped the creep, but cost module 0 up to 0.4 dB of
+ACPR improvement, below 15 dB on three of four sets. The figures are given in
+the loop record of the model runs.
 
 Divisions by powers of two round half up, products of a 64-bit value by a
 32-bit value are floored, and the substitutions round each quotient to
@@ -875,8 +898,10 @@ the same output. Without the budget they take over the approach once tap 0 is
 bounded. A held coefficient is never weak, so the bound changes it only when
 it exceeds KNOT_MAX.
 
-KNOT_MAX keeps c0 and c1 of every table segment within Q2.16, because both
-are weighted means of the knots. It does not bound c2 and c3. Alternating
+KNOT_MAX keeps c0 and c1 of every table segment above segment 0 within
+Q2.16, because both are weighted means of the knots. In segment 0, where
+knot 0 may reach BOTTOM_MAX, the conversion can saturate c0, c1 or c2 of that
+segment, and it counts them as for any segment. It does not bound c2 and c3. Alternating
 knots of plus and minus KNOT_MAX give a c2 of twice KNOT_MAX, which the
 conversion saturates. The conversion returns the number of saturated
 coefficients, and the closed-loop runs require it to be zero.
@@ -951,6 +976,8 @@ NU                 32768     scale step, Q0.16 (0.5)
 GAIN_RANGE         16384     gain change per fit, Q2.16 (0.25)
 RESIDUAL_MAX       512       relative residual, Q0.16 (-21 dB)
 KNOT_MAX           33423360  largest coefficient, Q8.24 (1.9921875)
+BOTTOM_MAX         66846720  largest coefficient 0 of a tap, Q8.24
+                             (3.984375)
 DRIVE_MAX          20000     largest drive limit of the solve, DAC
                              magnitude (the drive limit of the modules)
 =================  ========  ==================================================
@@ -1628,4 +1655,9 @@ Scale 2 % off on low traffic           12 fits at -16 dBFS, scale multiplied by
 One module replaced by noise           element 1 observes noise for 4 rounds: it
                                        is never swapped, the other three are
                                        swapped in every round
+Endurance, 1,000 fits on seed 1 and    as for 100 fits, every B-spline
+300 on seeds 2 and 3 and the unequal   coefficient's mean over the last 100 fits
+carriers                               within 0.02 of its mean over fits 100 to
+                                       199, and no coefficient within 0.001 of
+                                       its bound
 =====================================  ============================================

@@ -212,8 +212,10 @@ def evaluate(scenario, module, records):
 
     if scenario == "endurance":
         clamped = sum(r.get("clamped", 0) for r in records)
+        refused = sum(r["status"] != "swapped" for r in records)
         checks = check_settled(settled(records, "normal"), label) + [
-            (f"{label} clamped table coefficients", clamped, 0, clamped == 0)]
+            (f"{label} clamped table coefficients", clamped, 0, clamped == 0),
+            (f"{label} fits not swapped", refused, 0, refused == 0)]
         return checks + check_drift(records, label)
 
     if scenario in ("long", "ceiling"):
