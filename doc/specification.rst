@@ -1411,7 +1411,8 @@ table. Times are TIME values.
 =========  ============  ===================================================
 Address    Name          Contents
 =========  ============  ===================================================
-0x0500     FW_VERSION    firmware version, 0x00010000 in this release
+0x0500     FW_VERSION    firmware release, major in [31:16] and minor in
+                         [15:0] (0x00010000 for release 1.0)
 0x0501     FW_STATE      [1:0] element of the visit, [6:4] step (0 idle,
                          1 select, 2 capture, 3 correlate, 4 accumulate,
                          5 solve, 6 table write, 7 swap)
