@@ -367,3 +367,39 @@ def test_full_limit_is_held_at_the_drive_limit():
     # A framer built with the full ceiling would pass them to the module
     element.ceiling = 32767
     assert element.transmit(xi, xq)["drive"].max() > DRIVE_MAX
+
+
+# ----------------------------------------------------------------------------
+# Endurance checks
+# ----------------------------------------------------------------------------
+
+def endurance_records(trajectory):
+    records = []
+    for fit, value in enumerate(trajectory):
+        spline = np.zeros(64, dtype=complex)
+        spline[:16] = 1.0
+        spline[0] = value
+        records.append({"spline": spline})
+    return records
+
+
+def test_drift_check_passes_a_settled_loop():
+    rng = np.random.default_rng(1)
+    checks = run_loop.check_drift(endurance_records(1.6 + 0.005 * rng.standard_normal(300)), "settled")
+    assert all(passed for _, _, _, passed in checks)
+
+
+def test_drift_check_fails_a_creeping_coefficient():
+    checks = run_loop.check_drift(endurance_records(np.linspace(1.0, 1.6, 300)), "creeping")
+    assert [passed for _, _, _, passed in checks] == [False, True]
+
+
+def test_drift_check_fails_a_coefficient_at_its_bound():
+    at_bound = np.full(300, run_loop.BOTTOM_BOUND)
+    checks = run_loop.check_drift(endurance_records(at_bound), "bounded")
+    assert [passed for _, _, _, passed in checks] == [True, False]
+
+
+def test_drift_check_fails_a_short_run():
+    checks = run_loop.check_drift(endurance_records(np.ones(120)), "short")
+    assert not checks[0][3]
