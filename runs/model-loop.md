@@ -635,3 +635,113 @@ ACPR check of module 0 in the converge, long and ceiling scenarios, each at
 ceiling does not cause it. The least ACPR gain of the equal carriers with
 seed 3 is 15.000 dB, on the limit. The low-traffic, scale-offset and noise
 runs were not repeated.
+
+## 8. Bottom knot
+
+Coefficient 0 of tap 0, the knot centred at magnitude -4,096, crept fit
+after fit (section 7.5). This section records how its cause was found, the
+three changes tried and the runs of the one kept. The new `endurance`
+scenario of `model/run_loop.py` records every B-spline coefficient of every
+fit and fails when a coefficient's mean over the last 100 fits differs from
+its mean over fits 100 to 199 by more than 0.02, or when a coefficient comes
+within 0.001 of its bound.
+
+### 8.1 Cause
+
+The unchanged solver (commit bc31c63) was run for 300 fits at LIMIT 20,000 on
+seed 1, and then again with the receiver noise of the channel model scaled by
+0 and by 4. The creep is the same in all three, so the noise does not cause
+it.
+
+| Run | Module 0, drift of coefficient 0 of tap 0 | Module 3, worst drift |
+|---|---|---|
+| Noise as specified | 0.077 | 0.035 (coefficient 0 of tap 1) |
+| No receiver noise | 0.077 | 0.035 |
+| Noise times 4 | 0.078 | 0.034 |
+
+Coefficient 0 of tap 0 went from 1.05 to 1.62 on module 0 over the 300
+fits, and on module 3 it reached KNOT_MAX, where it stayed. A review of the
+first change recorded every solve of modules 0 and 3 and solved them again in
+double precision. The weak eigenvectors (2.4e-5 to 6e-5 of Amax) mix
+coefficient 0 with the bounded coefficient 5 of taps 0 and 3, and the
+least-squares value of coefficient 0 given that bound is 1.5 to 1.7 on module
+0 and 2.25 to 2.4 on module 3. It follows the drive limit (0.75 on module 3 at
+LIMIT 8,000). Its diagonal is about 2^-13.6 of Amax, so the loading of
+Amax/2^10 lets each fit take only a few thousandths of the distance to it.
+
+### 8.2 Changes tried
+
+Each change was run for 300 fits on seed 1 at LIMIT 20,000 on the equal
+carriers, with the accumulator model before the change of its same-tap
+entries. The figures are given in the following table, as least ACPR
+improvement and largest drift over the four modules.
+
+| Change | Least ACPR improvement | Largest drift | Verdict |
+|---|---|---|---|
+| Unchanged | 15.30 dB (module 0) | 0.077 | fails drift |
+| Tie c0 = c2, zero slope at zero magnitude | 14.92 dB (module 0) | 0.005 | fails ACPR |
+| Tie c0 = 2 c1 - c2, zero curvature | 14.81 dB (module 0) | 0.005 | fails ACPR |
+| Loading of coefficient 0 capped at its diagonal, bound BOTTOM_MAX | 15.43 dB (module 0) | 0.006 | passes |
+
+A review of the zero-slope tie ran it on three more sets. Module 0 reached
+14.99 dB (equal carriers, seed 3), 14.90 dB (unequal, seed 1) and 14.92 dB
+(ceiling), so the tie fails the ACPR target on three of four sets. The tie
+takes away the bottom knot's least-squares value, which the linearity of
+module 0 needs. The capped loading was kept. The cap was also tried at a
+quarter of the diagonal, to settle the knot before fit 10 of the limit run.
+It did not change the limit run (growth 1.084, 1.062, 1.003 and 1.128 on seed
+1), because the knot's value moves while the other coefficients converge.
+
+### 8.3 Runs of the kept change
+
+The change (commit afb23b2, with the real same-tap entries of the accumulator)
+was run with the commands below from a copy of that tree, with four and two
+processes beside other work.
+
+```
+python3 model/run_loop.py --scenario endurance --endurance-fits 1000 --seed 1 --jobs 4 --out OUT/seed1
+python3 model/run_loop.py --scenario endurance --endurance-fits 300 --seed S --arrangement A --jobs 2 --out OUT/sS-A
+python3 model/run_loop.py --all --seed 1 --jobs 4 --out OUT/all1
+```
+
+The results of the endurance runs are given in the following table, with the
+worst figure over the four modules and the module that gives it.
+
+| Set | Fits | Worst NMSE | Least ACPR improvement | Largest drift | Least margin to a bound | Failed checks |
+|---|---|---|---|---|---|---|
+| Equal, seed 1 | 1,000 | -42.25 dB (3) | 14.86 dB (0, fit 330) | 0.013 (3) | 0.175 | ACPR of module 0 |
+| Equal, seed 2 | 300 | -42.86 dB (3) | 15.95 dB (0) | 0.010 (0) | 0.169 | none |
+| Equal, seed 3 | 300 | -42.48 dB (3) | 15.26 dB (0) | 0.024 (0) | 0.178 | drift of module 0 |
+| Unequal, seed 1 | 300 | -43.68 dB (3) | 15.22 dB (0) | 0.024 (2, coefficient 5 of tap 0) | 0.159 | drift of module 2 |
+
+No coefficient was clamped, no fit was refused, every power step was within
+0.022 dB and every phase step within 0.33 degrees. In the 1,000-fit run,
+module 0 fell below 15 dB in one fit of 990 (14.86 dB at fit 330), with a
+mean of 17.80 dB and 15.92 dB at the first percentile. The other modules kept
+16.70 dB or more. On seed 3, coefficient 0 of tap 0 of module 0 no longer
+creeps but wanders between 1.60 and 1.66, and its 100-fit means differ by
+0.024. On the unequal carriers the weak coefficient 5 of tap 0 of module 2
+differs by 0.024.
+
+The `--all` set passed every check except the limit run. There the largest
+coefficient of fits 10 to 23 grew by 1.165, 1.156, 1.000 and 1.098 on modules
+0 to 3, against 2 %. The largest coefficient of those fits is now coefficient
+0 of tap 0 while it settles (module 3 from 1.55 at fit 10 to 1.94 at fit 23).
+Without coefficient 0 of each tap the same fits grow by 1.004, 1.003, 1.000
+and 1.004. The target counts every coefficient and stays as it is, so the
+limit run fails. R3 (low traffic) and L1 (ceiling) passed, and so did the
+scale offset and the noise runs.
+
+### 8.4 Checks seen to fail
+
+The unchanged solver fails the drift check (0.077 on module 0). The model
+tests give the drift and bound checks a creeping coefficient, a coefficient at
+its bound and a run of 120 fits, and each fails. The bound check was not seen
+to fail on a real run, because the unchanged solver bounds coefficient 0 at
+KNOT_MAX, below the BOTTOM_MAX that the check reads.
+
+### 8.5 Not run
+
+The endurance runs were not repeated on the accumulator RTL, which the
+top-level loop compares word for word over two rounds only. The low-traffic,
+scale-offset and noise runs were made on seed 1 only.
