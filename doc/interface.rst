@@ -213,7 +213,8 @@ Address            Name          Type  Contents
                                        observation select at the start
 0x0310             COR_START     WO    any write starts the correlator
 0x0311             COR_STATUS    RO    [0] busy, [1] done, [2] interior peak,
-                                       [3] correlated, [4] powered
+                                       [3] correlated, [4] powered, [5] last
+                                       start refused
 0x0312             COR_LAG       RO    l*, signed
 0x0313             COR_FRACTION  RO    q, signed
 0x0314             COR_EZ        RO    Ez, 26 bits unsigned
@@ -308,16 +309,21 @@ B9    Refused table writes of both    Both are counted in the one TBL_STATUS, an
 B10   Host writes to FW_STATUS        Taken in grant order like B1. The firmware      none, the arbiter is that of B1
                                       rewrites its words at every visit, so a host
                                       value lasts until then
+B11   BANK_REQ writes of both         Each write changes only the elements selected   regs "host request of element 1 kept through a CPU
+      masters that select different   in [7:4], so both changes stand, in either      write of element 0", "element 3 by the host and
+      elements in [7:4], in any       order or in one cycle. Only a changed element   element 0 by the CPU in one cycle", "STATUS banks
+      order or in one cycle           starts its settle time.                         right after an element write of element 0"
 ====  ==============================  ==============================================  ==================================================
 
-BANK_REQ is one word shared by both masters. The firmware swaps an element by
-reading BANK_REQ, changing its element's bit and writing the word back. A
-host write of BANK_REQ that is granted between that read and that write is
-undone by the firmware's write, whatever element it named, so the host must
-change BANK_REQ only while ADAPT is zero.
-The register-level outcome is shown by regs, "host request of element 1 lost
-to a CPU read-modify-write". The race with the firmware itself is not tested,
-because its window is a few cycles of one swap per visit.
+BANK_REQ is one word shared by both masters, and a write changes only the
+elements selected in its bits [7:4] (all four when they are zero). The
+firmware swaps an element with one write that selects that element alone, so
+a host change of any other element stands at any time. A host write with
+[7:4] zero still rewrites all four bits. A host that swaps by reading
+BANK_REQ and writing it back whole can therefore undo a firmware swap that is
+granted between its read and its write, and the firmware then reports fault
+code 7 as in T6. Host software should select its elements in [7:4]. The
+outcome with the firmware running is not tested.
 
 Banks and tables
 ----------------
@@ -347,12 +353,15 @@ T4    Host table write to an element  Accepted like any other write to the shado
 T5    Host table write of any         The firmware counts the refusal as its own,     none, needs the firmware and a host write in a
       element refused while the       ends the visit without a swap and reports       window of about 1 ms per visit
       firmware writes a fit           FLAGS[7] and fault code 6
-T6    Host BANK_REQ change of an      In the table writes, the firmware's writes      none, as for T5
+T6    Host BANK_REQ change of the     In the table writes, the firmware's writes      none, as for T5
       element in its table writes     are refused and the visit ends as in T5. In
       or swap                         the swap, a change before the firmware's
                                       write of BANK_REQ is overwritten, and a later
                                       one stands while the firmware waits 50,000
-                                      cycles and reports fault code 7.
+                                      cycles and reports fault code 7. A change of
+                                      another element, with that element selected
+                                      in [7:4], stands and does not disturb the
+                                      swap (B11).
 T7    Two swaps of one element in     The stamp of the later swap is kept             regs "SWAP_STAMP 3 after two quick swaps"
       one stamp transfer
 ====  ==============================  ==============================================  ==================================================
@@ -384,13 +393,19 @@ A5    Start while OBS_SELECT differs  Refused and counted, CAP_TAKEN kept       
       from CAP_ELEMENT                                                                OBS_SELECT differs from CAP_ELEMENT", capture tag
                                                                                       "select.status", subsystem select
 A6    CAP_START, COR_START or         Refused, every result kept. CAP_START and       capture tags "busy.second.status",
-      ACC_START while a capture, the  ACC_START are counted, COR_START is not.        "busy.cap.during.cor.status", "accbusy.status",
-      correlator or the accumulator                                                   acc tag "refusedcap.status", top contend
-      runs                                                                            "refused: COR_START in a capture leaves the last
+      ACC_START while a capture, the  ACC_START are counted. COR_START is not         "busy.cap.during.cor.status", "accbusy.status",
+      correlator or the accumulator   counted but sets COR_STATUS[5].                 "busy.cor.during.cap.status",
+      runs                                                                            "busy.cor.again.status", acc tag
+                                                                                      "refusedcap.status", capture_dev "correlator
+                                                                                      start refused while capturing", top contend
+                                                                                      "refused: COR_START in a capture leaves the last
                                                                                       done"
 A7    COR_START refused, or a new     COR_STATUS keeps done and the results of the    top contend "refused: results of the last
-      capture, after a correlation    last correlation until the next accepted        correlation kept"
-                                      COR_START
+      capture, after a correlation    last correlation until the next accepted        correlation kept", capture tags
+                                      COR_START. A refused COR_START sets             "accbusy.cor.done", "busy.cor.start.status" and
+                                      COR_STATUS[5], which the next accepted one      the status of correlation "after", capture_dev
+                                      clears. The firmware ends the visit on [5]      "correlator refused by the accumulator, done
+                                      as a failed capture with fault code 10.         kept", the firmware's reaction is not tested
 A8    CAP_START and ACC_START by the  The arbiter passes one unit access at a time,   capture tag "accbusy.status", acc tag
       two masters                     so the first granted is taken and the other     "refusedcap.status"
                                       refused
@@ -418,9 +433,10 @@ starts. A host write to one of them between the firmware's write and its
 start is used by the firmware's run. Only a changed CAP_ELEMENT or OBS_SELECT
 is caught, by CAP_TAKEN (A5). A changed delay or scale goes unnoticed and is
 left to the checks of the fit. A host start between two of the firmware's
-steps either makes the firmware's start refused or, for COR_START, makes the
-firmware read the previous correlation (A7). None of these is tested with the
-firmware running.
+steps makes the firmware's start refused, and the firmware ends the visit as
+a failed capture (A6, A7). A host COR_START refused while the firmware's own
+correlation runs also sets COR_STATUS[5], so that visit fails as well, which
+is safe. None of these is tested with the firmware running.
 
 The firmware reads ADAPT once at the start of each round. A bit cleared in a
 round takes effect at the next round, so the visit in progress and the

@@ -604,7 +604,9 @@ Address    Name        Type  Contents
 0x0010     CONTROL     RW    [3:0] host mute (reset 0xF), [7:4] PA enable
                              (reset 0), [10] observation test-pattern
                              request, [13:11] LEDs
-0x0011     BANK_REQ    RW    [3:0] requested bank per element, reset 0
+0x0011     BANK_REQ    RW    [3:0] requested bank per element, reset 0, [7:4]
+                             elements changed by a write (write only, 0
+                             selects all four)
 0x0012     RESET       WO    [0] rx_sclk, [1] dsp_clk, [2] obs_sclk, [3]
                              acc_clk, [4] CPU; a 1 resets that domain alone
                              for 16 cpu_clk cycles or more
@@ -630,6 +632,13 @@ SWAP_STAMP holds the index of the element's first output sample that used the
 new bank, counted from 0 at the first sample read from the crossing FIFO after
 the last release. The reload of the applied bank after a dsp reset is not a
 swap and is not stamped; the bank it gives is read from STATUS.
+
+A write of BANK_REQ changes the requested bank only of the elements whose
+bits are set in [7:4], and of all four when [7:4] is zero. Each master can
+therefore swap its own elements with one write, without reading the word
+first, and a plain write of [3:0] keeps its meaning. Bits [7:4] read as zero.
+The settle time of the table-write refusal starts only for an element whose
+requested bank the write changes.
 
 Register blocks are copied to dsp_clk by a four-phase request and
 acknowledge. The copy is repeated after any write to a register of the block
@@ -1082,11 +1091,12 @@ end are taken in the cycle in which the capture ends or aborts.
 Starts are decided in acc_clk, where the busy flags of the capture, the
 correlator and the accumulator are all present, so that a CAP_START and an
 ACC_START can never both be accepted. COR_START is refused by the same rule
-but is not counted. CAP_ELEMENT, CAP_DELAY and CAP_LENGTH are held in cpu_clk
-and copied to acc_clk with every CAP_START, together with OBS_SELECT as it
-stands when the start is written. The N of the last accepted CAP_START is the
-cap_length given to the accumulator and the N of the correlator, so it is
-constant while any of the three runs, and it is 16,384 after an acc reset.
+but is not counted, and COR_STATUS[5] shows its refusal. CAP_ELEMENT,
+CAP_DELAY and CAP_LENGTH are held in cpu_clk and copied to acc_clk with every
+CAP_START, together with OBS_SELECT as it stands when the start is written.
+The N of the last accepted CAP_START is the cap_length given to the
+accumulator and the N of the correlator, so it is constant while any of the
+three runs, and it is 16,384 after an acc reset.
 
 CAP_STATUS bits 0 to 2 and 4 to 9, CAP_STAMP and CAP_TAKEN are kept in
 acc_clk. An acc reset clears them and stops a running capture, which
@@ -1119,7 +1129,9 @@ buffers as they stand, with the N of the last capture (CAP_TAKEN). It takes
 at most
 ``12*N + 100`` acc_clk cycles (2.46 ms for N = 16,384). COR_STATUS shows busy
 and done, and the result registers hold ``R(l)``, ``P(l)``, Ez, Ea, l*, q and
-the three usability conditions until the next COR_START.
+the three usability conditions until the next accepted COR_START. A refused
+COR_START sets COR_STATUS[5] and leaves done and the results as they were,
+and the next accepted COR_START clears it.
 
 A row k needs 68 real products for the 17 lags and 4 for the two energies.
 Six multipliers give them in 12 cycles, which sets the bound. The reduced
@@ -1335,7 +1347,7 @@ Address    Name          Contents
                          time-out, 5 accumulator not done, 6 table write
                          refused, 7 swap time-out, 8 capture of another
                          element or select, 9 sums changed during the
-                         solve)
+                         solve, 10 correlator start refused)
 =========  ============  ===================================================
 
 Every element has twelve words at 0x0510 + 12*e, given in the following
@@ -1383,6 +1395,9 @@ The firmware follows these rules where the loop model has no counterpart:
   element or select, ends the visit as a failed capture, so a host write of
   OBS_SELECT or CAP_ELEMENT between the firmware's writes and CAP_START never
   leads to a fit.
+* A correlation whose last COR_STATUS read shows the refused start (bit 5)
+  ends the visit as a failed capture with fault code 10, because done and the
+  results are then those of an earlier correlation.
 * A capture or an accumulation that has not ended after 250,000 or 1,000,000
   cpu_clk cycles ends the visit as failed. A bank that has not followed its
   request within 50,000 cycles does too.

@@ -61,7 +61,8 @@ enum fault {
     FAULT_TABLE_REFUSED,
     FAULT_SWAP_TIMEOUT,
     FAULT_CAPTURE_MISMATCH,
-    FAULT_SUMS_CHANGED
+    FAULT_SUMS_CHANGED,
+    FAULT_CORRELATE_REFUSED
 };
 
 enum capture_result {
@@ -257,15 +258,18 @@ static int shadow_bank(int element)
     }
 }
 
+// An empty mask returns at once, because a BANK_REQ write with no element
+// selected changes all four
 static int swap(uint32_t mask, uint32_t banks)
 {
-    uint32_t request = (bus_read(REG_BANK_REQ) & ~mask) | (banks & mask);
-    bus_write(REG_BANK_REQ, request);
+    if (mask == 0)
+        return 1;
+    bus_write(REG_BANK_REQ, BANK_SELECT(mask) | (banks & mask));
 
     uint32_t start = now();
     for (;;) {
         uint32_t status = bus_read(REG_STATUS);
-        if ((((status >> 8) ^ request) & mask) == 0 && (((status >> 12) ^ request) & mask) == 0)
+        if ((((status >> 8) ^ banks) & mask) == 0 && (((status >> 12) ^ banks) & mask) == 0)
             return 1;
         if (now() - start >= SWAP_CYCLES)
             return 0;
@@ -421,6 +425,12 @@ static enum capture_result capture(int element, struct correlation *found)
     bus_write(REG_COR_START, 1);
     if (!wait_idle(REG_COR_STATUS, COR_BUSY, 10u * length + 2000u, &status) || !(status & COR_DONE)) {
         fault(FAULT_CORRELATE_TIMEOUT);
+        return CAPTURE_FAIL;
+    }
+
+    // A refused start leaves done and the results of an older correlation
+    if (status & COR_REFUSED) {
+        fault(FAULT_CORRELATE_REFUSED);
         return CAPTURE_FAIL;
     }
     found->status = status;

@@ -44,6 +44,7 @@ static inline void bus_write(uint32_t word, uint32_t value)
 #define STATUS_APPLIED(e)     (1u << (8 + (e)))
 #define STATUS_REQUESTED(e)   (1u << (12 + (e)))
 #define CONTROL_PA_ENABLE(e)  (1u << (4 + (e)))
+#define BANK_SELECT(mask)     ((uint32_t)(mask) << 4)
 
 // ============================================================================
 // Observation, capture and correlator
@@ -83,6 +84,7 @@ static inline void bus_write(uint32_t word, uint32_t value)
 #define COR_INTERIOR      0x04u
 #define COR_CORRELATED    0x08u
 #define COR_POWERED       0x10u
+#define COR_REFUSED       0x20u
 #define COR_USABLE        (COR_INTERIOR | COR_CORRELATED | COR_POWERED)
 
 // ============================================================================

@@ -220,6 +220,7 @@ module dpd_capture (
     reg  [31:0] cap_stamp;
     reg   [1:0] cap_select;
     reg         cor_start;
+    reg         cor_refused;
 
     wire        cor_busy;
     wire        cor_done;
@@ -276,8 +277,9 @@ module dpd_capture (
             ADDR_CAP_STAMP:    register_value = cap_stamp;
             ADDR_CAP_TAKEN:    register_value = {12'd0, cap_select, cap_element, 1'b0,
                                                  cap_length == LENGTH_MAX ? 15'd0 : cap_length};
-            ADDR_COR_STATUS:   register_value = {27'd0, cor_done & cor_powered, cor_done & cor_correlated,
-                                                 cor_done & cor_interior, cor_done, cor_busy};
+            ADDR_COR_STATUS:   register_value = {26'd0, cor_refused, cor_done & cor_powered,
+                                                 cor_done & cor_correlated, cor_done & cor_interior,
+                                                 cor_done, cor_busy};
             ADDR_COR_LAG:      register_value = cor_done ? {{27{cor_lag[4]}}, cor_lag} : 32'd0;
             ADDR_COR_FRACTION: register_value = cor_done ? {{25{cor_fraction[6]}}, cor_fraction} : 32'd0;
             ADDR_COR_EZ:       register_value = cor_done ? {6'd0, cor_ez} : 32'd0;
@@ -312,6 +314,7 @@ module dpd_capture (
             cap_stamp    <= 32'd0;
             cap_select   <= 2'd0;
             cor_start    <= 1'b0;
+            cor_refused  <= 1'b0;
         end else begin
             cor_start <= 1'b0;
 
@@ -346,6 +349,7 @@ module dpd_capture (
                                 cap_state   <= CAP_CLEAR;
                             end
                         end else if (!dsp_rst_acc && link_we && link_addr == ADDR_COR_START) begin
+                            cor_refused <= !idle_all;
                             if (idle_all)
                                 cor_start <= 1'b1;
                         end else if (!dsp_rst_acc && !link_we && buffer_space && !cor_busy && !cor_start) begin

@@ -261,6 +261,11 @@ module dpd_regs #(
     wire write_irq_mask  = bus_write && bus_addr == ADDR_IRQ_MASK;
     wire write_elem      = bus_write && elem_space;
 
+    // BANK_REQ[7:4] selects the elements that a write changes, so each
+    // master can swap its own element without reading the word first. Zero
+    // selects all four, which keeps the meaning of a plain write.
+    wire [3:0] bank_select = bus_wdata[7:4] == 4'h0 ? 4'hF : bus_wdata[7:4];
+
     // Each master writes only its own staging set
     wire write_host_addr = bus_write && host_grant && bus_addr == ADDR_TBL_ADDR;
     wire write_host_i    = bus_write && host_grant && bus_addr == ADDR_TBL_DATA_I;
@@ -284,6 +289,8 @@ module dpd_regs #(
     reg  [17:0] cpu_tbl_i;
     reg  [17:0] cpu_tbl_q;
 
+    wire  [3:0] bank_next = (bank_req & ~bank_select) | (bus_wdata[3:0] & bank_select);
+
     always @(posedge cpu_clk or posedge por_rst)
         if (por_rst) begin
             control       <= 14'h000F;
@@ -298,7 +305,7 @@ module dpd_regs #(
             cpu_tbl_q     <= 18'd0;
         end else begin
             if (write_control)   control       <= {bus_wdata[13:10], 2'b00, bus_wdata[7:0]};
-            if (write_bank_req)  bank_req      <= bus_wdata[3:0];
+            if (write_bank_req)  bank_req      <= bank_next;
             if (write_adapt)     adapt         <= bus_wdata[3:0];
             if (write_irq_mask)  irq_mask      <= bus_wdata[4:0];
             if (write_host_addr) host_tbl_addr <= bus_wdata[10:0];
@@ -357,7 +364,7 @@ module dpd_regs #(
             always @(posedge cpu_clk or posedge por_rst)
                 if (por_rst)
                     settle_count <= 4'd0;
-                else if (write_bank_req && bus_wdata[g] != bank_req[g])
+                else if (write_bank_req && bank_next[g] != bank_req[g])
                     settle_count <= SETTLE_LOAD;
                 else if (settle_count != 4'd0)
                     settle_count <= settle_count - 4'd1;

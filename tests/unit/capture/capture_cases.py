@@ -38,6 +38,7 @@ CAP_REF      = 0x8000
 CAP_OBS      = 0xC000
 
 BUSY, DONE, ABORTED, REFUSED = 1, 2, 4, 8
+COR_REFUSED = 32
 MUTED_START, PA_OFF_START, MUTED_END, PA_OFF_END = 16, 32, 64, 128
 TABLE = 1 << 16
 QUIET = (40000, 56000)
@@ -303,17 +304,25 @@ def build(directory, seed):
     script.read(CAP_STATUS, "busy.second.status", {"mask": BUSY | REFUSED | 0xFFFF0000,
                                                    "value": BUSY | REFUSED | plan.refused << 16})
     entry["last_refused"] = True
+
+    # A COR_START refused by the capture is shown beside the done of the
+    # last correlation
+    script.write(COR_START, 0, "busy.cor.during.cap")
+    script.read(COR_STATUS, "busy.cor.during.cap.status", {"mask": BUSY | DONE | COR_REFUSED,
+                                                           "value": DONE | COR_REFUSED})
     plan.finish(entry, correlate=False)
 
     # The correlator of the whole 4,096 words runs while starts come
-    correlation = {"name": "busy", "length": 4096}
+    correlation = {"name": "busy", "length": 4096, "cor_refused": True}
     correlation["start"] = script.write(COR_START, 0, "busy.cor.start")
+    script.read(COR_STATUS, "busy.cor.start.status", {"mask": BUSY | COR_REFUSED, "value": BUSY})
     script.idle(20)
     plan.refused += 1
     script.write(CAP_START, 0, "busy.cap.during.cor")
     script.read(CAP_STATUS, "busy.cap.during.cor.status", {"mask": REFUSED | 0xFFFF0000,
                                                            "value": REFUSED | plan.refused << 16})
     script.write(COR_START, 0, "busy.cor.again")
+    script.read(COR_STATUS, "busy.cor.again.status", {"mask": BUSY | COR_REFUSED, "value": BUSY | COR_REFUSED})
     script.poll(COR_STATUS, BUSY | DONE, DONE, 20000, "busy.cor.wait")
     read_correlation(script, correlation, "busy")
     plan.correlations.append(correlation)
@@ -326,13 +335,13 @@ def build(directory, seed):
     script.idle(30)
     script.read(CAP_STATUS, "accbusy.status", {"mask": BUSY | REFUSED | 0xFFFF0000,
                                                "value": REFUSED | plan.refused << 16})
-    script.read(COR_STATUS, "accbusy.cor.done", {"mask": BUSY | DONE, "value": DONE})
-    kept = {"name": "accbusy", "length": 4096, "same_as": "busy"}
+    script.read(COR_STATUS, "accbusy.cor.done", {"mask": BUSY | DONE | COR_REFUSED, "value": DONE | COR_REFUSED})
+    kept = {"name": "accbusy", "length": 4096, "same_as": "busy", "cor_refused": True}
     read_correlation(script, kept, "accbusy")
     plan.correlations.append(kept)
     script.command("acc_busy 0")
 
-    # A normal start clears the refused bit
+    # A normal start clears both refused bits
     plan.capture("after", 0, 9, 512)
 
     # dsp_clk reset in mid-capture, accesses during it and in the first cycle

@@ -18,6 +18,7 @@ from unit_script import Checker, sign_extend, word  # noqa: E402
 PERIOD_PS = 16668
 CPU_PS = 20000
 BUSY, DONE, ABORTED, REFUSED = 1, 2, 4, 8
+COR_REFUSED = 32
 END_BITS = 64 | 128
 
 # A start with obs_ready high is taken within START_LIMIT periods of its
@@ -294,7 +295,9 @@ def expected_correlation(reference, observation):
 
 
 def check_correlation(checker, bench, entry, expected):
+    # COR_STATUS also shows whether the last COR_START was refused
     name = entry["name"]
+    expected = dict(expected, status=expected["status"] | (COR_REFUSED if entry.get("cor_refused") else 0))
     for key, tag in entry["tags"].items():
         record = checker.access(tag)
         if record and key in expected:

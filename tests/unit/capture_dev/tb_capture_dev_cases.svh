@@ -90,6 +90,8 @@
         end while (!status[1] && polls < 200000);
         if (!status[1] || status[0])
             fail($sformatf("correlation %0d never ended, status 0x%08x", id, status));
+        if (status[5])
+            fail($sformatf("correlation %0d: refusal bit kept after an accepted start", id));
         $fdisplay(log_file, "CORCYCLES %0d %0d", id, cor_cycles);
 
         bus_read(COR_LAG, value);
@@ -185,7 +187,7 @@
         bus_write(CAP_START, 32'd0);
         expect_read(CAP_STATUS, 32'hFFFF_000F, 32'h0001_0009, "refused start while busy");
         bus_write(COR_START, 32'd0);
-        expect_read(COR_STATUS, 32'h0000_0001, 32'd0, "correlator start while capturing");
+        expect_read(COR_STATUS, 32'h0000_0023, 32'h20, "correlator start refused while capturing");
         wait_capture(value);
         if ((value & 32'hFFFF_03FF) !== 32'h0001_010A)
             fail($sformatf("first capture status 0x%08x", value));
@@ -227,7 +229,7 @@
         bus_write(CAP_START, 32'd0);
         expect_read(CAP_STATUS, 32'hFFFF_000F, 32'h0002_000A, "start refused by the accumulator");
         bus_write(COR_START, 32'd0);
-        expect_read(COR_STATUS, 32'h0000_0001, 32'd0, "correlator refused by the accumulator");
+        expect_read(COR_STATUS, 32'h0000_0023, 32'h22, "correlator refused by the accumulator, done kept");
         acc_busy = 1'b0;
 
         // An observation select other than the element refuses the start

@@ -19,6 +19,9 @@ no-request-check    @dpd_regs.v     @bank_req[commit_elem] != applied[commit_ele
 no-applied-check    @dpd_regs.v     @commit_bank == applied[commit_elem] ||             @
 no-reset-check      @dpd_regs.v     @!cfg_ready[commit_elem];                           @1'"'"'b0;
 no-settle           @dpd_regs.v     @settle_count <= SETTLE_LOAD;                       @settle_count <= 4'"'"'d0;
+bank-whole-word     @dpd_regs.v     @? 4'"'"'hF : bus_wdata[7:4];                      @? 4'"'"'hF : 4'"'"'hF;
+bank-zero-none      @dpd_regs.v     @bus_wdata[7:4] == 4'"'"'h0 ? 4'"'"'hF                 @bus_wdata[7:4] == 4'"'"'h0 ? 4'"'"'h0
+settle-on-data      @dpd_regs.v     @bank_next[g] != bank_req[g]                        @bus_wdata[g] != bank_req[g]
 cpu-first           @dpd_regs.v     @wire host_grant = host_want && !ext_busy;          @wire host_grant = host_want && !ext_busy && !cpu_req;
 no-host-hold        @dpd_regs.v     @wire host_want  = host_req | host_hold;            @wire host_want  = host_req;
 no-cross-window     @dpd_regs.v     @bus_addr[15:8] == 8'"'"'h08 ||                           @

@@ -1097,13 +1097,29 @@
         spi_write(IRQ_STATUS, 32'h10);
         cpu_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS[4] cleared after the event");
 
-        // BANK_REQ is one word, so a host write between the CPU's read and
-        // its write of the whole register is undone
+        // Element writes with BANK_REQ[7:4] set: a host write between the
+        // CPU's read and its write stands
         cpu_read(BANK_REQ, value);
-        spi_write(BANK_REQ, value | 32'h2);
-        cpu_write(BANK_REQ, value | 32'h1);
-        spi_expect(BANK_REQ, 32'h1, "host request of element 1 lost to a CPU read-modify-write");
-        wait_applied(4'h1);
+        spi_write(BANK_REQ, 32'h0000_0022);
+        cpu_write(BANK_REQ, 32'h0000_0011);
+        spi_expect(BANK_REQ, 32'h3, "host request of element 1 kept through a CPU write of element 0");
+        wait_applied(4'h3);
+
+        // Element writes of both masters in one cycle, data bits outside
+        // the selected element ignored
+        fork
+            spi_write(BANK_REQ, 32'h0000_008F);
+            collide_cpu_write(BANK_REQ, 32'h0000_001E);
+        join
+        cpu_expect(BANK_REQ, 32'hA, "element 3 by the host and element 0 by the CPU in one cycle");
+        wait_applied(4'hA);
+
+        // Only the selected element starts a settle time, so element 1
+        // still shows its applied bank while element 0 is swapped
+        cpu_write(BANK_REQ, 32'h0000_0011);
+        cpu_read(STATUS, value);
+        check_eq("STATUS banks right after an element write of element 0", {24'd0, value[15:8]}, 32'hBA);
+        wait_applied(4'hB);
         cpu_write(BANK_REQ, 32'h0);
         wait_applied(4'h0);
 
