@@ -292,7 +292,11 @@ class LoopChecker:
                 content[element, bank, 0, tap, seg, coef] = value_i
                 content[element, bank, 1, tap, seg, coef] = value_q
                 continue
+            # Bits 7:4 select the elements that a write changes, none meaning all
+            selected = data >> 4 & 0xF or 0xF
             for e in range(ELEMENTS):
+                if not selected >> e & 1:
+                    continue
                 bank = data >> e & 1
                 if bank != requested[e]:
                     self.requests[e].append((t, kind, bank, content[e, bank].copy()))
