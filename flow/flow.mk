@@ -8,6 +8,7 @@ FLOW_BUILD ?= build/flow
 RTL_SRC    ?= $(shell find rtl -name '*.v' | sort)
 LPF        ?= constraints/dpd.lpf
 TABLES     ?= constraints
+FLOORPLAN  ?= flow/floorplan.py
 
 PNR_ARGS = $(DEVICE_FLAG) --package $(PACKAGE) --speed $(SPEED)
 NETLIST  = $(FLOW_BUILD)/$(TOP).json
@@ -56,10 +57,11 @@ pack: $(NETLIST) $(LPF)
 # ----------------------------------------------------------------------------
 
 # nextpnr's exit status is kept in nextpnr.rc so that a seed that fails timing
-# is still reported.
-$(FLOW_BUILD)/seed%/nextpnr.rc: $(NETLIST) $(LPF)
+# is still reported. A seed stopped at the time limit leaves status 124, and
+# the kill after another minute covers a process that ignores the first signal.
+$(FLOW_BUILD)/seed%/nextpnr.rc: $(NETLIST) $(LPF) $(FLOORPLAN)
 	mkdir -p $(@D)
-	nextpnr-ecp5 -q $(PNR_ARGS) --placer $(PLACER) --seed $* --json $(NETLIST) --lpf $(LPF) --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config --sdf $(@D)/routed.sdf -l $(@D)/pnr.log; echo $$? > $@
+	timeout --kill-after=60 $(PNR_TIME_LIMIT) nextpnr-ecp5 -q $(PNR_ARGS) --placer $(PLACER) --seed $* --json $(NETLIST) --lpf $(LPF) --pre-place $(FLOORPLAN) --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config --sdf $(@D)/routed.sdf -l $(@D)/pnr.log; echo $$? > $@
 
 pnr: $(FLOW_BUILD)/seed$(SEED)/nextpnr.rc
 	python3 flow/report.py --tables $(TABLES) --synth $(FLOW_BUILD)/synth_stat.json $(FLOW_BUILD)/seed$(SEED)
@@ -86,4 +88,4 @@ bitstream: pnr
 	ecppack --input $(FLOW_BUILD)/seed$(SEED)/$(TOP).config --bit $(FLOW_BUILD)/$(TOP).bit
 
 floorplan: $(FLOW_BUILD)/seed$(SEED)/nextpnr.rc
-	python3 flow/placement.py $(FLOW_BUILD)/seed$(SEED)/routed.json $(FLOW_BUILD)/seed$(SEED)/placement.png
+	python3 flow/placement.py $(FLOW_BUILD)/seed$(SEED)/routed.json $(FLOW_BUILD)/seed$(SEED)/placement.png --floorplan $(FLOORPLAN)

@@ -18,6 +18,9 @@ FATAL_WARNINGS = [
     "is unconstrained in LPF",
 ]
 
+# Exit status of timeout(1) when the flow's time limit stopped nextpnr
+TIMED_OUT = 124
+
 # Frequencies in the log and the report are rounded through picosecond
 # periods, so 120 MHz comes back as 120.02 MHz.
 TOLERANCE = 5e-4
@@ -108,7 +111,9 @@ def analyse(run, clocks, pack_only):
         except (OSError, ValueError):
             errors.append("no nextpnr exit status")
             status = None
-        if status not in (None, 0):
+        if status == TIMED_OUT:
+            errors.append(f"nextpnr timed out at the time limit (status {status})")
+        elif status not in (None, 0):
             errors.append(f"nextpnr exited with status {status}")
     try:
         with open(os.path.join(run, "pnr.log")) as handle:

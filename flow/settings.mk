@@ -25,3 +25,6 @@ SYNTH_OPTS  = -nowidelut
 PLACER      = static
 SEED        = 4
 SEEDS_EXTRA = 5 6 7
+
+# A seed still running at the limit is stopped and reported as timed out
+PNR_TIME_LIMIT = 3h

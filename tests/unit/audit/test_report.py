@@ -123,6 +123,16 @@ def test_unplanned_clock(tmp_path, clocks):
     assert "clock $glbnet$hold_eclk is not in the clock plan" in output
 
 
+def test_seed_stopped_at_time_limit(tmp_path, clocks):
+    folder = run_folder(tmp_path / "seed1", clocks, status=124)
+    text = (folder / "pnr.log").read_text().replace("Info: Program finished normally.\n", "")
+    (folder / "pnr.log").write_text(text)
+    (folder / "report.json").unlink()
+    status, output = run_report(folder)
+    assert status == 1, output
+    assert "nextpnr timed out at the time limit (status 124)" in output
+
+
 def test_truncated_log(tmp_path, clocks):
     folder = run_folder(tmp_path / "seed1", clocks)
     text = (folder / "pnr.log").read_text().replace("Info: Program finished normally.\n", "")

@@ -23,6 +23,7 @@ The documents are in `doc/`:
 | `doc/specification.rst` | lane formats, clocks and latency, predistorter and framer arithmetic bit for bit, tables and swap, resets, registers and SPI, adaptation loop, adaptation hardware, test signal and PA models |
 | `doc/interface.rst` | ports, interface timing budgets, latency and mute at the pins, registers of the adaptation path |
 | `doc/pins.rst` | the frozen pin and bank plan, clock plan and reset plan |
+| `doc/floorplan.rst` | placement regions of the whole design and the derivation of their sizes |
 | `doc/blocks.rst` | internal block ports |
 | `doc/design_review.rst` | review findings, fixes and the test or run that covers each |
 
@@ -153,12 +154,16 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    against the architecture's 20 to 40 ms. The refit rate is met.
 4. **Routing time and seeds.** Seed 5 of run 10 did not finish routing: it
    stayed at 8,500 to 9,500 arcs left for an hour and was stopped after
-   2 h 16 min. Where it was congested was not traced; in runs 8 and 9 the
-   unfinished seeds were congested where the capture buffers, tables and
-   accumulator banks share the EBR rows, and no floorplan constraint was
-   tried. Seeds 4, 1, 7 and 6 routed in 37 to 77 minutes. The worst dsp_clk
-   slack of the routed seeds of run 10 is 0.76 ns (seed 1), and cpu_clk of
-   seed 7 reaches 53.17 MHz against 50 MHz (`runs/pnr-adapt.md`, section 2).
+   2 h 16 min. It was congested around the multiplier row at y 58, where the
+   accumulator's multipliers and logic sat among predistorter 1's between
+   the capture buffer rows. With the floorplan of `doc/floorplan.rst` all
+   four committed seeds route in 559 to 659 s of router time, but every
+   seed missed dsp_clk (102.80 to 108.12 MHz) on the path from the
+   observation unit's release stage to the capture writer, which that
+   floorplan placed in different bands. With the release stage and its FIFO
+   moved to the capture region, seeds 6 and 7 meet every clock; seeds 4 and
+   5 were not run with that change (`runs/pnr-floorplan.md`). Every nextpnr
+   run now stops at a three-hour limit and is reported as timed out.
 5. **Primitive behaviour and budgets assumed.** The PLL dynamic phase step
    direction, the ECLKBRIDGECS switch away from a stopped clock, the
    IDDRX2F/ODDRX2F bit order, PLL_DSP stopping 150 ns after its reference and
