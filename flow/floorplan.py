@@ -210,6 +210,22 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def clock_of(cell):
+    for port_name, port in cell.ports:
+        if str(port_name) == "CLK0" and port.net is not None:
+            return str(port.net.name)
+    return None
+
+
+# The multipliers of one DSP block share its four clock lines. nextpnr moves a
+# second clock to CLK2 or CLK3 but times every register on CLK0, so a block
+# that mixes clocks is timed against the wrong clock. Each block therefore
+# serves one clock, and its multipliers are bound for good.
+def dsp_block(bel_name):
+    x, y, site = re.match(r"X(\d+)/Y(\d+)/MULT18_(\d+)", bel_name).groups()
+    return int(y), int(x) - int(site)
+
+
 def anchor(ctx, cells, placement):
     free = collections.defaultdict(list)
     for bel in ctx.getBels():
@@ -218,6 +234,7 @@ def anchor(ctx, cells, placement):
             loc = ctx.getBelLocation(bel)
             free[bel_type].append((loc.y, loc.x, loc.z, bel))
 
+    owner = {}
     bound = 0
     for region in ANCHOR_ORDER:
         for cell_type in ANCHOR_TYPES:
@@ -227,25 +244,73 @@ def anchor(ctx, cells, placement):
             if not names:
                 continue
             sites = sorted(site for site in free[cell_type] if inside(region, site[1], site[0]))
-            taken = set()
-            for index, name in enumerate(names):
-                start = index * len(sites) // len(names)
-                for step in range(len(sites)):
-                    slot = (start + step) % len(sites)
-                    if slot in taken:
-                        continue
-                    bel = sites[slot][3]
-                    ctx.bindBel(bel, cells[name], STRENGTH_WEAK)
-                    if ctx.isBelLocationValid(bel, False):
-                        taken.add(slot)
-                        bound += 1
-                        break
-                    ctx.unbindBel(bel)
-                else:
-                    raise RuntimeError(f"floorplan: no legal {cell_type} site left in {region} for {name}")
+            if cell_type == "MULT18X18D":
+                taken = bind_multipliers(ctx, cells, names, sites, owner, region)
+            else:
+                taken = bind_spread(ctx, cells, names, sites, region)
+            bound += len(taken)
             used = {sites[slot] for slot in taken}
             free[cell_type] = [site for site in free[cell_type] if site not in used]
-    print(f"floorplan: {bound} block RAMs and multipliers anchored")
+    print(f"floorplan: {bound} block RAMs and multipliers anchored, "
+          f"{len(owner)} DSP blocks each on one clock")
+
+
+def bind_spread(ctx, cells, names, sites, region):
+    taken = set()
+    for index, name in enumerate(names):
+        start = index * len(sites) // len(names)
+        for step in range(len(sites)):
+            slot = (start + step) % len(sites)
+            if slot in taken:
+                continue
+            bel = sites[slot][3]
+            ctx.bindBel(bel, cells[name], STRENGTH_WEAK)
+            if ctx.isBelLocationValid(bel, False):
+                taken.add(slot)
+                break
+            ctx.unbindBel(bel)
+        else:
+            raise RuntimeError(f"floorplan: no legal {cells[name].type} site left in {region} for {name}")
+    return taken
+
+
+def bind_multipliers(ctx, cells, names, sites, owner, region):
+    by_clock = collections.defaultdict(list)
+    for name in names:
+        by_clock[clock_of(cells[name])].append(name)
+
+    taken = set()
+    for clock, members in sorted(by_clock.items(), key=lambda item: str(item[0])):
+        # Blocks free for this clock, spread evenly over the region
+        blocks = collections.OrderedDict()
+        for slot, site in enumerate(sites):
+            block = dsp_block(str(site[3]))
+            if slot not in taken and owner.get(block, clock) == clock:
+                blocks.setdefault(block, []).append(slot)
+        order = list(blocks)
+        needed = -(-len(members) // 4)
+        if needed > len(order):
+            raise RuntimeError(f"floorplan: {region} needs {needed} DSP blocks on {clock}, "
+                               f"{len(order)} are free")
+        chosen = [order[k * len(order) // needed] for k in range(needed)]
+        queue = list(members)
+        for block in chosen + [block for block in order if block not in chosen]:
+            if not queue:
+                break
+            owner[block] = clock
+            for slot in blocks[block]:
+                if not queue:
+                    break
+                bel = sites[slot][3]
+                ctx.bindBel(bel, cells[queue[0]], STRENGTH_FIXED)
+                if ctx.isBelLocationValid(bel, False):
+                    taken.add(slot)
+                    queue.pop(0)
+                else:
+                    ctx.unbindBel(bel)
+        if queue:
+            raise RuntimeError(f"floorplan: no DSP block left in {region} for {queue[0]} on {clock}")
+    return taken
 
 
 # ----------------------------------------------------------------------------
