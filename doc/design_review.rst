@@ -57,7 +57,8 @@ The findings that would miss a requirement are listed in the following table.
        left out.
      - Model run limit in the model-loop record (24 fits with LIMIT 16,000:
        largest coefficient within 1.4 % after the solver bound of section 7
-       of the record).
+       of the record). Since the bottom-knot change of C11 the largest
+       coefficient is the settling knot 0 and the run fails (C13).
    * - R3
      - Loading toward zero and normalization by G(0) collapsed the rarely
        excited coefficients after low-level traffic, leaving the loop near
@@ -432,3 +433,159 @@ findings are listed in the following table.
      - The record no longer claims that KNOT_MAX keeps the table in Q2.16;
        the clamp counter of every run shows that no table coefficient clamps.
      - Model runs long and ceiling, clamp count.
+
+Findings of the closure review
+==============================
+
+The design was reviewed for release as a block owner would, on the routed
+seeds of run 10, the run records and the specification, and the adaptation
+loop was reviewed against the requirement's rates and its stability over
+long runs. The findings are listed in the following table. Where a row names
+the release run, its figures are in the README and in the release record of
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - Seed 5 of run 10 never finished routing, and no placement constraint
+       existed. Its overuse lay around multiplier row 58 and block RAM rows 46
+       and 70, shared by the capture buffers, the accumulator and
+       predistorter 1.
+     - Serious
+     - Floorplan of regions derived from the device's block RAM and
+       multiplier rows (``doc/floorplan.rst``), block RAMs and multipliers
+       anchored before placement, and a three-hour limit on every seed.
+     - Four committed seeds with the floorplan (``runs/pnr-floorplan.md``);
+       the release run.
+   * - C2
+     - No hold violation was read from the absence of a log line, so a run
+       without hold analysis would pass. A test pair showed that nextpnr
+       misses a hold violation of 3.9 ns between clocks related through
+       logic.
+     - Serious
+     - The report fails without the timing report after routing and on any
+       related clocks; hold is bounded from the routed SDF by path class,
+       and the classes nextpnr does not check are listed
+       (``doc/timing.rst``).
+     - ``tests/unit/audit/test_hold.py``; ``flow/hold/run_hold.sh``
+       (``runs/hold.md``).
+   * - C3
+     - Where multipliers of two clocks shared a DSP block, nextpnr moved one
+       clock to CLK2 or CLK3 and timed its registers against the clock on
+       CLK0, for setup and hold (13 multipliers on seed 4 of run 10, 11 with
+       the first floorplan).
+     - Serious
+     - Every DSP block serves one clock, and its multipliers are fixed before
+       placement.
+     - Multiplier clock pins of the release run's routed seeds.
+   * - C4
+     - Crossings were classed by file name. Classed from the netlist, two had
+       no protocol: the capture buffers loaded the cpu_clk bus address into
+       their acc_clk read address in every free cycle, and STATUS
+       synchronized the OR of four dsp_clk flops.
+     - Serious
+     - Crossings classed by structure (synchronizer, handshake enable from a
+       second stage, Gray pointers explored from reset). The read address is
+       held in acc_clk from the synchronized request, and the mute bits are
+       registered before their synchronizer.
+     - ``tests/unit/audit/test_crossings.py`` with a placed and routed
+       failing pair; crossing check of the release run
+       (``runs/crossings.md``).
+   * - C5
+     - The netlist run released the crossing FIFOs 4.3 us later than the RTL
+       run, untraced.
+     - Minor
+     - Traced to the PLL model's random lock phase, seeded by instance path;
+       the netlist and RTL latencies agree within 0.04 bit time.
+     - ``runs/gate-level.md``, section 6.
+   * - C6
+     - The margin of more than 80 dsp_clk cycles between a FIFO read and the
+       framer's mute stage was not checked, and no test drove a loss in the
+       very cycle of a release.
+     - Moderate
+     - The top-level bench follows every word from its FIFO read to the mute
+       stage (87 cycles), and the io chain bench forces a loss in the release
+       cycle.
+     - Top-level scenario short; io chain bench (``runs/release-checks.md``).
+   * - C7
+     - Interface budgets held assumed figures where the routed design gives
+       one.
+     - Minor
+     - Edge-clock insertion and skew taken from the routed SDF
+       (``flow/io_skew.py``), marked as the tool's figures.
+     - ``runs/edge-clock-delays.md``.
+   * - C8
+     - Requests that meet on one register, bank or unit, and resets against
+       accesses in flight, had no stated outcome.
+     - Moderate
+     - Section "Concurrent requests" of the interface document gives each
+       outcome with its test.
+     - Register bench ``test_contention``; top-level scenario contend.
+   * - C9
+     - The firmware swapped by reading BANK_REQ and writing it back, so a
+       host request written in between was lost.
+     - Serious
+     - A BANK_REQ write changes only the elements selected in [7:4], and the
+       firmware writes its own element alone.
+     - Register bench, host request kept through a CPU write.
+   * - C10
+     - A refused COR_START left COR_STATUS as it was, so the firmware read the
+       previous correlation as new.
+     - Serious
+     - COR_STATUS[5] flags a refused start, and the firmware ends the visit
+       as a failed capture.
+     - Capture benches, refused starts.
+   * - C11
+     - Coefficient 0 of tap 0 crept for hundreds of fits and stopped at
+       KNOT_MAX on module 3 (review R2).
+     - Serious
+     - The loading of coefficient 0 of every tap is capped at its own
+       diagonal, and its bound is BOTTOM_MAX.
+     - Endurance runs (``runs/model-loop.md``, section 8): drift within 0.02
+       on 14 of 16 module sets; see C13 and C14.
+   * - C12
+     - Design review of a first fix, coefficient 0 tied to coefficient 2: it
+       cost module 0 up to 0.4 dB of ACPR improvement (below 15 dB on three of
+       four sets), broke a model test and the fitted tables, and a coefficient
+       held at its bound passed the drift check.
+     - Serious
+     - The tie was dropped; the endurance check also fails a coefficient
+       within 0.001 of its bound or a fit not swapped.
+     - Model tests of the endurance checks.
+   * - C13
+     - Design review of the kept fix: coefficient 0 is now the largest
+       coefficient while it settles, so the LIMIT 16,000 growth target fails
+       (1.165, 1.156, 1.000, 1.098); its value depends on the bounded
+       coefficient 5; two statements of the specification were wrong.
+     - Serious
+     - The specification states the conditional value and the segment-0
+       conversion correctly. The growth target is unchanged and fails.
+     - Model run limit, seed 1 (open, README known issues).
+   * - C14
+     - Module 0's ACPR improvement has little margin: one fit of 990 at
+       14.86 dB on seed 1, and 14.1 dB at one fit on unequal carriers seed 4
+       with either solver.
+     - Moderate
+     - None yet.
+     - Endurance run of seed 1 (open, README known issues).
+   * - C15
+     - The accumulation took 8.20 ms at N = 16,384 against about 7 ms.
+     - Moderate
+     - The same-tap entries are real and are added per observation word to
+       all four taps, so a row takes 33 cycles: 6.77 ms.
+     - Accumulator benches (run length checked to the cycle); subsystem full
+       run; ``runs/ooc-acc.md``, section 5.
+   * - C16
+     - No whole round ran at CAP_LENGTH 16,384 at the top level, and no fully
+       excited solve ran on the CPU RTL.
+     - Moderate
+     - A top-level round at full length and a fully excited subsystem fit
+       were added to ``make full``.
+     - Release run.
