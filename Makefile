@@ -92,7 +92,7 @@ ooc: $(addprefix ooc-,$(OOC_UNITS))
 $(addprefix ooc-,$(OOC_UNITS)):
 	flow/ooc_$(@:ooc-%=%).sh $(if $(filter framer,$(@:ooc-%=%)),,1 2)
 
-pnr-full: pnr-seeds crossings bitstream floorplan
+pnr-full: pnr-seeds crossings timing-checks bitstream floorplan
 
 # Seed 1 for 1,000 fits, the other seeds and the unequal carriers for 300,
 # and every other scenario on seed 1

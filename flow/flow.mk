@@ -14,7 +14,7 @@ PNR_ARGS = $(DEVICE_FLAG) --package $(PACKAGE) --speed $(SPEED)
 NETLIST  = $(FLOW_BUILD)/$(TOP).json
 ALL_SEEDS = $(SEED) $(SEEDS_EXTRA)
 
-.PHONY: firmware synth pack pnr pnr-seeds bitstream floorplan audit crossings
+.PHONY: firmware synth pack pnr pnr-seeds bitstream floorplan audit crossings timing-checks
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -75,10 +75,22 @@ pnr-seeds: $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.rc)
 
 # The committed seed must have its routed output, and each extra seed is
 # checked once it has been routed
-crossings:
+SEED_RUNS = $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.rc)
+
+crossings: $(SEED_RUNS)
 	python3 flow/crossings.py --clocks $(TABLES)/clocks.csv $(FLOW_BUILD)/seed$(SEED) $(foreach seed,$(SEEDS_EXTRA),$(if $(wildcard $(FLOW_BUILD)/seed$(seed)/routed.json),$(FLOW_BUILD)/seed$(seed)))
 	@for seed in $(SEEDS_EXTRA); do [ -f $(FLOW_BUILD)/seed$$seed/routed.json ] || \
 	    echo "crossings: seed $$seed has no routed output and was not checked"; done
+
+# ----------------------------------------------------------------------------
+# Multiplier clocks and hold bounds
+# ----------------------------------------------------------------------------
+
+ROUTED_SEEDS = $(FLOW_BUILD)/seed$(SEED) $(foreach seed,$(SEEDS_EXTRA),$(if $(wildcard $(FLOW_BUILD)/seed$(seed)/routed.json),$(FLOW_BUILD)/seed$(seed)))
+
+timing-checks: $(SEED_RUNS)
+	python3 flow/dsp_clocks.py $(ROUTED_SEEDS)
+	python3 flow/hold/hold_bound.py $(ROUTED_SEEDS)
 
 # ----------------------------------------------------------------------------
 # Bitstream and placement picture
