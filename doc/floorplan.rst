@@ -113,16 +113,27 @@ pd1                2 to 101    46 to 64  predistorter 1                  54 %   
 framer_upper       96 to 124   12 to 52  framers 0 and 1                 47 %   0 / 24    8 / 12
 framer_lower       96 to 124   53 to 93  framers 2 and 3                 46 %   0 / 24    8 / 12
 capture            2 to 124    66 to 93  capture, observation FIFO       21 %   65 / 104  0 / 0
-correlator_mult    2 to 65     10        correlator multipliers          none   0 / 0     6 / 28
-acc                60 to 124   2 to 27   accumulator                     52 %   15 / 27   16 / 26
-cpu                2 to 70     2 to 27   CPU                             18 %   24 / 29   4 / 30
-obs                2 to 59     2 to 33   rest of observation unit        10 %   1 / 25    8 / 26
+obs_mult           2 to 20     10        observation multipliers         none   0 / 0     8 / 8
+cpu_mult           21 to 29    10        CPU multipliers                 none   0 / 0     4 / 4
+correlator_mult    30 to 65    10        correlator multipliers          none   0 / 0     6 / 16
+acc_mult           66 to 124   10        accumulator multipliers         none   0 / 0     16 / 24
+acc                60 to 124   2 to 27   accumulator                     52 %   15 / 27   0 / 0
+cpu                2 to 70     2 to 27   CPU                             18 %   24 / 29   0 / 0
+obs                2 to 59     2 to 33   rest of observation unit        10 %   1 / 25    0 / 0
 rx_lanes           2 to 13     45 to 90  modem lanes                     11 %   0 / 15    0 / 5
 obs_lanes          2 to 13     36 to 50  observation lanes               11 %   0 / 5     0 / 0
 tx_lanes           112 to 124  14 to 94  DAC lanes                       3 %    0 / 16    0 / 8
 =================  ==========  ========  ==============================  =====  ========  ========
 
 The sizes follow from the rows and the table of section 3:
+
+* The four multipliers of one DSP block (sites x, x + 1, x + 4 and x + 5,
+  from x 4 in steps of 9) share four clock lines. Where two clocks share a
+  block, nextpnr moves the second to CLK2 or CLK3 but times every register
+  on CLK0, so the row at y 10 is cut at block edges into one region per
+  clock: two blocks for obs_sclk, one for cpu_clk, and the rest for acc_clk,
+  shared by the correlator and the accumulator. ``flow/dsp_clocks.py`` fails
+  a routed seed with a multiplier register on any pin but CLK0.
 
 * ``pd0`` and ``pd1`` end at x 101, which gives each 44 multiplier sites for
   its 42 and leaves the ten sites from x 105 to 119 to the framers. They

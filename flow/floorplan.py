@@ -9,6 +9,12 @@ import re
 # Regions
 # ----------------------------------------------------------------------------
 
+# The multipliers of one DSP block (sites x, x + 1, x + 4 and x + 5 from
+# x = 4 in steps of 9) share its four clock lines. nextpnr moves a second
+# clock to CLK2 or CLK3 but times every register on CLK0, so the multiplier
+# regions of row 10 are cut at block edges, one clock to each: obs_sclk,
+# cpu_clk, and acc_clk for the correlator and the accumulator.
+#
 # Tile coordinates, both corners inclusive. On the LFE5U-85F the multiplier
 # rows are at y 10, 34 and 58, the block RAM rows at y 22, 46, 70 and 82, and
 # the logic tiles fill x 2 to 124 and y 2 to 93 between them.
@@ -19,7 +25,10 @@ REGIONS = {
     "framer_upper":     (  96,  12, 124,  52),
     "framer_lower":     (  96,  53, 124,  93),
     "capture":          (   2,  66, 124,  93),
-    "correlator_mult":  (   2,  10,  65,  10),
+    "obs_mult":         (   2,  10,  20,  10),
+    "cpu_mult":         (  21,  10,  29,  10),
+    "correlator_mult":  (  30,  10,  65,  10),
+    "acc_mult":         (  66,  10, 124,  10),
     "acc":              (  60,   2, 124,  27),
     "cpu":              (   2,   2,  70,  27),
     "obs":              (   2,   2,  59,  33),
@@ -39,6 +48,9 @@ ASSIGN = [
     ("g_framer[2].",              None,         "framer_lower"),
     ("g_framer[3].",              None,         "framer_lower"),
     ("u_capture.",                "MULT18X18D", "correlator_mult"),
+    ("u_acc.",                    "MULT18X18D", "acc_mult"),
+    ("u_cpu.",                    "MULT18X18D", "cpu_mult"),
+    ("u_obs.",                    "MULT18X18D", "obs_mult"),
     ("u_capture.",                None,         "capture"),
     ("u_acc.",                    None,         "acc"),
     ("u_cpu.",                    None,         "cpu"),
@@ -202,28 +214,12 @@ def check_capacity(ctx, cells, placement):
 # the annealer may still move them within the region.
 # Regions that share a row are served in this order, the fullest first
 ANCHOR_ORDER = ["pd0", "pd1", "framer_upper", "framer_lower", "capture",
-                "correlator_mult", "obs", "cpu", "acc"]
+                "correlator_mult", "acc_mult", "obs_mult", "cpu_mult", "obs", "cpu", "acc"]
 ANCHOR_TYPES = ("DP16KD", "MULT18X18D")
 
 
 def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
-
-
-def clock_of(cell):
-    for port_name, port in cell.ports:
-        if str(port_name) == "CLK0" and port.net is not None:
-            return str(port.net.name)
-    return None
-
-
-# The multipliers of one DSP block share its four clock lines. nextpnr moves a
-# second clock to CLK2 or CLK3 but times every register on CLK0, so a block
-# that mixes clocks is timed against the wrong clock. Each block therefore
-# serves one clock, and its multipliers are bound for good.
-def dsp_block(bel_name):
-    x, y, site = re.match(r"X(\d+)/Y(\d+)/MULT18_(\d+)", bel_name).groups()
-    return int(y), int(x) - int(site)
 
 
 def anchor(ctx, cells, placement):
@@ -234,7 +230,6 @@ def anchor(ctx, cells, placement):
             loc = ctx.getBelLocation(bel)
             free[bel_type].append((loc.y, loc.x, loc.z, bel))
 
-    owner = {}
     bound = 0
     for region in ANCHOR_ORDER:
         for cell_type in ANCHOR_TYPES:
@@ -244,73 +239,25 @@ def anchor(ctx, cells, placement):
             if not names:
                 continue
             sites = sorted(site for site in free[cell_type] if inside(region, site[1], site[0]))
-            if cell_type == "MULT18X18D":
-                taken = bind_multipliers(ctx, cells, names, sites, owner, region)
-            else:
-                taken = bind_spread(ctx, cells, names, sites, region)
-            bound += len(taken)
+            taken = set()
+            for index, name in enumerate(names):
+                start = index * len(sites) // len(names)
+                for step in range(len(sites)):
+                    slot = (start + step) % len(sites)
+                    if slot in taken:
+                        continue
+                    bel = sites[slot][3]
+                    ctx.bindBel(bel, cells[name], STRENGTH_WEAK)
+                    if ctx.isBelLocationValid(bel, False):
+                        taken.add(slot)
+                        bound += 1
+                        break
+                    ctx.unbindBel(bel)
+                else:
+                    raise RuntimeError(f"floorplan: no legal {cell_type} site left in {region} for {name}")
             used = {sites[slot] for slot in taken}
             free[cell_type] = [site for site in free[cell_type] if site not in used]
-    print(f"floorplan: {bound} block RAMs and multipliers anchored, "
-          f"{len(owner)} DSP blocks each on one clock")
-
-
-def bind_spread(ctx, cells, names, sites, region):
-    taken = set()
-    for index, name in enumerate(names):
-        start = index * len(sites) // len(names)
-        for step in range(len(sites)):
-            slot = (start + step) % len(sites)
-            if slot in taken:
-                continue
-            bel = sites[slot][3]
-            ctx.bindBel(bel, cells[name], STRENGTH_WEAK)
-            if ctx.isBelLocationValid(bel, False):
-                taken.add(slot)
-                break
-            ctx.unbindBel(bel)
-        else:
-            raise RuntimeError(f"floorplan: no legal {cells[name].type} site left in {region} for {name}")
-    return taken
-
-
-def bind_multipliers(ctx, cells, names, sites, owner, region):
-    by_clock = collections.defaultdict(list)
-    for name in names:
-        by_clock[clock_of(cells[name])].append(name)
-
-    taken = set()
-    for clock, members in sorted(by_clock.items(), key=lambda item: str(item[0])):
-        # Blocks free for this clock, spread evenly over the region
-        blocks = collections.OrderedDict()
-        for slot, site in enumerate(sites):
-            block = dsp_block(str(site[3]))
-            if slot not in taken and owner.get(block, clock) == clock:
-                blocks.setdefault(block, []).append(slot)
-        order = list(blocks)
-        needed = -(-len(members) // 4)
-        if needed > len(order):
-            raise RuntimeError(f"floorplan: {region} needs {needed} DSP blocks on {clock}, "
-                               f"{len(order)} are free")
-        chosen = [order[k * len(order) // needed] for k in range(needed)]
-        queue = list(members)
-        for block in chosen + [block for block in order if block not in chosen]:
-            if not queue:
-                break
-            owner[block] = clock
-            for slot in blocks[block]:
-                if not queue:
-                    break
-                bel = sites[slot][3]
-                ctx.bindBel(bel, cells[queue[0]], STRENGTH_FIXED)
-                if ctx.isBelLocationValid(bel, False):
-                    taken.add(slot)
-                    queue.pop(0)
-                else:
-                    ctx.unbindBel(bel)
-        if queue:
-            raise RuntimeError(f"floorplan: no DSP block left in {region} for {queue[0]} on {clock}")
-    return taken
+    print(f"floorplan: {bound} block RAMs and multipliers anchored")
 
 
 # ----------------------------------------------------------------------------
