@@ -25,6 +25,7 @@ REGIONS = {
     "framer_upper":     (  96,  12, 124,  52),
     "framer_lower":     (  96,  53, 124,  93),
     "capture":          (   2,  66, 124,  93),
+    "obs_release":      (  70,  64,  98,  80),
     "obs_mult":         (   2,  10,  20,  10),
     "cpu_mult":         (  21,  10,  29,  10),
     "correlator_mult":  (  30,  10,  65,  10),
@@ -39,7 +40,9 @@ REGIONS = {
 
 # Cell name prefix, cell type (None for all) and region, first match wins.
 # The read side of the observation FIFO and its release stage run at dsp_clk
-# and feed only the capture writer, so they are placed with the capture.
+# and feed only the capture writer, so they are placed in a small region
+# beside it. Spread over the capture region, the release stage's clock
+# enable path was the worst dsp_clk path of every seed.
 ASSIGN = [
     ("g_pd[0].",                  None,         "pd0"),
     ("g_pd[1].",                  None,         "pd1"),
@@ -54,8 +57,8 @@ ASSIGN = [
     ("u_capture.",                None,         "capture"),
     ("u_acc.",                    None,         "acc"),
     ("u_cpu.",                    None,         "cpu"),
-    ("u_obs.u_fifo.",             None,         "capture"),
-    ("u_obs.u_release.",          None,         "capture"),
+    ("u_obs.u_fifo.",             None,         "obs_release"),
+    ("u_obs.u_release.",          None,         "obs_release"),
     ("u_obs.",                    None,         "obs"),
     ("u_rx_lanes.",               None,         "rx_lanes"),
     ("u_obs_lanes.",              None,         "obs_lanes"),
@@ -213,7 +216,7 @@ def check_capacity(ctx, cells, placement):
 # multipliers and each capture buffer fills one row. The binding is weak, so
 # the annealer may still move them within the region.
 # Regions that share a row are served in this order, the fullest first
-ANCHOR_ORDER = ["pd0", "pd1", "framer_upper", "framer_lower", "capture",
+ANCHOR_ORDER = ["pd0", "pd1", "framer_upper", "framer_lower", "obs_release", "capture",
                 "correlator_mult", "acc_mult", "obs_mult", "cpu_mult", "obs", "cpu", "acc"]
 ANCHOR_TYPES = ("DP16KD", "MULT18X18D")
 
