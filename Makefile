@@ -10,7 +10,8 @@ include flow/flow.mk
 
 .PHONY: test lint docs model-test unit-test unit-pd unit-framer unit-regs unit-io \
         unit-obs unit-capture unit-acc unit-cpu subsystem top-x top-gate \
-        formal top-short planted ci-flow full ooc pnr-full model-runs top-long top-loop subsystem-full coverage
+        formal top-short planted ci-flow full ooc pnr-full model-runs top-long top-loop top-loop-full \
+        subsystem-full coverage
 
 # ============================================================================
 # CI
@@ -79,7 +80,7 @@ planted:
 # Full-size runs, outside CI
 # ============================================================================
 
-full: test ooc pnr-full model-runs top-long top-loop top-gate subsystem-full coverage
+full: test ooc pnr-full model-runs top-long top-loop top-loop-full top-gate subsystem-full coverage
 
 ooc:
 	flow/ooc_pd.sh 1 2
@@ -106,8 +107,13 @@ top-loop:
 	LOOP_FITS=8 LOOP_ROUNDS=2 LOOP_MS=300 LOOP_WALL=16000 tests/top/run.sh loop 1
 	LOOP_NOISE=0 LOOP_MUTE=2 LOOP_FITS=3 LOOP_ROUNDS=1 LOOP_MS=200 LOOP_WALL=14000 tests/top/run.sh loop 2
 
+# One round over the four elements at CAP_LENGTH 16,384, with the refit
+# period of every element checked against one second
+top-loop-full:
+	LOOP_LENGTH=16384 LOOP_FITS=4 LOOP_ROUNDS=1 LOOP_MS=260 LOOP_WALL=14400 tests/top/run.sh loop 3
+
 subsystem-full:
-	$(MAKE) -C tests/subsystem full BUILD=$(CURDIR)/build/subsystem-full
+	$(MAKE) -C tests/subsystem full excited excited-negative BUILD=$(CURDIR)/build/subsystem-full
 
 coverage:
 	flow/coverage.sh

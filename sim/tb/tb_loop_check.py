@@ -23,6 +23,7 @@ FILLED        = 13
 KERNEL_TAPS   = 65
 KERNEL_HALF   = 32
 CPU_HZ        = 50.0e6
+REFIT_LIMIT   = 1.0e12
 MASK64        = (1 << 64) - 1
 
 REG_BANK_REQ  = 0x0011
@@ -30,6 +31,7 @@ REG_OBS_SEL   = 0x0200
 REG_OBS_PHASE = 0x0201
 REG_CAP_ELEM  = 0x0300
 REG_CAP_DELAY = 0x0301
+REG_CAP_START = 0x0303
 REG_COR_START = 0x0310
 REG_ACC_START = 0x0400
 REG_ACC_OFS   = 0x0402
@@ -60,7 +62,7 @@ def signed_field(values, bits):
 # ============================================================================
 
 class LoopLog:
-    def __init__(self, path):
+    def __init__(self, path, kinds=None):
         path = pathlib.Path(path)
         if not path.is_file():
             raise LogError(f"missing simulation log {path}")
@@ -72,6 +74,8 @@ class LoopLog:
         lines = path.read_text().split("\n")
         self.cut = lines[-1] != ""
         for number, line in enumerate(lines[:-1], 1):
+            if kinds is not None and line[:1] not in kinds:
+                continue
             parts = line.split()
             try:
                 kind = parts[0]
@@ -304,9 +308,9 @@ class LoopChecker:
             changes = [(t, value) for t, element, value in self.log.stamps if element == e]
             for n, (t, kind, bank, tables) in enumerate(self.requests[e]):
                 following = self.requests[e][n + 1][0] if n + 1 < len(self.requests[e]) else float("inf")
-                stamp = next((value for tc, value in changes if t < tc < following), None)
-                self.versions[e].append({"time": t, "master": kind, "bank": bank, "stamp": stamp,
-                                         "tables": self.as_tables(tables, bank)})
+                change = next(((tc, value) for tc, value in changes if t < tc < following), (None, None))
+                self.versions[e].append({"time": t, "master": kind, "bank": bank, "stamp": change[1],
+                                         "stamp_time": change[0], "tables": self.as_tables(tables, bank)})
 
     def as_tables(self, tables, bank):
         coef_i = np.zeros((2, TAPS, SEGMENTS, COEFS), dtype=np.int64)
@@ -772,6 +776,75 @@ class LoopChecker:
         figures["last_capture_of_pass_us_from_time"] = captures
 
     # ------------------------------------------------------------------
+    # (f) refit period of every fitted element
+    # ------------------------------------------------------------------
+    # The first period of an element runs from its first capture start to
+    # its first swap, because the run holds no earlier swap of the same
+    # element. Later periods run from swap to swap, and the span from the
+    # last swap to the end of the run must not exceed the limit either.
+    def check_refits(self):
+        log = self.log
+        begin = min([t for t, _ in log.event("check_begin")], default=None)
+        if begin is None:
+            self.result(False, "refit periods measured", "no check_begin event")
+            return
+        ends = [t for t, _ in log.event("loop_end")]
+        if ends:
+            end = ends[0]
+        elif log.finished is not None:
+            end = log.finished[0]
+        else:
+            end = max([t for t, *_ in log.bus], default=begin)
+        failed = set(self.receiver.sources) if self.receiver is not None else set()
+
+        element = 0
+        starts = [[] for _ in range(ELEMENTS)]
+        for t, kind, a, d in log.bus:
+            if kind == "W" and a == REG_CAP_ELEM:
+                element = d & 3
+            elif kind == "W" and a == REG_CAP_START:
+                starts[element].append(t)
+
+        first_swaps = []
+        opening = []
+        for e in range(ELEMENTS):
+            if self.muted >> e & 1 or e in failed:
+                self.figures[f"element_{e}_refit_ms"] = "not fitted (muted)" if self.muted >> e & 1 \
+                    else "not fitted (noise)"
+                continue
+            swaps = sorted(v["stamp_time"] for v in self.versions[e]
+                           if v["master"] == "C" and v["time"] >= begin and v["stamp_time"] is not None)
+            periods = []
+            if swaps:
+                before = [t for t in starts[e] if t < swaps[0]]
+                self.result(bool(before), f"element {e}: capture start before its first swap", "none logged")
+                if before:
+                    periods.append(("first capture to swap", swaps[0] - before[0]))
+                    opening.append(before[0])
+                    first_swaps.append(swaps[0])
+                periods += [("swap to swap", b - a) for a, b in zip(swaps, swaps[1:])]
+            for basis, span in periods:
+                self.result(span <= REFIT_LIMIT, f"element {e}: refit period {span / 1e9:.3f} ms ({basis}) "
+                            f"within 1 s", f"{span / 1e9:.3f} ms")
+            last = swaps[-1] if swaps else begin
+            self.result(end - last <= REFIT_LIMIT, f"element {e}: {(end - last) / 1e9:.3f} ms from its last "
+                        f"swap or the start of traffic to the end of the run within 1 s",
+                        f"{(end - last) / 1e9:.3f} ms")
+            self.figures[f"element_{e}_refit_ms"] = [f"{span / 1e9:.3f} {basis}" for basis, span in periods] \
+                or "no swap in the run"
+
+        # Every fitted element once, from the first capture start to the
+        # last of their first swaps
+        fitted = [e for e in range(ELEMENTS) if not (self.muted >> e & 1 or e in failed)]
+        if fitted and len(first_swaps) == len(fitted):
+            span = max(first_swaps) - min(opening)
+            self.result(span <= REFIT_LIMIT, f"every fitted element refitted within 1 s of the first capture "
+                        f"({span / 1e9:.3f} ms)", f"{span / 1e9:.3f} ms")
+            self.figures["round_ms_first_capture_to_last_swap"] = round(span / 1e9, 3)
+        else:
+            self.figures["round_ms_first_capture_to_last_swap"] = "not every fitted element swapped"
+
+    # ------------------------------------------------------------------
     # Whole run
     # ------------------------------------------------------------------
     def run(self):
@@ -789,6 +862,7 @@ class LoopChecker:
         self.limit = [int(c[2]) for c in config]
         self.driven()
         self.swaps()
+        self.check_refits()
         captures = self.captures()
         self.reference_base = self.base_from_reference(captures[0]) if captures else None
         if not self.check_words():
@@ -856,9 +930,29 @@ def main(argv=None):
     run.add_argument("--rounds", type=int, default=0, help="swaps that every fitted element must reach")
     run.add_argument("--corrupt-expected", nargs=2, type=int, metavar=("ELEMENT", "INDEX"),
                      help="flip one expected bit, to show that the checker fails")
+    refit = sub.add_parser("refit", help="refit periods only, without the model")
+    refit.add_argument("--log", required=True, type=pathlib.Path)
+    refit.add_argument("--vectors", type=pathlib.Path, help="folder with the channel file of a noise module")
+    refit.add_argument("--verbose", action="store_true")
+    refit.add_argument("--result", type=pathlib.Path)
     args = parser.parse_args(argv)
 
     results, figures = [], {}
+    if args.command == "refit":
+        try:
+            # Swaps, bus writes, events and the end record only
+            log = LoopLog(args.log, kinds="BCESTWX")
+            receiver = Receiver(args.vectors / "channel.txt", 0) if args.vectors else None
+            checker = LoopChecker(None, log, receiver)
+            mutes = log.event("loop_mute")
+            checker.muted = int(mutes[0][1][0]) if mutes else 0
+            checker.swaps()
+            checker.check_refits()
+            results, figures = checker.results, checker.figures
+        except (LogError, ImportError, OSError, ValueError) as error:
+            results.append((False, "checker inputs", str(error)))
+        return report(args, results, figures)
+
     try:
         log = LoopLog(args.log)
         seed = args.seed
@@ -872,7 +966,10 @@ def main(argv=None):
         results, figures = checker.results, checker.figures
     except (VectorError, LogError, ImportError, OSError, ValueError) as error:
         results.append((False, "checker inputs", str(error)))
+    return report(args, results, figures)
 
+
+def report(args, results, figures):
     for ok, name, detail in results:
         if ok and not args.verbose:
             continue

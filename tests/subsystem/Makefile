@@ -42,7 +42,8 @@ FULL_PERIOD  := 20480
 VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING \
              --top-module tb_subsystem
 
-.PHONY: all firmware host-check units short short-round reset-sealed reset-open select sums full negative clean
+.PHONY: all firmware host-check units short short-round reset-sealed reset-open select sums full excited \
+        excited-negative negative clean
 
 all: firmware host-check units short negative
 
@@ -115,11 +116,32 @@ sums: $(BUILD)/obj/tb_subsystem
 
 short: short-round reset-sealed reset-open select sums
 
-# Full run: N = 16,384, a round
-full: firmware units
+# Full runs at N = 16,384 share one binary: a round on the operating
+# traffic, and a round on traffic that excites every knot of every tap
+$(BUILD)/obj-full/tb_subsystem: firmware units
 	$(call compile,$(BUILD)/obj-full,$(FULL_PERIOD),$(MODEL_SYNC))
+
+full: $(BUILD)/obj-full/tb_subsystem
 	$(call stimulus,$(FULL_PERIOD))
 	$(call run,full,$(BUILD)/obj-full,$(FULL_PERIOD),$(FULL_LENGTH),4,600000)
+
+# Every solve must fit every unknown that a 16-bit observation reaches, and
+# the round of the four elements must stay within one second
+excited: $(BUILD)/obj-full/tb_subsystem
+	mkdir -p $(BUILD)/stimulus-excited
+	python3 $(HERE)/make_stimulus.py $(BUILD)/stimulus-excited --period $(FULL_PERIOD) --excited \
+	    > $(BUILD)/stimulus-excited/stimulus.log
+	$(call run,excited,$(BUILD)/obj-full,excited,$(FULL_LENGTH),4,1500000,,--excited)
+	python3 $(HERE)/visit_times.py $(BUILD)/excited --round-limit-ms 1000 | tee $(BUILD)/excited/times.log
+
+# The operating traffic of the full run leaves knots unexcited, so the
+# fitted-count check must fail on it
+excited-negative:
+	test -f $(BUILD)/full/trace.txt || (echo "FAIL: no full run in $(BUILD)/full"; exit 1)
+	if python3 $(HERE)/check_subsystem.py $(BUILD)/full --host $(HOST) --excited \
+	    > $(BUILD)/full/check-excited.log; then \
+	    echo "FAIL: the fitted-count check passed the operating traffic"; exit 1; fi
+	grep "^FAIL" $(BUILD)/full/check-excited.log | head -4
 
 # ----------------------------------------------------------------------------
 # Every check seen to fail on a broken input

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import pathlib
 import subprocess
 import sys
@@ -47,6 +48,12 @@ FLAG_CAPTURE_FAIL = 0x2
 FLAG_SUMS_CHANGED = 0x400
 REG_ACC_STATUS = 0x0401
 SEGMENTS_PER_TAP = 16
+
+# Unknowns that a 16-bit observation reaches: segments up to |y| = 46,340
+# (segment 11) and the four knots of each segment, in every tap
+TOP_SEGMENT = math.isqrt(2 * 32768 * 32768) >> 12
+REACHABLE   = sorted({solver.SPLINES * tap + segment + knot for tap in range(4)
+                      for segment in range(TOP_SEGMENT + 1) for knot in range(4)})
 
 
 class Checks:
@@ -412,6 +419,8 @@ def main():
                         help="visit in which the host moved OBS_SELECT before the capture start")
     parser.add_argument("--sums-visit", type=int, default=-1,
                         help="last visit, in which the host started the accumulator during the solve")
+    parser.add_argument("--excited", action="store_true",
+                        help="every visit must solve and fit every reachable unknown")
     args = parser.parse_args()
     folder = pathlib.Path(args.folder)
     checks = Checks()
@@ -452,7 +461,7 @@ def main():
         element.limit = limit
     resets = 0
     completed_index = -1
-    fitted = swapped = 0
+    fitted = swapped = excited = 0
     for number, accesses in enumerate(visits):
         if accesses[-1][0] == "X":
             resets += 1
@@ -501,6 +510,17 @@ def main():
                       f"{name}: offset and scale {offset}, {scale} != model {calls['offset']}, {calls['scale']}")
         fitted += 1
 
+        # Fitted set of the C solver on the sums that the CPU read
+        held = [u for u in range(UNKNOWNS) if record["held_mask"][u]]
+        unknowns = UNKNOWNS - len(held)
+        print(f"{name}: solver fitted {unknowns} of {UNKNOWNS} unknowns, {len(REACHABLE)} reachable, "
+              f"held {held}")
+        if args.excited:
+            missed = [u for u in REACHABLE if u in held]
+            checks.expect(not missed, f"{name}: {unknowns} unknowns fitted, {len(missed)} reachable "
+                          f"unknowns held {missed}")
+            excited += not missed
+
         # Host build on the sums the CPU read
         sums_path = folder / f"sums_{completed_index}.txt"
         drive_limit = min(element.limit, framer.LIMIT_CEILING, loop.DRIVE_MAX)
@@ -545,6 +565,8 @@ def main():
 
     print(f"stack used {status['stack_used']} bytes of 2048, {status['cycles']} cpu_clk cycles")
     checks.expect(fitted > 0, "no visit reached the solve")
+    if args.excited:
+        checks.expect(excited == completed, f"{excited} of {completed} visits fitted every reachable unknown")
     print(f"check_subsystem: {completed} visits, {resets} CPU resets, {fitted} solved, {swapped} swapped, "
           f"{checks.passed} checks passed, {len(checks.failures)} failed")
     if checks.failures:

@@ -27,6 +27,7 @@ def read_events(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
+    parser.add_argument("--round-limit-ms", type=float, help="fail when the round of visits 0 to 3 is longer")
     args = parser.parse_args()
     events = read_events(pathlib.Path(args.folder) / "trace.txt")
     if any(kind == "X" for kind, _, _, _ in events):
@@ -71,6 +72,12 @@ def main():
         cycles = end - round_start - round_held
         print(f"round of visits 0 to 3: {cycles:,} cpu_clk cycles, {cycles / 50e3:.1f} ms at 50 MHz, "
               f"snapshot holds of {round_held:,} cycles taken out")
+        if args.round_limit_ms is not None:
+            if cycles / 50e3 > args.round_limit_ms:
+                sys.exit(f"visit_times: FAIL, round of {cycles / 50e3:.1f} ms exceeds {args.round_limit_ms:g} ms")
+            print(f"visit_times: round within {args.round_limit_ms:g} ms")
+    elif args.round_limit_ms is not None:
+        sys.exit(f"visit_times: FAIL, {len(rows)} visits traced, the round needs 4")
 
 
 if __name__ == "__main__":

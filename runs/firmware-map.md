@@ -118,10 +118,51 @@ The solve times of the short run (N = 512) in cpu_clk cycles, from `tests/subsys
 | 2 | 2 | 20 | 1,608,364 | 452,743 | 3.55 |
 | 3 | 3 | 28 | 2,064,130 | 746,880 | 2.76 |
 
-The gain falls as more unknowns are fitted, because the Cholesky loop (n^3 / 6 complex products) gains least. Its exact 64-bit sums already take close to the fewest RV32IM instructions. The round of the short run fell from 7.52 million to 2.73 million cycles. The full run (N = 16,384, `make -C tests/subsystem full`) passed with 1,815 checks, solve times of 452,247 cycles for 20 unknowns and 745,779 for 28, and a round of 8.27 million cycles (165 ms) against the 15.4 million of section 5, whose element 3 fitted 52 unknowns. No element fitted more than 28 unknowns in these runs, so the solve of a fully excited element is still not measured, and the estimate of section 8 belongs to the earlier solver.
+The gain falls as more unknowns are fitted, because the Cholesky loop (n^3 / 6 complex products) gains least. Its exact 64-bit sums already take close to the fewest RV32IM instructions. The round of the short run fell from 7.52 million to 2.73 million cycles. The full run (N = 16,384, `make -C tests/subsystem full`) passed with 1,815 checks, solve times of 452,247 cycles for 20 unknowns and 745,779 for 28, and a round of 8.27 million cycles (165 ms) against the 15.4 million of section 5, whose element 3 fitted 52 unknowns. No element fitted more than 28 unknowns in these runs. The solve of a fully excited element is measured in section 8.
 
 Both solver sources were compiled into one host program and run on 2,400 inputs. These were 1,200 sums of the model's accumulator (three-carrier signals through a memory-polynomial PA, N from 64 to 16,384), 600 Gram matrices of random complex rows, and 600 degenerate inputs (zero, diagonal only, not definite, tiny, and entries near 2^45), each with random mu, nu, lambda_shift, hold_shift, drive_limit and coefficients. Every coefficient, result, status and full-step word was equal. The new division and shift helpers were also compared with `floor_div`, `round_div` and the earlier `shift_round` on 20 million operands with no difference. A copy with the rounding offset of `shift_round` lowered by one failed the solve comparison. A copy that rounds ties of the pivot division down passed it, because no exact tie occurs in those solves, and failed the operand comparison. The short subsystem runs, the host check and the model tests (188) passed.
 
-## 8. Not measured
+## 8. Fully excited solve
 
-The solve of a fully excited element (60 fitted unknowns, the most that 16-bit observations reach) was not run, and its time is extrapolated from the table at about 5 million cycles. A CPU reset in the start's unity restore was not run. The firmware was not run on hardware.
+The solver holds every coefficient whose Gram diagonal is below the largest diagonal shifted right by 15 bits, so the operating traffic of the full run fits only 20 to 28 unknowns. A 16-bit observation never reaches segment 12, because its magnitude is at most 46,340 (segment 11), so knot 15 of each tap is never excited and 60 of the 64 unknowns are the most that a solve can fit. The hardest knots are knot 0, which only segment 0 reaches with the weight (1 - t)^3 / 6, and knot 14, which only the top of segment 11 reaches with t^3 / 6 and t below 0.32.
+
+The run `excited` of `tests/subsystem` uses a stimulus built for this case by `make_stimulus.py --excited`. Each element's period of 20,480 samples is made of three-carrier blocks of 512 samples, 16 of every 20 at -30 dBFS for knot 0, then -14, -8 and -14 dBFS for the middle segments, and one at +24 dBFS, which the 16-bit modem range clips onto the edges and corners of the square. Only the samples close to the corners reach knot 14. Three further choices were needed, each found in model trials of one fit per element before the run:
+
+- The trim is 0.7 and the limit 32,767, so the framed corners stay below the limit and no reference sample is flagged.
+- The module is linear. With the PA models in place the compressed peaks left the middle segments nearly empty, 20 to 52 unknowns were fitted, and every fit was refused for its gain change.
+- The receiver delay is rounded to whole samples. With the fractional delays of the channel table, the kernel spreads the clipped corners over segments 10 and 11, and knot 14 reached only about 1.1 times the hold threshold. With whole samples it reaches about 2.3 times.
+
+In the model, a capture starting at any of 20 positions in the period fitted 60 unknowns for every element, with the weakest knot between 2.24 and 2.31 times the hold threshold. This stimulus is a timing case, not an operating point. With unity trim the limiter flags every reference sample above its ceiling of 20,000, and rows that touch one are left out, so operating traffic does not reach the upper segments.
+
+The full run and the excited run were made together on commit bc31c63 with the changes of this section, on a machine running other jobs (load average 16 to 23 on 15 cores), with the following command.
+
+```
+nice taskset -c 4,5 make -C tests/subsystem -j2 full excited BUILD=$PWD/build/subsystem-full
+```
+
+It took 1,923 s of wall time. The excited run simulated 400 ms in 1,803 s, and the full run 206 ms in 986 s. The check of the excited run compares the correlator results, sums, gains, residuals and table writes with the model and the host build as in the full run, and adds the fitted set of the C solver on the sums that the CPU read. Its results are given in the following table, in cpu_clk cycles at 50 MHz from `visit_times.py`.
+
+| Visit | Element | Fitted unknowns | Captures | Accumulation | Solve | Visit |
+|---|---|---|---|---|---|---|
+| 0 | 0 | 60 | 4 | 410,041 | 3,059,473 | 4,154,451 |
+| 1 | 1 | 60 | 6 | 410,041 | 3,059,142 | 4,429,574 |
+| 2 | 2 | 60 | 9 | 410,041 | 3,059,382 | 4,842,915 |
+| 3 | 3 | 60 | 7 | 410,041 | 3,058,494 | 4,566,561 |
+
+Every visit held exactly knots 15, 31, 47 and 63, swapped its fit (gain within 0.0003 of unity, residual 0) and passed every check (2,033 passed, 0 failed). The solve of 60 unknowns takes 3.06 million cycles (61.2 ms), against 0.45 million for 20 unknowns and 0.75 million for 28 in the full run. The round of the four visits took 17,993,655 cycles (359.9 ms), including the acquisition captures of this first round, so every element is refitted within 0.36 s against the required once a second. A later round, in which the elements know their delay, would need one capture per visit, which gives about 3.74 million cycles per visit from these figures, or about 300 ms a round. Such a round was not run.
+
+The same command ran the full run on the operating traffic, which passed 1,815 checks and failed none, with solves of 452,247 cycles for 20 unknowns and a round of 8,272,381 cycles (165.4 ms), as in section 7.
+
+The new checks were seen to fail. `make -C tests/subsystem excited-negative` runs the fitted-count check on the full run, whose traffic leaves knots unexcited, and the check failed five lines, the first of them the following.
+
+```
+FAIL: visit 0 element 0: 20 unknowns fitted, 40 reachable unknowns held [5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 21, ...]
+```
+
+With every trace line after the second visit of the excited run moved 50 million cycles later, `visit_times.py --round-limit-ms 1000` failed with `round of 1359.9 ms exceeds 1000 ms`.
+
+Whether knot 0 of each tap stays an unknown is still open. If it is taken out, the reachable set of `check_subsystem.py` (REACHABLE) must leave it out too, or the check will fail on every visit.
+
+## 9. Not measured
+
+The solve was not run with a fitted set between 28 and 60 unknowns. A CPU reset in the start's unity restore was not run. The firmware was not run on hardware.
