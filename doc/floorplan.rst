@@ -113,7 +113,7 @@ pd1                2 to 101    46 to 64  predistorter 1                  54 %   
 framer_upper       96 to 124   12 to 52  framers 0 and 1                 47 %   0 / 24    8 / 12
 framer_lower       96 to 124   53 to 93  framers 2 and 3                 46 %   0 / 24    8 / 12
 capture            2 to 124    66 to 93  capture                         21 %   64 / 104  0 / 0
-obs_release        70 to 98    64 to 80  observation FIFO and release    9 %    1 / 15    0 / 0
+obs_release        70 to 98    64 to 80  observation FIFO and release    6 %    1 / 13    0 / 0
 obs_mult           2 to 20     10        observation multipliers         none   0 / 0     8 / 8
 cpu_mult           21 to 29    10        CPU multipliers                 none   0 / 0     4 / 4
 correlator_mult    30 to 65    10        correlator multipliers          none   0 / 0     6 / 16
