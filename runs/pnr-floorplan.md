@@ -167,3 +167,38 @@ two seeds of section 4 it passed, with 16 and 15 of the 63,017 constrained
 cells up to 6 tiles outside their regions. The crossing check was run on
 attempt 3 only. The bitstream was not packed. The accumulator RTL will
 change before the release run, so these figures are not final.
+
+## 6. Multiplier clocks and the check run before the release
+
+The hold review found that nextpnr had moved the clock of 13 multipliers of
+run 10 to CLK2 or CLK3, where multipliers of two clocks shared a DSP block,
+while it times every multiplier register on CLK0. The floorplan of section 4
+still gave 11 such multipliers on seeds 6 and 7, all in the top multiplier
+row, where the observation unit, CPU, correlator and accumulator meet.
+`flow/dsp_clocks.py` now fails a routed seed with a multiplier register on
+any pin but CLK0, and it failed on both of those seeds and on run 10.
+
+A first fix bound every multiplier for good, one clock to each DSP block. It
+was run on commit 8735719 with the new accumulator and the other RTL changes
+of the release, and was stopped after placement, because dsp_clk reached only
+87.1 to 94.8 MHz at placement on the four seeds, against 114 to 125 MHz for
+the floorplan of section 4. The kept fix cuts the top row at DSP block edges
+into one region per clock (obs_sclk, cpu_clk, and acc_clk for the correlator
+and the accumulator) and keeps the weak anchors elsewhere. It was run on the
+four committed seeds on commit 1eac2f3, with the commands of section 3. The
+results of the three seeds that routed are given in the following table.
+
+| Seed | rx_sclk | dsp_clk | obs_sclk | acc_clk | cpu_clk | hold_clk | Router |
+|---|---|---|---|---|---|---|---|
+| 5 | 166.42 | 127.58 | 167.22 | 100.96 | 71.36 | 218.44 | 629 s |
+| 6 | 164.72 | 121.70 | 178.35 | 98.56 | 71.04 | 232.61 | 493 s |
+| 7 | 170.68 | 130.04 | 176.87 | 101.57 | 71.62 | 202.43 | 669 s |
+
+Every multiplier register of the three seeds is on CLK0, and nextpnr
+reported no hold violation. Seed 4 was still routing after 1,024 s of router
+time with 23 arcs left when its process ended without a result, and it was
+not run again. The worst dsp_clk path of all three seeds was again inside the
+observation release stage, which the capture region spread over 63 columns
+(0.116 ns of slack on seed 6). The release commit therefore places the FIFO
+and the release stage in a region of their own beside the capture writer.
+That floorplan was only packed and pre-placed before the release run.
