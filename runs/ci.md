@@ -16,7 +16,7 @@ runs are given in the following table.
 | 5 | aecc4eb | 763 s | fail | `FAIL: the stack check passed an indirect call` in the subsystem negative step. The step plants a `jalr` after the `<round_div>:` label of the firmware listing, and the faster solver of 0bd458e left no such label, so nothing was planted. The call now goes after `<main>:`, and the step fails when the listing is unchanged (commit 35de1bc). `make -C tests/subsystem negative` then caught every planted fault. |
 | 6 | 35de1bc | 907 s | pass | `test: 10 passed, 0 failed`, on a machine running one place-and-route seed and two loop checkers (load average about 7). |
 | 7 | 5c280ab | 694 s | pass | `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`, with no other job on the machine. |
-| 8 | 493b58d | about 855 s | pass | `make -j4 -O test` in a fresh worktree with an empty build folder, but with the session's HOME and not through `.ci/run`, beside four place-and-route seeds and a closed-loop simulation. It ran the new accumulator, solver, crossing, hold and register checks: `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`. |
+| 8 | 493b58d | about 855 s | pass | `make -j4 -O test` in a fresh worktree with an empty build folder, but with the session's HOME and not through `.ci/run`, beside place-and-route, model and closed-loop runs of other work. It ran the new accumulator, solver, crossing, hold and register checks: `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`. |
 
 ## 2. Not run
 
