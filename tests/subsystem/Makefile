@@ -136,7 +136,7 @@ excited: $(BUILD)/obj-full/tb_subsystem
 
 # The operating traffic of the full run leaves knots unexcited, so the
 # fitted-count check must fail on it
-excited-negative:
+excited-negative: full
 	test -f $(BUILD)/full/trace.txt || (echo "FAIL: no full run in $(BUILD)/full"; exit 1)
 	if python3 $(HERE)/check_subsystem.py $(BUILD)/full --host $(HOST) --excited \
 	    > $(BUILD)/full/check-excited.log; then \

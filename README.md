@@ -64,20 +64,24 @@ firmware, the limiter proof with its failing runs on wrong limiters, the
 short top-level scenario, the four-state Icarus run of the whole top,
 synthesis of the whole design with the firmware image, the constraint audit,
 nextpnr packing and the planted-fault check. The full-size runs, outside CI,
-are one target:
+are one target, which runs its stages side by side and needs the jobs:
 
 ```
-make full
+make -k -j10 full
 ```
 
-which adds the out-of-context timing of every unit, place and route of the
-whole design on four seeds with the bitstream and placement picture, the
-closed-loop model runs, the long top-level scenarios, the gate-level smoke
-test on the synthesized netlist, the full-length subsystem round and the
-line-coverage run, the crossing check of the routed seeds and the two
-closed-loop runs at the top level (`make top-loop`): two rounds over the
-four elements, which take about an hour of simulation, and a run with a
-muted element and a module replaced by noise, about half an hour.
+It runs the CI target again and adds the closed-loop runs at the top level
+(one round over the four elements at CAP_LENGTH 16,384, two rounds at 512,
+and a run with a muted element and a module replaced by noise), place and
+route of the whole design on the four committed seeds with the floorplan,
+each under a three-hour limit, the crossing, multiplier-clock and hold
+checks of the routed seeds, the bitstream and placement picture, the
+out-of-context timing of every unit, the closed-loop model runs (every
+scenario, and 1,000 fits on seed 1 and 300 on seeds 2 and 3 and the unequal
+carriers), the long top-level scenarios, the gate-level smoke test, the
+full-length subsystem rounds (operating traffic and traffic that excites
+every knot) and the line-coverage run. The release run of
+`runs/release-1.0.md` gives its wall time.
 
 ## Status
 
