@@ -236,7 +236,8 @@ Address            Name          Type  Contents
 The accumulator and firmware status registers are given in the following
 table. In the windows, part p is 0 for the real and 1 for the imaginary part,
 and half h is 0 for bits 31:0 and 1 for bits 63:32 of the sum sign-extended
-to 64 bits.
+to 64 bits. The imaginary part of an entry whose i and j lie in the same tap
+reads zero, because those entries are real.
 
 =====================  ============  ====  ========================================
 Address                Name          Type  Contents
