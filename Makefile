@@ -5,7 +5,8 @@
 PYTHON ?= python3
 SEED   ?= 1
 
-OOC_UNITS = pd framer obs capture acc cpu
+OOC_UNITS  = pd framer obs capture acc cpu
+MODEL_SETS = fitted-tables all-seed1 endurance-seed1 endurance-seed2 endurance-seed3 endurance-unequal
 
 FLOW_BUILD ?= build/flow
 include flow/flow.mk
@@ -13,7 +14,7 @@ include flow/flow.mk
 .PHONY: test lint docs model-test unit-test unit-pd unit-framer unit-regs unit-io \
         unit-obs unit-capture unit-acc unit-cpu subsystem top-x top-gate \
         formal top-short planted ci-flow full ooc pnr-full model-runs top-long top-loop top-loop-full \
-        subsystem-full coverage $(addprefix ooc-,$(OOC_UNITS))
+        subsystem-full coverage $(addprefix ooc-,$(OOC_UNITS)) $(addprefix model-,$(MODEL_SETS))
 
 # ============================================================================
 # CI
@@ -99,12 +100,23 @@ pnr-full: pnr-seeds crossings timing-checks bitstream floorplan
 MODEL_RUNS = build/model-runs
 ENDURANCE  = $(PYTHON) model/run_loop.py --scenario endurance --jobs 4
 
-model-runs:
+# Each set is a target of its own, so that a set that fails leaves the
+# others run under make -k
+model-runs: $(addprefix model-,$(MODEL_SETS))
+
+model-fitted-tables:
 	$(PYTHON) model/make_fitted_tables.py --check
+
+model-all-seed1:
 	$(PYTHON) model/run_loop.py --all --jobs 3 --out $(MODEL_RUNS)/all-seed1
+
+model-endurance-seed1:
 	$(ENDURANCE) --endurance-fits 1000 --seed 1 --out $(MODEL_RUNS)/endurance-seed1
-	$(ENDURANCE) --endurance-fits 300 --seed 2 --out $(MODEL_RUNS)/endurance-seed2
-	$(ENDURANCE) --endurance-fits 300 --seed 3 --out $(MODEL_RUNS)/endurance-seed3
+
+model-endurance-seed2 model-endurance-seed3:
+	$(ENDURANCE) --endurance-fits 300 --seed $(@:model-endurance-seed%=%) --out $(MODEL_RUNS)/$(@:model-%=%)
+
+model-endurance-unequal:
 	$(ENDURANCE) --endurance-fits 300 --seed 1 --arrangement unequal --out $(MODEL_RUNS)/endurance-unequal
 
 top-long:
