@@ -807,6 +807,7 @@ class LoopChecker:
 
         first_swaps = []
         opening = []
+        self.figures["refit_limit_ms"] = REFIT_LIMIT / 1e9
         for e in range(ELEMENTS):
             if self.muted >> e & 1 or e in failed:
                 self.figures[f"element_{e}_refit_ms"] = "not fitted (muted)" if self.muted >> e & 1 \

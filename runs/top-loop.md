@@ -346,16 +346,81 @@ step times are given in the following table.
 These are the times of the subsystem's full run (`runs/firmware-map.md`,
 sections 5 and 7) to within 0.5 %.
 
-## 12. Not done
+## 12. One round at the full capture length
+
+The target `top-loop-full` of the top-level Makefile runs one round over
+the four elements at CAP_LENGTH 16,384 with the following command.
+
+```
+LOOP_LENGTH=16384 LOOP_FITS=4 LOOP_ROUNDS=1 LOOP_MS=260 LOOP_WALL=14400 tests/top/run.sh loop 3
+```
+
+Besides the checks of section 2, the checker now measures the refit period
+of every element that is neither muted nor replaced by noise, and fails
+when one exceeds 1 s. A period runs from one swap of the element to its
+next (the time of the SWAP_STAMP change), or, for the first swap of the
+element in the run, from the CAP_START write of its first capture to that
+swap. The span from the last swap of each element to the end of the run,
+and the round from the first capture start to the last of the first swaps,
+are held to the same limit. `tb_loop_check.py refit --log LOG` gives these
+figures from a log alone in under a minute.
+
+A run was made on commit bc31c63 with the changes of this section, from a
+build of that tree, with the same command at `nice -n 10` and a wall-time
+limit of 12,000 s. The machine ran other jobs throughout (load average 16
+to 23 on 15 cores). The simulation ran 204.5 ms in 9,047 s (22.6 us/s), and
+the check took 839 s. The whole command took 10,035 s. The
+checker passed 202 checks and failed none. Every DAC word of the four
+elements, the 42 captures, the sums, gains and residuals of the four fits
+and their table writes equal the model, with one stamped swap per element,
+sample count base 343 and observation offset -49 for every element.
+
+The refit periods and step times are given in the following table. The
+visit times are the firmware's VISIT_CYCLES, and the round is its
+ROUND_CYCLES for the round that ended with the swap of element 3.
+
+| Element | Captures | Solve | Visit (VISIT_CYCLES) | First capture to swap | Swap (SWAP_STAMP change) |
+|---|---|---|---|---|---|
+| 0 | 8 | 9.04 ms | 41.93 ms | 41.66 ms | 48.11 ms |
+| 1 | 10 | 9.04 ms | 47.44 ms | 47.17 ms | 95.55 ms |
+| 2 | 13 | 11.65 ms | 58.32 ms | 58.05 ms | 153.88 ms |
+| 3 | 11 | 9.04 ms | 50.20 ms | 49.93 ms | 204.07 ms |
+
+Every element was refitted within 197.6 ms of the first capture start of
+the round, and ROUND_CYCLES reads 9,894,678 cycles (197.9 ms), against the
+required once a second. Each capture took 294.6 to 296.9 us, each
+correlation 2.458 to 2.469 ms and each accumulation 8.200 ms, as in
+section 11. The longest span without a swap at the end of the run was
+156.2 ms (element 0).
+
+This round is the first after power-on, so every visit includes its
+acquisition captures, and no element was swapped twice. The period from
+swap to swap at CAP_LENGTH 16,384 was therefore not measured. With every
+element visited in turn it would be the time of a round, and a later round
+should be shorter than this one, because each visit then needs one capture.
+
+The refit check was seen to fail on a copy of this log that keeps only its
+bus, event, table, SPI, stamp and end records, with the SWAP_STAMP change
+of element 2 moved 1 s later. `tb_loop_check.py refit` then failed the
+following two lines.
+
+```
+FAIL element 2: refit period 1058.053 ms (first capture to swap) within 1 s: 1058.053 ms
+FAIL every fitted element refitted within 1 s of the first capture (1147.426 ms): 1147.426 ms
+```
+
+## 13. Not done
 
 The following was not done or not checked.
 
 * The bench computes no NMSE or ACPR, so the convergence of the RTL loop is
   shown only through its equality with the model.
-* CAP_LENGTH 16,384 was run for one fit only, not for a round.
+* CAP_LENGTH 16,384 was run for one round, so no element was swapped
+  twice at that length.
 * The checks of section 6 were run by hand and are not part of the
   scenario. The scenario is too long for CI.
 * The observation offset is measured on the first capture of each element,
   not derived from the pipeline.
 * The log of the run of section 9 is about 1 GB, and its check takes
-  about 20 minutes.
+  about 20 minutes. The log of section 12 is 1.76 GB, and its check used
+  about 14 GB of memory.
