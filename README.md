@@ -139,36 +139,34 @@ aecc4eb failed in the subsystem's negative step (`runs/ci.md`).
 
 Each entry gives the reason. Tests that fail stay in and are listed here.
 
-1. **ACPR on the unequal carriers.** On the added arrangement with the
-   +5 MHz carrier 6 dB down, seed 3, module 0 reached 13.9 dB at fit 11, its
-   second settled fit, and 15.3 dB or better from fit 12; on the specified
-   equal carriers module 0 has 15.0 dB at the same fit of seed 3. Neither the
-   solver bound (the same fits without it give 13.9 dB) nor the ceiling of
-   20,000 (13.9 dB again in the rerun of 52e5527) causes it.
-2. **Tap-0 coefficient 0 drifts.** The weak knot at the bottom of the table
-   rises from 1.11 to 1.95 on module 3 over 100 fits and reaches KNOT_MAX at
-   fit 109 of a 220-fit run. Output power moves 0.03 dB over those fits, and
-   no target measures the coefficient.
-3. **Fit pass time.** The accumulation, the requirement's fit pass, takes
-   8.20 ms for 16,384 rows (40 cycles per row), against about 7 ms in the
-   requirement and 7.8 ms in the architecture; 152 complex products per row
-   on 16 multipliers need at least 38 cycles. The solve takes 9.0 to 14.9 ms
-   for the 20 to 28 unknowns that the runs fitted (commit 0bd458e). The solve
-   of a fully excited element (60 to 64 unknowns) was not run on the RTL; a
-   cycle model of the CPU puts it at about 3.9 million cycles (78 ms),
-   against the architecture's 20 to 40 ms. The refit rate is met.
-4. **Routing time and seeds.** Seed 5 of run 10 did not finish routing: it
-   stayed at 8,500 to 9,500 arcs left for an hour and was stopped after
-   2 h 16 min. It was congested around the multiplier row at y 58, where the
-   accumulator's multipliers and logic sat among predistorter 1's between
-   the capture buffer rows. With the floorplan of `doc/floorplan.rst` all
-   four committed seeds route in 559 to 659 s of router time, but every
-   seed missed dsp_clk (102.80 to 108.12 MHz) on the path from the
-   observation unit's release stage to the capture writer, which that
-   floorplan placed in different bands. With the release stage and its FIFO
-   moved to the capture region, seeds 6 and 7 meet every clock; seeds 4 and
-   5 were not run with that change (`runs/pnr-floorplan.md`). Every nextpnr
-   run now stops at a three-hour limit and is reported as timed out.
+1. **Module 0's ACPR margin.** Module 0 has the least ACPR improvement of the
+   four modules. Over 1,000 fits of seed 1 one fit of 990 reached 14.86 dB
+   (fit 330; mean 17.80 dB, 15.92 dB at the first percentile), and a review
+   run of the unequal carriers with seed 4 gave 14.1 dB at fit 114 with the
+   solver before and after the bottom-knot change alike. The earlier miss on
+   the unequal carriers with seed 3 (13.9 dB at fit 11) was not rerun with
+   the current solver.
+2. **Bottom-knot settling and the limit target.** Coefficient 0 of every tap
+   now reaches its value within about 30 fits instead of creeping for
+   hundreds (`runs/model-loop.md`, section 8). Two of the 16 endurance
+   module sets still differ by 0.024 between their 100-fit means (coefficient
+   0 of tap 0 of module 0 on seed 3, and coefficient 5 of tap 0 of module 2
+   on the unequal carriers) against 0.02. While it settles, coefficient 0 is
+   the largest coefficient, so the LIMIT 16,000 target (largest coefficient
+   of fits 10 to 23 within 2 %) fails on modules 0, 1 and 3 (1.165, 1.156,
+   1.098); without coefficient 0 those fits grow by 1.004 or less. Two ties of
+   the knot were tried and cost module 0 up to 0.4 dB of ACPR.
+3. **Crossing check limits.** The check classes each crossing from the
+   routed netlist, but it does not pair a handshake data register with its
+   own request, a non-Gray count through synchronizers passes bit by bit,
+   and bus reads of a capture buffer during a capture are not checked
+   against its writes (`runs/crossings.md`).
+4. **Hold coverage.** nextpnr prints hold results only for violations, so
+   the report reads zero only where the log has the timing report after
+   routing. The edge clock to divided clock transfer inside IDDRX2F and
+   ODDRX2F, hold between clocks and skew within a primary clock are not
+   checked, and nextpnr misses hold between clocks related through logic,
+   of which the design has none (`doc/timing.rst`).
 5. **Primitive behaviour and budgets assumed.** The PLL dynamic phase step
    direction, the ECLKBRIDGECS switch away from a stopped clock, the
    IDDRX2F/ODDRX2F bit order, PLL_DSP stopping 150 ns after its reference and
@@ -176,67 +174,54 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    from the cells' documented behaviour, not from vendor simulation models
    (`sim/prims/`). The interface budgets hold assumed figures: the DAC's
    longest clock period (16.7 ns), the receiver's frequency lock to the DAC
-   rate and its switch settle time (10 us), and the insertion delay of the
-   observation clock through the left ECLKBRIDGECS is not characterized.
-6. **Not run.** A round of the closed loop at the top level with CAP_LENGTH
-   16,384 (one fit was run at that length, the rounds at 512, and the bench
-   computes no NMSE or ACPR, so the RTL loop is judged by its equality with
-   the model); the swap, relock and loop scenarios on the netlist; the
-   low-traffic, scale-offset and noise model runs of the other seeds at the
-   ceiling of 20,000. nextpnr prints hold results only for violations, so
-   the report reads zero only where the log has the timing report after
-   routing. The edge clock to divided clock transfer inside IDDRX2F and
-   ODDRX2F, hold between clocks and skew within a primary clock are not
-   checked, and 13 multipliers of seed 4 clocked on CLK2 are timed by
-   nextpnr against the clock on CLK0, for setup too (`doc/timing.rst`).
-7. **Unclassified crossings.** The crossing check, which classes each
-   crossing from the routed netlist, fails on run 10. The capture buffers
-   load the bus address into their acc_clk read address in every free cycle
-   with no enable from the synchronized request, and the register block
-   synchronizes `mute`, an OR of four dsp_clk flops, so a glitch can reach
-   STATUS. Both need an RTL change (`runs/crossings.md`, section 4). The
-   check does not pair a data register with its own request, a non-Gray
-   count through synchronizers passes bit by bit, and bus reads of a capture
-   buffer during a capture are not checked against its writes.
-8. **Simulation shortcuts.** The subsystem's short runs use a plain
+   rate and its switch settle time (10 us). The edge-clock insertion delays
+   are nextpnr's model figures, not silicon delays.
+6. **Requests without a test.** The firmware's response to a refused host
+   table write or to BANK_REQ and ADAPT changes during a round, a write of
+   OBS_PHASE or the correction registers aborting a capture end to end, a
+   mute during a fit or swap, host writes between the firmware's setup of a
+   capture or accumulation and its start, an acc reset during the solve,
+   table writes during a link restart, an access within three cycles of a
+   unit reset and host writes of FW_STATUS have stated outcomes but no test.
+   The obs, capture and acc ports can still take one whole access for two
+   or three cpu_clk cycles after their reset starts. ADAPT is read once per
+   round, so a cleared bit lets the current round finish with no handshake.
+   A CAP_START or COR_START written during a dsp reset is dropped without a
+   flag (`doc/interface.rst`, section "Concurrent requests").
+7. **Simulation shortcuts.** The subsystem's short runs use a plain
    two-flop synchronizer instead of the metastability model (only `full`
    keeps it), and its bank-apply side in dsp_clk is a small model, not the
-   predistorter. A gate-level run shifted the FIFO release by 4.3 us against
-   the RTL run, with every later event shifted alike; the cause was not
-   traced.
-9. **Limiter proof.** The direct property timed out with yices, z3 and abc
+   predistorter. The fully excited subsystem round uses a linear module and
+   rounded delays, so it is a timing case, not an operating point. The PLL
+   model draws its lock phase from the instance path, so the netlist and
+   RTL runs start their calibration at different phases (4.3 us apart in
+   the smoke test, same latency).
+8. **Limiter proof.** The direct property timed out with yices, z3 and abc
    pdr after 30 minutes each; the proof is a chain of lemmas on the RTL plus
    integer algebra checked in z3. CI proves the product ceiling of 20,000;
    32,767 is proved on request (`EXTRA_CEILINGS=32767`).
-10. **Bank request window.** At 10 MHz an SPI frame is longer than the window
-    between a bank request and its application, so the testbench reaches it
-    by forcing `bank_req_dsp` (skipped with `+no_whitebox`).
-11. **DAC lanes of element 1** are split across banks 2 and 3, as the bank
+9. **Bank request window.** At 10 MHz an SPI frame is longer than the window
+   between a bank request and its application, so the testbench reaches it
+   by forcing `bank_req_dsp` (skipped with `+no_whitebox`).
+10. **DAC lanes of element 1** are split across banks 2 and 3, as the bank
     plan gives 10 A/B pairs in bank 3 and 6 in bank 2; both banks share the
     right edge clock.
-12. **Recovery time.** Every restart of the link repeats the calibration
+11. **Recovery time.** Every restart of the link repeats the calibration
     sweep, so a fill error or a modem clock gap mutes the outputs for about
     12 to 15 us, and a clock loss for 2.67 us more.
-13. **Firmware margin.** The firmware fills 15,292 of the 16,384 bytes of
+12. **Firmware margin.** The firmware fills 15,300 of the 16,384 bytes of
     program memory with link-time optimization; a 24 KB memory missed the
     CPU's out-of-context target (64.4 MHz against 67 MHz).
-14. **Flip-flops in delay lines.** The predistorter taps and limiters carry
+13. **Flip-flops in delay lines.** The predistorter taps and limiters carry
     about 12,400 flip-flops of delay lines; they were left in flip-flops
     (45 % of the device in all), because LUT RAM would sit on the hardest
     paths (`runs/pnr-adapt.md`, section 4).
-15. **Registered release checks.** The fill, marker and loss checks of the
-    clock calibration act one cycle later than before (specification section
-    "Crossing FIFO"). A loss that reaches its synchronizer in the very cycle
-    of a release now leaves the FIFOs released for one cycle and counts a
-    fill error, where the earlier logic did not release; no test drives that
-    cycle. The margin of more than 80 dsp_clk cycles between a FIFO read and
-    the framer's mute stage comes from the RTL latencies and is not checked
-    by a simulation.
-16. **End of the loop runs.** The first two-round run (0bd458e) and the
+14. **Accumulator schedule not reviewed apart.** The 33-cycle frame was
+    checked by its benches (bank conflicts over every segment pattern, run
+    length to the cycle, every sum against the model), and no design review
+    of it was made apart from its design. Its unit takes 7,151 LUT4 against
+    the estimate's 7,000.
+15. **End of the loop runs.** The first two-round run (0bd458e) and the
     first muted and noise run failed one checker line each, a pass cut at
-    the end of the run, because the bench's poll missed the 2.3 us idle step
-    after the last swap; both logs still fail that line. The bench now counts
-    the idle step (92fddb4), and the checker leaves out a pass that starts
-    after the bench's end of run, while it makes its final register reads
-    (35de1bc). Every other check of both runs passed (`runs/top-loop.md`,
+    the end of the run; both logs still fail that line (`runs/top-loop.md`,
     sections 9 and 10).
