@@ -119,10 +119,11 @@ model-endurance-seed2 model-endurance-seed3:
 model-endurance-unequal:
 	$(ENDURANCE) --endurance-fits 300 --seed 1 --arrangement unequal --out $(MODEL_RUNS)/endurance-unequal
 
+# Every scenario runs, and the target fails at the end if one failed
 top-long:
-	for scenario in basic swap relock clockloss gap domainreset contend; do \
-	    tests/top/run.sh $$scenario $(SEED) || exit 1; \
-	done
+	failed=""; for scenario in basic swap relock clockloss gap domainreset contend; do \
+	    tests/top/run.sh $$scenario $(SEED) || failed="$$failed $$scenario"; \
+	done; [ -z "$$failed" ] || { echo "top-long: failed:$$failed"; exit 1; }
 
 # Two rounds over the four elements, then a muted element and a module
 # replaced by noise, about an hour and half an hour of simulation
