@@ -85,55 +85,52 @@ every knot) and the line-coverage run. The release run of
 
 ## Status
 
-The figures below come from the commit and run named in each row. A run
-record in `runs/` gives the command lines and report lines of each.
+This is release 1.0, commit 1d307d6. Its figures come from the release run
+of `make -k -j10 full` on that commit from an empty build folder
+(`runs/release-1.0.md`), except where a row names a later run. FW_VERSION
+reads 0x00010000 (1.0).
 
-| Target | Figure | State | Commit | Run |
-|---|---|---|---|---|
-| Every clock met on the committed seed and one other, hold too | committed seed 4: dsp_clk 144.18, rx_sclk 156.10, obs_sclk 203.96, acc_clk 107.89, cpu_clk 58.75, hold_clk 207.90 MHz; seeds 1, 6 and 7 pass too (dsp_clk 131.98, 132.75 and 132.66 MHz); seed 5 was stopped unrouted after 2 h 16 min of routing; no hold violation reported | met | 8ec3c24 | `runs/pnr-adapt.md`, run 10 |
-| Every clock crossing within the bound of its protocol | classed from the netlist on each of seeds 4, 1, 6 and 7: 125 crossings within their bounds, 32 unclassified (capture buffer read address and the mute status bit, known issue 7) | not met | 8ec3c24 | `runs/crossings.md` |
-| Units out of context, a third above their clocks | predistorter 189.9 to 190.6 MHz; framer 178.6 to 183.7 MHz; observation 166.0 to 186.6 MHz dsp_clk and 201.1 to 202.4 MHz obs_sclk; capture 193.7 to 221.7 MHz dsp_clk and 112.4 to 116.2 MHz acc_clk; accumulator 120.1 to 129.0 MHz; CPU 72.8 to 76.2 MHz | met | fe75dd7, fabd46c, f558b1d, 2526c12, 0e93ccd, 54e8588 | `runs/ooc-*.md` |
-| Cascade NMSE of -40 dB, bit-exact model, three carriers | worst settled -41.9 dB over 24 and 100 fits, three traffic seeds, both carrier arrangements, LIMIT 20,000 and 32,767; the five sets other than seed 1 rerun at the ceiling of 20,000 reach -42.6 dB or better | met | ba36feb, 481fd99, 52e5527 | `runs/model-loop.md`, sections 7.4, 7.7 and 7.8 |
-| ACPR improvement of 15 dB | least 15.0 dB on the specified equal carriers (module 0, seed 3); 13.9 dB on the added unequal arrangement (module 0, seed 3, fit 11), unchanged at the ceiling of 20,000 | met on the specified signal, missed on the unequal arrangement | ba36feb, 52e5527 | `runs/model-loop.md`, sections 7.4 and 7.8 |
-| Output power within 0.05 dB, phase within 0.5 degrees fit to fit | 0.023 dB and 0.31 degrees worst over the six sets | met | ba36feb | `runs/model-loop.md`, section 7.4 |
-| No table coefficient clamped over 100 fits; largest coefficient within 2 % at LIMIT 16,000 (review R2) | 0 clamped; growth 1.014 worst | met | ba36feb | `runs/model-loop.md`, section 7.4 |
-| Loop at any legal LIMIT (review L1) | LIMIT 32,767 written is held at the drive limit of 20,000: largest DAC magnitude 19,999.8, worst NMSE -41.9 dB | met | 481fd99 | `runs/model-loop.md`, section 7.7 |
-| Low-level traffic then normal level returns to -40 dB (review R3) | -41.2 dB or better from the second normal fit | met | ba36feb | `runs/model-loop.md`, section 7.4 |
-| RTL DAC words equal to the model | every word of all four elements in scenarios basic, swap, relock, clockloss, gap, domainreset and short, and in the closed loop over two rounds; basic, domainreset, clockloss, gap and short passed again in the coverage run of 92fddb4 | met | aa90f45, c65ea3e, 0bd458e, 92fddb4 | `runs/top-scenarios.md`, `runs/top-loop.md`, `runs/coverage.md` |
-| Closed loop at the top level: two rounds over four elements equal to the model | two rounds over the four elements on seed 1, eight fits in the order 3, 0, 1, 2, 3, 0, 1, 2 and every element swapped twice; every DAC word (6,630,566 per element), receiver word, capture, sum, gain and table write equal to the model (223 checks passed, 0 failed); loop delays 20.4 to 90.2 samples (review R6) | met | 92fddb4, checker 35de1bc | `runs/top-loop.md`, section 9 |
-| Muted and failed modules skipped, flagged and kept (review R4) | element 1 muted and module 0 replaced by noise: both flagged on every visit, no capture of the muted one, no table write or swap, every DAC word equal to the model; elements 2 and 3 fitted (191 checks passed) | met | 92fddb4 | `runs/top-loop.md`, section 10 |
-| Latency equal across elements and unchanged by reset and relock | 438.6 bit times (54.83 samples), spread 0.11 bit time over elements, resets, gaps and 20 relocks; the relock scenario again with the registered release checks gave 438.601 to 438.638 | met | aa90f45, 85c7455 | `runs/top-scenarios.md`, sections 1 and 4 |
-| Mute within 1 us of modem clock loss | last non-zero word 91.9 ns after the last modem clock edge over 6 stops; longest DAC word at the clock switch 25.0 ns against the assumed DAC budget of 29.2 ns | met | aa90f45, f14ad06 | `runs/top-scenarios.md`, `runs/clock-switch.md` |
-| Each element refitted at least once a second | round of the four elements 165 ms at N = 16,384 (subsystem test with the CPU RTL and real firmware), 54.9 ms at N = 512 in the closed loop at the top level; capture 295 us, correlation 2.47 ms, accumulation 8.20 ms, solve 9.0 to 14.9 ms for 20 to 28 fitted unknowns | met | 0bd458e | `runs/firmware-map.md`, section 7, `runs/top-loop.md`, section 9 |
-| Limiter never exceeds L | proved for every input, LIMIT and reset sequence at the product ceiling of 20,000 (and 32,767 on request), and the wrong limiters fail | met | 481fd99 | `runs/formal-limiter.md` |
-| Line coverage of 90 % | 98.4 % of the procedural RTL lines (3,060 of 3,111) over the unit, subsystem and five top-level runs, from a clean worktree | met | 92fddb4 | `runs/coverage.md`, section 7 |
-| Smoke test on the synthesized netlist; four-state run after reset | short passes on the netlist (every DAC word equal); no unknown control output in 2,398 dsp_clk cycles after reset | met | 2526c12 | `runs/gate-level.md` |
-| Every LOCATE, IO_TYPE and FREQUENCY audited, planted faults caught | audit pass; of 15 planted rows, 12 caught and 3 proven equivalent | met | c6ec051, 35de1bc (CI) | CI audit, `runs/planted.md`, `runs/ci.md` |
+| Target | Figure | State | Run |
+|---|---|---|---|
+| Every clock met on the committed seed and one other, hold too | all four committed seeds meet every clock with the floorplan: seed 4 dsp_clk 132.56, rx_sclk 150.99, obs_sclk 203.29, acc_clk 99.19, cpu_clk 70.12, hold_clk 204.42 MHz; seeds 5, 6 and 7 dsp_clk 140.51, 137.76 and 137.67 MHz; 0 hold violations, read from the timing report after routing; router 515 to 769 s, 21 to 26 min a seed | met | release, section 2.1 |
+| Multiplier registers timed on their own clock; hold bounded where nextpnr does not check | every multiplier register on CLK0 on all four seeds; hold bound passes, least margin 0.359 ns on seed 4 | met | release, section 2.2 |
+| Every clock crossing classed and within its bound | 125 of 126 classed and within bound on every seed; one accumulator port register without a protocol enable, fixed in 395e935 | not met on the release commit | release, sections 2.2 and 3.4 |
+| Units out of context, a third above their clocks | predistorter 190.0 to 190.6, framer 172.2 to 192.3, observation 179.2 to 184.1 dsp_clk and 203.9 to 207.0 obs_sclk, capture 202.8 to 205.9 dsp_clk and 113.5 to 117.5 acc_clk, accumulator 119.0 to 128.8, CPU 75.9 to 76.2 MHz | met | release, section 2.3 |
+| Cascade NMSE of -40 dB, bit-exact model, three carriers | worst settled -42.3 dB in the `--all` set; -42.25 dB over 1,000 fits of seed 1; -42.48 dB or better over 300 fits of seeds 2 and 3 and the unequal carriers | met | release, section 2.4; loop record, section 8.3 |
+| ACPR improvement of 15 dB | least 15.43 dB in the `--all` set and 15.26 dB or more in the 300-fit sets; one fit of 990 at 14.86 dB (module 0) in the 1,000-fit run of seed 1 | not met in one fit (known issue 1) | release, sections 2.4 and 3.2 |
+| Output power within 0.05 dB, phase within 0.5 degrees fit to fit | 0.022 dB and 0.33 degrees worst | met | release, section 2.4 |
+| Loop held without drift (review R2, C11) | every coefficient's 100-fit means within 0.02 in 14 of 16 module sets, 0.024 in two; no coefficient clamped or at its bound | not met in two sets (known issue 2) | loop record, section 8.3 |
+| Largest coefficient within 2 % at LIMIT 16,000 (review R2) | 1.165, 1.156, 1.000, 1.098 | not met (known issue 2) | release, section 2.4 |
+| Loop at any legal LIMIT (review L1), low traffic (R3), scale offset, failed module | largest DAC magnitude 19,999.7 at LIMIT 32,767; -40 dB within 3 fits after low traffic; 48 always-held coefficients unchanged; noise module never swapped | met | release, section 2.4 |
+| RTL DAC words equal to the model | basic, swap, clockloss, gap, short and the gate-level short: every word; relock: one word of elements 1 to 3 in flight at a reset (known issue 16) | not met in one case | release, sections 2.5, 3.3 and 4 |
+| Closed loop at the top level equal to the model | LOOP_FIGURES | LOOP_STATE | release, section 4 |
+| Latency equal across elements and unchanged by reset and relock | 54.825 samples on every element in swap; 438.556 to 438.672 bit times over the relocks | met | release, section 2.5 |
+| Mute within 1 us of modem clock loss | last live word 96.0 ns after the last modem clock edge (clockloss) | met | release, section 4 |
+| Each element refitted at least once a second | REFIT_FIGURES | met | release, sections 2.5 and 4 |
+| Fit pass of about 7 ms | accumulation 6.77 ms at N = 16,384 (33 acc_clk cycles a row) | met | release, section 2.5 |
+| Limiter never exceeds L | proof passes at the product ceiling of 20,000, and the wrong limiters fail | met | release, section 2.5 |
+| Line coverage of 90 % | 98.3 % (3,104 of 3,157 lines) | met | release, section 2.5 |
+| Smoke test on the synthesized netlist; four-state run after reset | short passes on the netlist (46 checks); no unknown control output after reset | met | release, section 2.5 |
+| Every LOCATE, IO_TYPE and FREQUENCY audited, planted faults caught | audit pass; planted 12 passed, 0 failed | met | release, section 2.5 |
 
 The resources of the whole design are given below against the requirement's
 estimates. They are estimates, and the design is neither padded nor cut to
-meet them (per unit in `runs/pnr-adapt.md`, section 4).
+meet them.
 
 | Resource | Design | Estimate |
 |---|---|---|
-| LUT4 (nextpnr, after packing) | 28,846 | 47,200 |
-| Flip-flops | 37,989 | |
+| LUT4 (nextpnr, after packing) | 29,169 | 47,200 |
+| Flip-flops | 38,191 | |
 | EBR | 141 | 140 |
 | MULT18X18D | 134 | 114 |
 
 The predistorters use 42 multipliers each against the estimate's 36, because
 the complex products use four multipliers (review M2), and each framer uses 4
 against 2. The CPU's memories take 24 EBRs against 16, because the factor of
-the solve alone takes 16,640 bytes (review H12). The LUT count is below the
-estimate, mostly in the predistorters (4,516 against 19,000). Run 10
-(commit 8ec3c24) gives 28,837 LUT4 and 37,991 flip-flops with the same EBR
-and multiplier counts.
+the solve alone takes 16,640 bytes (review H12). The accumulator takes 7,151
+LUT4 with its carry cells against 7,000.
 
-The CI run of `.ci/run` (`make -j4 -O test`) on 5c280ab took 11 min 34 s
-from an empty build folder and an empty HOME, with no other job on the
-machine, and 15 min 7 s on 35de1bc beside one place-and-route seed and two
-loop checkers; both ended with `test: 10 passed, 0 failed`. The run on
-aecc4eb failed in the subsystem's negative step (`runs/ci.md`).
+CI_PARAGRAPH
 
 ## Known issues
 
@@ -225,3 +222,22 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
     first muted and noise run failed one checker line each, a pass cut at
     the end of the run; both logs still fail that line (`runs/top-loop.md`,
     sections 9 and 10).
+16. **A DAC word at a reset in the relock scenario.** Case relock0 (seed 64)
+    of the release run failed one word on elements 1, 2 and 3, which left
+    the lanes 13.6 ns before the scenario pulled reset_n low. The checker's
+    release window opens at that edge, and the word in flight was most
+    likely cut by the reset, but this was not shown and the check is
+    unchanged (`runs/release-1.0.md`, section 3.3).
+17. **Cells outside their regions.** nextpnr leaves a few clustered cells
+    outside their floorplan regions (on seed 4 a CPU carry cell 25 tiles
+    out and a release-stage flop 12 tiles out), so the region check of the
+    placement picture fails against its tolerance of 8 tiles. Timing met on
+    all seeds, and the regions were not changed.
+18. **Release-run stages after the release commit.** Three stages of the
+    release run failed for the way they were run, not for the design: the
+    short scenario reached its 280 s wall-time limit beside nine other
+    stages, the model runs stopped at the failing limit check before the
+    endurance sets, and the fitted-count negative ran before the full round
+    it reads. Each was run again on the release commit or its equal and
+    passed or gave the figures above, and commits fff989f, fc5f95d and
+    395e935 change the recipes (`runs/release-1.0.md`, section 3).
