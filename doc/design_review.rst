@@ -462,8 +462,9 @@ the release run, its figures are in the README and in the release record of
      - Floorplan of regions derived from the device's block RAM and
        multiplier rows (``doc/floorplan.rst``), block RAMs and multipliers
        anchored before placement, and a three-hour limit on every seed.
-     - Four committed seeds with the floorplan (``runs/pnr-floorplan.md``);
-       the release run.
+     - Release run: the four committed seeds route in 515 to 769 s of router
+       time and all meet every clock, hold included (``runs/release-1.0.md``,
+       section 2.1).
    * - C2
      - No hold violation was read from the absence of a log line, so a run
        without hold analysis would pass. A test pair showed that nextpnr
@@ -484,7 +485,8 @@ the release run, its figures are in the README and in the release record of
      - Serious
      - Every DSP block serves one clock, and its multipliers are fixed before
        placement.
-     - Multiplier clock pins of the release run's routed seeds.
+     - ``flow/dsp_clocks.py`` on the release run's four seeds: every
+       multiplier register on CLK0; it fails on run 10.
    * - C4
      - Crossings were classed by file name. Classed from the netlist, two had
        no protocol: the capture buffers loaded the cpu_clk bus address into
@@ -496,8 +498,9 @@ the release run, its figures are in the README and in the release record of
        held in acc_clk from the synchronized request, and the mute bits are
        registered before their synchronizer.
      - ``tests/unit/audit/test_crossings.py`` with a placed and routed
-       failing pair; crossing check of the release run
-       (``runs/crossings.md``).
+       failing pair (``runs/crossings.md``). The release run found one more,
+       an accumulator port register loaded from the request address, fixed
+       after the release (``runs/release-1.0.md``, section 3.4).
    * - C5
      - The netlist run released the crossing FIFOs 4.3 us later than the RTL
        run, untraced.
@@ -588,4 +591,6 @@ the release run, its figures are in the README and in the release record of
      - Moderate
      - A top-level round at full length and a fully excited subsystem fit
        were added to ``make full``.
-     - Release run.
+     - Release run: subsystem round with every reachable knot excited, 60
+       of 64 unknowns fitted, solve 61.1 ms, round 354.0 ms; top-level round
+       in ``runs/release-1.0.md``, section 4.
