@@ -82,7 +82,11 @@ set to CLK2 while CLK0 carries another clock, and nextpnr times every
 MULT18X18D register on CLK0. Such a multiplier is timed against the wrong
 clock, as a crossing, so neither its hold nor its setup is checked by
 nextpnr. The set changes with placement (448 to 1,178 input pins and 315 to
-655 output pins over the four seeds). The IDDRX2F outputs
+655 output pins over the four seeds). The floorplan now gives each DSP block
+of the top multiplier row one clock, and ``flow/dsp_clocks.py`` fails a
+routed seed with a multiplier register on any pin but CLK0. On the four seeds
+of the release run every multiplier register is on CLK0, so both rows of
+CLK2 multipliers are empty there. The IDDRX2F outputs
 are checked by nextpnr, but with a clock-to-output 0.147 ns larger than the
 database gives, so the bound is the figure to use.
 
