@@ -225,7 +225,6 @@ module dpd_acc (
     reg         host_cross;
     reg         host_same;
     reg         host_odd;
-    reg         host_imag;
     reg   [5:0] host_row;
     reg   [5:0] host_column;
     wire  [2:0] host_bank_map;
@@ -254,7 +253,7 @@ module dpd_acc (
     // and 2 and sit in their imaginary halves. The imaginary part of such an
     // entry addresses no bank, so every bank reads its zero spare word.
     wire        found_same = found_row[5:4] == search_column[5:4];
-    wire        host_high  = host_same ? host_odd : host_imag;
+    wire        host_high  = host_same ? host_odd : request_addr[1];
     wire [45:0] host_part  = host_high ? host_data[45:0] : host_data[91:46];
     wire [63:0] host_value = {{18{host_part[45]}}, host_part};
 
@@ -273,7 +272,6 @@ module dpd_acc (
             host_cross    <= 1'b0;
             host_same     <= 1'b0;
             host_odd      <= 1'b0;
-            host_imag     <= 1'b0;
             host_row      <= 6'd0;
             host_column   <= 6'd0;
             host_bank     <= 3'd0;
@@ -297,7 +295,6 @@ module dpd_acc (
                         host_cross    <= request_cross;
                         host_same     <= 1'b0;
                         host_odd      <= 1'b0;
-                        host_imag     <= request_addr[1];
                         host_row      <= request_addr[7:2];
                         host_column   <= 6'd0;
                         search_column <= 6'd0;
@@ -325,7 +322,7 @@ module dpd_acc (
                 end
 
                 PORT_MAP: begin
-                    host_bank  <= host_same && host_imag ? 3'd7 : host_bank_map;
+                    host_bank  <= host_same && request_addr[1] ? 3'd7 : host_bank_map;
                     host_addr  <= host_addr_map;
                     port_state <= PORT_READ;
                 end
