@@ -499,8 +499,10 @@ the release run, its figures are in the README and in the release record of
        registered before their synchronizer.
      - ``tests/unit/audit/test_crossings.py`` with a placed and routed
        failing pair (``runs/crossings.md``). The release run found one more,
-       an accumulator port register loaded from the request address, fixed
-       after the release (``runs/release-1.0.md``, section 3.4).
+       an accumulator port register loaded from the request address. Its
+       fix passed the check but cost the committed seed acc_clk, so it was
+       taken back and the crossing is open (``runs/release-1.0.md``,
+       section 3.4).
    * - C5
      - The netlist run released the crossing FIFOs 4.3 us later than the RTL
        run, untraced.

@@ -94,7 +94,7 @@ reads 0x00010000 (1.0).
 |---|---|---|---|
 | Every clock met on the committed seed and one other, hold too | all four committed seeds meet every clock with the floorplan: seed 4 dsp_clk 132.56, rx_sclk 150.99, obs_sclk 203.29, acc_clk 99.19, cpu_clk 70.12, hold_clk 204.42 MHz; seeds 5, 6 and 7 dsp_clk 140.51, 137.76 and 137.67 MHz; 0 hold violations, read from the timing report after routing; router 515 to 769 s, 21 to 26 min a seed | met | release, section 2.1 |
 | Multiplier registers timed on their own clock; hold bounded where nextpnr does not check | every multiplier register on CLK0 on all four seeds; hold bound passes, least margin 0.359 ns on seed 4 | met | release, section 2.2 |
-| Every clock crossing classed and within its bound | 125 of 126 classed and within bound on every seed; one accumulator port register without a protocol enable, fixed in 395e935 | not met on the release commit | release, sections 2.2 and 3.4 |
+| Every clock crossing classed and within its bound | 125 of 126 classed and within bound on every seed; one accumulator port register takes a request address bit with no protocol enable (known issue 3) | not met | release, sections 2.2 and 3.4 |
 | Units out of context, a third above their clocks | predistorter 190.0 to 190.6, framer 172.2 to 192.3, observation 179.2 to 184.1 dsp_clk and 203.9 to 207.0 obs_sclk, capture 202.8 to 205.9 dsp_clk and 113.5 to 117.5 acc_clk, accumulator 119.0 to 128.8, CPU 75.9 to 76.2 MHz | met | release, section 2.3 |
 | Cascade NMSE of -40 dB, bit-exact model, three carriers | worst settled -42.3 dB in the `--all` set; -42.25 dB over 1,000 fits of seed 1; -42.48 dB or better over 300 fits of seeds 2 and 3 and the unequal carriers | met | release, section 2.4; loop record, section 8.3 |
 | ACPR improvement of 15 dB | least 15.43 dB in the `--all` set and 15.26 dB or more in the 300-fit sets; one fit of 990 at 14.86 dB (module 0) in the 1,000-fit run of seed 1 | not met in one fit (known issue 1) | release, sections 2.4 and 3.2 |
@@ -155,9 +155,17 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    of fits 10 to 23 within 2 %) fails on modules 0, 1 and 3 (1.165, 1.156,
    1.098); without coefficient 0 those fits grow by 1.004 or less. Two ties of
    the knot were tried and cost module 0 up to 0.4 dB of ACPR.
-3. **Crossing check limits.** The check classes each crossing from the
-   routed netlist, but it does not pair a handshake data register with its
-   own request, a non-Gray count through synchronizers passes bit by bit,
+3. **Unclassified crossing and check limits.** In the accumulator's register
+   port an acc_clk register takes bit 1 of the cpu_clk request address
+   through a multiplexer that the synchronized request does not drive. The
+   protocol holds the address still and the register loads two states after
+   the request is seen, but the crossing check cannot show it and fails on
+   every seed. Taking the bit into acc_clk with the request passed the check
+   but made the committed seed miss acc_clk by 0.66 ns on a
+   capture-to-accumulator path that the floorplan stretches, so it was
+   taken back (`runs/release-1.0.md`, section 3.4). The check classes each
+   crossing from the routed netlist, but it does not pair a handshake data
+   register with its own request, a non-Gray count through synchronizers passes bit by bit,
    and bus reads of a capture buffer during a capture are not checked
    against its writes (`runs/crossings.md`).
 4. **Hold coverage.** nextpnr prints hold results only for violations, so
@@ -242,4 +250,5 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
     endurance sets, and the fitted-count negative ran before the full round
     it reads. Each was run again on the release commit or its equal and
     passed or gave the figures above, and commits fff989f, fc5f95d and
-    395e935 change the recipes (`runs/release-1.0.md`, section 3).
+    395e935 change the recipes (`runs/release-1.0.md`, section 3). The RTL,
+    firmware and C sources of the head equal the release's.

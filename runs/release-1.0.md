@@ -162,10 +162,18 @@ address through a multiplexer that the synchronized request does not
 drive. The address is held still by the protocol, and the register was
 loaded two states after the request was seen, so the value was stable, but
 the structure did not show it. It came with the real same-tap entries of the
-accumulator. Commit 395e935 takes the bit into acc_clk with the synchronized
-request, and the accumulator benches pass (77,111 checks, and the
-development bench with its three planted faults). Its crossing check on a
-routed seed is given in section 4.
+accumulator. Commit 395e935 took the bit into acc_clk with the synchronized
+request, and the accumulator benches passed (77,111 checks, and the
+development bench with its three planted faults). Seed 4 of that commit was
+then placed and routed alone. Its crossing check passed (126 crossings, none
+unclassified), but acc_clk reached only 75.96 MHz (slack -0.664 ns) on a
+path from the capture's link state through the accumulator's logic and back,
+which the floorplan stretches between the capture rows at the bottom and the
+accumulator at the top (2.3 to 2.6 ns of routing in three places). The
+release seeds had 2.4 ns of acc_clk slack on the same kind of path. Because
+a timing miss of the committed seed is worse than a structure that the check
+cannot prove, the change was taken back in e805b6a, and the RTL of the head
+equals the release's. The crossing stays open.
 
 ### 3.5 Cells outside their regions
 
