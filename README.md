@@ -21,7 +21,7 @@ The documents are in `doc/`:
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | lane formats, clocks and latency, predistorter and framer arithmetic bit for bit, tables and swap, resets, registers and SPI, adaptation loop, adaptation hardware, test signal and PA models |
-| `doc/interface.rst` | ports, interface timing budgets, latency and mute at the pins, registers of the adaptation path |
+| `doc/interface.rst` | ports, interface timing budgets, latency and mute at the pins, registers of the adaptation path, and the outcome of concurrent requests |
 | `doc/pins.rst` | the frozen pin and bank plan, clock plan and reset plan |
 | `doc/floorplan.rst` | placement regions of the whole design and the derivation of their sizes |
 | `doc/blocks.rst` | internal block ports |

@@ -193,5 +193,51 @@ Commit fc5f95d makes it wait for the full round.
 
 ## 4. Closed loop at the top level, end of the run and later checks
 
-The closed-loop runs and the checks made after the release run are added
-here when they end.
+### 4.1 Two rounds at CAP_LENGTH 512
+
+`make top-loop` ran two rounds over the four elements on seed 1 with the
+regenerated fitted tables and the release's solver and accumulator, then
+the run with element 1 muted and module 0 replaced by noise on seed 2. The
+two-round run passed every check (`loop: 250 passed, 0 failed`): eight fits,
+each element swapped twice, every DAC word, receiver word, the 51 captures,
+the sums, gains and table writes equal to the model. Its figures are given
+in the following table.
+
+| Figure | Value |
+|---|---|
+| Accumulation at N = 512 | 221.6 us |
+| Solve | 9.05 to 12.65 ms |
+| Refit period, swap to swap | 52.0, 52.0, 54.4 and 52.0 ms on elements 0 to 3 |
+| Round of the four elements | 52.1 ms |
+| Latency | 54.822 samples |
+
+The muted and noise run passed every check (`loop: 197 passed, 0 failed`).
+Element 1, muted, was flagged and never captured, and element 0, whose
+module was replaced by noise, was flagged after its failed acquisition.
+Neither wrote a table or swapped. Elements 2 and 3 were fitted and swapped
+(element 3 twice, 28.5 ms apart), and every DAC word equals the model.
+
+### 4.2 One round at CAP_LENGTH 16,384
+
+LOOP3_TEXT
+
+### 4.3 Scenarios run after the release run
+
+The scenarios that the failing relock case kept from running, and the short
+scenario that reached its wall-time limit, were run alone on the release
+commit after the other stages had ended, with `tests/top/run.sh SCENARIO 4`.
+Every one passed, as given in the following table.
+
+| Scenario | Checks |
+|---|---|
+| short | 47 passed, 0 failed (195 s) |
+| clockloss | 83 passed, 0 failed, last live word 96.0 ns after the last modem clock edge |
+| gap | 52 passed, 0 failed |
+| domainreset | 199 passed, 0 failed |
+| contend | 82 passed, 0 failed |
+
+The fitted-count negative of the subsystem, run alone on the release commit,
+failed the operating traffic as it must. On commit 395e935, seed 4 alone gave
+the crossing and timing figures of section 3.4.
+
+END_TEXT
