@@ -103,10 +103,10 @@ reads 0x00010000 (1.0).
 | Largest coefficient within 2 % at LIMIT 16,000 (review R2) | 1.165, 1.156, 1.000, 1.098 | not met (known issue 2) | release, section 2.4 |
 | Loop at any legal LIMIT (review L1), low traffic (R3), scale offset, failed module | largest DAC magnitude 19,999.7 at LIMIT 32,767; -40 dB within 3 fits after low traffic; 48 always-held coefficients unchanged; noise module never swapped | met | release, section 2.4 |
 | RTL DAC words equal to the model | basic, swap, clockloss, gap, short and the gate-level short: every word; relock: one word of elements 1 to 3 in flight at a reset (known issue 16) | not met in one case | release, sections 2.5, 3.3 and 4 |
-| Closed loop at the top level equal to the model | running in the release run when this row was written | open | release, section 4 |
+| Closed loop at the top level equal to the model | one round at CAP_LENGTH 16,384: every DAC word, capture, sum and table write equal (203 checks passed, 0 failed); two rounds at 512 with the regenerated tables: 250 passed, 0 failed; element 1 muted and module 0 replaced by noise: 197 passed, 0 failed | met | release, section 4 |
 | Latency equal across elements and unchanged by reset and relock | 54.825 samples on every element in swap; 438.556 to 438.672 bit times over the relocks | met | release, section 2.5 |
 | Mute within 1 us of modem clock loss | last live word 96.0 ns after the last modem clock edge (clockloss) | met | release, section 4 |
-| Each element refitted at least once a second | subsystem round at N = 16,384 with every reachable knot excited: 354.0 ms for the four elements, solve 61.1 ms for 60 unknowns; the top-level round at N = 16,384 was running when this row was written | met in the subsystem test | release, sections 2.5 and 4 |
+| Each element refitted at least once a second | top-level round at CAP_LENGTH 16,384: 191.9 ms for the four elements, each refitted 40.2 to 56.6 ms after its first capture; swap to swap 52.0 to 54.4 ms at 512; subsystem round with every reachable knot excited: 354.0 ms, solve 61.1 ms for 60 unknowns | met | release, sections 2.5 and 4 |
 | Fit pass of about 7 ms | accumulation 6.77 ms at N = 16,384 (33 acc_clk cycles a row) | met | release, section 2.5 |
 | Limiter never exceeds L | proof passes at the product ceiling of 20,000, and the wrong limiters fail | met | release, section 2.5 |
 | Line coverage of 90 % | 98.3 % (3,104 of 3,157 lines) | met | release, section 2.5 |
@@ -130,9 +130,10 @@ against 2. The CPU's memories take 24 EBRs against 16, because the factor of
 the solve alone takes 16,640 bytes (review H12). The accumulator takes 7,151
 LUT4 with its carry cells against 7,000.
 
-The CI target passed on 493b58d in about 14 min (`runs/ci.md`, run 8), and in
-the release run every stage of it passed except the short scenario, which
-passed when run alone.
+The release run took 9,061 s (2 h 31 min) of wall time with `-j10`. The CI
+target passed on 493b58d in about 14 min (`runs/ci.md`, run 8), and in the
+release run every stage of it passed except the short scenario, which passed
+when run alone.
 
 ## Known issues
 

@@ -10,10 +10,9 @@ with no other run of the project:
 make -k -j10 full
 ```
 
-It started at 08:01:54 UTC. `-k` lets every stage run when another fails,
-so that all are reported. The two closed-loop runs at the top level were the
-longest stages, and the end of the run and its wall time are given in
-section 4. Section 3 lists the stages that failed, with the cause of each and
+It started at 08:01:54 UTC and ended at 10:32:55 UTC, 9,061 s of wall time.
+`-k` lets every stage run when another fails, so that all are reported. The
+closed-loop round at CAP_LENGTH 16,384 was the longest stage. Section 3 lists the stages that failed, with the cause of each and
 what followed. The placement of the committed seed is drawn in
 `runs/release-1.0/placement-seed4.png`.
 
@@ -219,7 +218,27 @@ Neither wrote a table or swapped. Elements 2 and 3 were fitted and swapped
 
 ### 4.2 One round at CAP_LENGTH 16,384
 
-LOOP3_TEXT
+`make top-loop-full` ran one round over the four elements at CAP_LENGTH
+16,384 on seed 3 and passed every check (`loop: 203 passed, 0 failed`):
+every DAC word, the 42 captures, the sums, gains and table writes equal the
+model, and each element was acquired, fitted and swapped once. The
+simulation took 8,125 s of wall time. The step times and refit periods are
+given in the following table.
+
+| Figure | Value |
+|---|---|
+| Capture, CAP_START write to COR_START write | 294.6 to 296.5 us |
+| Correlation | 2.458 to 2.469 ms |
+| Accumulation | 6.769 ms |
+| Solve | 9.04 to 11.65 ms |
+| Refit period, first capture to swap | 40.2, 45.7, 56.6 and 48.5 ms on elements 0 to 3, against 1 s |
+| Round of the four elements, first capture to last swap | 191.9 ms (ROUND_CYCLES 192.2 ms) |
+| Latency | 54.820 samples |
+
+The first visit of each element includes its acquisition captures, so these
+periods are longer than those of a round of elements that already know their
+delay. No element was swapped twice at this length, so no swap-to-swap
+period was measured at 16,384.
 
 ### 4.3 Scenarios run after the release run
 
@@ -240,4 +259,12 @@ The fitted-count negative of the subsystem, run alone on the release commit,
 failed the operating traffic as it must. On commit 395e935, seed 4 alone gave
 the crossing and timing figures of section 3.4.
 
-END_TEXT
+### 4.4 End of the run
+
+The run ended at 10:32:55 UTC after 9,061 s (2 h 31 min) of wall time, with
+`make: Target 'full' not remade because of errors` and exit status 2. The
+stages that failed are those of section 3: the short scenario (wall-time
+limit), the model runs (limit growth, and the endurance sets not reached),
+the subsystem's fitted-count negative (order), the crossing check (one
+unclassified crossing), the placement picture's region check, and the
+relock scenario (one DAC word). Every other stage passed.
