@@ -163,6 +163,12 @@ With every trace line after the second visit of the excited run moved 50 million
 
 Whether knot 0 of each tap stays an unknown is still open. If it is taken out, the reachable set of `check_subsystem.py` (REACHABLE) must leave it out too, or the check will fail on every visit.
 
+The release run repeated the fully excited round on commit 1d307d6 with the
+33-cycle accumulator and the bottom-knot change of the solver: 60 of 64
+unknowns fitted on every visit, solve 3,056,329 to 3,057,389 cpu_clk cycles
+(61.1 ms), accumulation 338,475 cycles (6.77 ms), round 354.0 ms, 2,033
+checks passed (`runs/release-1.0.md`, section 2.5).
+
 ## 9. Not measured
 
 The solve was not run with a fitted set between 28 and 60 unknowns. A CPU reset in the start's unity restore was not run. The firmware was not run on hardware.

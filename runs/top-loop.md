@@ -409,6 +409,13 @@ FAIL element 2: refit period 1058.053 ms (first capture to swap) within 1 s: 105
 FAIL every fitted element refitted within 1 s of the first capture (1147.426 ms): 1147.426 ms
 ```
 
+The release run made this round again as `make top-loop-full` on commit
+1d307d6, with the 33-cycle accumulator, the bottom-knot change of the solver
+and the regenerated fitted tables: 203 checks passed and none failed, the
+refit periods from first capture to swap were 40.2, 45.7, 56.6 and 48.5 ms,
+the round 191.9 ms and the accumulation 6.769 ms (`runs/release-1.0.md`,
+section 4.2).
+
 ## 13. Not done
 
 The following was not done or not checked.
