@@ -130,9 +130,10 @@ against 2. The CPU's memories take 24 EBRs against 16, because the factor of
 the solve alone takes 16,640 bytes (review H12). The accumulator takes 7,151
 LUT4 with its carry cells against 7,000.
 
-The release run took 9,061 s (2 h 31 min) of wall time with `-j10`. The CI
-target passed on 493b58d in about 14 min (`runs/ci.md`, run 8), and in the
-release run every stage of it passed except the short scenario, which passed
+The release run took 9,061 s (2 h 31 min) of wall time with `-j10`. `.ci/run`
+passed on 2016413, whose sources equal the release's, in 796 s from an empty
+build folder and an empty HOME (`runs/ci.md`, run 9). In the release run
+every stage of the CI target passed except the short scenario, which passed
 when run alone.
 
 ## Known issues

@@ -17,9 +17,8 @@ runs are given in the following table.
 | 6 | 35de1bc | 907 s | pass | `test: 10 passed, 0 failed`, on a machine running one place-and-route seed and two loop checkers (load average about 7). |
 | 7 | 5c280ab | 694 s | pass | `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`, with no other job on the machine. |
 | 8 | 493b58d | about 855 s | pass | `make -j4 -O test` in a fresh worktree with an empty build folder, but with the session's HOME and not through `.ci/run`, beside place-and-route, model and closed-loop runs of other work. It ran the new accumulator, solver, crossing, hold and register checks: `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`. |
+| 9 | 2016413 | 796 s | pass | `.ci/run` with an empty HOME and build folder on the commit after the release records, whose RTL, firmware and C sources equal release 1.0: `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`. |
 
 ## 2. Not run
 
-No run of `.ci/run` with an empty HOME was made after commit 5c280ab. Run 8
-ran the same test target on a later commit, and the release run of
-`runs/release-1.0.md` runs it again on the release commit.
+Run 9 is the last. The later commits change records and documents only.
