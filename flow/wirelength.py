@@ -7,16 +7,15 @@ import json
 import pathlib
 import sys
 
+from dsp_clocks import top_module
+
 
 def count(folder):
     design = json.loads((pathlib.Path(folder) / "routed.json").read_text())
-    tops = [module for module in design["modules"].values() if module.get("cells")]
-    if len(tops) != 1:
-        raise ValueError("no single top module")
 
     # A net appears once per alias, so each set of bits is counted once
     seen, wires, pips = set(), 0, 0
-    for net in tops[0]["netnames"].values():
+    for net in top_module(design)["netnames"].values():
         routing = net.get("attributes", {}).get("ROUTING")
         bits = tuple(net["bits"])
         if not routing or bits in seen:
