@@ -128,8 +128,10 @@ top-long:
 # Two rounds over the four elements, then a muted element and a module
 # replaced by noise, about an hour and half an hour of simulation
 top-loop:
-	LOOP_FITS=8 LOOP_ROUNDS=2 LOOP_MS=300 LOOP_WALL=16000 tests/top/run.sh loop 1
-	LOOP_NOISE=0 LOOP_MUTE=2 LOOP_FITS=3 LOOP_ROUNDS=1 LOOP_MS=200 LOOP_WALL=14000 tests/top/run.sh loop 2
+	failed=""; \
+	LOOP_FITS=8 LOOP_ROUNDS=2 LOOP_MS=300 LOOP_WALL=16000 tests/top/run.sh loop 1 || failed="$$failed rounds"; \
+	LOOP_NOISE=0 LOOP_MUTE=2 LOOP_FITS=3 LOOP_ROUNDS=1 LOOP_MS=200 LOOP_WALL=14000 tests/top/run.sh loop 2 || failed="$$failed muted"; \
+	[ -z "$$failed" ] || { echo "top-loop: failed:$$failed"; exit 1; }
 
 # One round over the four elements at CAP_LENGTH 16,384, with the refit
 # period of every element checked against one second
