@@ -251,6 +251,6 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
     stages, the model runs stopped at the failing limit check before the
     endurance sets, and the fitted-count negative ran before the full round
     it reads. Each was run again on the release commit or its equal and
-    passed or gave the figures above, and commits fff989f, fc5f95d and
-    395e935 change the recipes (`runs/release-1.0.md`, section 3). The RTL,
+    passed or gave the figures above, and commits fff989f, fc5f95d,
+    395e935 and 60c60cd change the recipes (`runs/release-1.0.md`, section 3). The RTL,
     firmware and C sources of the head equal the release's.
