@@ -75,18 +75,17 @@ pnr-seeds: $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.rc)
 
 # The committed seed must have its routed output, and each extra seed is
 # checked once it has been routed
-SEED_RUNS = $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.rc)
+SEED_RUNS    = $(foreach seed,$(ALL_SEEDS),$(FLOW_BUILD)/seed$(seed)/nextpnr.rc)
+ROUTED_SEEDS = $(FLOW_BUILD)/seed$(SEED) $(foreach seed,$(SEEDS_EXTRA),$(if $(wildcard $(FLOW_BUILD)/seed$(seed)/routed.json),$(FLOW_BUILD)/seed$(seed)))
 
 crossings: $(SEED_RUNS)
-	python3 flow/crossings.py --clocks $(TABLES)/clocks.csv $(FLOW_BUILD)/seed$(SEED) $(foreach seed,$(SEEDS_EXTRA),$(if $(wildcard $(FLOW_BUILD)/seed$(seed)/routed.json),$(FLOW_BUILD)/seed$(seed)))
+	python3 flow/crossings.py --clocks $(TABLES)/clocks.csv $(ROUTED_SEEDS)
 	@for seed in $(SEEDS_EXTRA); do [ -f $(FLOW_BUILD)/seed$$seed/routed.json ] || \
 	    echo "crossings: seed $$seed has no routed output and was not checked"; done
 
 # ----------------------------------------------------------------------------
 # Multiplier clocks and hold bounds
 # ----------------------------------------------------------------------------
-
-ROUTED_SEEDS = $(FLOW_BUILD)/seed$(SEED) $(foreach seed,$(SEEDS_EXTRA),$(if $(wildcard $(FLOW_BUILD)/seed$(seed)/routed.json),$(FLOW_BUILD)/seed$(seed)))
 
 timing-checks: $(SEED_RUNS)
 	python3 flow/dsp_clocks.py $(ROUTED_SEEDS)
