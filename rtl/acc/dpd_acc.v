@@ -131,11 +131,14 @@ module dpd_acc (
             end
         end
 
-    // acc_clk resets seen from cpu_clk, for ACC_STATUS[31:24]
+    // acc_clk resets seen from cpu_clk, for ACC_STATUS[31:24]. Every reset
+    // of the register bus also resets acc_clk, so the bus reset counts that
+    // reset itself and marks it as seen. Counting its edge through the
+    // synchronizer instead misses it when acc_clk leaves reset first.
     always @(posedge cpu_clk or posedge bus_rst)
         if (bus_rst) begin
-            reset_count   <= 8'd0;
-            in_reset_last <= 1'b0;
+            reset_count   <= 8'd1;
+            in_reset_last <= 1'b1;
         end else begin
             in_reset_last <= acc_in_reset;
             if (acc_in_reset && !in_reset_last)
