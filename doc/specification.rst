@@ -635,11 +635,13 @@ Power detector
 
 The detector sums ``p`` (the limiter's input power) over windows of 65,536
 samples of the element. The first window starts with the first sample after
-a release. Because the mute follows the limiter, the limiter flag and the
-detector keep running while the element is muted. At the end of each window it latches ``sum >> 16``
-(the mean power in LSB squared, 32 bits) and the number of samples that the
-limiter scaled, and the two are read through the element's POWER and CLIPS
-registers.
+the release that follows power-on or a dsp reset. Only samples of a released
+link are summed, so a link restart pauses the window that is running.
+Because the mute follows the limiter, the limiter flag and the detector keep
+running while the element is muted. At the end of each window it latches
+``sum >> 16`` (the mean power in LSB squared, 32 bits) and the number of
+samples that the limiter scaled, and the two are read through the element's
+POWER and CLIPS registers.
 
 Clock-loss mute
 ===============
@@ -690,7 +692,8 @@ On recovery the modem clock must be present and PLL_DSP locked for 64 steps
 with the edge clock stopped, the lanes realign, PLL_DSP is calibrated, the
 FIFOs are released and the outputs unmute at a sample boundary with the
 latency they had before. While PLL_DSP is swept, the DAC clock moves with it
-and every word is zero.
+and every word is zero. The sweep only delays dsp_eclk, so no DAC clock
+phase is shorter than 0.5 T, where T is the dsp_eclk period (4.17 ns).
 
 The watchdog reset follows hold_rst only after the DAC lanes have drained
 (section "DAC output stage"). While the watchdog is in reset, every edge clock that it
@@ -843,14 +846,20 @@ fields are sent most significant bit first. A frame with any other command or
 length has no effect. Because the port is oversampled, ``spi_miso`` changes
 40 to 60 ns after each rising edge of SCK, so SCK high and low must each last
 at least 45 ns and ``spi_cs_n`` must fall at least 40 ns before the first
-rising edge. ``irq_n`` is low while any unmasked bit of IRQ_STATUS is
-set.
+rising edge. ``spi_cs_n`` stays high at least 45 ns between frames and may
+rise once the last falling SCK edge has passed. A write is taken by the
+register bus within 25 cpu_clk cycles (500 ns) after ``spi_cs_n`` rises.
+After reset_n rises, a frame whose ``spi_cs_n`` falls 100 ns or more later is
+taken. A frame whose ``spi_cs_n`` falls earlier can be ignored, and one that
+began before reset_n rose is ignored to its end. ``irq_n`` is low while any
+bit of IRQ_STATUS whose IRQ_MASK bit is one is set.
 
 Register map
 ------------
 
 Registers are 32 bits wide. The first map is given in the following table.
-Element registers repeat at 0x0100 + 0x10*e.
+Its fields read with zeros above their width. Element registers repeat at
+0x0100 + 0x10*e.
 
 =========  ===========  ====  ====================================================
 Address    Name         Type  Contents
@@ -860,10 +869,13 @@ Address    Name         Type  Contents
                               locked, [6] lanes aligned, [7] FIFO released,
                               [11:8] applied bank of set 0, [15:12]
                               requested bank of set 0
-0x0002     IRQ_STATUS   W1C   [0] clock lost, [1] FIFO fill error, [2] table
-                              write refused, [3] register bus time-out, [4]
-                              CPU halted
-0x0003     IRQ_MASK     RW    same bits as IRQ_STATUS, reset 0
+0x0002     IRQ_STATUS   W1C   [0] clock lost, [1] set when a released link
+                              ends by a fill or marker error, an rx reset, a
+                              loss of lane alignment or a clock loss, and not
+                              by a dsp reset, [2] table write refused, [3]
+                              register bus time-out, [4] CPU halted
+0x0003     IRQ_MASK     RW    [4:0] a one lets that IRQ_STATUS bit drive
+                              irq_n, reset 0
 0x0010     CONTROL      RW    [3:0] host mute (reset 0xF), [7:4] PA enable
                               (reset 0), [10] observation test-pattern
                               request, [13:11] LEDs
@@ -916,6 +928,8 @@ Address    Name         Type  Contents
 
 Rows marked 1.1 belong to the second table set and are absent from release
 1.0, where they read zero.
+
+After power-on, IRQ_STATUS[1:0] may be set by the start of the link.
 
 SWAP_STAMP holds the index of the element's first output sample that used the
 new bank, counted from 0 at the first sample read from the crossing FIFO after
@@ -1344,7 +1358,9 @@ cpu_clk as well. The units keep their own refusal while their synchronizers
 show a reset. An access reaches it only at a dsp reset from outside cpu_clk,
 and the capture unit then reports it with its acknowledge, so that the
 register block counts it. The register tables of the interface datasheet give every address,
-and its section "Domain resets" gives the domains behind each port.
+and its section "Domain resets" gives the domains behind each port. An
+address that no table lists reads as zero and ignores a write, without a
+time-out.
 
 Observation path
 ----------------
