@@ -19,6 +19,16 @@ TAPS         = 4
 MUTE_LIMIT   = 1_000_000
 STAMP_BASE   = 0x0105
 BANK_REQ     = 0x0011
+STATUS       = 0x0001
+RESET        = 0x0012
+ACC_STATUS   = 0x0401
+
+# reset_n pulses of the resetcount scenario
+RESET_GRID_PS   = 100_000
+CPU_PERIOD_PS   = 20_000
+PHASE_BINS      = 16
+PULSE_WIDTHS_NS = (500, 1000, 3000, 10000, 20000, 40000)
+ORDER_MINIMUM   = 4
 
 
 class LogError(Exception):
@@ -416,6 +426,89 @@ class Checker:
             self.figures["last_live_word_after_clock_edge_ns"] = worst / 1000.0
 
     # ------------------------------------------------------------------
+    # ACC_STATUS[31:24] after reset_n, a PLL_SYS lock loss or an acc reset
+    # ------------------------------------------------------------------
+    def reset_count(self):
+        log = self.log
+        timeline = sorted([(t, 0, name, args) for t, name, args in log.events] +
+                          [(t, 1, kind, (address, data)) for t, kind, address, data in log.spi],
+                          key=lambda item: item[:2])
+        expected = None
+        pending = None
+        values = {}
+        after_acc_reset = 0
+        releases = []
+        for t, source, name, args in timeline:
+            if source == 0:
+                if name in ("reset_n_low", "ref_stop"):
+                    if pending:
+                        self.result(False, "ACC_STATUS read after every reset",
+                                    f"none after the {pending[0]} at {pending[1]} ps")
+                    pending = (name, t, [])
+                    expected = None
+                elif name in ("reset_n_high", "ref_start"):
+                    expected = 1
+                elif name == "reset_release" and pending:
+                    releases.append((pending[1], args))
+                continue
+
+            address, data = args
+            if name == "W" and address == RESET and data & 0x08 and expected is not None:
+                expected += 1
+            if name == "R" and address == ACC_STATUS:
+                count = data >> 24
+                values[count] = values.get(count, 0) + 1
+                after_acc_reset += expected is not None and expected > 1
+                self.result(expected is not None and count == expected & 0xFF,
+                            f"ACC_STATUS[31:24] read at {t} ps is {expected}",
+                            f"read {count}, ACC_STATUS {data:08x}")
+                if pending:
+                    self.result(not pending[2], "only STATUS read between the reset and the ACC_STATUS read",
+                                f"{pending[0]} at {pending[1]} ps, then " + ", ".join(pending[2][:3]))
+                pending = None
+            elif pending and not (name == "R" and address == STATUS):
+                pending[2].append(f"{name} {address:04x} at {t} ps")
+        if pending:
+            self.result(False, "ACC_STATUS read after every reset", f"none after the {pending[0]} at {pending[1]} ps")
+        self.figures["acc_status_counts_read"] = dict(sorted(values.items()))
+        self.result(after_acc_reset > 0, "ACC_STATUS read after an acc reset", "no RESET write of bit 3 before a read")
+
+        # Widths and rise phases of the pulses after the power-on reset
+        pulses = list(zip(log.event_times("reset_n_low"), log.event_times("reset_n_high")))[1:]
+        for width in PULSE_WIDTHS_NS:
+            self.result(any(0 <= high - low - 1000 * width < RESET_GRID_PS for low, high in pulses),
+                        f"reset_n pulse of {width / 1000:g} us", "none of this width")
+        bins = set(high % RESET_GRID_PS * PHASE_BINS // RESET_GRID_PS for _, high in pulses)
+        self.result(len(bins) == PHASE_BINS, f"reset_n rise phases in every {RESET_GRID_PS / PHASE_BINS / 1000:g} ns "
+                    f"bin of the {RESET_GRID_PS // 1000} ns grid", f"{len(bins)} of {PHASE_BINS} bins hit")
+        self.figures["reset_n_pulses"] = len(pulses)
+        self.figures["distinct_rise_phases"] = len(set(high % RESET_GRID_PS for _, high in pulses))
+        self.figures["distinct_fall_phases"] = len(set(low % RESET_GRID_PS for low, _ in pulses))
+
+        starts = [args for _, name, args in log.events if name == "ref_start"]
+        self.result(starts and all(args == ["pll_sys_lock", "0"] for args in starts),
+                    "PLL_SYS lock lost in every reference stop",
+                    f"lock at the restarts: {[' '.join(args) for args in starts]}")
+        self.figures["pll_sys_losses"] = len(starts)
+
+        # A count taken from the synchronized acc_clk reset misses a reset
+        # that acc_clk leaves more than one cpu_clk period before the
+        # register bus, so both cases must occur
+        gaps = []
+        for begin, args in releases:
+            observed = len(args) == 3 and int(args[1]) > begin and int(args[2]) > begin
+            self.result(observed, f"{args[0]}: release of acc_clk and the register bus observed", " ".join(args))
+            if observed:
+                gaps.append(int(args[2]) - int(args[1]))
+        early = sum(1 for gap in gaps if gap > CPU_PERIOD_PS)
+        self.result(early >= ORDER_MINIMUM and len(gaps) - early >= ORDER_MINIMUM,
+                    f"acc_clk released more and less than one cpu_clk period before the register bus, "
+                    f"at least {ORDER_MINIMUM} times each", f"{early} more, {len(gaps) - early} less")
+        if gaps:
+            self.figures["release_gap_ns"] = [min(gaps) / 1000, max(gaps) / 1000]
+            self.figures["acc_early_by_a_cpu_period"] = early
+
+    # ------------------------------------------------------------------
     # Whole run
     # ------------------------------------------------------------------
     def run(self):
@@ -423,6 +516,9 @@ class Checker:
         for _, ok, text in log.checks:
             self.result(ok, "testbench: " + text.split("  ")[0])
         self.result(log.finished is not None, "simulation reached its end", "no end record in the log")
+        if self.scenario == "resetcount":
+            self.reset_count()
+            return
 
         ok, detail = self.expect.reproduce_files()
         self.result(ok, "table and configuration files reproduce the expected words", detail)

@@ -1242,6 +1242,118 @@
   endtask
 
   // ==========================================================================
+  // Scenario: resetcount
+  // ==========================================================================
+  // Every clock runs, and no table is loaded because only registers are
+  // read. The reset_n edges are placed on a 100 ns grid, which holds exactly
+  // five cpu_clk and eight acc_clk periods, so that the phase on the grid
+  // sets the order of the clock edges after the release.
+  localparam logic [15:0] ADDR_ACC_STATUS = 16'h0401;
+  localparam longint      RESET_GRID_PS   = 100_000;
+  localparam longint      RESET_WIDTH_NS [6] = '{500, 1000, 3000, 10000, 20000, 40000};
+
+`ifndef TB_NO_HIERARCHY
+  longint acc_release = -1;
+  longint bus_release = -1;
+
+  always @(negedge dut.acc_rst)
+    acc_release = $time;
+
+  always @(negedge dut.cpu_por_rst)
+    bus_release = $time;
+`endif
+
+  task automatic note_release(string cause);
+`ifdef TB_NO_HIERARCHY
+    note($sformatf("reset_release %s not_observed", cause));
+`else
+    note($sformatf("reset_release %s %0d %0d", cause, acc_release, bus_release));
+`endif
+  endtask
+
+  // Only STATUS is read between the reset and the ACC_STATUS read
+  task automatic read_reset_count(string cause);
+    logic [31:0] data;
+    wait_link(link_timeout_us, $sformatf("link back after %s", cause));
+    note_release(cause);
+    reg_read(ADDR_ACC_STATUS, data);
+  endtask
+
+  // Falls and rises on the given grid phases, at least low_ps apart
+  task automatic reset_pulse(longint low_ps, longint fall_phase_ps, longint rise_phase_ps);
+    longint width;
+    width = low_ps + ((rise_phase_ps - fall_phase_ps - low_ps) % RESET_GRID_PS + RESET_GRID_PS) % RESET_GRID_PS;
+    wait_ps(RESET_GRID_PS - longint'($time) % RESET_GRID_PS + fall_phase_ps);
+    reset_n = 1'b0;
+    note("reset_n_low");
+    wait_ps(width);
+    reset_n = 1'b1;
+    note("reset_n_high");
+  endtask
+
+  task automatic reference_stop(longint stop_ps);
+    ref_stop = 1'b1;
+    note("ref_stop");
+    wait_ps(stop_ps);
+`ifdef TB_NO_HIERARCHY
+    note("ref_start not_observed");
+`else
+    note($sformatf("ref_start pll_sys_lock %0d", dut.pll_sys_lock));
+`endif
+    ref_stop = 1'b0;
+  endtask
+
+  task automatic acc_reset_count(string cause);
+    logic [31:0] data;
+    reg_write(REG_RESET, 32'h08);
+    note($sformatf("domain_reset 08 %s", cause));
+    reg_read(ADDR_ACC_STATUS, data);
+  endtask
+
+  task automatic scenario_resetcount();
+    int     pulses;
+    int     losses;
+    longint stratum;
+    longint rise_phase;
+    pulses = 24;
+    losses = 4;
+    void'($value$plusargs("pulses=%d", pulses));
+    void'($value$plusargs("losses=%d", losses));
+    dac_capture_on = 1'b0;
+
+    // Power-on, ended by the PLL_SYS lock
+    note("reset_n_low");
+    wait_ps(2_000_000);
+    reset_n = 1'b1;
+    note("reset_n_high");
+    read_reset_count("power_on");
+
+    // Pulses on stratified rise phases
+    stratum = RESET_GRID_PS / longint'(pulses);
+    for (int n = 0; n < pulses; n++) begin
+      rise_phase = stratum * longint'(n) + longint'(random_range(0, int'(stratum) - 1));
+      reset_pulse(RESET_WIDTH_NS[n % 6] * 1000, longint'(random_range(0, int'(RESET_GRID_PS) - 1)), rise_phase);
+      read_reset_count($sformatf("pulse%0d", n));
+      if (n == 2)
+        acc_reset_count("after_pulse");
+    end
+
+    // PLL_SYS lock losses
+    for (int n = 0; n < losses; n++) begin
+      wait_ps(longint'(random_range(0, int'(RESET_GRID_PS) - 1)));
+      reference_stop(longint'(random_range(500, 5000)) * 1000);
+      read_reset_count($sformatf("loss%0d", n));
+      if (n == 1)
+        acc_reset_count("after_loss");
+    end
+
+    // A pulse on the PLL phases of the last relock
+    reset_pulse(1_000_000, longint'(random_range(0, int'(RESET_GRID_PS) - 1)),
+                longint'(random_range(0, int'(RESET_GRID_PS) - 1)));
+    read_reset_count("pulse_last");
+  endtask
+
+  // ==========================================================================
   // Scenario: selftest (loopback fixture, no SPI slave)
   // ==========================================================================
   task automatic scenario_selftest();
@@ -1278,11 +1390,12 @@
   initial begin wait (scenario_start); if (scenario == "short")       begin scenario_short();       scenario_done = 1'b1; end end
   initial begin wait (scenario_start); if (scenario == "contend")     begin scenario_contend();     scenario_done = 1'b1; end end
   initial begin wait (scenario_start); if (scenario == "selftest")    begin scenario_selftest();    scenario_done = 1'b1; end end
+  initial begin wait (scenario_start); if (scenario == "resetcount")  begin scenario_resetcount();  scenario_done = 1'b1; end end
 
   task automatic run_scenario();
     note($sformatf("scenario %s", scenario));
     if (!(scenario inside {"basic", "swap", "relock", "clockloss", "gap", "domainreset", "short", "contend",
-                         "selftest"})) begin
+                         "selftest", "resetcount"})) begin
       check(1'b0, "scenario name", $sformatf("unknown scenario %s", scenario));
       return;
     end

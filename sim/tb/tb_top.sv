@@ -157,7 +157,11 @@ module tb_top;
   // ==========================================================================
   // Reference clock
   // ==========================================================================
-  always #20000 ref_clk = ~ref_clk;
+  // The oscillator holds its level while ref_stop is set, and both PLLs on
+  // ref_clk drop their lock 150 ns later
+  bit ref_stop = 1'b0;
+
+  always #20000 if (!ref_stop) ref_clk = ~ref_clk;
 
   `include "tb_modem.svh"
   `include "tb_obs.svh"

@@ -8,7 +8,7 @@ scenario=${1:-}
 seed=${2:-1}
 if [ -z "$scenario" ]; then
     echo "usage: tests/top/run.sh SCENARIO [SEED]"
-    echo "scenarios: basic swap relock clockloss gap domainreset contend short loop selftest"
+    echo "scenarios: basic swap relock clockloss gap domainreset contend short resetcount loop selftest"
     exit 2
 fi
 case $seed in
@@ -273,6 +273,10 @@ case $scenario in
         done
         ok=$([ $detected = 2 ] && echo 1 || echo 0)
         echo "{\"passed\": $ok, \"failed\": $((1 - ok)), \"latency_bits\": null}" > "$work/planted.json"
+        ;;
+    resetcount)
+        # No table is loaded, and the case only feeds the checker
+        run_one resetcount short resetcount 512 "$seed" 18000 3600
         ;;
     loop)
         # Closed loop with the firmware: fits, simulated time and wall-time

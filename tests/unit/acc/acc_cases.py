@@ -12,7 +12,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from dpd.accumulate import PACKED, UNKNOWNS, accumulate  # noqa: E402
-from unit_script import MASK32, Script, sign_extend, window_words, word  # noqa: E402
+from unit_script import Script, sign_extend, window_words, word  # noqa: E402
 
 # ----------------------------------------------------------------------------
 # Register map
@@ -33,9 +33,15 @@ ACC_GRAM     = 0x4000
 BUSY, DONE, REFUSED = 1, 2, 4
 POLL_LIMIT = 200000
 
-# ACC_STATUS[31:24] counts acc_clk resets from a power-on value that the
-# checker takes from the first read, so the expectations mask it out
+# The checker judges ACC_STATUS[31:24] from the acc_clk resets noted for
+# each read, so the expectations mask it out
 STATUS_LOW = 0x00FFFFFF
+
+# Release of the acc_clk reset request after that of the register bus, in
+# ps, for each power-on reset of the script. Negative offsets release acc_clk
+# first.
+POWER_ON_OFFSETS_PS = (-100000, -80000, -71111, -64000, -52345, -38100, -25000, -13579, -6250, -1111, 0, 2468,
+                       11000, 24680, 47000)
 
 
 def cross_address(index, part, half):
@@ -156,7 +162,7 @@ def full_scale_case(rng, name, length, offset, scale):
 
 class Status:
     # Accepted starts since the last acc_clk reset and acc_clk resets since
-    # the power-on reset of the register bus
+    # the last power-on reset, which the count does not include
 
     def __init__(self, script, notes):
         self.script = script
@@ -167,15 +173,18 @@ class Status:
     def value(self, low):
         return low | (self.starts & 0xFF) << 16
 
-    def read(self, tag, low, mask=STATUS_LOW):
-        value = self.value(low) | (self.resets << 24 if mask == MASK32 else 0)
-        tag = self.script.read(ACC_STATUS, tag, {"mask": mask, "value": value & mask})
+    def read(self, tag, low):
+        tag = self.script.read(ACC_STATUS, tag, {"mask": STATUS_LOW, "value": self.value(low) & STATUS_LOW})
         self.notes["reset_count"][tag] = self.resets
         return tag
 
     def acc_reset(self):
         self.starts = 0
         self.resets += 1
+
+    def power_on(self):
+        self.starts = 0
+        self.resets = 0
 
 
 def start_case(script, case, tag=None, status=None, accepted=True):
@@ -422,17 +431,26 @@ def build(directory, seed):
     cases.append(case)
     run_case(script, case, rng, status)
 
-    # Power-on reset of the register bus
-    script.write(ACC_OFFSET, 7)
-    script.write(ACC_SCALE_I, 1)
-    script.write(ACC_SCALE_Q, 2)
-    script.command("bus_rst 5")
-    status.resets = 0
-    script.idle(10)
-    script.read(ACC_OFFSET, "por.offset", 0)
-    script.read(ACC_SCALE_I, "por.scale_i", 16384)
-    script.read(ACC_SCALE_Q, "por.scale_q", 0)
-    status.read("por.status", DONE, MASK32)
+    # Power-on resets of the register bus and acc_clk on both release
+    # orders, one of them followed by an acc reset
+    for number, offset in enumerate(POWER_ON_OFFSETS_PS):
+        script.write(ACC_OFFSET, 7)
+        script.write(ACC_SCALE_I, 1)
+        script.write(ACC_SCALE_Q, 2)
+        script.command(f"bus_rst 8 {offset}")
+        status.power_on()
+        script.idle(10)
+        script.read(ACC_OFFSET, f"por{number}.offset", 0)
+        script.read(ACC_SCALE_I, f"por{number}.scale_i", 16384)
+        script.read(ACC_SCALE_Q, f"por{number}.scale_q", 0)
+        status.read(f"por{number}.status", 0)
+        if number == 3:
+            script.command("rst_on")
+            status.acc_reset()
+            script.idle(8)
+            script.command("rst_off")
+            script.idle(10)
+            status.read(f"por{number}.acc.status", 0)
 
     directory = pathlib.Path(directory)
     directory.mkdir(parents=True, exist_ok=True)

@@ -12,6 +12,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from unit_script import Checker, perfect_log  # noqa: E402
 
 BUSY = 1
+CPU_PERIOD_PS = 20000
 
 MINIMUM = {
     "reads compared": 20000,
@@ -22,10 +23,11 @@ MINIMUM = {
     "reset counts compared": 30,
     "latencies compared": 7,
     "run times compared": 25,
+    "power-on resets": 10,
 }
 
 
-def first_access(checker, number, power_on):
+def first_access(checker, number):
     # A cpu_clk register takes an access in the first cycle after the reset.
     # A status read then is either refused whole (acknowledged at once,
     # zero) or taken whole (idle, no start counted, the reset counted).
@@ -41,7 +43,7 @@ def first_access(checker, number, power_on):
         read = checker.access("first.read")
         if read:
             resets = checker.data["notes"]["reset_count"]["first.read"]
-            whole = ((power_on + resets) & 0xFF) << 24
+            whole = ((1 + resets) & 0xFF) << 24
             taken = read["data"] == whole
             checker.check(taken or (read["data"] == 0 and read["latency"] == 1),
                           f"status read in the first cycle after the reset: 0x{read['data']:08x}, "
@@ -51,25 +53,37 @@ def first_access(checker, number, power_on):
 
 
 def check_reset_count(checker):
-    # ACC_STATUS[31:24] counts acc_clk resets. Whether the power-on reset of
-    # acc_clk counts is left open, so the first read sets the base.
+    # ACC_STATUS[31:24] counts acc_clk resets, the one at power-on included,
+    # so it is 1 after every power-on reset and one more per acc reset since
     counts = checker.data["notes"]["reset_count"]
     first = checker.access("reset.status")
-    if not first:
-        return 0
-    power_on = first["data"] >> 24
-    checker.check(power_on in (0, 1), f"reset.status: {power_on} acc_clk resets counted at power-on")
-    print(f"  acc_clk resets counted at power-on   {power_on}")
+    if first:
+        print(f"  acc_clk resets counted at power-on   {first['data'] >> 24}")
     for tag, resets in counts.items():
         record = checker.access(tag)
-        if not record or tag == "first.read" or (record["latency"] == 1 and record["data"] == 0):
+        if not record or tag == "first.read":
             continue
-        base = 0 if tag.startswith("por.") else power_on
-        checker.check(record["data"] >> 24 == (base + resets) & 0xFF,
-                      f"{tag}: ACC_STATUS[31:24] {record['data'] >> 24}, expected {(base + resets) & 0xFF} "
-                      f"acc_clk resets")
+        expected = (1 + resets) & 0xFF
+        checker.check(record["data"] >> 24 == expected,
+                      f"{tag}: ACC_STATUS[31:24] {record['data'] >> 24}, expected {expected} acc_clk resets")
         checker.count("reset counts compared")
-    return power_on
+
+
+def check_power_on(checker):
+    # Both release orders must occur, and acc_clk must once leave reset more
+    # than two cpu_clk periods before the register bus, which always leaves
+    # its synchronized reset ended when the bus starts
+    events = [event for event in checker.log.events if event[0] == "power_on"]
+    leads = [int(event[1]) - int(event[2]) for event in events]
+    acc_first = sum(1 for lead in leads if lead > 0)
+    checker.check(acc_first >= 3 and len(leads) - acc_first >= 3 and max(leads, default=0) > 2 * CPU_PERIOD_PS,
+                  f"power-on releases: acc_clk first {acc_first} times, the register bus first "
+                  f"{len(leads) - acc_first} times, largest lead of acc_clk {max(leads, default=0)} ps, "
+                  f"expected 3, 3 and over {2 * CPU_PERIOD_PS} ps")
+    checker.count("power-on resets", len(events))
+    if leads:
+        print(f"  power-on resets                      {len(events)}, acc_clk released "
+              f"{min(leads) / 1000:.1f} to {max(leads) / 1000:.1f} ns before the register bus")
 
 
 def main():
@@ -82,11 +96,14 @@ def main():
         import json
         data = json.loads((pathlib.Path(arguments.directory) / "expect.json").read_text())
         busy = data["busy"]
-        values = {tag: (data["expect"][tag]["value"] & 0x00FFFFFF) | resets << 24
+        values = {tag: (data["expect"][tag]["value"] & 0x00FFFFFF) | (1 + resets) << 24
                   for tag, resets in data["notes"]["reset_count"].items() if tag != "first.read"}
-        values["first.read"] = data["notes"]["reset_count"]["first.read"] << 24
+        values["first.read"] = (1 + data["notes"]["reset_count"]["first.read"]) << 24
         cases = data["cases"]
         events = [("busy", 520 + 33 * (cases[name]["length"] - abs(cases[name]["offset"]) + 8), 0) for name in busy]
+        script = (pathlib.Path(arguments.directory) / "script.txt").read_text().split()
+        offsets = [0] + [int(script[n + 2]) for n, field in enumerate(script) if field == "bus_rst"]
+        events += [("power_on", 1000000, 1012500 + offset, offset) for offset in offsets]
         perfect_log(arguments.directory, events, arguments.selftest or None,
                     {**values, **{f"busy{number}.{side}": BUSY for number in range(4)
                                   for side in ("before", "after")}})
@@ -104,9 +121,10 @@ def main():
                 checker.check(record["data"] == 0, f"{name}.{part} read 0x{record['data']:08x} while busy")
                 checker.count("window reads while busy")
 
-    power_on = check_reset_count(checker)
+    check_reset_count(checker)
+    check_power_on(checker)
     for number in checker.data["notes"]["first"]:
-        first_access(checker, number, power_on)
+        first_access(checker, number)
 
     # One busy interval per accepted start, none for a refused one
     intervals = [event for event in checker.log.events if event[0] == "busy"]

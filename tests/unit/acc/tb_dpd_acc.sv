@@ -39,12 +39,16 @@ module tb_dpd_acc;
     logic       acc_rst_request = 1'b1;
     logic [1:0] acc_rst_chain = 2'b11;
     wire        acc_rst = acc_rst_chain[1];
+    longint     acc_release = 0;
 
     always @(posedge acc_clk or posedge acc_rst_request)
         if (acc_rst_request)
             acc_rst_chain <= 2'b11;
         else
             acc_rst_chain <= {acc_rst_chain[0], 1'b0};
+
+    always @(negedge acc_rst)
+        acc_release = $time;
 
     // ========================================================================
     // Unit under test
@@ -142,27 +146,61 @@ module tb_dpd_acc;
     end
 
     // ========================================================================
+    // Power-on reset
+    // ========================================================================
+    // Both domains are reset, as reset_n resets them. The acc_clk request is
+    // released offset_ps after the register bus, or before it when negative.
+
+    task automatic power_on_reset(input int cycles, input int offset_ps);
+        longint bus_release;
+        @(negedge cpu_clk);
+        bus_rst         = 1'b1;
+        acc_rst_request = 1'b1;
+        fork
+            begin
+                repeat (cycles) @(negedge cpu_clk);
+                bus_rst     = 1'b0;
+                bus_release = $time;
+            end
+            begin
+                #(longint'(cycles) * 2 * CPU_HALF_PS + longint'(offset_ps));
+                acc_rst_request = 1'b0;
+            end
+        join
+        if (acc_rst) begin
+            @(negedge acc_rst);
+            acc_release = $time;
+        end
+        $fdisplay(log_file, "power_on %0d %0d %0d", bus_release, acc_release, offset_ps);
+    endtask
+
+    // ========================================================================
     // Script
     // ========================================================================
-    // load NAME, cap_length N, cap_busy B, rst_on, rst_off, rst CYCLES
+    // load NAME, cap_length N, cap_busy B, rst_on, rst_off, bus_rst CYCLES
+    // OFFSET_PS
 
     initial begin : run
         string command;
         string name;
         int    code;
         int    count;
+        int    offset;
         bit    known;
 
         open_files("tb_dpd_acc");
-        repeat (20) @(negedge cpu_clk);
-        bus_rst = 1'b0;
-        acc_rst_request = 1'b0;
+        power_on_reset(20, int'($urandom % 120001) - 60000);
         repeat (10) @(negedge cpu_clk);
 
         forever begin
             code = $fscanf(script, "%s", command);
             if (code != 1 || command == "end")
                 break;
+            if (command == "bus_rst") begin
+                code = $fscanf(script, "%d %d", count, offset);
+                power_on_reset(count, offset);
+                continue;
+            end
             shared_command(command, known);
             if (known)
                 continue;
