@@ -17,14 +17,14 @@ include flow/flow.mk
 
 .PHONY: test lint docs model-test unit-test unit-pd unit-framer unit-regs unit-io \
         unit-obs unit-capture unit-acc unit-cpu subsystem top-x top-gate \
-        formal top-short planted ci-flow full ooc pnr-full model-runs top-long top-loop top-loop-full \
+        formal top-short top-resetcount planted ci-flow full ooc pnr-full model-runs top-long top-loop top-loop-full \
         subsystem-full coverage $(addprefix ooc-,$(OOC_UNITS)) $(addprefix model-,$(MODEL_SETS))
 
 # ============================================================================
 # CI
 # ============================================================================
 
-test: lint docs model-test unit-test subsystem formal top-short top-x ci-flow planted
+test: lint docs model-test unit-test subsystem formal top-short top-resetcount top-x ci-flow planted
 	@echo "test: $(words $^) passed, 0 failed"
 
 lint:
@@ -76,6 +76,9 @@ formal:
 
 top-short:
 	tests/top/run.sh short $(SIM_SEED)
+
+top-resetcount:
+	tests/top/run.sh resetcount $(SIM_SEED)
 
 top-x:
 	$(MAKE) -C tests/top/x all BUILD=$(CURDIR)/build/top-x

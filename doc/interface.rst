@@ -619,7 +619,8 @@ D5    Observation register access in  Refused and counted. The release that foll
 D6    Access to the capture or        Refused and counted. A capture or a             acc tags "rst0.status" to "rst1.first.readback",
       accumulator in an acc reset     correlation stops and its results clear,        "first.read", capture tags "acc0.during.status" to
                                       ACC_STATUS[31:24] counts the reset.             "acc1.first", "accrun.status", regs and top
-                                                                                      domainreset as D13 and D14
+                                                                                      domainreset as D13 and D14, top resetcount for
+                                                                                      the count after reset_n and PLL_SYS lock loss
 D7    acc reset in the firmware's     The firmware sees ACC_STATUS[31:16] change,     subsystem acc-reset
       solve                           or reads it as zero, and discards the fit with
                                       FLAGS[10] and fault code 9, as in A12
