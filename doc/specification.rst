@@ -154,7 +154,7 @@ Latency
 The input-to-DAC latency is the time from the first bit of a sample on the
 modem pins to the first bit of the same sample's DAC word on the DAC pins. It
 is equal for all four elements and unchanged by any reset or relock, within
-half a bit time (1.04 ns), which covers the phase-step resolution of 0.17 ns
+half a bit time (1.04 ns), which covers the phase-step resolution of 0.26 ns
 and the calibration window. Its value is fixed by the RTL pipeline and given
 in the interface document.
 
@@ -272,6 +272,37 @@ prefix and both clocks. Each row must give its reason. A row that matches
 no undecided synchronizer fails, so the table cannot go stale, and a missing
 table fails the check. A watchdog step lasts five hold_clk cycles, and a
 phase step pulse lasts four dsp_clk cycles.
+
+The Gray bound limits the spread within one pointer. The modem FIFOs need
+more, because the calibration places dsp_clk against the rx_sclk toggle and
+every read must find exactly its release fill. Each write-pointer bit must
+be taken by the dsp_clk edge that takes the toggle edge launched in the same
+rx_sclk cycle. The detector changes where a dsp_clk edge meets the setup
+time of the toggle at its synchronizer. The first step counted after the
+change lies up to one phase step s past that point, and the final move adds
+half a period, so every dsp_clk edge falls between T/2 and T/2 + s after it.
+T is the dsp_clk period (8.33 ns) and s is an eighth of the PLL_DSP VCO
+period, T/32 (0.26 ns). A pointer bit that arrives a time d after the toggle
+meets its setup time t_su at that edge while d <= T/2, since both
+synchronizers are flops of one type. A bit that arrives d before the toggle
+stays clear of the edge before while d < T/2 - s - t_su - t_h, where t_h is
+the hold time. The check applies the tighter bound,
+
+    d_max = T/2 - s - t_su - t_h,
+
+to the arrival of every bit of the four pointers against the toggle's, in
+both directions, with t_su and t_h of the bit's first stage from the routed
+timing (t_h taken as zero where it is negative). An arrival counts from the
+clock sources, so it holds the clock network delays to the launch and
+capture flops as well as the clock-to-output time and the route. nextpnr
+gives every global clock route zero delay, so the skew of the primary clock
+networks is not in the figure. The check
+fails unless it finds exactly one free-running toggle synchronized from
+rx_sclk into dsp_clk and exactly four Gray pointers between the same clocks.
+A bit later than the bound, with a toggle calibrated on time, shifts that
+FIFO's fill by one at a read and restarts the link after every release, and
+a bit near the bound changes the input-to-DAC latency by one dsp_clk cycle
+from one release to the next.
 
 Block RAMs whose ports run on different clocks are listed without a bound.
 The protocol that keeps a read from meeting a write to the same word is

@@ -41,6 +41,14 @@ BOUNDS = {
     "phase step":     Bound(4, "launch",  False),
 }
 
+# Pointers read in a calibrated phase: launch clock, capture clock, number
+# of Gray pointers, and phase steps per capture period. The calibration
+# sets the capture clock against a free-running toggle of the launch clock,
+# so every pointer bit is bounded against the toggle's own route.
+PHASE_POINTERS = "rx_sclk,dsp_clk,4,32"
+
+PhaseSpec = collections.namedtuple("PhaseSpec", "launch_clock capture_clock groups steps")
+
 # Hard clock pins and the clock of the logic that steps them
 CLOCK_PINS = [
     ("CLKDIVF", "ALIGNWD",   "word align",    "rx_sclk"),
@@ -65,11 +73,14 @@ def split_pin(text):
 
 
 TRIPLE = r"\((-?[\d.]+):(-?[\d.]+):(-?[\d.]+)\)"
+EDGE_PIN = r"(\((?:posedge|negedge) \S+\)|\S+)"
 SDF_LINES = [
     ("interconnect", re.compile(r"\(INTERCONNECT (\S+) (\S+) " + TRIPLE + " " + TRIPLE + r"\)$")),
     ("iopath",       re.compile(r"\(IOPATH (\((?:posedge|negedge) \S+\)|\S+) (\S+) " + TRIPLE + " " + TRIPLE + r"\)$")),
     ("instance",     re.compile(r"\(INSTANCE ?(\S*)\)$")),
     ("celltype",     re.compile(r'\(CELLTYPE "(\S+)"\)$')),
+    ("setuphold",    re.compile(r"\(SETUPHOLD " + EDGE_PIN + " " + EDGE_PIN + " " + TRIPLE + " " + TRIPLE + r"\)$")),
+    ("setup",        re.compile(r"\((SETUP|HOLD) " + EDGE_PIN + " " + EDGE_PIN + " " + TRIPLE + r"\)$")),
     ("check",        re.compile(r"\((SETUPHOLD|SETUP|HOLD|RECOVERY|REMOVAL|WIDTH|PERIOD) .*\)$")),
     ("header",       re.compile(r"\((SDFVERSION|DESIGN|VENDOR|PROGRAM|DIVIDER|TIMESCALE) .*\)$")),
     ("open",         re.compile(r"\((DELAYFILE|CELL|DELAY|ABSOLUTE|TIMINGCHECK)$")),
@@ -78,10 +89,21 @@ SDF_LINES = [
 TIME_UNITS = {"1ps": 1e-3, "1ns": 1.0}
 
 
+def edge_pin(text):
+    return text.strip("()").split()[-1]
+
+
+def greater(old, new):
+    # The worse of the rising and falling edge checks
+    return new if old is None else max(old, new)
+
+
 def read_sdf(path):
-    """Interconnect and cell arcs of a nextpnr SDF file, slow corner, in ns."""
+    """Interconnect, cell arcs and setup and hold checks of a nextpnr SDF
+    file, slow corner, in ns."""
     wires = {}
     arcs = collections.defaultdict(dict)
+    checks = collections.defaultdict(dict)
     instance = None
     scale = None
     with open(path) as handle:
@@ -110,12 +132,27 @@ def read_sdf(path):
                 start = match.group(1).strip("()").split()[-1]
                 delay = max(float(match.group(5)), float(match.group(8)))
                 arcs[instance][(start, match.group(2))] = delay
+            elif kind == "setuphold":
+                key = (edge_pin(match.group(1)), edge_pin(match.group(2)))
+                setup, hold = checks[instance].get(key, (None, None))
+                checks[instance][key] = (greater(setup, float(match.group(5))), greater(hold, float(match.group(8))))
+            elif kind == "setup":
+                key = (edge_pin(match.group(2)), edge_pin(match.group(3)))
+                setup, hold = checks[instance].get(key, (None, None))
+                value = float(match.group(6))
+                if match.group(1) == "SETUP":
+                    checks[instance][key] = (greater(setup, value), hold)
+                else:
+                    checks[instance][key] = (setup, greater(hold, value))
 
     if scale is None:
         raise CheckError(f"{path}: no TIMESCALE")
     wires = {sink: delay * scale for sink, delay in wires.items()}
     arcs = {cell: {arc: delay * scale for arc, delay in table.items()} for cell, table in arcs.items()}
-    return wires, arcs
+    checks = {cell: {key: tuple(None if value is None else value * scale for value in pair)
+                     for key, pair in table.items()}
+              for cell, table in checks.items()}
+    return wires, arcs, checks
 
 
 # ============================================================================
@@ -404,6 +441,7 @@ class Structure:
         for stage in self.first_stages.values():
             self.requests[(stage.launch_clock, stage.clock)].add(stage.source)
         self.gray = {}
+        self.group_of = {}
         self.counts = {}
         self.undecided = {}
 
@@ -906,6 +944,7 @@ class Structure:
                     verdict = Verdict(UNDECIDED, f"{verdict.reason}, count search incomplete", None)
                 count = verdict.kind == TOGETHER and (verdict.count or self.adder_fed(pointer))
                 for first in bus:
+                    self.group_of[first] = min(bus)
                     self.gray[first] = GRAY if verdict.kind == GRAY else verdict.reason
                     self.counts[first] = count
                     self.undecided[first] = verdict.kind == UNDECIDED
@@ -918,6 +957,28 @@ class Structure:
             if any(self.cells[name]["parameters"].get("MODE", "LOGIC") == "CCU2" for name in order):
                 return True
         return False
+
+
+    def free_toggle(self, cell_name):
+        """True for a flop without enable or reset whose data is its own
+        output inverted through logic that reads nothing else."""
+        if not self.is_flop(cell_name) or self.enabled(cell_name):
+            return False
+        if self.netlist.net(cell_name, "LSR") is not None:
+            return False
+        own = self.netlist.net(cell_name, "Q")
+        data = self.netlist.net(cell_name, self.data_port(cell_name))
+        order, stops = self.cone(cell_name, [self.data_port(cell_name)])
+        if stops != {own} or not order:
+            return False
+        try:
+            program = [self.compile_logic(name) for name in order]
+        except CheckError:
+            return False
+        values = {own: numpy.array([0, 1], dtype=numpy.uint8)}
+        for step in program:
+            step(values, 2)
+        return data in values and values[data].tolist() == [1, 0]
 
 
 # ============================================================================
@@ -996,7 +1057,7 @@ def find_crossings(folder, waivers=()):
         if not (folder / name).is_file():
             raise CheckError(f"{folder / name} is missing")
     netlist = Netlist(folder / "routed.json")
-    wires, arcs = read_sdf(folder / "routed.sdf")
+    wires, arcs, checks = read_sdf(folder / "routed.sdf")
     for cell_name in arcs:
         if cell_name and cell_name not in netlist.cells:
             raise CheckError(f"SDF cell {cell_name} is not in the netlist")
@@ -1059,7 +1120,111 @@ def find_crossings(folder, waivers=()):
             read = netlist.clock_name(cell_name, "CLKB") if netlist.net(cell_name, "CLKB") else None
             if write and read and write != read:
                 memories[(memory_name(cell_name), write, read)] += 1
-    return crossings, unclassified, buses, undecided, unused, memories
+    found = (crossings, unclassified, buses, undecided, unused, memories)
+    return found, (structure, timing, checks)
+
+
+# ============================================================================
+# Pointers against the calibration toggle
+# ============================================================================
+# The calibration puts every capture edge half a period, plus up to one
+# phase step, after the point where a toggle edge meets the setup time of
+# its synchronizer. A pointer bit is taken by the same edge as the toggle
+# edge launched with it while its arrival differs from the toggle's by less
+# than half a period less one step, its own setup and its hold time. The
+# arrival counts from the common clock sources, so the clock network delays
+# to all four flops are in it.
+
+Arrival = collections.namedtuple("Arrival", "first launch bit late early setup hold")
+
+
+def bit_index(netlist, cell_name, port):
+    names = sorted(netlist.aliases.get(netlist.net(cell_name, port), ()), key=len)
+    for name in names:
+        match = re.search(r"\[(\d+)\]$", name)
+        if match and not AUTO_NAME.search(name):
+            return match.group(1)
+    return "-"
+
+
+def parse_phase_spec(text):
+    fields = text.split(",")
+    if len(fields) != 4:
+        raise CheckError(f"phase pointers '{text}': expected LAUNCH,CAPTURE,GROUPS,STEPS")
+    try:
+        spec = PhaseSpec(fields[0], fields[1], int(fields[2]), int(fields[3]))
+    except ValueError:
+        raise CheckError(f"phase pointers '{text}': GROUPS and STEPS must be whole numbers") from None
+    if spec.groups < 0 or spec.steps < 1:
+        raise CheckError(f"phase pointers '{text}': GROUPS must be 0 or more and STEPS 1 or more")
+    return spec
+
+
+def arrival(structure, timing, checks, first):
+    netlist = structure.netlist
+    port = structure.data_port(first)
+    launches = timing.launches(first, port)
+    if len(launches) != 1:
+        raise CheckError(f"{first}/{port} has {len(launches)} launch points, expected one")
+    (launch, launch_port), (_, longest, shortest) = next(iter(launches.items()))
+    clocks = []
+    for cell_name in (launch, first):
+        if (cell_name, "CLK") not in timing.wires:
+            raise CheckError(f"no routed clock delay to {cell_name}/CLK")
+        clocks.append(timing.wires[(cell_name, "CLK")])
+    launch_clock, capture_clock = clocks
+    setup, hold = checks.get(first, {}).get((port, "CLK"), (None, None))
+    if setup is None or hold is None:
+        raise CheckError(f"no setup and hold check for {first}/{port}")
+    return Arrival(first, netlist.register_name(launch, launch_port), bit_index(netlist, launch, launch_port),
+                   launch_clock + longest - capture_clock, launch_clock + shortest - capture_clock,
+                   setup, hold)
+
+
+def phase_alignment(structure, timing, checks, spec, periods, scale):
+    """Pointer groups with their worst bit against the toggle, and the
+    problems that fail the check."""
+    if spec.capture_clock not in periods:
+        raise CheckError(f"no frequency for clock {spec.capture_clock}")
+    period = periods[spec.capture_clock]
+    half = period / 2.0
+    step = period / spec.steps
+    problems = []
+
+    stages = {first: stage for first, stage in structure.first_stages.items()
+              if stage.launch_clock == spec.launch_clock and stage.clock == spec.capture_clock}
+    toggles = sorted(first for first, stage in stages.items() if structure.free_toggle(stage.source))
+    groups = collections.defaultdict(list)
+    for first in stages:
+        if structure.gray_pointer(first) == GRAY:
+            groups[structure.group_of[first]].append(first)
+    if len(toggles) != 1:
+        names = ", ".join(structure.netlist.register_name(first, "Q") for first in toggles) or "none"
+        problems.append(f"{len(toggles)} toggle synchronizers from {spec.launch_clock} to "
+                        f"{spec.capture_clock} ({names}), expected one")
+    if len(groups) != spec.groups:
+        problems.append(f"{len(groups)} Gray pointers from {spec.launch_clock} to {spec.capture_clock}, "
+                        f"expected {spec.groups}")
+    if len(toggles) != 1:
+        return None, [], problems, (half, step)
+
+    toggle = arrival(structure, timing, checks, toggles[0])
+    rows = []
+    for key in sorted(groups, key=lambda key: structure.netlist.register_name(key, "Q")):
+        bits = [arrival(structure, timing, checks, first) for first in sorted(groups[key])]
+        worst = None
+        for bit in bits:
+            bound = (half - step - bit.setup - max(bit.hold, 0.0)) * scale
+            late = bit.late - toggle.early
+            early = toggle.late - bit.early
+            margin = bound - max(late, early)
+            if worst is None or margin < worst[3]:
+                worst = (bit, late, early, margin, bound)
+        rows.append((structure.netlist.register_name(key, "Q"), len(bits), *worst))
+        if worst[3] < 0:
+            problems.append(f"{rows[-1][0]}: bit {worst[0].first} {max(worst[1], worst[2]):.3f} ns from "
+                            f"the toggle, bound {worst[4]:.3f} ns")
+    return toggle, rows, problems, (half, step)
 
 
 # ============================================================================
@@ -1071,8 +1236,9 @@ def read_periods(path):
         return {row["clock"]: 1000.0 / float(row["frequency_mhz"]) for row in csv.DictReader(handle)}
 
 
-def report(folder, periods, scale, waivers):
-    crossings, unclassified, buses, undecided, unused, memories = find_crossings(folder, waivers)
+def report(folder, periods, scale, waivers, phase_spec):
+    found, (structure, timing, checks) = find_crossings(folder, waivers)
+    crossings, unclassified, buses, undecided, unused, memories = found
     failures = 0
     counts = collections.Counter()
     print(f"Crossings of {folder}")
@@ -1107,6 +1273,20 @@ def report(folder, periods, scale, waivers):
         state = "matches no undecided group  FAIL" if waiver in unused else waiver.reason
         print(f"    WAIVER {waiver.prefix} {waiver.launch_clock} to {waiver.capture_clock}: {state}")
     failures += len(unused)
+    toggle, rows, problems, (half, step) = phase_alignment(structure, timing, checks, phase_spec, periods, scale)
+    print(f"  Gray pointers from {phase_spec.launch_clock} to {phase_spec.capture_clock} against the "
+          f"calibration toggle (half period {half:.3f} ns, phase step {step:.3f} ns):")
+    if toggle:
+        print(f"    toggle {toggle.launch}: arrival {toggle.early:.3f} to {toggle.late:.3f} ns from the clock sources")
+        print(f"    {'pointer':48s} {'bits':>4s} {'worst bit':>9s} {'later':>8s} {'earlier':>8s} "
+              f"{'setup':>6s} {'hold':>6s} {'bound':>7s} {'margin':>7s}")
+    for name, count, bit, late, early, margin, bound in rows:
+        verdict = "" if margin >= 0 else "  FAIL"
+        print(f"    {name:48s} {count:4d} {bit.bit:>9s} "
+              f"{late:8.3f} {early:8.3f} {bit.setup:6.3f} {bit.hold:6.3f} {bound:7.3f} {margin:7.3f}{verdict}")
+    for problem in problems:
+        print(f"    {problem}  FAIL")
+    failures += len(problems)
     print("  Dual-clock block RAMs, crossing inside the RAM:")
     for (name, write, read), count in sorted(memories.items()):
         print(f"    {name:50s} {write:9s} {read:9s} {count:4d}")
@@ -1125,6 +1305,8 @@ def main():
                         help="factor on every bound, to see the check fail")
     parser.add_argument("--waivers", default=str(pathlib.Path(__file__).with_name("crossing_waivers.csv")),
                         help="waiver table of undecided synchronizer groups")
+    parser.add_argument("--phase-pointers", default=PHASE_POINTERS,
+                        help="LAUNCH,CAPTURE,GROUPS,STEPS of the pointers bounded against the calibration toggle")
     args = parser.parse_args()
 
     failed = False
@@ -1138,9 +1320,14 @@ def main():
     except (OSError, CheckError) as error:
         print(f"FAIL: waiver table {args.waivers}: {error}")
         sys.exit(1)
+    try:
+        phase_spec = parse_phase_spec(args.phase_pointers)
+    except CheckError as error:
+        print(f"FAIL: {error}")
+        sys.exit(1)
     for folder in args.seeds:
         try:
-            failed |= report(pathlib.Path(folder), periods, args.bound_scale, waivers) > 0
+            failed |= report(pathlib.Path(folder), periods, args.bound_scale, waivers, phase_spec) > 0
         except (CheckError, OSError, ValueError, KeyError) as error:
             print(f"FAIL: {folder}: {error}")
             failed = True

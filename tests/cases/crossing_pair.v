@@ -8,7 +8,8 @@ module crossing_pair #(
     parameter LOOSE        = 1,
     parameter CROSSED      = 0,
     parameter BINARY       = 0,
-    parameter BINARY_WIDTH = 8
+    parameter BINARY_WIDTH = 8,
+    parameter TOGGLE       = 1
 ) (
     input  wire       src_clk,
     input  wire       src_valid,
@@ -21,7 +22,8 @@ module crossing_pair #(
     output reg  [7:0] loose_data,
     output reg  [7:0] mode_dst,
     output reg  [3:0] count_dst,
-    output wire [7:0] binary_dst
+    output wire [7:0] binary_dst,
+    output wire       toggle_dst
 );
 
     // ------------------------------------------------------------------------
@@ -109,6 +111,29 @@ module crossing_pair #(
             assign binary_dst = binary_sync;
         end else begin : g_none
             assign binary_dst = 8'd0;
+        end
+    endgenerate
+
+    // With TOGGLE set, a free-running src_clk toggle crosses into dst_clk as
+    // the reference of the Gray pointer. Without it the check must fail.
+    generate
+        if (TOGGLE != 0) begin : g_toggle
+            reg toggle = 1'b0;
+
+            (* keep *) reg toggle_meta = 1'b0;
+            (* keep *) reg toggle_sync = 1'b0;
+
+            always @(posedge src_clk)
+                toggle <= ~toggle;
+
+            always @(posedge dst_clk) begin
+                toggle_meta <= toggle;
+                toggle_sync <= toggle_meta;
+            end
+
+            assign toggle_dst = toggle_sync;
+        end else begin : g_no_toggle
+            assign toggle_dst = 1'b0;
         end
     endgenerate
 

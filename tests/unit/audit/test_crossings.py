@@ -4,17 +4,22 @@
 
 import json
 import pathlib
+import re
+import shutil
 import subprocess
 import sys
+
+import pytest
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 CHECK = ROOT / "flow" / "crossings.py"
 CLOCKS = ROOT / "constraints" / "clocks.csv"
 
-# A two-bit Gray pointer from rx_sclk to dsp_clk, a status bit from cpu_clk
-# into a synchronizer, and a register copy from cpu_clk to dsp_clk loaded
-# under its synchronized request. The request and the snapshot are loaded
-# by one write flop. Net 1 is rx_sclk, 2 dsp_clk, 3 cpu_clk.
+# A two-bit Gray pointer from rx_sclk to dsp_clk with the free-running
+# calibration toggle beside it, a status bit from cpu_clk into a
+# synchronizer, and a register copy from cpu_clk to dsp_clk loaded under its
+# synchronized request. The request and the snapshot are loaded by one write
+# flop. Net 1 is rx_sclk, 2 dsp_clk, 3 cpu_clk.
 FLOPS = [
     # cell                            clock  data  enable  output
     ("u_fifo.wr_gray_TRELLIS_FF_Q",       1,   41,  None,     10),
@@ -32,11 +37,15 @@ FLOPS = [
     ("u_cfg.u_request_sync.meta_FF",      2,   13,  None,     26),
     ("u_cfg.u_request_sync.stable_FF",    2,   26,  None,     27),
     ("u_cfg.dsp_data_TRELLIS_FF_Q",       2,   14,    42,     28),
+    ("u_rx.cal_toggle_TRELLIS_FF_Q",      1,   81,  None,     80),
+    ("u_cal.u_toggle_sync.meta_FF",       2,   80,  None,     82),
+    ("u_cal.u_toggle_sync.stable_FF",     2,   82,  None,     83),
 ]
 # cell, table, inputs A and B, output, and the mode where it is not LOGIC
 LUTS = [
-    ("u_fifo.wr_gray_LUT4_Z", "0101010101010101", (11,),  41),
-    ("u_cfg.capture_LUT4_Z",  "1010101010101010", (27,),  42),
+    ("u_fifo.wr_gray_LUT4_Z",  "0101010101010101", (11,),  41),
+    ("u_cfg.capture_LUT4_Z",   "1010101010101010", (27,),  42),
+    ("u_rx.cal_toggle_LUT4_Z", "0101010101010101", (80,),  81),
 ]
 NETS = {
     "$glbnet$rx_sclk":            [1],
@@ -54,19 +63,39 @@ NETS = {
     "u_cfg.u_request_sync.meta":  [26],
     "u_cfg.request_dsp":          [27],
     "u_cfg.dsp_data":             [28],
+    "u_rx.cal_toggle":            [80],
+    "u_cal.u_toggle_sync.meta":   [82],
+    "u_cal.u_toggle_sync.stable": [83],
 }
 WIRES = {
     ("u_fifo.u_count_sync.meta_FF", "M"):   450,
     ("u_fifo.u_count_sync.meta_FF_1", "M"): 520,
     ("u_status_sync.meta_FF", "M"):         900,
+    ("u_cal.u_toggle_sync.meta_FF", "M"):   300,
 }
 
+# nextpnr writes zero for its global clock routes, so every clock of the
+# seed gets its own insertion delay in ps to exercise the clock terms of an
+# arrival
+CLOCK_TREES = {1: ("rx_sclk", 1100), 2: ("dsp_clk", 1400), 3: ("cpu_clk", 1000)}
 
-def write_seed(folder, wires=None, drop_wire=None, extra_sdf=(), flops=None, luts=None):
+# The M setup time is not zero, unlike nextpnr's, so that the bound is seen
+# to take it
+SETUP_HOLD = {"M": "(52:56:60) (196:213:231)", "CE": "(0:0:0) (113:114:116)"}
+
+PHASE = "rx_sclk,dsp_clk,1,32"
+NO_POINTER = "rx_sclk,dsp_clk,0,32"
+
+
+def write_seed(folder, wires=None, drop_wire=None, extra_sdf=(), flops=None, luts=None, nets=None,
+               resets=None, timing_checks=None):
     folder.mkdir()
     wires = {**WIRES, **(wires or {})}
     flops = FLOPS if flops is None else flops
     luts = LUTS if luts is None else luts
+    nets = {**NETS, **(nets or {})}
+    resets = resets or {}
+    timing_checks = timing_checks or {}
     cells = {}
     for name, clock, data, enable, output in flops:
         connections = {"CLK": [clock], "Q": [output]}
@@ -79,6 +108,9 @@ def write_seed(folder, wires=None, drop_wire=None, extra_sdf=(), flops=None, lut
             connections["CE"] = [enable]
             directions["CE"] = "input"
             parameters["CEMUX"] = "CE"
+        if name in resets:
+            connections["LSR"] = [resets[name]]
+            directions["LSR"] = "input"
         cells[name] = {"type": "TRELLIS_FF", "parameters": parameters, "attributes": {},
                        "port_directions": directions, "connections": connections}
     for name, table, inputs, output, *mode in luts:
@@ -87,7 +119,7 @@ def write_seed(folder, wires=None, drop_wire=None, extra_sdf=(), flops=None, lut
         cells[name] = {"type": "TRELLIS_COMB", "parameters": parameters, "attributes": {},
                        "port_directions": {**{pin: "input" for pin in pins}, "F": "output"},
                        "connections": {**{pin: [bit] for pin, bit in pins.items()}, "F": [output]}}
-    netnames = {name: {"hide_name": 0, "bits": bits, "attributes": {}} for name, bits in NETS.items()}
+    netnames = {name: {"hide_name": 0, "bits": bits, "attributes": {}} for name, bits in nets.items()}
     (folder / "routed.json").write_text(json.dumps({"modules": {"top": {"cells": cells, "netnames": netnames}}}))
 
     drivers = {}
@@ -99,17 +131,28 @@ def write_seed(folder, wires=None, drop_wire=None, extra_sdf=(), flops=None, lut
              "  (CELL", '    (CELLTYPE "top")', "    (INSTANCE )", "    (DELAY", "      (ABSOLUTE"]
     for name, cell in cells.items():
         for port, bits in cell["connections"].items():
-            if cell["port_directions"][port] == "input" and port != "CLK" and (name, port) != drop_wire:
+            if cell["port_directions"][port] != "input" or (name, port) == drop_wire:
+                continue
+            if port == "CLK":
+                clock, insertion = CLOCK_TREES[bits[0]]
+                source = f"\\$gbuf\\${clock}/CLKO"
+                delay = wires.get((name, port), insertion)
+            else:
+                source = drivers[bits[0]]
                 delay = wires.get((name, port), 300)
-                lines.append(f"        (INTERCONNECT {drivers[bits[0]]} {name}/{port} "
-                             f"({delay}:{delay}:{delay}) ({delay}:{delay}:{delay}))")
+            lines.append(f"        (INTERCONNECT {source} {name}/{port} "
+                         f"({delay}:{delay}:{delay}) ({delay}:{delay}:{delay}))")
     lines += ["      )", "    )", "  )"]
     for name, cell in cells.items():
         arc = "CLK Q" if cell["type"] == "TRELLIS_FF" else "A F"
         lines += ["  (CELL", f'    (CELLTYPE "{cell["type"]}")', f"    (INSTANCE {name})", "    (DELAY",
                   "      (ABSOLUTE", f"        (IOPATH {arc} (329:362:395) (329:362:395))", "      )", "    )"]
         if cell["type"] == "TRELLIS_FF":
-            lines += ["    (TIMINGCHECK", "      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))", "    )"]
+            checks = timing_checks.get(name, [f"(SETUPHOLD ({edge} {pin}) (posedge CLK) {SETUP_HOLD[pin]})"
+                                              for pin in SETUP_HOLD if pin in cell["connections"]
+                                              for edge in ("posedge", "negedge")])
+            if checks:
+                lines += ["    (TIMINGCHECK"] + [f"      {check}" for check in checks] + ["    )"]
         lines += ["  )"]
     lines += list(extra_sdf) + [")"]
     (folder / "routed.sdf").write_text("\n".join(lines) + "\n")
@@ -128,11 +171,12 @@ def write_waivers(path, *rows):
     return path
 
 
-def run_check(*arguments, waivers=None):
+def run_check(*arguments, waivers=None, phase=PHASE):
     if waivers is None:
         waivers = write_waivers(pathlib.Path(arguments[0]).parent / "no_waivers.csv")
+    options = [] if phase is None else ["--phase-pointers", phase]
     result = subprocess.run([sys.executable, str(CHECK), "--clocks", str(CLOCKS), "--waivers", str(waivers),
-                             *map(str, arguments)], capture_output=True, text=True, timeout=60)
+                             *options, *map(str, arguments)], capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -140,14 +184,14 @@ def test_clean_seed_passes(tmp_path):
     status, output = run_check(write_seed(tmp_path / "seed"))
     assert status == 0, output
     assert "gray pointer" in output and "synchronizer" in output and "handshake data" in output
-    assert "gray pointer 1, handshake data 1, synchronizer 2" in output
-    assert "4 crossings, 0 unclassified, 0 failing" in output
+    assert "gray pointer 1, handshake data 1, synchronizer 3" in output
+    assert "5 crossings, 0 unclassified, 0 failing" in output
 
 
 def test_gray_skew_fails(tmp_path):
     status, output = run_check(write_seed(tmp_path / "seed", wires={("u_fifo.u_count_sync.meta_FF_1", "M"): 9500}))
     assert status == 1
-    assert "gray pointer" in output and "FAIL" in output
+    assert re.search(r"^  u_fifo\.u_count_sync\.meta +gray pointer .*FAIL$", output, re.M), output
 
 
 def test_lut_count_fails(tmp_path):
@@ -156,7 +200,7 @@ def test_lut_count_fails(tmp_path):
             ("u_fifo.wr_count_LUT4_Z_1", "0110011001100110", (10, 11), 43)] + LUTS[1:]
     flops = [("u_fifo.wr_gray_TRELLIS_FF_Q",   1, 41, None, 10),
              ("u_fifo.wr_gray_TRELLIS_FF_Q_1", 1, 43, None, 11)] + FLOPS[2:]
-    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts))
+    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts), phase=NO_POINTER)
     assert status == 1
     assert "gray pointer" not in output
     assert "UNCLASSIFIED rx_sclk to dsp_clk: u_fifo.u_count_sync.meta pin M" in output, output
@@ -171,7 +215,7 @@ def test_flags_together_pass_bit_by_bit(tmp_path):
              ("u_fifo.flag_a_TRELLIS_FF_Q",    1, None, None, 44),
              ("u_fifo.flag_b_TRELLIS_FF_Q",    1, None, None, 45)] + FLOPS[2:]
     luts = [("u_fifo.wr_flag_LUT4_Z", "0110011001100110", (10, 45), 43)] + LUTS[1:]
-    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts))
+    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts), phase=NO_POINTER)
     assert status == 0, output
     assert "u_fifo.u_count_sync.meta: 2 pointer bits change together" in output, output
     assert "0 undecided synchronizers" in output
@@ -193,7 +237,7 @@ def undecided_seed(folder):
 
 
 def test_undecided_group_fails(tmp_path):
-    status, output = run_check(undecided_seed(tmp_path / "seed"))
+    status, output = run_check(undecided_seed(tmp_path / "seed"), phase=NO_POINTER)
     assert status == 1
     assert "UNCLASSIFIED rx_sclk to dsp_clk: u_fifo.u_count_sync.meta pin M" in output, output
     assert "synchronizer group undecided, 22 free inputs, more than 20" in output
@@ -202,7 +246,7 @@ def test_undecided_group_fails(tmp_path):
 def test_waived_group_passes(tmp_path):
     seed = undecided_seed(tmp_path / "seed")
     waivers = write_waivers(tmp_path / "waivers.csv", ("u_fifo.u_count_sync", "rx_sclk", "dsp_clk", "flags"))
-    status, output = run_check(seed, waivers=waivers)
+    status, output = run_check(seed, waivers=waivers, phase=NO_POINTER)
     assert status == 0, output
     assert "WAIVER u_fifo.u_count_sync rx_sclk to dsp_clk: flags" in output
     assert "1 undecided synchronizers, 1 of 1 waivers used" in output
@@ -237,7 +281,7 @@ def test_binary_count_fails(tmp_path):
             ("u_fifo.wr_count_CCU2C",    "0110011001100110", (10, 11), 43, "CCU2")] + LUTS[1:]
     flops = [("u_fifo.wr_gray_TRELLIS_FF_Q",   1, 41, None, 10),
              ("u_fifo.wr_gray_TRELLIS_FF_Q_1", 1, 43, None, 11)] + FLOPS[2:]
-    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts))
+    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts), phase=NO_POINTER)
     assert status == 1
     assert "UNCLASSIFIED rx_sclk to dsp_clk: u_fifo.u_count_sync.meta pin M" in output, output
     assert "binary count through synchronizers, 2 pointer bits change together" in output
@@ -258,7 +302,7 @@ def test_data_without_enable_fails(tmp_path):
 
 
 def test_enable_from_first_stage_fails(tmp_path):
-    luts = [LUTS[0], ("u_cfg.capture_LUT4_Z", "1010101010101010", (26,), 42)]
+    luts = [LUTS[0], ("u_cfg.capture_LUT4_Z", "1010101010101010", (26,), 42)] + LUTS[2:]
     status, output = run_check(write_seed(tmp_path / "seed", luts=luts))
     assert status == 1
     assert "UNCLASSIFIED cpu_clk to dsp_clk: u_cfg.dsp_data pin M" in output
@@ -273,7 +317,7 @@ def test_enable_from_another_request_fails(tmp_path):
         ("u_mode.u_request_sync.meta_FF",      2,   17, None, 29),
         ("u_mode.u_request_sync.stable_FF",    2,   29, None, 30),
     ]
-    luts = [LUTS[0], ("u_cfg.capture_LUT4_Z", "1010101010101010", (30,), 42)]
+    luts = [LUTS[0], ("u_cfg.capture_LUT4_Z", "1010101010101010", (30,), 42)] + LUTS[2:]
     status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts))
     assert status == 1
     assert "UNCLASSIFIED cpu_clk to dsp_clk: u_cfg.dsp_data pin M from u_cfg.snapshot" in output, output
@@ -308,16 +352,245 @@ def test_missing_sdf_fails(tmp_path):
 
 
 # ============================================================================
+# Pointer bits against the calibration toggle
+# ============================================================================
+
+TOGGLE_SYNC = "u_cal.u_toggle_sync.meta_FF"
+BIT_0 = "u_fifo.u_count_sync.meta_FF"
+BIT_1 = "u_fifo.u_count_sync.meta_FF_1"
+TOGGLE_CELLS = {"u_rx.cal_toggle_TRELLIS_FF_Q", TOGGLE_SYNC, "u_cal.u_toggle_sync.stable_FF",
+                "u_rx.cal_toggle_LUT4_Z"}
+
+# d_max = T/2 - s - t_su - t_h, with T = 8333.33 ps for dsp_clk at 120 MHz and
+# s = T/32, is 3906.25 - 60 - 231 = 3615.25 ps for the seed's M pin, and
+# 3906.25 - 60 = 3846.25 ps where the hold time is negative
+LIMIT = 3615.25
+LIMIT_NEGATIVE_HOLD = 3846.25
+
+SECOND_POINTER = {
+    "flops": [
+        ("u_fifo_1.wr_gray_TRELLIS_FF_Q",      1,   96,  None,    90),
+        ("u_fifo_1.wr_gray_TRELLIS_FF_Q_1",    1,   90,  None,    91),
+        ("u_fifo_1.u_count_sync.meta_FF",      2,   90,  None,    92),
+        ("u_fifo_1.u_count_sync.meta_FF_1",    2,   91,  None,    93),
+        ("u_fifo_1.u_count_sync.stable_FF",    2,   92,  None,    94),
+        ("u_fifo_1.u_count_sync.stable_FF_1",  2,   93,  None,    95),
+    ],
+    "luts": [("u_fifo_1.wr_gray_LUT4_Z", "0101010101010101", (91,), 96)],
+    "nets": {"u_fifo_1.wr_gray": [90, 91], "u_fifo_1.u_count_sync.meta": [92, 93],
+             "u_fifo_1.u_count_sync.stable": [94, 95]},
+}
+
+SECOND_TOGGLE = {
+    "flops": [
+        ("u_rx.copy_toggle_TRELLIS_FF_Q",  1,   87,  None,    86),
+        ("u_copy_sync.meta_FF",            2,   86,  None,    88),
+        ("u_copy_sync.stable_FF",          2,   88,  None,    89),
+    ],
+    "luts": [("u_rx.copy_toggle_LUT4_Z", "0101010101010101", (86,), 87)],
+    "nets": {"u_rx.copy_toggle": [86], "u_copy_sync.meta": [88], "u_copy_sync.stable": [89]},
+}
+
+CPU_TOGGLE = {
+    "flops": [
+        ("u_regs.beat_TRELLIS_FF_Q",  3,  132,  None,   131),
+        ("u_beat_sync.meta_FF",       2,  131,  None,   133),
+        ("u_beat_sync.stable_FF",     2,  133,  None,   134),
+    ],
+    "luts": [("u_regs.beat_LUT4_Z", "0101010101010101", (131,), 132)],
+    "nets": {"u_regs.beat": [131], "u_beat_sync.meta": [133], "u_beat_sync.stable": [134]},
+}
+
+
+def seed_with(folder, *parts, **options):
+    flops = FLOPS + [flop for part in parts for flop in part["flops"]]
+    luts = LUTS + [lut for part in parts for lut in part["luts"]]
+    nets = {name: bits for part in parts for name, bits in part["nets"].items()}
+    return write_seed(folder, flops=flops, luts=luts, nets=nets, **options)
+
+
+def setup_hold(pin, setup, hold):
+    return [f"(SETUPHOLD ({edge} {pin}) (posedge CLK) {setup} {hold})" for edge in ("posedge", "negedge")]
+
+
+def pointer_row(output, name):
+    rows = [line.split() for line in output.splitlines() if line.startswith(f"    {name} ")]
+    assert len(rows) == 1, output
+    return rows[0]
+
+
+def test_clean_seed_shows_toggle_and_pointer(tmp_path):
+    status, output = run_check(write_seed(tmp_path / "seed"))
+    assert status == 0, output
+    assert "against the calibration toggle (half period 4.167 ns, phase step 0.260 ns)" in output
+    assert "toggle u_rx.cal_toggle: arrival 0.395 to 0.395 ns from the clock sources" in output
+    assert pointer_row(output, "u_fifo.u_count_sync.meta") == [
+        "u_fifo.u_count_sync.meta", "2", "1", "0.220", "-0.220", "0.060", "0.231", "3.615", "3.395"]
+
+
+def test_late_pointer_bit_fails(tmp_path):
+    seed = write_seed(tmp_path / "seed", wires={(BIT_1, "M"): 4500})
+    status, output = run_check(seed)
+    assert status == 1
+    assert f"u_fifo.u_count_sync.meta: bit {BIT_1} 4.200 ns from the toggle, bound 3.615 ns  FAIL" in output
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[-1] == "FAIL"
+    assert "5 crossings, 0 unclassified, 1 failing" in output
+
+
+def test_early_pointer_bit_fails(tmp_path):
+    wires = {(TOGGLE_SYNC, "M"): 4300, (BIT_1, "M"): 1000}
+    status, output = run_check(write_seed(tmp_path / "seed", wires=wires))
+    assert status == 1
+    assert f"u_fifo.u_count_sync.meta: bit {BIT_0} 3.850 ns from the toggle, bound 3.615 ns  FAIL" in output
+    assert "5 crossings, 0 unclassified, 1 failing" in output
+
+
+@pytest.mark.parametrize("hold, limit", [("(196:213:231)", LIMIT), ("(-60:-45:-30)", LIMIT_NEGATIVE_HOLD)],
+                         ids=["hold", "negative_hold"])
+@pytest.mark.parametrize("offset", [-0.4, 0.4], ids=["inside", "outside"])
+def test_bit_at_the_bound(tmp_path, hold, limit, offset):
+    toggle = WIRES[(TOGGLE_SYNC, "M")]
+    seed = write_seed(tmp_path / "seed", wires={(BIT_1, "M"): toggle + limit + offset},
+                      timing_checks={BIT_1: setup_hold("M", "(52:56:60)", hold)})
+    status, output = run_check(seed)
+    bound = f"{limit / 1000:.3f}"
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[7] == bound
+    if offset < 0:
+        assert status == 0, output
+    else:
+        assert status == 1
+        assert f"bit {BIT_1} {(limit + offset) / 1000:.3f} ns from the toggle, bound {bound} ns  FAIL" in output
+
+
+def test_late_toggle_fails_every_pointer(tmp_path):
+    phase = "rx_sclk,dsp_clk,2,32"
+    status, output = run_check(seed_with(tmp_path / "clean", SECOND_POINTER), phase=phase)
+    assert status == 0, output
+    assert pointer_row(output, "u_fifo_1.u_count_sync.meta")[-1] != "FAIL"
+
+    status, output = run_check(seed_with(tmp_path / "seed", SECOND_POINTER, wires={(TOGGLE_SYNC, "M"): 4300}),
+                               phase=phase)
+    assert status == 1
+    assert f"u_fifo.u_count_sync.meta: bit {BIT_0} 3.850 ns from the toggle" in output
+    assert "u_fifo_1.u_count_sync.meta: bit u_fifo_1.u_count_sync.meta_FF 4.000 ns from the toggle" in output
+    assert "6 crossings, 0 unclassified, 2 failing" in output
+
+
+# The bit sits 1 ns inside the bound. A clock route 1.4 ns shorter to its
+# synchronizer, or 1.4 ns longer to its launch flop or to the toggle
+# synchronizer, moves it outside.
+@pytest.mark.parametrize("clock_pin, delay", [
+    ((BIT_1, "CLK"), 0),
+    (("u_fifo.wr_gray_TRELLIS_FF_Q_1", "CLK"), 2500),
+    ((TOGGLE_SYNC, "CLK"), 2800),
+], ids=["pointer_capture", "pointer_launch", "toggle_capture"])
+def test_clock_pin_delay_counts(tmp_path, clock_pin, delay):
+    wires = {(BIT_1, "M"): WIRES[(TOGGLE_SYNC, "M")] + 2615}
+    status, output = run_check(write_seed(tmp_path / "clean", wires=wires))
+    assert status == 0, output
+
+    status, output = run_check(write_seed(tmp_path / "seed", wires={**wires, clock_pin: delay}))
+    assert status == 1
+    assert f"bit {BIT_1} 4.015 ns from the toggle, bound 3.615 ns  FAIL" in output
+
+
+def test_no_toggle_fails(tmp_path):
+    flops = [flop for flop in FLOPS if flop[0] not in TOGGLE_CELLS]
+    luts = [lut for lut in LUTS if lut[0] not in TOGGLE_CELLS]
+    status, output = run_check(write_seed(tmp_path / "seed", flops=flops, luts=luts))
+    assert status == 1
+    assert "0 toggle synchronizers from rx_sclk to dsp_clk (none), expected one  FAIL" in output
+    assert "4 crossings, 0 unclassified, 1 failing" in output
+
+
+def test_two_toggles_fail(tmp_path):
+    status, output = run_check(seed_with(tmp_path / "seed", SECOND_TOGGLE, CPU_TOGGLE))
+    assert status == 1
+    assert ("2 toggle synchronizers from rx_sclk to dsp_clk (u_cal.u_toggle_sync.meta, u_copy_sync.meta), "
+            "expected one  FAIL") in output
+
+
+@pytest.mark.parametrize("parts, phase, message", [
+    ((), "rx_sclk,dsp_clk,2,32", "1 Gray pointers from rx_sclk to dsp_clk, expected 2"),
+    ((), None, "1 Gray pointers from rx_sclk to dsp_clk, expected 4"),
+    ((SECOND_POINTER,), PHASE, "2 Gray pointers from rx_sclk to dsp_clk, expected 1"),
+], ids=["one_of_two", "one_of_default_four", "two_of_one"])
+def test_pointer_count_other_than_expected_fails(tmp_path, parts, phase, message):
+    status, output = run_check(seed_with(tmp_path / "seed", *parts), phase=phase)
+    assert status == 1
+    assert f"{message}  FAIL" in output
+
+
+@pytest.mark.parametrize("checks", [[], setup_hold("DI", "(0:0:0)", "(213:222:232)")], ids=["none", "other_pin"])
+def test_missing_setup_hold_fails(tmp_path, checks):
+    status, output = run_check(write_seed(tmp_path / "seed", timing_checks={BIT_1: checks}))
+    assert status == 1
+    assert f"FAIL: {tmp_path / 'seed'}: no setup and hold check for {BIT_1}/M" in output
+    assert "Traceback" not in output
+
+
+# The bit lies 3.7 ns after the toggle, outside d_max but inside the bound
+# that a hold time of zero would give
+def test_setup_without_hold_fails(tmp_path):
+    wires = {(BIT_1, "M"): WIRES[(TOGGLE_SYNC, "M")] + 3700}
+    checks = ["(SETUP (posedge M) (posedge CLK) (52:56:60))", "(HOLD (posedge M) (posedge CLK) (196:213:231))"]
+    status, output = run_check(write_seed(tmp_path / "both", wires=wires, timing_checks={BIT_1: checks}))
+    assert status == 1
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[5:] == ["0.060", "0.231", "3.615", "-0.085", "FAIL"]
+
+    status, output = run_check(write_seed(tmp_path / "seed", wires=wires, timing_checks={BIT_1: checks[:1]}))
+    assert status == 1, output
+    assert f"{BIT_1}/M" in output
+
+
+@pytest.mark.parametrize("cell_name", ["u_rx.cal_toggle_TRELLIS_FF_Q", TOGGLE_SYNC,
+                                       "u_fifo.wr_gray_TRELLIS_FF_Q_1", BIT_1])
+def test_missing_clock_wire_fails(tmp_path, cell_name):
+    status, output = run_check(write_seed(tmp_path / "seed", drop_wire=(cell_name, "CLK")))
+    assert status == 1
+    assert f"FAIL: {tmp_path / 'seed'}: no routed clock delay to {cell_name}/CLK" in output
+    assert "Traceback" not in output
+
+
+@pytest.mark.parametrize("phase", ["rx_sclk,dsp_clk,1", "rx_sclk,dsp_clk,1,32,8", "rx_sclk,dsp_clk,one,32",
+                                   "rx_sclk,dsp_clk,1,0", "rx_sclk,dsp_clk,1,-32"],
+                         ids=["three_fields", "five_fields", "word", "no_steps", "negative_steps"])
+def test_malformed_phase_pointers_fail(tmp_path, phase):
+    status, output = run_check(write_seed(tmp_path / "seed"), phase=phase)
+    assert status == 1
+    assert f"FAIL: phase pointers '{phase}'" in output
+    assert "Traceback" not in output
+
+
+# A toggle that a reset can stop is not free-running
+def test_reset_toggle_is_not_free_running(tmp_path):
+    reset = {"flops": [("u_rx.rst_TRELLIS_FF_Q", 1, None, None, 84)], "luts": [],
+             "nets": {"u_rx.rst": [84]}}
+    status, output = run_check(seed_with(tmp_path / "seed", reset,
+                                         resets={"u_rx.cal_toggle_TRELLIS_FF_Q": 84}))
+    assert status == 1
+    assert "0 toggle synchronizers from rx_sclk to dsp_clk (none), expected one  FAIL" in output
+
+
+# ============================================================================
 # Placed and routed case
 # ============================================================================
 
 CASE = ROOT / "tests" / "cases" / "crossing_pair.v"
+ROUTED_PHASE = "src_clk,dst_clk,1,32"
 
 
-def route_case(folder, loose, crossed=0, binary=0, binary_width=8):
+def check_case(folder):
+    result = subprocess.run([sys.executable, str(CHECK), "--clocks", str(folder / "clocks.csv"),
+                             "--waivers", str(folder / "no_waivers.csv"), "--phase-pointers", ROUTED_PHASE,
+                             str(folder)], capture_output=True, text=True, timeout=120)
+    return result.returncode, result.stdout + result.stderr
+
+
+def route_case(folder, loose, crossed=0, binary=0, binary_width=8, toggle=1):
     folder.mkdir()
     parameters = (f"chparam -set LOOSE {loose} -set CROSSED {crossed} -set BINARY {binary} "
-                  f"-set BINARY_WIDTH {binary_width} crossing_pair")
+                  f"-set BINARY_WIDTH {binary_width} -set TOGGLE {toggle} crossing_pair")
     commands = [
         ["yosys", "-q", "-p", f"read_verilog {CASE}; {parameters}; "
                               f"synth_ecp5 -top crossing_pair -json {folder / 'synth.json'}"],
@@ -330,17 +603,58 @@ def route_case(folder, loose, crossed=0, binary=0, binary_width=8):
         assert result.returncode == 0, result.stdout + result.stderr
     (folder / "clocks.csv").write_text("clock,frequency_mhz\nsrc_clk,100\ndst_clk,120\n")
     write_waivers(folder / "no_waivers.csv")
-    result = subprocess.run([sys.executable, str(CHECK), "--clocks", str(folder / "clocks.csv"),
-                             "--waivers", str(folder / "no_waivers.csv"), str(folder)],
-                            capture_output=True, text=True, timeout=120)
-    return result.returncode, result.stdout + result.stderr
+    return check_case(folder)
 
 
-def test_routed_handshake_passes(tmp_path):
-    status, output = route_case(tmp_path / "held", 0)
+def plant_route(folder, delay):
+    """Adds a delay in ps to the route into the first pointer synchronizer
+    of the SDF and returns that flop."""
+    sdf = folder / "routed.sdf"
+    pattern = re.compile(r"^(\s*\(INTERCONNECT \S+ (gray_meta_TRELLIS_FF_Q\S*)/(?:M|DI) )(.*)$", re.M)
+    match = pattern.search(sdf.read_text())
+    assert match, "no pointer synchronizer route in the SDF"
+    shifted = re.sub(r"\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + delay:g}", match.group(3))
+    sdf.write_text(sdf.read_text().replace(match.group(0), match.group(1) + shifted))
+    return match.group(2)
+
+
+# The case with every crossing held is routed once and shared
+@pytest.fixture(scope="module")
+def held_case(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("routed") / "held"
+    status, output = route_case(folder, 0)
+    return folder, status, output
+
+
+def test_routed_handshake_passes(held_case):
+    folder, status, output = held_case
     assert status == 0, output
     assert "gray pointer 1, handshake data" in output
     assert " 0 unclassified, 0 failing" in output
+    assert "toggle g_toggle.toggle: arrival" in output
+    assert pointer_row(output, "gray_meta")[1] == "4"
+
+
+def test_routed_late_pointer_bit_fails(held_case, tmp_path):
+    folder = held_case[0]
+    shutil.copytree(folder, tmp_path / "copy")
+    status, output = check_case(tmp_path / "copy")
+    assert status == 0, output
+
+    shutil.copytree(folder, tmp_path / "planted")
+    planted = plant_route(tmp_path / "planted", 4500)
+    status, output = check_case(tmp_path / "planted")
+    assert status == 1
+    assert f"gray_meta: bit {planted} " in output, output
+    assert re.search(r"^  gray_meta +gray pointer .* [\d.]+$", output, re.M), output
+    assert " 0 unclassified, 1 failing" in output
+
+
+def test_routed_without_toggle_fails(tmp_path):
+    status, output = route_case(tmp_path / "no_toggle", 0, toggle=0)
+    assert status == 1
+    assert "0 toggle synchronizers from src_clk to dst_clk (none), expected one  FAIL" in output, output
+    assert " 0 unclassified, 1 failing" in output
 
 
 def test_routed_copy_without_enable_fails(tmp_path):
