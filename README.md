@@ -61,7 +61,9 @@ unit (predistorter, framer, register block, I/O blocks, observation unit,
 capture and correlator, accumulator, CPU with its directed RV32IM test), the
 subsystem test of capture, accumulator, CPU and register block with the real
 firmware, the limiter proof and the DAC word proof with their failing runs
-on wrong designs, the short top-level scenario, the four-state Icarus run of the whole top,
+on wrong designs, the short top-level scenario, the reset-count scenario
+(ACC_STATUS after reset_n pulses and PLL_SYS lock losses), the four-state
+Icarus run of the whole top,
 synthesis of the whole design with the firmware image, the constraint audit,
 nextpnr packing and the planted-fault check. The full-size runs, outside CI,
 are one target, which runs its stages side by side and needs the jobs:
@@ -97,10 +99,12 @@ and has a wide wall-time guard against a hang (`sim/tb/README.rst`).
 ## Status
 
 Release 1.0 is commit 1d307d6. The head of `main` carries the fixes of the
-faults found in release 1.0 and most of the second table set of release 1.1
-(section "After release 1.0" below); no release run of `make -k -j10 full`
-has been made on it, so release 1.1 has not been made. FW_VERSION reads
-0x00010001, the firmware of release 1.1.
+faults found in release 1.0, most of the second table set of release 1.1,
+the reset count of ACC_STATUS[31:24] after reset_n and the bound of the
+modem FIFO pointers against the calibration toggle (section "After release
+1.0" below); no release run of `make -k -j10 full` has been made on it, so
+release 1.1 has not been made. FW_VERSION reads 0x00010001, the firmware of
+release 1.1.
 
 ### Release 1.0
 
@@ -163,8 +167,11 @@ following table.
 
 | Target | Figure | State | Commit and run |
 |---|---|---|---|
-| Every clock met on the four committed seeds, hold too | fault fixes: dsp_clk 135.61, 142.94, 137.31, 143.06, acc_clk 100.09 to 102.77, cpu_clk 61.47 to 64.83 MHz; with the second set's register side: dsp_clk 134.68, 135.28, 145.31, 136.67, acc_clk 101.90 to 102.81, cpu_clk 66.30 to 68.87 MHz; 0 hold violations, hold bound passes, every multiplier register on CLK0 | met | a67873d and 5748a30, `runs/pnr-faults.md` |
-| Every clock crossing classed and within its bound | 148 crossings, 0 unclassified, 0 failing on all four seeds; five synchronizer groups that the search cannot decide pass by waivers with their reasons (known issue 3) | met with waivers | 5748a30, `runs/pnr-faults.md`, section 5 |
+| Every clock met on the four committed seeds, hold too (layout of the head) | seeds 4, 5, 6, 7: dsp_clk 133.28, 120.96, 138.10, 132.31, acc_clk 97.08, 93.40, 97.02, 94.72, cpu_clk 65.98, 66.96, 66.72, 69.40 MHz, rx_sclk, obs_sclk and hold_clk 141.8 MHz or more; 0 hold violations, hold bound passes (least margin 0.317 ns), every multiplier register on CLK0, every block RAM, multiplier and carry chain inside its region; seed 5 meets dsp_clk with 0.066 ns of slack | met | f5c27f5, `runs/pnr-pointer-bound.md`, section 2 |
+| Every clock crossing classed and within its bound | 148 crossings, 0 unclassified, 0 failing on all four seeds; five synchronizer groups that the search cannot decide pass by waivers with their reasons (known issue 3) | met with waivers | f5c27f5 routed, check of f37fad1, `runs/pnr-pointer-bound.md`, section 3 |
+| Every modem FIFO pointer bit within 3.675 ns of the calibration toggle's arrival | worst bit 0.372 ns from the toggle (seed 4), least margin 3.303 ns, on all four seeds without a placement constraint; the check fails on a planted 4.5 ns route that the Gray skew bound passes | met | f5c27f5 routed, check of f37fad1, `runs/pnr-pointer-bound.md`, sections 3 and 4 |
+| ACC_STATUS[31:24] reads 1 after every reset_n and PLL_SYS lock loss | 24 reset_n pulses of 0.5 to 40 us on 16 phase bins and 4 ref_clk stops: 134 passed, 0 failed on seeds 1 and 2 (120 passed, 14 failed before the fix); accumulator bench 77,184 passed, 0 failed | met | f5c27f5 and bdb3213, `runs/reset-count.md` |
+| Earlier layouts | fault fixes: dsp_clk 135.61, 142.94, 137.31, 143.06, acc_clk 100.09 to 102.77, cpu_clk 61.47 to 64.83 MHz; with the second set's register side: dsp_clk 134.68, 135.28, 145.31, 136.67, acc_clk 101.90 to 102.81, cpu_clk 66.30 to 68.87 MHz | met | a67873d and 5748a30, `runs/pnr-faults.md` |
 | No port takes an access while the logic behind it is in reset | every domain alone in mid-traffic, accesses in the RESET write's cycle and the next three and at the reopening: regs bench 17,006 checks, 0 failures; top domainreset 550 passed (seed 1) and 530 passed (seed 2), 0 failed | met | 0fb8e62, `doc/interface.rst`, section "Domain resets" |
 | No DAC word above L when a reset, mute or cell reset ends a word | proved for every bit time and every loaded word, and the proof fails on the release 1.0 stage; relock on seeds 1 and 4 (relock0 of release 1.0): 229 passed, 0 failed each | met | 0fb8e62 (`make formal`) and a67873d, `runs/dac-reset.md` |
 | Long top-level scenarios | basic 118, swap 140, clockloss 83, gap 52, contend 82 passed, 0 failed; domainreset 1 then failed one sweep check, fixed in 0fb8e62 | met after the fix | a67873d, `make top-long` |
@@ -187,13 +194,15 @@ with the firmware of release 1.1 (`test: 10 passed, 0 failed`). An earlier
 `make -O test` on 424471b exited with status 2 and named no failure (known
 issue 23).
 
-The RTL, constraints and flow of the head equal those of 5748a30 apart from
-two crossing waivers, so its place and route holds for the head. The
-firmware changed after it (c8d34b8).
+The RTL, constraints, floorplan and firmware of the head equal those of
+f5c27f5, so its place and route (`runs/pnr-pointer-bound.md`) is the
+head's. The crossing check of the head (f37fad1) was run on those routed
+seeds.
 
-The resources of the whole design at 5748a30 are 30,046 LUT4, 39,362
-flip-flops, 150 EBR and 134 MULT18X18D. The seven new EBRs are the 32 KB
-program memory and the two new ones the image area of the second set.
+The resources of the whole design at f5c27f5 are 30,006 LUT4, 39,361
+flip-flops, 150 EBR and 134 MULT18X18D (5748a30: 30,046, 39,362, 150 and
+134). The seven EBRs added after release 1.0 are the 32 KB program memory
+and the two others the image area of the second set.
 
 ## Known issues
 
@@ -224,7 +233,11 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    for its exact search and pass only through five waivers with their
    reasons (`flow/crossing_waivers.csv`). A crossed pair between two requests of one
    state machine still passes, so does a count wider than six bits without a
-   carry chain, and the Gray class bounds skew only. Bus reads of a capture
+   carry chain. The Gray class bounds skew only, except that the four modem
+   FIFO pointers are also bounded against the calibration toggle; nextpnr
+   gives the global clock routes zero delay, so the skew of the primary
+   clock networks is in neither figure, and the pointer bound's margin of
+   3.3 ns is what covers it. Bus reads of a capture
    buffer against its writes are checked by the capture bench, not by the
    crossing check (`runs/crossings.md`, sections 8 to 10).
 4. **Hold coverage.** nextpnr prints hold results only for violations, so
@@ -281,13 +294,18 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
     sweep, so a fill error or a modem clock gap mutes the outputs for about
     12 to 15 us, and a clock loss for 2.67 us more. After a dsp reset the
     DAC lanes stay zero for eight dsp_clk cycles longer than in release 1.0.
-12. **CPU timing in the whole design.** The 32 KB program memory keeps the
-    CPU at 70.6 to 78.5 MHz out of context, but cpu_clk reaches only 61.5 to
-    64.8 MHz in the whole design of commit a67873d (release 1.0: 69.1 to
-    73.4 MHz). Its worst path runs through the register block, which has no
-    floorplan region and spreads over the predistorter rows
-    (`runs/pnr-faults.md`, section 2). The refetch after a load-use hazard
-    costs the solve 1.9 % of its cycles.
+12. **Timing margins in the whole design.** The 32 KB program memory keeps
+    the CPU at 70.6 to 78.5 MHz out of context, but cpu_clk reaches only
+    66.0 to 69.4 MHz in the whole design of commit f5c27f5 (a67873d: 61.5 to
+    64.8 MHz; release 1.0: 69.1 to 73.4 MHz). Its worst path runs through the
+    register block, which has no floorplan region and spreads over the
+    predistorter rows (`runs/pnr-faults.md`, section 2). On seed 5 of
+    f5c27f5, dsp_clk is met with 0.066 ns of slack on a path through the
+    calibration logic, which has no region either, and acc_clk fell to 93.4
+    to 97.1 MHz from 101.9 to 102.8 MHz at 5748a30, with the program memory's
+    new contents and the reset values of the count's flip-flops as the only
+    changes in its input (`runs/pnr-pointer-bound.md`, section 2). The refetch after a
+    load-use hazard costs the solve 1.9 % of its cycles.
 13. **Flip-flops in delay lines.** The predistorter taps and limiters carry
     about 12,400 flip-flops of delay lines; they were left in flip-flops
     (45 % of the device in all), because LUT RAM would sit on the hardest
@@ -310,8 +328,8 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
     not tested.
 17. **Single cells outside their regions.** nextpnr's annealing pushes
     single LUTs and flip-flops out of their regions when it swaps cells, and
-    no constraint holds them; 18 to 38 per seed are reported apart, up to
-    25 tiles out. Block RAMs, multipliers, carry chains and distributed RAMs
+    no constraint holds them; 32 to 39 per seed are reported apart at
+    f5c27f5, up to 18 tiles out. Block RAMs, multipliers, carry chains and distributed RAMs
     stay inside (`doc/floorplan.rst`, `runs/placement-regions.md`).
 18. **Second table set not closed.** The specification, the register and
     request tables, the predistorter's set, the register side with OWNER,
@@ -344,8 +362,8 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
     checks the next visit; the case of a swap that timed out with the old
     bank still applied has no test.
 22. **Seed 5's router time.** Seed 5 of commit a67873d routed in 2,647 s
-    against 515 s in release 1.0 and 469 s at 5748a30; its last overused
-    wires took 20 minutes. The cause was not looked into.
+    against 515 s in release 1.0, 469 s at 5748a30 and 837 s at f5c27f5;
+    its last overused wires took 20 minutes. The cause was not looked into.
 23. **A CI-style run without a named failure.** One `make -j6 -O test` on
     commit 424471b exited with status 2, and its log names no failing
     target or check; the same tree passed `make -k -j6 test` at once

@@ -1,0 +1,122 @@
+# Place and Route with the Reset Count Fix and the Pointer Bound
+
+## 1. Run
+
+The design with the accumulator's reset count fixed (ACC_STATUS[31:24] loaded
+with one by the register-bus reset) was placed and routed on the four
+committed seeds with the floorplan, commit f5c27f5, by `make -k -j5
+pnr-full` from an empty build folder. The RTL, constraints, floorplan and
+firmware of the head of `main` equal those of f5c27f5, so this layout is the
+head's. The run started at 04:58:38 UTC and ended at 05:34:21 UTC (2,143 s).
+
+The crossing stage of the run used the check of f5c27f5. The check with the
+modem FIFO pointer bound (commit f37fad1) was then run on the same routed
+seeds (section 3), and the region check, which the run makes on the
+committed seed only, was run on seeds 5 to 7 as well.
+
+## 2. Results
+
+Every clock is met on all four seeds, with no hold violation read from the
+routed timing report. The figures are given in the following table (MHz and
+seconds).
+
+| Seed | rx_sclk | dsp_clk | obs_sclk | acc_clk | cpu_clk | hold_clk | Placer | Router |
+|---|---|---|---|---|---|---|---|---|
+| 4 | 164.31 | 133.28 | 194.06 | 97.08 | 65.98 | 185.08 | 483 | 747 |
+| 5 | 141.80 | 120.96 | 183.82 | 93.40 | 66.96 | 209.12 | 382 | 837 |
+| 6 | 155.91 | 138.10 | 184.06 | 97.02 | 66.72 | 195.12 | 674 | 809 |
+| 7 | 158.68 | 132.31 | 192.23 | 94.72 | 69.40 | 205.55 | 513 | 841 |
+
+```
+  committed seed 4: PASS, other seeds passing: 3 of 3
+Seed set: PASS
+dsp_clocks: 4 passed, 0 failed
+  12 undecided synchronizers, 5 of 5 waivers used
+  148 crossings, 0 unclassified, 0 failing
+hold bound: PASS
+```
+
+Seed 5 meets dsp_clk with 0.066 ns of slack. Its worst path runs from the
+clock-loss synchronizer through the lane-alignment check of the calibration
+(`u_clkcal`), which has no floorplan region, to a carry chain. On seed 4 the
+worst dsp_clk path is the release flag's clock enable of a framer output
+(0.83 ns of slack), as in the runs before. The hold bound's least margin is
+0.359 ns on seeds 4 and 6 and 0.317 ns on seeds 5 and 7.
+
+The region check holds every block RAM, multiplier, carry chain and
+distributed RAM inside its region on every seed. The single LUTs and
+flip-flops outside their regions, which are reported apart, number 38, 39,
+32 and 33 on seeds 4 to 7, at most 18 tiles out.
+
+The resources are 30,006 LUT4 after packing, 39,361 flip-flops, 150 EBR and
+134 MULT18X18D (5748a30: 30,046, 39,362, 150 and 134). The placement of
+seed 4 is in `runs/pnr-pointer-bound/placement-seed4.png`.
+
+Against the run at 5748a30 (`runs/pnr-faults.md`, section 5), dsp_clk fell
+from 134.68 to 145.31 MHz to 120.96 to 138.10 MHz and acc_clk from 101.9 to
+102.8 MHz to 93.4 to 97.1 MHz. The RTL differs only in the reset values of the
+reset count's flip-flops, but the firmware image of release 1.1 changed the
+program memory's contents and with them synthesis and placement.
+
+## 3. Modem FIFO pointers against the calibration toggle
+
+The check of f37fad1 was run on the four routed seeds of this run:
+
+```
+python3 flow/crossings.py --clocks constraints/clocks.csv \
+    build/flow/seed4 build/flow/seed5 build/flow/seed6 build/flow/seed7
+```
+
+It finds one toggle (`cal_toggle`) and four Gray pointers from rx_sclk to
+dsp_clk on every seed. nextpnr gives the M pin of a flip-flop a setup time
+of zero and a hold time of 0.231 ns, so the bound is
+4.167 - 0.260 - 0.000 - 0.231 = 3.675 ns. The figures are given in the
+following table (ns, arrival of the worst bit against the toggle's, a
+negative figure earlier).
+
+| Seed | Toggle arrival | FIFO 0 | FIFO 1 | FIFO 2 | FIFO 3 | Least margin |
+|---|---|---|---|---|---|---|
+| 4 | 0.775 | 0.361 | 0.352 | 0.347 | 0.372 | 3.303 |
+| 5 | 0.941 | 0.183 | -0.166 | -0.177 | -0.030 | 3.492 |
+| 6 | 0.956 | 0.166 | -0.192 | 0.220 | 0.197 | 3.455 |
+| 7 | 1.105 | -0.334 | -0.252 | -0.191 | -0.341 | 3.334 |
+
+```
+  Gray pointers from rx_sclk to dsp_clk against the calibration toggle (half period 4.167 ns, phase step 0.260 ns):
+    toggle cal_toggle: arrival 0.775 to 0.775 ns from the clock sources
+    pointer                                          bits worst bit    later  earlier  setup   hold   bound  margin
+    g_xfifo[0].u_xfifo.u_count_sync.meta               10         7    0.361   -0.361  0.000  0.231   3.675   3.314
+    g_xfifo[1].u_xfifo.u_count_sync.meta               10         9    0.352   -0.352  0.000  0.231   3.675   3.323
+    g_xfifo[2].u_xfifo.u_count_sync.meta               10         2    0.347   -0.347  0.000  0.231   3.675   3.328
+    g_xfifo[3].u_xfifo.u_count_sync.meta               10         0    0.372   -0.372  0.000  0.231   3.675   3.303
+  148 crossings, 0 unclassified, 0 failing
+```
+
+Every bit meets the bound on every seed with at least 3.30 ns to spare, so
+no placement constraint was added. The arrivals hold no clock network skew,
+because nextpnr gives every global clock route zero delay.
+
+## 4. Planted route
+
+The check was seen to fail on a planted route. The routed netlist of seed 4
+was copied with its SDF, and 4.5 ns was added to the INTERCONNECT line of
+bit 3 of FIFO 1's pointer (`g_xfifo[1].u_xfifo.wr_gray_TRELLIS_FF_Q_5/Q` to
+`g_xfifo[1].u_xfifo.u_count_sync.meta_TRELLIS_FF_Q_3/M`, 0.542 ns to
+5.042 ns), the case that restarts the link after every release in the I/O
+chain bench.
+
+```
+    g_xfifo[1].u_xfifo.u_count_sync.meta               10         3    4.662   -4.662  0.000  0.231   3.675  -0.987  FAIL
+    g_xfifo[1].u_xfifo.u_count_sync.meta: bit g_xfifo[1].u_xfifo.u_count_sync.meta_TRELLIS_FF_Q_3 4.662 ns from the toggle, bound 3.675 ns  FAIL
+  148 crossings, 0 unclassified, 1 failing
+```
+
+The check exits with status 1. The Gray skew of the same pointer reads
+4.662 ns against its bound of 8.333 ns and still passes, which is the gap
+that the new bound closes.
+
+## 5. Not run
+
+The long top-level scenarios, the closed-loop runs, the gate-level smoke
+test and the coverage run were not run on this layout's commit as part of
+this record, and no release run of `make -k -j10 full` was made.
