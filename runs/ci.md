@@ -20,7 +20,9 @@ runs are given in the following table.
 | 9 | 2016413 | 796 s | pass | `.ci/run` with an empty HOME and build folder on the commit after the release records, whose RTL, firmware and C sources equal release 1.0: `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`. |
 | 10 | 424471b | about 8 min | fail, not explained | `make -j6 -O test` in the main checkout exited with status 2, and its log names no failing target or check. `make -k -j6 test` on the same tree passed at once (`test: 10 passed, 0 failed`). |
 | 11 | 0fb8e62 | 909 s | pass | `.ci/run` with an empty HOME and build folder on a new machine, beside the closed-loop runs: `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`. The DAC word proof and the new subsystem runs make it longer than run 9. |
+| 12 | f37fad1 | 1,491 s | pass | `.ci/run` with an empty HOME and build folder on a new machine, beside five long top-level scenarios and the I/O chain bench runs of other work: `test: 11 passed, 0 failed`, with `resetcount: 134 passed, 0 failed`, `acc_check: 77184 passed, 0 failed`, the crossing tests with the pointer bound and `planted: 12 passed, 0 failed`. It is over the twenty-minute aim; the load of the other runs was not measured, so the time of an unloaded run is not known. |
 
 ## 2. Not run
 
-Run 9 is the last. The later commits change records and documents only.
+Run 12 is the last. The commits after it up to the record of this run change
+records and documents only.
