@@ -115,8 +115,25 @@ The check exits with status 1. The Gray skew of the same pointer reads
 4.662 ns against its bound of 8.333 ns and still passes, which is the gap
 that the new bound closes.
 
-## 5. Not run
+## 5. Scenarios on the same RTL
 
-The long top-level scenarios, the closed-loop runs, the gate-level smoke
-test and the coverage run were not run on this layout's commit as part of
-this record, and no release run of `make -k -j10 full` was made.
+Five long top-level scenarios were run on f37fad1, whose RTL is that of
+f5c27f5, beside the CI run of that commit. Their results are given in the
+following table.
+
+| Scenario | Result | Latency, bit times |
+|---|---|---|
+| `tests/top/run.sh basic 1` | 118 passed, 0 failed | 438.652 to 438.653 |
+| `tests/top/run.sh swap 1` | 140 passed, 0 failed | 438.651 to 438.656 |
+| `tests/top/run.sh relock 1` | 229 passed, 0 failed | 438.550 to 438.669 over the four runs |
+| `tests/top/run.sh domainreset 1` | 550 passed, 0 failed | 438.657 to 438.695 |
+| `tests/top/run.sh domainreset 2` | 530 passed, 0 failed | 438.622 to 438.657 |
+
+The latency is equal on the four elements in every run and spans 0.145 bit
+times over all of them, within the half bit time of the specification.
+
+## 6. Not run
+
+The clockloss, gap and contend scenarios, the closed-loop runs, the
+gate-level smoke test and the coverage run were not run on this layout's
+RTL, and no release run of `make -k -j10 full` was made.
