@@ -175,7 +175,7 @@ following table.
 | No port takes an access while the logic behind it is in reset | every domain alone in mid-traffic, accesses in the RESET write's cycle and the next three and at the reopening: regs bench 17,006 checks, 0 failures; top domainreset 550 passed (seed 1) and 530 passed (seed 2), 0 failed | met | 0fb8e62, `doc/interface.rst`, section "Domain resets" |
 | No DAC word above L when a reset, mute or cell reset ends a word | proved for every bit time and every loaded word, and the proof fails on the release 1.0 stage; relock on seeds 1 and 4 (relock0 of release 1.0): 229 passed, 0 failed each | met | 0fb8e62 (`make formal`) and a67873d, `runs/dac-reset.md` |
 | Long top-level scenarios | basic 118, swap 140, clockloss 83, gap 52, contend 82 passed, 0 failed; domainreset 1 then failed one sweep check, fixed in 0fb8e62 | met after the fix | a67873d, `make top-long` |
-| Long top-level scenarios on the head's RTL | basic 118, swap 140, relock 229, domainreset 550 (seed 1) and 530 (seed 2) passed, 0 failed; latency 438.550 to 438.695 bit times, equal on the four elements in every run; clockloss, gap and contend not run | met where run | f37fad1, `runs/pnr-pointer-bound.md`, section 5 |
+| Long top-level scenarios on the head's RTL | basic 118, swap 140, relock 229, domainreset 550 (seed 1) and 530 (seed 2), clockloss 83, gap 52, contend 82 passed, 0 failed; latency 438.550 to 438.695 bit times, equal on the four elements in every run; last live word 92.0 ns after the last modem clock edge | met | f37fad1, `runs/pnr-pointer-bound.md`, section 5 |
 | Latency equal across elements and unchanged by reset and relock | 54.819 to 54.831 samples, equal on the four elements in every run; 438.548 to 438.666 bit times over the relocks | met | a67873d, `make top-long` |
 | Mute within 1 us of modem clock loss | last live word 96.0 ns after the last modem clock edge | met | a67873d, clockloss |
 | ACPR improvement of 15 dB on the bit-exact model | module 0's least 15.03 dB over 1,000 fits of seed 1, 15.03 dB on the unequal carriers of seed 3 and 14.95 dB on those of seed 4 (fit 114); 15.67 dB or more on seeds 2, 3 and 11 (11 not tuned on) | not met in one fit (known issue 1) | 221e834, `runs/model-loop.md`, section 9 |

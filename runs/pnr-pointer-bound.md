@@ -117,7 +117,7 @@ that the new bound closes.
 
 ## 5. Scenarios on the same RTL
 
-Five long top-level scenarios were run on f37fad1, whose RTL is that of
+The long top-level scenarios were run on f37fad1, whose RTL is that of
 f5c27f5, beside the CI run of that commit. Their results are given in the
 following table.
 
@@ -128,12 +128,17 @@ following table.
 | `tests/top/run.sh relock 1` | 229 passed, 0 failed | 438.550 to 438.669 over the four runs |
 | `tests/top/run.sh domainreset 1` | 550 passed, 0 failed | 438.657 to 438.695 |
 | `tests/top/run.sh domainreset 2` | 530 passed, 0 failed | 438.622 to 438.657 |
+| `tests/top/run.sh clockloss 1` | 83 passed, 0 failed | 438.565 to 438.657 |
+| `tests/top/run.sh gap 1` | 52 passed, 0 failed | 438.624 to 438.632 |
+| `tests/top/run.sh contend 1` | 82 passed, 0 failed | 438.652 to 438.653 |
 
 The latency is equal on the four elements in every run and spans 0.145 bit
-times over all of them, within the half bit time of the specification.
+times over all of them, within the half bit time of the specification. In
+clockloss the last live DAC word leaves 92.0 ns after the last modem clock
+edge.
 
 ## 6. Not run
 
-The clockloss, gap and contend scenarios, the closed-loop runs, the
-gate-level smoke test and the coverage run were not run on this layout's
-RTL, and no release run of `make -k -j10 full` was made.
+The closed-loop runs, the gate-level smoke test and the coverage run were
+not run on this layout's RTL, and no release run of `make -k -j10 full` was
+made.
