@@ -99,8 +99,26 @@ $(BUILD)/chain/run_%.log: $(CHAIN)
 	$(CHAIN) $(call chain_plusargs,$(subst _, ,$*)) > $@.tmp 2>&1 || (cat $@.tmp; exit 1)
 	mv $@.tmp $@
 
-chain: $(CHAIN_LOGS)
-	python3 $(HERE)/check_latency.py $(CHAIN_LOGS)
+# The synchronizer inputs delayed by the pointer bounds d_late = T/2 - s -
+# t_su - t_h and d_early = T/4 - s - t_su - t_h, with the setup and hold of
+# nextpnr. Each side runs at the offset parity that leaves it the least
+# margin, late pointers at an even offset and a late toggle (early pointers)
+# at an odd one, where the calibration moves dsp_clk one bit time later.
+LATE_BOUND_PS  := 3675
+EARLY_BOUND_PS := 1592
+BOUND_LOGS     := $(BUILD)/chain/bound_pointers.log $(BUILD)/chain/bound_toggle.log
+
+$(BUILD)/chain/bound_pointers.log: $(CHAIN)
+	$(CHAIN) $(call chain_plusargs,0 11 0) +gray_delay_ps=$(LATE_BOUND_PS) > $@.tmp 2>&1 || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+
+$(BUILD)/chain/bound_toggle.log: $(CHAIN)
+	$(CHAIN) $(call chain_plusargs,1 21 0 2500000) +toggle_delay_ps=$(EARLY_BOUND_PS) > $@.tmp 2>&1 || \
+	    (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+
+chain: $(CHAIN_LOGS) $(BOUND_LOGS)
+	python3 $(HERE)/check_latency.py $(CHAIN_LOGS) $(BOUND_LOGS)
 
 # ----------------------------------------------------------------------------
 # DAC word spacing over the PLL_HOLD switch, swept over a whole phase period
@@ -144,7 +162,10 @@ icarus:
 # stand-in is two cycles longer, which passes on its own. The switch sweep is
 # run with a bridge model that gates PLL_HOLD on one falling edge late, and
 # the chain with a hold-off that resets the watchdog before the DAC lanes
-# have drained.
+# have drained. The pointer of FIFO 1 is delayed by 4.5 ns, past half a
+# dsp_clk period, which shifts its fill at every read, and the toggle by
+# d_late at an odd offset, past the early bound, which moves the latency by
+# a dsp_clk cycle.
 
 expect_fail = if $(1) > $(BUILD)/negative.log 2>&1; then \
                   echo "not caught: $(2)"; exit 1; \
@@ -209,7 +230,8 @@ $(SWITCH_LATE): $(HERE)/tb_dac_switch.sv $(ROOT)/rtl/io/dpd_tx_lanes.v $(COMMON)
 	    $(BUILD)/switch_late/ECLKBRIDGECS.v -o tb_dac_switch
 
 negative: prims $(BUILD)/rx/obj_dir/tb_rx_lanes $(BUILD)/obs/obj_dir/tb_obs_lanes $(CHAIN) $(LONG) $(SLOW) \
-          $(NO_ERROR) $(LATE_LOSS) $(NO_HOLD) $(SWITCH_LATE) $(BUILD)/chain/run_0_11_0.log
+          $(NO_ERROR) $(LATE_LOSS) $(NO_HOLD) $(SWITCH_LATE) $(BUILD)/chain/run_0_11_0.log \
+          $(BUILD)/chain/run_1_21_0_2500000.log
 	@$(call expect_fail,$(BUILD)/prims/obj_dir/tb_prims +seed=1 +swap_oddr,reversed ODDRX2F word)
 	@$(call expect_fail,$(BUILD)/rx/obj_dir/tb_rx_lanes +seed=1 +bad_frame,broken frame pattern)
 	@$(call expect_fail,$(BUILD)/obs/obj_dir/tb_obs_lanes +seed=1 +bad_pattern,broken test pattern)
@@ -227,6 +249,15 @@ negative: prims $(BUILD)/rx/obj_dir/tb_rx_lanes $(BUILD)/obs/obj_dir/tb_obs_lane
 	@$(call expect_fail,$(NO_HOLD) +seed=11 +offset=0,ODDRX2F reset without the drain)
 	@grep -q "FAIL board reset: a zero word leaves before the ODDRX2F reset" $(BUILD)/negative.log || \
 	    (echo "ODDRX2F reset without the drain: failed for another reason"; exit 1)
+	@$(call expect_fail,$(CHAIN) +seed=4 +offset=6 +gray_delay_ps=4500 +gray_fifo=1,FIFO 1 pointer past the bound)
+	@grep -q "FAIL power-up: no fill error in steady traffic" $(BUILD)/negative.log || \
+	    (echo "FIFO 1 pointer past the bound: failed for another reason"; exit 1)
+	@$(CHAIN) $(call chain_plusargs,1 21 0 2500000) +toggle_delay_ps=$(LATE_BOUND_PS) > $(BUILD)/negative_toggle.log 2>&1 || \
+	    (cat $(BUILD)/negative_toggle.log; exit 1)
+	@$(call expect_fail,python3 $(HERE)/check_latency.py $(BUILD)/chain/run_1_21_0_2500000.log \
+	    $(BUILD)/negative_toggle.log,pointers earlier than the early bound)
+	@grep -q "latency differs between runs" $(BUILD)/negative.log || \
+	    (echo "pointers earlier than the early bound: failed for another reason"; exit 1)
 	@$(call expect_fail,$(SWITCH_LATE) +switches=600,bridge gating PLL_HOLD on late)
 	@grep -q "FAIL word spacing within the worst case" $(BUILD)/negative.log || \
 	    (echo "bridge gating PLL_HOLD on late: failed for another reason"; exit 1)

@@ -10,11 +10,13 @@ BIT_PS = 1.0e6 / 480.0
 
 RESULT = re.compile(r"^tb_io_chain: (\d+) passed, (\d+) failed$")
 LATENCY = re.compile(r"^LATENCY offset (\d+) ref (-?\d+) low (-?\d+) high (-?\d+) releases (\d+)$")
+TOGGLE_DELAY = re.compile(r"^TOGGLE_DELAY (-?\d+)$")
 
 
 def read_run(path):
     result = None
     latency = None
+    toggle_delay = 0
     with open(path) as log:
         for line in log:
             line = line.strip()
@@ -24,7 +26,10 @@ def read_run(path):
             match = LATENCY.match(line)
             if match:
                 latency = [int(value) for value in match.groups()]
-    return result, latency
+            match = TOGGLE_DELAY.match(line)
+            if match:
+                toggle_delay = int(match.group(1))
+    return result, latency, toggle_delay
 
 
 def main(paths):
@@ -37,15 +42,19 @@ def main(paths):
     lows = []
     highs = []
 
-    print(f"{'run':40s} {'offset':>6s} {'low ps':>9s} {'high ps':>9s} {'releases':>8s}")
+    # A delayed calibration toggle moves dsp_clk and so the whole latency by
+    # the same time, which is taken off before the runs are compared
+    print(f"{'run':40s} {'offset':>6s} {'toggle ps':>9s} {'low ps':>9s} {'high ps':>9s} {'releases':>8s}")
     for path in paths:
-        result, latency = read_run(path)
+        result, latency, toggle_delay = read_run(path)
         if result is None or latency is None:
             print(f"{path:40s} no result or latency line")
             failed += 1
             continue
         offset, _, low, high, releases = latency
-        print(f"{path:40s} {offset:6d} {low:9d} {high:9d} {releases:8d}")
+        low -= toggle_delay
+        high -= toggle_delay
+        print(f"{path:40s} {offset:6d} {toggle_delay:9d} {low:9d} {high:9d} {releases:8d}")
         if result[1] != 0 or result[0] == 0:
             print(f"{path:40s} testbench reported {result[1]} failures")
             failed += 1

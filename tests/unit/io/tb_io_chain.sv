@@ -149,6 +149,181 @@ module tb_io_chain #(
         .release_mute(release_mute), .calibrated(calibrated), .fill_error(fill_error));
 
     // ------------------------------------------------------------------------
+    // Crossing route delays
+    // ------------------------------------------------------------------------
+    // +gray_delay_ps delays the write pointer into the count synchronizer of
+    // FIFO +gray_fifo, or of all four, on the bits set in +gray_bits (hex).
+    // +toggle_delay_ps delays the calibration toggle into its synchronizer,
+    // which leaves every pointer that much ahead of it. A synchronizer input
+    // is forced only when its plusarg is given, so the default run keeps the
+    // event order of the undelayed bench.
+
+`ifdef __ICARUS__
+    // Icarus merges an input port with the signal that drives it, so a force
+    // on the synchronizer input would also hold the pointer or toggle flop
+    initial
+        if ($test$plusargs("gray_delay_ps=") || $test$plusargs("toggle_delay_ps="))
+            $fatal(1, "crossing route delays need Verilator");
+`endif
+
+    int       gray_delay_ps   = 0;
+    int       toggle_delay_ps = 0;
+    bit [9:0] gray_bits       = 10'h3ff;
+    bit       toggle_delayed  = 1'b0;
+    logic     late_toggle     = 1'b0;
+
+    // Measured route delays, FIFOs 0 to 3 and the toggle as 4
+    bit      route_delayed [0:4];
+    int      route_changes [0:4];
+    int      route_wrong   [0:4];
+    realtime route_low     [0:4];
+    realtime route_high    [0:4];
+
+    function automatic bit pointer_delayed(input int fifo);
+        int chosen;
+        if (!$test$plusargs("gray_delay_ps="))
+            return 1'b0;
+        return !$value$plusargs("gray_fifo=%d", chosen) || chosen == fifo;
+    endfunction
+
+    // An arrival with nothing launched, or with another value than the
+    // oldest launch, counts as wrong
+    function automatic void route_arrival(input int route, input bit launched, input realtime delay, input bit same);
+        route_changes[route]++;
+        if (!launched || !same)
+            route_wrong[route]++;
+        if (launched && delay < route_low[route])  route_low[route]  = delay;
+        if (launched && delay > route_high[route]) route_high[route] = delay;
+    endfunction
+
+    initial begin
+        for (int route = 0; route < 5; route++) begin
+            route_changes[route] = 0;
+            route_wrong[route]   = 0;
+            route_low[route]     = 1.0e12;
+            route_high[route]    = -1.0e12;
+        end
+        void'($value$plusargs("gray_delay_ps=%d", gray_delay_ps));
+        void'($value$plusargs("gray_bits=%h", gray_bits));
+        toggle_delayed = $value$plusargs("toggle_delay_ps=%d", toggle_delay_ps);
+        route_delayed[4] = toggle_delayed;
+    end
+
+    // Every change is carried by a process of its own. Verilator keeps one
+    // pending value for an intra-assignment delay, so a second change within
+    // the delay would overwrite the first.
+    task automatic carry_toggle(input logic value);
+        #(toggle_delay_ps) late_toggle = value;
+    endtask
+
+    initial forever begin
+        @(u_rx_lanes.cal_toggle);
+        if (toggle_delayed)
+            fork
+                carry_toggle(u_rx_lanes.cal_toggle);
+            join_none
+    end
+
+    // Each change forces the input again, because Verilator does not pass on
+    // a later change of the forced expression made by a delayed assignment
+    always @(late_toggle or toggle_delayed)
+        if (toggle_delayed)
+            force u_clkcal.u_toggle_sync.d = late_toggle;
+
+    // The watches wait on their events inside a loop, because Verilator takes
+    // such always blocks as combinational logic and reads $realtime as zero.
+    // Changes from an unknown value are not counted.
+    realtime toggle_launch_time  [$];
+    logic    toggle_launch_value [$];
+
+    initial begin : toggle_launch
+        logic previous;
+        previous = u_rx_lanes.cal_toggle;
+        forever begin
+            @(u_rx_lanes.cal_toggle);
+            if (toggle_delayed && !$isunknown(previous) && u_rx_lanes.cal_toggle !== previous) begin
+                toggle_launch_time.push_back($realtime);
+                toggle_launch_value.push_back(u_rx_lanes.cal_toggle);
+            end
+            previous = u_rx_lanes.cal_toggle;
+        end
+    end
+
+    initial begin : toggle_arrival
+        logic previous;
+        previous = u_clkcal.u_toggle_sync.d;
+        forever begin
+            @(u_clkcal.u_toggle_sync.d);
+            if (toggle_delayed && !$isunknown(previous) && u_clkcal.u_toggle_sync.d !== previous) begin
+                if (toggle_launch_time.size() == 0)
+                    route_arrival(4, 1'b0, 0.0, 1'b0);
+                else
+                    route_arrival(4, 1'b1, $realtime - toggle_launch_time.pop_front(),
+                                  u_clkcal.u_toggle_sync.d === toggle_launch_value.pop_front());
+            end
+            previous = u_clkcal.u_toggle_sync.d;
+        end
+    end
+
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : g_gray_delay
+            logic [9:0] late_gray   = 10'd0;
+            wire  [9:0] routed      = (late_gray & gray_bits) | (g_xfifo[lane].u_xfifo.wr_gray & ~gray_bits);
+            wire  [9:0] source_bits = g_xfifo[lane].u_xfifo.wr_gray & gray_bits;
+            wire  [9:0] sink_bits   = g_xfifo[lane].u_xfifo.u_count_sync.d & gray_bits;
+            realtime    launch_time  [$];
+            logic [9:0] launch_value [$];
+
+            task automatic carry_gray(input logic [9:0] value);
+                #(gray_delay_ps) late_gray = value;
+            endtask
+
+            initial forever begin
+                @(g_xfifo[lane].u_xfifo.wr_gray);
+                if (route_delayed[lane])
+                    fork
+                        carry_gray(g_xfifo[lane].u_xfifo.wr_gray);
+                    join_none
+            end
+
+            initial route_delayed[lane] = pointer_delayed(lane);
+
+            always @(routed or route_delayed[lane])
+                if (route_delayed[lane])
+                    force g_xfifo[lane].u_xfifo.u_count_sync.d = routed;
+
+            initial begin : launch
+                logic [9:0] previous;
+                previous = source_bits;
+                forever begin
+                    @(source_bits);
+                    if (route_delayed[lane] && !$isunknown(previous) && source_bits !== previous) begin
+                        launch_time.push_back($realtime);
+                        launch_value.push_back(source_bits);
+                    end
+                    previous = source_bits;
+                end
+            end
+
+            initial begin : arrival
+                logic [9:0] previous;
+                previous = sink_bits;
+                forever begin
+                    @(sink_bits);
+                    if (route_delayed[lane] && !$isunknown(previous) && sink_bits !== previous) begin
+                        if (launch_time.size() == 0)
+                            route_arrival(lane, 1'b0, 0.0, 1'b0);
+                        else
+                            route_arrival(lane, 1'b1, $realtime - launch_time.pop_front(),
+                                          sink_bits === launch_value.pop_front());
+                    end
+                    previous = sink_bits;
+                end
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Predistorter and framer timing, as in dpd_top with both as delay lines
     // ------------------------------------------------------------------------
 
@@ -625,7 +800,8 @@ module tb_io_chain #(
         expect_data(name);
     endtask
 
-    int offset;
+    int    offset;
+    string route_name;
 
     initial begin
         if (!$value$plusargs("offset=%d", offset))
@@ -672,6 +848,19 @@ module tb_io_chain #(
         loss_at_release(1'b0, "lock loss at release");
         loss_at_release(1'b1, "alignment loss at release");
 
+        for (int route = 0; route < 5; route++)
+            if (route_delayed[route]) begin
+                if (route == 4)
+                    route_name = "toggle";
+                else
+                    route_name = $sformatf("FIFO %0d pointer", route);
+                $display("%s route %0.0f to %0.0f ps over %0d changes, %0d wrong", route_name,
+                         route_low[route], route_high[route], route_changes[route], route_wrong[route]);
+                check(route_changes[route] > 100 && route_wrong[route] == 0 &&
+                      route_low[route] == real'(route == 4 ? toggle_delay_ps : gray_delay_ps) &&
+                      route_high[route] == route_low[route], {route_name, " route delayed as set"});
+            end
+
         check(element_mismatch == 0, "all four elements leave with the same sample");
         check(order_errors == 0, "edge clocks stopped in watchdog reset and around every divider reset");
         check(step_errors == 0 && sweep_steps > 0 && move_steps > 0,
@@ -683,6 +872,8 @@ module tb_io_chain #(
                                              latency_low, latency_high, releases));
         $display("phase steps %0d in sweeps and %0d in final moves, %0d watchdog output order errors",
                  sweep_steps, move_steps, order_errors);
+        if (toggle_delayed)
+            $display("TOGGLE_DELAY %0d", toggle_delay_ps);
         $display("LATENCY offset %0d ref %0.0f low %0.0f high %0.0f releases %0d",
                  offset, reference_latency, latency_low, latency_high, releases);
         $display("tb_io_chain: %0d passed, %0d failed", checks_passed, checks_failed);
