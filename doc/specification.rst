@@ -281,28 +281,34 @@ rx_sclk cycle. The detector changes where a dsp_clk edge meets the setup
 time of the toggle at its synchronizer. The first step counted after the
 change lies up to one phase step s past that point, and the final move adds
 half a period, so every dsp_clk edge falls between T/2 and T/2 + s after it.
+When samples start on a falling modem clock edge, the final move adds one
+bit time (T/4) more, and the edges fall between 3T/4 and 3T/4 + s after it.
 T is the dsp_clk period (8.33 ns) and s is an eighth of the PLL_DSP VCO
 period, T/32 (0.26 ns). A pointer bit that arrives a time d after the toggle
 meets its setup time t_su at that edge while d <= T/2, since both
 synchronizers are flops of one type. A bit that arrives d before the toggle
-stays clear of the edge before while d < T/2 - s - t_su - t_h, where t_h is
-the hold time. The check applies the tighter bound,
+stays clear of the edge before while d < T/4 - s - t_su - t_h, where t_h is
+the hold time, because the edge before lies only T/4 ahead of the toggle's
+arrival after a falling-edge start. The check applies
 
-    d_max = T/2 - s - t_su - t_h,
+    d_late  = T/2 - s - t_su - t_h    (3.675 ns)
+    d_early = T/4 - s - t_su - t_h    (1.592 ns)
 
-to the arrival of every bit of the four pointers against the toggle's, in
-both directions, with t_su and t_h of the bit's first stage from the routed
-timing (t_h taken as zero where it is negative). An arrival counts from the
-clock sources, so it holds the clock network delays to the launch and
-capture flops as well as the clock-to-output time and the route. nextpnr
-gives every global clock route zero delay, so the skew of the primary clock
-networks is not in the figure. The check
-fails unless it finds exactly one free-running toggle synchronized from
-rx_sclk into dsp_clk and exactly four Gray pointers between the same clocks.
-A bit later than the bound, with a toggle calibrated on time, shifts that
-FIFO's fill by one at a read and restarts the link after every release, and
-a bit near the bound changes the input-to-DAC latency by one dsp_clk cycle
-from one release to the next.
+to the arrival of every bit of the four pointers against the toggle's,
+later and earlier, with t_su and t_h of the bit's first stage from the
+routed timing (t_h taken as zero where it is negative). The figures in
+parentheses are those of nextpnr's flip-flop, whose data pin has a setup
+time of zero and a hold time of 0.231 ns. An arrival counts from the clock
+sources, so it holds the clock network delays to the launch and capture
+flops as well as the clock-to-output time and the route. nextpnr gives
+every global clock route zero delay, so the skew of the primary clock
+networks is not in the figure. The check fails unless it finds exactly one
+free-running toggle synchronized from rx_sclk into dsp_clk and exactly four
+Gray pointers between the same clocks. A bit later than T/2, or earlier
+than T/4 after a falling-edge start, shifts that FIFO's fill by one at a
+read and restarts the link after every release, and a bit near either
+limit changes the input-to-DAC latency by one dsp_clk cycle from one release
+to the next.
 
 Block RAMs whose ports run on different clocks are listed without a bound.
 The protocol that keeps a read from meeting a write to the same word is

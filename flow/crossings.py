@@ -42,12 +42,14 @@ BOUNDS = {
 }
 
 # Pointers read in a calibrated phase: launch clock, capture clock, number
-# of Gray pointers, and phase steps per capture period. The calibration
-# sets the capture clock against a free-running toggle of the launch clock,
-# so every pointer bit is bounded against the toggle's own route.
-PHASE_POINTERS = "rx_sclk,dsp_clk,4,32"
+# of Gray pointers, phase steps per capture period, and the further steps
+# by which the calibration moves the phase for samples that start on a
+# falling modem clock edge. The calibration sets the capture clock against
+# a free-running toggle of the launch clock, so every pointer bit is bounded
+# against the toggle's own route.
+PHASE_POINTERS = "rx_sclk,dsp_clk,4,32,8"
 
-PhaseSpec = collections.namedtuple("PhaseSpec", "launch_clock capture_clock groups steps")
+PhaseSpec = collections.namedtuple("PhaseSpec", "launch_clock capture_clock groups steps shift")
 
 # Hard clock pins and the clock of the logic that steps them
 CLOCK_PINS = [
@@ -1129,11 +1131,13 @@ def find_crossings(folder, waivers=()):
 # ============================================================================
 # The calibration puts every capture edge half a period, plus up to one
 # phase step, after the point where a toggle edge meets the setup time of
-# its synchronizer. A pointer bit is taken by the same edge as the toggle
-# edge launched with it while its arrival differs from the toggle's by less
-# than half a period less one step, its own setup and its hold time. The
-# arrival counts from the common clock sources, so the clock network delays
-# to all four flops are in it.
+# its synchronizer, and a further shift later for samples that start on a
+# falling edge. A pointer bit is taken by the same edge as the toggle edge
+# launched with it while it arrives less than half a period later than the
+# toggle, or less than half a period less the shift earlier, each less one
+# step and the flop's setup and hold window. The arrival counts from the
+# common clock sources, so the clock network delays to all four flops are
+# in it.
 
 Arrival = collections.namedtuple("Arrival", "first launch bit late early setup hold")
 
@@ -1149,14 +1153,15 @@ def bit_index(netlist, cell_name, port):
 
 def parse_phase_spec(text):
     fields = text.split(",")
-    if len(fields) != 4:
-        raise CheckError(f"phase pointers '{text}': expected LAUNCH,CAPTURE,GROUPS,STEPS")
+    if len(fields) != 5:
+        raise CheckError(f"phase pointers '{text}': expected LAUNCH,CAPTURE,GROUPS,STEPS,SHIFT")
     try:
-        spec = PhaseSpec(fields[0], fields[1], int(fields[2]), int(fields[3]))
+        spec = PhaseSpec(fields[0], fields[1], int(fields[2]), int(fields[3]), int(fields[4]))
     except ValueError:
-        raise CheckError(f"phase pointers '{text}': GROUPS and STEPS must be whole numbers") from None
-    if spec.groups < 0 or spec.steps < 1:
-        raise CheckError(f"phase pointers '{text}': GROUPS must be 0 or more and STEPS 1 or more")
+        raise CheckError(f"phase pointers '{text}': GROUPS, STEPS and SHIFT must be whole numbers") from None
+    if spec.groups < 0 or spec.steps < 1 or not 0 <= 2 * spec.shift < spec.steps:
+        raise CheckError(f"phase pointers '{text}': GROUPS must be 0 or more, STEPS 1 or more "
+                         f"and SHIFT 0 or more and less than half of STEPS")
     return spec
 
 
@@ -1214,16 +1219,23 @@ def phase_alignment(structure, timing, checks, spec, periods, scale):
         bits = [arrival(structure, timing, checks, first) for first in sorted(groups[key])]
         worst = None
         for bit in bits:
-            bound = (half - step - bit.setup - max(bit.hold, 0.0)) * scale
+            window = step + bit.setup + max(bit.hold, 0.0)
+            late_bound = (half - window) * scale
+            early_bound = (half - spec.shift * step - window) * scale
             late = bit.late - toggle.early
             early = toggle.late - bit.early
-            margin = bound - max(late, early)
+            margin = min(late_bound - late, early_bound - early)
             if worst is None or margin < worst[3]:
-                worst = (bit, late, early, margin, bound)
+                worst = (bit, late, early, margin, late_bound, early_bound)
         rows.append((structure.netlist.register_name(key, "Q"), len(bits), *worst))
-        if worst[3] < 0:
-            problems.append(f"{rows[-1][0]}: bit {worst[0].first} {max(worst[1], worst[2]):.3f} ns from "
-                            f"the toggle, bound {worst[4]:.3f} ns")
+        bit, late, early, margin, late_bound, early_bound = worst
+        if margin < 0:
+            if late_bound - late <= early_bound - early:
+                problems.append(f"{rows[-1][0]}: bit {bit.first} {late:.3f} ns later than the toggle, "
+                                f"bound {late_bound:.3f} ns")
+            else:
+                problems.append(f"{rows[-1][0]}: bit {bit.first} {early:.3f} ns earlier than the toggle, "
+                                f"bound {early_bound:.3f} ns")
     return toggle, rows, problems, (half, step)
 
 
@@ -1279,11 +1291,11 @@ def report(folder, periods, scale, waivers, phase_spec):
     if toggle:
         print(f"    toggle {toggle.launch}: arrival {toggle.early:.3f} to {toggle.late:.3f} ns from the clock sources")
         print(f"    {'pointer':48s} {'bits':>4s} {'worst bit':>9s} {'later':>8s} {'earlier':>8s} "
-              f"{'setup':>6s} {'hold':>6s} {'bound':>7s} {'margin':>7s}")
-    for name, count, bit, late, early, margin, bound in rows:
+              f"{'setup':>6s} {'hold':>6s} {'late max':>8s} {'early max':>9s} {'margin':>7s}")
+    for name, count, bit, late, early, margin, late_bound, early_bound in rows:
         verdict = "" if margin >= 0 else "  FAIL"
-        print(f"    {name:48s} {count:4d} {bit.bit:>9s} "
-              f"{late:8.3f} {early:8.3f} {bit.setup:6.3f} {bit.hold:6.3f} {bound:7.3f} {margin:7.3f}{verdict}")
+        print(f"    {name:48s} {count:4d} {bit.bit:>9s} {late:8.3f} {early:8.3f} {bit.setup:6.3f} "
+              f"{bit.hold:6.3f} {late_bound:8.3f} {early_bound:9.3f} {margin:7.3f}{verdict}")
     for problem in problems:
         print(f"    {problem}  FAIL")
     failures += len(problems)
@@ -1306,7 +1318,8 @@ def main():
     parser.add_argument("--waivers", default=str(pathlib.Path(__file__).with_name("crossing_waivers.csv")),
                         help="waiver table of undecided synchronizer groups")
     parser.add_argument("--phase-pointers", default=PHASE_POINTERS,
-                        help="LAUNCH,CAPTURE,GROUPS,STEPS of the pointers bounded against the calibration toggle")
+                        help="LAUNCH,CAPTURE,GROUPS,STEPS,SHIFT of the pointers bounded against the "
+                             "calibration toggle")
     args = parser.parse_args()
 
     failed = False

@@ -83,8 +83,8 @@ CLOCK_TREES = {1: ("rx_sclk", 1100), 2: ("dsp_clk", 1400), 3: ("cpu_clk", 1000)}
 # to take it
 SETUP_HOLD = {"M": "(52:56:60) (196:213:231)", "CE": "(0:0:0) (113:114:116)"}
 
-PHASE = "rx_sclk,dsp_clk,1,32"
-NO_POINTER = "rx_sclk,dsp_clk,0,32"
+PHASE = "rx_sclk,dsp_clk,1,32,8"
+NO_POINTER = "rx_sclk,dsp_clk,0,32,8"
 
 
 def write_seed(folder, wires=None, drop_wire=None, extra_sdf=(), flops=None, luts=None, nets=None,
@@ -361,11 +361,18 @@ BIT_1 = "u_fifo.u_count_sync.meta_FF_1"
 TOGGLE_CELLS = {"u_rx.cal_toggle_TRELLIS_FF_Q", TOGGLE_SYNC, "u_cal.u_toggle_sync.stable_FF",
                 "u_rx.cal_toggle_LUT4_Z"}
 
-# d_max = T/2 - s - t_su - t_h, with T = 8333.33 ps for dsp_clk at 120 MHz and
-# s = T/32, is 3906.25 - 60 - 231 = 3615.25 ps for the seed's M pin, and
-# 3906.25 - 60 = 3846.25 ps where the hold time is negative
-LIMIT = 3615.25
-LIMIT_NEGATIVE_HOLD = 3846.25
+# With T = 8333.33 ps for dsp_clk at 120 MHz and s = T/32, the seed's M pin
+# (t_su 60 ps, t_h 231 ps) gives d_late = T/2 - s - t_su - t_h = 3906.25 - 291
+# = 3615.25 ps and d_early = T/4 - s - t_su - t_h = 1822.92 - 291 = 1531.92 ps.
+# A negative hold time counts as zero, which adds 231 ps to both.
+LATE_LIMIT = 3615.25
+EARLY_LIMIT = 1531.92
+LATE_LIMIT_NEGATIVE_HOLD = 3846.25
+EARLY_LIMIT_NEGATIVE_HOLD = 1762.92
+
+# The toggle and bit 0 share one route length so that bit 1 alone sets the
+# early distance
+EARLY_BASE = 3000
 
 SECOND_POINTER = {
     "flops": [
@@ -419,21 +426,34 @@ def pointer_row(output, name):
     return rows[0]
 
 
+def late_wires(distance):
+    return {(BIT_1, "M"): WIRES[(TOGGLE_SYNC, "M")] + distance}
+
+
+def early_wires(distance):
+    return {(TOGGLE_SYNC, "M"): EARLY_BASE, (BIT_0, "M"): EARLY_BASE, (BIT_1, "M"): EARLY_BASE - distance}
+
+
+# Both bits trail the toggle, so the early bound is the nearer one and bit 0,
+# which trails it least, is the worst bit
 def test_clean_seed_shows_toggle_and_pointer(tmp_path):
     status, output = run_check(write_seed(tmp_path / "seed"))
     assert status == 0, output
     assert "against the calibration toggle (half period 4.167 ns, phase step 0.260 ns)" in output
     assert "toggle u_rx.cal_toggle: arrival 0.395 to 0.395 ns from the clock sources" in output
+    assert re.search(r"^    pointer +bits +worst bit +later +earlier +setup +hold +late max +early max +margin$",
+                     output, re.M), output
     assert pointer_row(output, "u_fifo.u_count_sync.meta") == [
-        "u_fifo.u_count_sync.meta", "2", "1", "0.220", "-0.220", "0.060", "0.231", "3.615", "3.395"]
+        "u_fifo.u_count_sync.meta", "2", "0", "0.150", "-0.150", "0.060", "0.231", "3.615", "1.532", "1.682"]
 
 
 def test_late_pointer_bit_fails(tmp_path):
     seed = write_seed(tmp_path / "seed", wires={(BIT_1, "M"): 4500})
     status, output = run_check(seed)
     assert status == 1
-    assert f"u_fifo.u_count_sync.meta: bit {BIT_1} 4.200 ns from the toggle, bound 3.615 ns  FAIL" in output
-    assert pointer_row(output, "u_fifo.u_count_sync.meta")[-1] == "FAIL"
+    assert f"u_fifo.u_count_sync.meta: bit {BIT_1} 4.200 ns later than the toggle, bound 3.615 ns  FAIL" in output
+    row = pointer_row(output, "u_fifo.u_count_sync.meta")
+    assert row[2:5] + row[7:9] + row[-1:] == ["1", "4.200", "-4.200", "3.615", "1.532", "FAIL"]
     assert "5 crossings, 0 unclassified, 1 failing" in output
 
 
@@ -441,57 +461,116 @@ def test_early_pointer_bit_fails(tmp_path):
     wires = {(TOGGLE_SYNC, "M"): 4300, (BIT_1, "M"): 1000}
     status, output = run_check(write_seed(tmp_path / "seed", wires=wires))
     assert status == 1
-    assert f"u_fifo.u_count_sync.meta: bit {BIT_0} 3.850 ns from the toggle, bound 3.615 ns  FAIL" in output
+    assert f"u_fifo.u_count_sync.meta: bit {BIT_0} 3.850 ns earlier than the toggle, bound 1.532 ns  FAIL" in output
+    row = pointer_row(output, "u_fifo.u_count_sync.meta")
+    assert row[2:5] + row[7:9] + row[-1:] == ["0", "-3.850", "3.850", "3.615", "1.532", "FAIL"]
     assert "5 crossings, 0 unclassified, 1 failing" in output
 
 
-@pytest.mark.parametrize("hold, limit", [("(196:213:231)", LIMIT), ("(-60:-45:-30)", LIMIT_NEGATIVE_HOLD)],
-                         ids=["hold", "negative_hold"])
-@pytest.mark.parametrize("offset", [-0.4, 0.4], ids=["inside", "outside"])
-def test_bit_at_the_bound(tmp_path, hold, limit, offset):
-    toggle = WIRES[(TOGGLE_SYNC, "M")]
-    seed = write_seed(tmp_path / "seed", wires={(BIT_1, "M"): toggle + limit + offset},
-                      timing_checks={BIT_1: setup_hold("M", "(52:56:60)", hold)})
+# A bit 2.5 ns ahead of the toggle is outside d_early but inside d_late
+def test_early_bit_inside_late_bound_fails(tmp_path):
+    status, output = run_check(write_seed(tmp_path / "seed", wires=early_wires(2500)))
+    assert status == 1
+    assert f"u_fifo.u_count_sync.meta: bit {BIT_1} 2.500 ns earlier than the toggle, bound 1.532 ns  FAIL" in output
+    row = pointer_row(output, "u_fifo.u_count_sync.meta")
+    assert row[2:5] + row[7:9] + row[-1:] == ["1", "-2.500", "2.500", "3.615", "1.532", "FAIL"]
+    assert "5 crossings, 0 unclassified, 1 failing" in output
+
+
+def test_zero_shift_sets_early_bound_to_late(tmp_path):
+    seed = write_seed(tmp_path / "seed", wires=early_wires(2500))
     status, output = run_check(seed)
-    bound = f"{limit / 1000:.3f}"
-    assert pointer_row(output, "u_fifo.u_count_sync.meta")[7] == bound
+    assert status == 1, output
+
+    status, output = run_check(seed, phase="rx_sclk,dsp_clk,1,32,0")
+    assert status == 0, output
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[7:10] == ["3.615", "3.615", "1.115"]
+
+
+def test_default_shift_is_one_bit_time(tmp_path):
+    status, output = run_check(write_seed(tmp_path / "seed", wires=early_wires(2500)), phase=None)
+    assert status == 1
+    assert f"bit {BIT_1} 2.500 ns earlier than the toggle, bound 1.532 ns  FAIL" in output, output
+    assert "1 Gray pointers from rx_sclk to dsp_clk, expected 4  FAIL" in output
+
+
+@pytest.mark.parametrize("hold, late_limit, early_limit", [
+    ("(196:213:231)", LATE_LIMIT, EARLY_LIMIT),
+    ("(-60:-45:-30)", LATE_LIMIT_NEGATIVE_HOLD, EARLY_LIMIT_NEGATIVE_HOLD),
+], ids=["hold", "negative_hold"])
+@pytest.mark.parametrize("offset", [-0.4, 0.4], ids=["inside", "outside"])
+@pytest.mark.parametrize("direction", ["later", "earlier"])
+def test_bit_at_the_bound(tmp_path, direction, hold, late_limit, early_limit, offset):
+    limit = late_limit if direction == "later" else early_limit
+    wires = late_wires(limit + offset) if direction == "later" else early_wires(limit + offset)
+    seed = write_seed(tmp_path / "seed", wires=wires, timing_checks={BIT_1: setup_hold("M", "(52:56:60)", hold)})
+    status, output = run_check(seed)
+    row = pointer_row(output, "u_fifo.u_count_sync.meta")
+    assert row[2] == "1", output
+    assert row[7:9] == [f"{late_limit / 1000:.3f}", f"{early_limit / 1000:.3f}"]
     if offset < 0:
         assert status == 0, output
     else:
         assert status == 1
-        assert f"bit {BIT_1} {(limit + offset) / 1000:.3f} ns from the toggle, bound {bound} ns  FAIL" in output
+        assert (f"bit {BIT_1} {(limit + offset) / 1000:.3f} ns {direction} than the toggle, "
+                f"bound {limit / 1000:.3f} ns  FAIL") in output
 
 
-def test_late_toggle_fails_every_pointer(tmp_path):
-    phase = "rx_sclk,dsp_clk,2,32"
+# A 2.3 ns toggle route puts every pointer bit between d_early and d_late
+@pytest.mark.parametrize("toggle_route, first, second", [(4300, "3.850", "4.000"), (2300, "1.850", "2.000")],
+                         ids=["beyond_late_bound", "inside_late_bound"])
+def test_late_toggle_fails_every_pointer(tmp_path, toggle_route, first, second):
+    phase = "rx_sclk,dsp_clk,2,32,8"
     status, output = run_check(seed_with(tmp_path / "clean", SECOND_POINTER), phase=phase)
     assert status == 0, output
     assert pointer_row(output, "u_fifo_1.u_count_sync.meta")[-1] != "FAIL"
 
-    status, output = run_check(seed_with(tmp_path / "seed", SECOND_POINTER, wires={(TOGGLE_SYNC, "M"): 4300}),
-                               phase=phase)
+    seed = seed_with(tmp_path / "seed", SECOND_POINTER, wires={(TOGGLE_SYNC, "M"): toggle_route})
+    status, output = run_check(seed, phase=phase)
     assert status == 1
-    assert f"u_fifo.u_count_sync.meta: bit {BIT_0} 3.850 ns from the toggle" in output
-    assert "u_fifo_1.u_count_sync.meta: bit u_fifo_1.u_count_sync.meta_FF 4.000 ns from the toggle" in output
+    assert f"u_fifo.u_count_sync.meta: bit {BIT_0} {first} ns earlier than the toggle, bound 1.532 ns  FAIL" in output
+    assert (f"u_fifo_1.u_count_sync.meta: bit u_fifo_1.u_count_sync.meta_FF {second} ns earlier than the toggle, "
+            f"bound 1.532 ns  FAIL") in output
     assert "6 crossings, 0 unclassified, 2 failing" in output
 
 
-# The bit sits 1 ns inside the bound. A clock route 1.4 ns shorter to its
-# synchronizer, or 1.4 ns longer to its launch flop or to the toggle
+# The bit trails the toggle 1 ns inside d_late. A clock route 1.4 ns shorter
+# to its synchronizer, or 1.4 ns longer to its launch flop or to the toggle
 # synchronizer, moves it outside.
 @pytest.mark.parametrize("clock_pin, delay", [
     ((BIT_1, "CLK"), 0),
     (("u_fifo.wr_gray_TRELLIS_FF_Q_1", "CLK"), 2500),
     ((TOGGLE_SYNC, "CLK"), 2800),
 ], ids=["pointer_capture", "pointer_launch", "toggle_capture"])
-def test_clock_pin_delay_counts(tmp_path, clock_pin, delay):
-    wires = {(BIT_1, "M"): WIRES[(TOGGLE_SYNC, "M")] + 2615}
+def test_clock_pin_delay_counts_late(tmp_path, clock_pin, delay):
+    wires = late_wires(2615)
     status, output = run_check(write_seed(tmp_path / "clean", wires=wires))
     assert status == 0, output
 
     status, output = run_check(write_seed(tmp_path / "seed", wires={**wires, clock_pin: delay}))
     assert status == 1
-    assert f"bit {BIT_1} 4.015 ns from the toggle, bound 3.615 ns  FAIL" in output
+    assert f"bit {BIT_1} 4.015 ns later than the toggle, bound 3.615 ns  FAIL" in output
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[7:9] == ["3.615", "1.532"]
+
+
+# The bit leads the toggle 0.53 ns inside d_early. A clock route 1 ns longer
+# to its synchronizer or to the toggle launch flop, or 1 ns shorter to its
+# launch flop or to the toggle synchronizer, moves it outside.
+@pytest.mark.parametrize("clock_pin, delay", [
+    ((BIT_1, "CLK"), 2400),
+    (("u_fifo.wr_gray_TRELLIS_FF_Q_1", "CLK"), 100),
+    ((TOGGLE_SYNC, "CLK"), 400),
+    (("u_rx.cal_toggle_TRELLIS_FF_Q", "CLK"), 2100),
+], ids=["pointer_capture", "pointer_launch", "toggle_capture", "toggle_launch"])
+def test_clock_pin_delay_counts_early(tmp_path, clock_pin, delay):
+    wires = early_wires(1000)
+    status, output = run_check(write_seed(tmp_path / "clean", wires=wires))
+    assert status == 0, output
+
+    status, output = run_check(write_seed(tmp_path / "seed", wires={**wires, clock_pin: delay}))
+    assert status == 1
+    assert f"bit {BIT_1} 2.000 ns earlier than the toggle, bound 1.532 ns  FAIL" in output
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[7:9] == ["3.615", "1.532"]
 
 
 def test_no_toggle_fails(tmp_path):
@@ -511,7 +590,7 @@ def test_two_toggles_fail(tmp_path):
 
 
 @pytest.mark.parametrize("parts, phase, message", [
-    ((), "rx_sclk,dsp_clk,2,32", "1 Gray pointers from rx_sclk to dsp_clk, expected 2"),
+    ((), "rx_sclk,dsp_clk,2,32,8", "1 Gray pointers from rx_sclk to dsp_clk, expected 2"),
     ((), None, "1 Gray pointers from rx_sclk to dsp_clk, expected 4"),
     ((SECOND_POINTER,), PHASE, "2 Gray pointers from rx_sclk to dsp_clk, expected 1"),
 ], ids=["one_of_two", "one_of_default_four", "two_of_one"])
@@ -529,14 +608,15 @@ def test_missing_setup_hold_fails(tmp_path, checks):
     assert "Traceback" not in output
 
 
-# The bit lies 3.7 ns after the toggle, outside d_max but inside the bound
+# The bit lies 3.7 ns after the toggle, outside d_late but inside the bound
 # that a hold time of zero would give
 def test_setup_without_hold_fails(tmp_path):
     wires = {(BIT_1, "M"): WIRES[(TOGGLE_SYNC, "M")] + 3700}
     checks = ["(SETUP (posedge M) (posedge CLK) (52:56:60))", "(HOLD (posedge M) (posedge CLK) (196:213:231))"]
     status, output = run_check(write_seed(tmp_path / "both", wires=wires, timing_checks={BIT_1: checks}))
     assert status == 1
-    assert pointer_row(output, "u_fifo.u_count_sync.meta")[5:] == ["0.060", "0.231", "3.615", "-0.085", "FAIL"]
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[5:] == [
+        "0.060", "0.231", "3.615", "1.532", "-0.085", "FAIL"]
 
     status, output = run_check(write_seed(tmp_path / "seed", wires=wires, timing_checks={BIT_1: checks[:1]}))
     assert status == 1, output
@@ -552,14 +632,40 @@ def test_missing_clock_wire_fails(tmp_path, cell_name):
     assert "Traceback" not in output
 
 
-@pytest.mark.parametrize("phase", ["rx_sclk,dsp_clk,1", "rx_sclk,dsp_clk,1,32,8", "rx_sclk,dsp_clk,one,32",
-                                   "rx_sclk,dsp_clk,1,0", "rx_sclk,dsp_clk,1,-32"],
-                         ids=["three_fields", "five_fields", "word", "no_steps", "negative_steps"])
-def test_malformed_phase_pointers_fail(tmp_path, phase):
+FIELDS = "expected LAUNCH,CAPTURE,GROUPS,STEPS,SHIFT"
+WHOLE = "GROUPS, STEPS and SHIFT must be whole numbers"
+RANGE = "GROUPS must be 0 or more, STEPS 1 or more and SHIFT 0 or more and less than half of STEPS"
+
+
+@pytest.mark.parametrize("phase, message", [
+    ("rx_sclk,dsp_clk,1",          FIELDS),
+    ("rx_sclk,dsp_clk,1,32",       FIELDS),
+    ("rx_sclk,dsp_clk,1,32,8,8",   FIELDS),
+    ("rx_sclk,dsp_clk,one,32,8",   WHOLE),
+    ("rx_sclk,dsp_clk,1,32,eight", WHOLE),
+    ("rx_sclk,dsp_clk,1,0,0",      RANGE),
+    ("rx_sclk,dsp_clk,1,-32,8",    RANGE),
+    ("rx_sclk,dsp_clk,1,32,-1",    RANGE),
+    ("rx_sclk,dsp_clk,1,32,16",    RANGE),
+    ("rx_sclk,dsp_clk,1,32,24",    RANGE),
+], ids=["three_fields", "four_fields", "six_fields", "word", "word_shift", "no_steps", "negative_steps",
+        "negative_shift", "half_shift", "large_shift"])
+def test_malformed_phase_pointers_fail(tmp_path, phase, message):
     status, output = run_check(write_seed(tmp_path / "seed"), phase=phase)
     assert status == 1
-    assert f"FAIL: phase pointers '{phase}'" in output
+    assert f"FAIL: phase pointers '{phase}': {message}" in output, output
+    assert "Crossings of" not in output
     assert "Traceback" not in output
+
+
+# A shift of 15 of 32 steps leaves an early bound of -t_su - t_h, so every
+# bit must trail the toggle by at least 0.291 ns
+def test_largest_shift_is_accepted(tmp_path):
+    status, output = run_check(write_seed(tmp_path / "seed"), phase="rx_sclk,dsp_clk,1,32,15")
+    assert "FAIL: phase pointers" not in output
+    assert pointer_row(output, "u_fifo.u_count_sync.meta")[7:9] == ["3.615", "-0.291"]
+    assert status == 1
+    assert f"bit {BIT_0} -0.150 ns earlier than the toggle, bound -0.291 ns  FAIL" in output
 
 
 # A toggle that a reset can stop is not free-running
@@ -577,12 +683,12 @@ def test_reset_toggle_is_not_free_running(tmp_path):
 # ============================================================================
 
 CASE = ROOT / "tests" / "cases" / "crossing_pair.v"
-ROUTED_PHASE = "src_clk,dst_clk,1,32"
+ROUTED_PHASE = "src_clk,dst_clk,1,32,8"
 
 
-def check_case(folder):
+def check_case(folder, phase=ROUTED_PHASE):
     result = subprocess.run([sys.executable, str(CHECK), "--clocks", str(folder / "clocks.csv"),
-                             "--waivers", str(folder / "no_waivers.csv"), "--phase-pointers", ROUTED_PHASE,
+                             "--waivers", str(folder / "no_waivers.csv"), "--phase-pointers", phase,
                              str(folder)], capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -606,13 +712,13 @@ def route_case(folder, loose, crossed=0, binary=0, binary_width=8, toggle=1):
     return check_case(folder)
 
 
-def plant_route(folder, delay):
-    """Adds a delay in ps to the route into the first pointer synchronizer
-    of the SDF and returns that flop."""
+def plant_route(folder, delay, register="gray_meta"):
+    """Adds a delay in ps to the first route in the SDF into a flop of the
+    register and returns that flop."""
     sdf = folder / "routed.sdf"
-    pattern = re.compile(r"^(\s*\(INTERCONNECT \S+ (gray_meta_TRELLIS_FF_Q\S*)/(?:M|DI) )(.*)$", re.M)
+    pattern = re.compile(rf"^(\s*\(INTERCONNECT \S+ ({re.escape(register)}_TRELLIS_FF_Q\S*)/(?:M|DI) )(.*)$", re.M)
     match = pattern.search(sdf.read_text())
-    assert match, "no pointer synchronizer route in the SDF"
+    assert match, f"no route into {register} in the SDF"
     shifted = re.sub(r"\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + delay:g}", match.group(3))
     sdf.write_text(sdf.read_text().replace(match.group(0), match.group(1) + shifted))
     return match.group(2)
@@ -633,6 +739,7 @@ def test_routed_handshake_passes(held_case):
     assert " 0 unclassified, 0 failing" in output
     assert "toggle g_toggle.toggle: arrival" in output
     assert pointer_row(output, "gray_meta")[1] == "4"
+    assert pointer_row(output, "gray_meta")[5:9] == ["0.000", "0.231", "3.675", "1.592"]
 
 
 def test_routed_late_pointer_bit_fails(held_case, tmp_path):
@@ -645,9 +752,29 @@ def test_routed_late_pointer_bit_fails(held_case, tmp_path):
     planted = plant_route(tmp_path / "planted", 4500)
     status, output = check_case(tmp_path / "planted")
     assert status == 1
-    assert f"gray_meta: bit {planted} " in output, output
+    assert re.search(rf"gray_meta: bit {re.escape(planted)} [\d.]+ ns later than the toggle, bound 3\.675 ns  FAIL",
+                     output), output
+    assert pointer_row(output, "gray_meta")[7:9] == ["3.675", "1.592"]
     assert re.search(r"^  gray_meta +gray pointer .* [\d.]+$", output, re.M), output
     assert " 0 unclassified, 1 failing" in output
+
+
+# 2.5 ns more on the toggle route leaves the pointer bits between d_early
+# and d_late, so only the early bound fails them
+def test_routed_late_toggle_fails(held_case, tmp_path):
+    folder = held_case[0]
+    shutil.copytree(folder, tmp_path / "planted")
+    plant_route(tmp_path / "planted", 2500, register="g_toggle.toggle_meta")
+    status, output = check_case(tmp_path / "planted")
+    assert status == 1
+    assert re.search(r"gray_meta: bit gray_meta_TRELLIS_FF_Q\S* [\d.]+ ns earlier than the toggle, "
+                     r"bound 1\.592 ns  FAIL", output), output
+    earlier = float(pointer_row(output, "gray_meta")[4])
+    assert 1.592 < earlier < 3.675, output
+    assert " 0 unclassified, 1 failing" in output
+
+    status, output = check_case(tmp_path / "planted", phase="src_clk,dst_clk,1,32,0")
+    assert status == 0, output
 
 
 def test_routed_without_toggle_fails(tmp_path):
