@@ -168,8 +168,8 @@ following table.
 | Target | Figure | State | Commit and run |
 |---|---|---|---|
 | Every clock met on the four committed seeds, hold too (layout of the head) | seeds 4, 5, 6, 7: dsp_clk 133.28, 120.96, 138.10, 132.31, acc_clk 97.08, 93.40, 97.02, 94.72, cpu_clk 65.98, 66.96, 66.72, 69.40 MHz, rx_sclk, obs_sclk and hold_clk 141.8 MHz or more; 0 hold violations, hold bound passes (least margin 0.317 ns), every multiplier register on CLK0, every block RAM, multiplier and carry chain inside its region; seed 5 meets dsp_clk with 0.066 ns of slack | met | f5c27f5, `runs/pnr-pointer-bound.md`, section 2 |
-| Every clock crossing classed and within its bound | 148 crossings, 0 unclassified, 0 failing on all four seeds; five synchronizer groups that the search cannot decide pass by waivers with their reasons (known issue 3) | met with waivers | f5c27f5 routed, check of f37fad1, `runs/pnr-pointer-bound.md`, section 3 |
-| Every modem FIFO pointer bit within 3.675 ns of the calibration toggle's arrival | worst bit 0.372 ns from the toggle (seed 4), least margin 3.303 ns, on all four seeds without a placement constraint; the check fails on a planted 4.5 ns route that the Gray skew bound passes | met | f5c27f5 routed, check of f37fad1, `runs/pnr-pointer-bound.md`, sections 3 and 4 |
+| Every clock crossing classed and within its bound | 148 crossings, 0 unclassified, 0 failing on all four seeds; five synchronizer groups that the search cannot decide pass by waivers with their reasons (known issue 3) | met with waivers | f5c27f5 routed, check of 7d324c7, `runs/pnr-pointer-bound.md`, section 3 |
+| Every modem FIFO pointer bit at most 3.675 ns later and 1.592 ns earlier than the calibration toggle | latest bit 0.372 ns later (seed 4), earliest 0.341 ns earlier (seed 7), least margin 1.251 ns, on all four seeds without a placement constraint; the check fails on a planted 4.5 ns route that the Gray skew bound passes; the I/O chain bench passes at both limits and fails beyond them | met | f5c27f5 routed, check of 7d324c7, `runs/pnr-pointer-bound.md`, sections 3 and 4 |
 | ACC_STATUS[31:24] reads 1 after every reset_n and PLL_SYS lock loss | 24 reset_n pulses of 0.5 to 40 us on 16 phase bins and 4 ref_clk stops: 134 passed, 0 failed on seeds 1 and 2 (120 passed, 14 failed before the fix); accumulator bench 77,184 passed, 0 failed | met | f5c27f5 and bdb3213, `runs/reset-count.md` |
 | Earlier layouts | fault fixes: dsp_clk 135.61, 142.94, 137.31, 143.06, acc_clk 100.09 to 102.77, cpu_clk 61.47 to 64.83 MHz; with the second set's register side: dsp_clk 134.68, 135.28, 145.31, 136.67, acc_clk 101.90 to 102.81, cpu_clk 66.30 to 68.87 MHz | met | a67873d and 5748a30, `runs/pnr-faults.md` |
 | No port takes an access while the logic behind it is in reset | every domain alone in mid-traffic, accesses in the RESET write's cycle and the next three and at the reopening: regs bench 17,006 checks, 0 failures; top domainreset 550 passed (seed 1) and 530 passed (seed 2), 0 failed | met | 0fb8e62, `doc/interface.rst`, section "Domain resets" |
@@ -197,7 +197,7 @@ issue 23).
 
 The RTL, constraints, floorplan and firmware of the head equal those of
 f5c27f5, so its place and route (`runs/pnr-pointer-bound.md`) is the
-head's. The crossing check of the head (f37fad1) was run on those routed
+head's. The crossing check of the head (7d324c7) was run on those routed
 seeds.
 
 The resources of the whole design at f5c27f5 are 30,006 LUT4, 39,361
@@ -237,8 +237,8 @@ Each entry gives the reason. Tests that fail stay in and are listed here.
    carry chain. The Gray class bounds skew only, except that the four modem
    FIFO pointers are also bounded against the calibration toggle; nextpnr
    gives the global clock routes zero delay, so the skew of the primary
-   clock networks is in neither figure, and the pointer bound's margin of
-   3.3 ns is what covers it. Bus reads of a capture
+   clock networks is in neither figure, and the pointer bound's least margin
+   of 1.25 ns is what covers it. Bus reads of a capture
    buffer against its writes are checked by the capture bench, not by the
    crossing check (`runs/crossings.md`, sections 8 to 10).
 4. **Hold coverage.** nextpnr prints hold results only for violations, so

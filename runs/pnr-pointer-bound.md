@@ -10,9 +10,10 @@ firmware of the head of `main` equal those of f5c27f5, so this layout is the
 head's. The run started at 04:58:38 UTC and ended at 05:34:21 UTC (2,143 s).
 
 The crossing stage of the run used the check of f5c27f5. The check with the
-modem FIFO pointer bound (commit f37fad1) was then run on the same routed
-seeds (section 3), and the region check, which the run makes on the
-committed seed only, was run on seeds 5 to 7 as well.
+modem FIFO pointer bound, in its first form (commit f37fad1) and in its
+present one (commit 7d324c7), was then run on the same routed seeds
+(section 3), and the region check, which the run makes on the committed
+seed only, was run on seeds 5 to 7 as well.
 
 ## 2. Results
 
@@ -60,7 +61,33 @@ program memory's contents and with them synthesis and placement.
 
 ## 3. Modem FIFO pointers against the calibration toggle
 
-The check of f37fad1 was run on the four routed seeds of this run:
+### 3.1 First form of the bound
+
+The first form of the check (commit f37fad1) applied one bound,
+T/2 - s - t_su - t_h = 3.675 ns, to a pointer bit later or earlier than the
+toggle. On the four routed seeds it passed, with every bit within 0.372 ns
+of the toggle.
+
+The I/O chain bench was then given route delays on the pointers and on the
+toggle, and swept in steps of 0.1 ns on four even and four odd bit offsets
+(the largest delay that passes with the latency of the undelayed run is
+given in the following table, in ns).
+
+| Bit offsets | Pointers late | Toggle late (pointers early) | Derived limit |
+|---|---|---|---|
+| even (seeds 4, 15, 11, 13) | 4.2, 4.2, 4.1, 4.2 | 3.8, 3.8, 3.9, 3.8 | T/2 = 4.167 late, T/2 - s = 3.906 early |
+| odd (seeds 21, 12, 14, 18) | 6.3, 6.2, 6.3, 6.2 | 1.7 on all four | 3T/4 = 6.250 late, T/4 - s = 1.823 early |
+
+After a falling-edge start the calibration moves dsp_clk one bit time
+further, and the first form had left that move out. With the toggle
+3.675 ns late at an odd offset the bench passed its own checks, but the
+latency came out one dsp_clk cycle early on every release. The check and
+the specification now bound an early bit by d_early = T/4 - s - t_su - t_h
+and a late one by d_late = T/2 - s - t_su - t_h.
+
+### 3.2 Routed figures
+
+The check of commit 7d324c7 was run on the four routed seeds of this run:
 
 ```
 python3 flow/crossings.py --clocks constraints/clocks.csv \
@@ -69,32 +96,32 @@ python3 flow/crossings.py --clocks constraints/clocks.csv \
 
 It finds one toggle (`cal_toggle`) and four Gray pointers from rx_sclk to
 dsp_clk on every seed. nextpnr gives the M pin of a flip-flop a setup time
-of zero and a hold time of 0.231 ns, so the bound is
-4.167 - 0.260 - 0.000 - 0.231 = 3.675 ns. The figures are given in the
-following table (ns, arrival of the worst bit against the toggle's, a
-negative figure earlier).
+of zero and a hold time of 0.231 ns, so d_late is 3.675 ns and d_early
+1.592 ns. The latest and earliest of the 40 pointer bits of each seed are
+given in the following table (ns, against the toggle's arrival).
 
-| Seed | Toggle arrival | FIFO 0 | FIFO 1 | FIFO 2 | FIFO 3 | Least margin |
-|---|---|---|---|---|---|---|
-| 4 | 0.775 | 0.361 | 0.352 | 0.347 | 0.372 | 3.303 |
-| 5 | 0.941 | 0.183 | -0.166 | -0.177 | -0.030 | 3.492 |
-| 6 | 0.956 | 0.166 | -0.192 | 0.220 | 0.197 | 3.455 |
-| 7 | 1.105 | -0.334 | -0.252 | -0.191 | -0.341 | 3.334 |
+| Seed | Toggle arrival | Latest bit | Earliest bit | Late margin | Early margin |
+|---|---|---|---|---|---|
+| 4 | 0.775 | 0.372 | 0.011 | 3.303 | 1.581 |
+| 5 | 0.941 | 0.183 | 0.177 | 3.492 | 1.415 |
+| 6 | 0.956 | 0.220 | 0.192 | 3.455 | 1.400 |
+| 7 | 1.105 | 0.174 | 0.341 | 3.501 | 1.251 |
 
 ```
   Gray pointers from rx_sclk to dsp_clk against the calibration toggle (half period 4.167 ns, phase step 0.260 ns):
-    toggle cal_toggle: arrival 0.775 to 0.775 ns from the clock sources
-    pointer                                          bits worst bit    later  earlier  setup   hold   bound  margin
-    g_xfifo[0].u_xfifo.u_count_sync.meta               10         7    0.361   -0.361  0.000  0.231   3.675   3.314
-    g_xfifo[1].u_xfifo.u_count_sync.meta               10         9    0.352   -0.352  0.000  0.231   3.675   3.323
-    g_xfifo[2].u_xfifo.u_count_sync.meta               10         2    0.347   -0.347  0.000  0.231   3.675   3.328
-    g_xfifo[3].u_xfifo.u_count_sync.meta               10         0    0.372   -0.372  0.000  0.231   3.675   3.303
+    toggle cal_toggle: arrival 1.105 to 1.105 ns from the clock sources
+    pointer                                          bits worst bit    later  earlier  setup   hold late max early max  margin
+    g_xfifo[0].u_xfifo.u_count_sync.meta               10         9   -0.334    0.334  0.000  0.231    3.675     1.592   1.258
+    g_xfifo[1].u_xfifo.u_count_sync.meta               10         8   -0.252    0.252  0.000  0.231    3.675     1.592   1.340
+    g_xfifo[2].u_xfifo.u_count_sync.meta               10         9   -0.191    0.191  0.000  0.231    3.675     1.592   1.401
+    g_xfifo[3].u_xfifo.u_count_sync.meta               10         7   -0.341    0.341  0.000  0.231    3.675     1.592   1.251
   148 crossings, 0 unclassified, 0 failing
 ```
 
-Every bit meets the bound on every seed with at least 3.30 ns to spare, so
-no placement constraint was added. The arrivals hold no clock network skew,
-because nextpnr gives every global clock route zero delay.
+That excerpt is of seed 7, the least margin. Every bit meets both bounds
+on every seed, with at least 1.25 ns to spare, so no placement constraint
+was added. The arrivals hold no clock network skew, because nextpnr gives
+every global clock route zero delay.
 
 ## 4. Planted route
 
@@ -106,14 +133,18 @@ bit 3 of FIFO 1's pointer (`g_xfifo[1].u_xfifo.wr_gray_TRELLIS_FF_Q_5/Q` to
 chain bench.
 
 ```
-    g_xfifo[1].u_xfifo.u_count_sync.meta               10         3    4.662   -4.662  0.000  0.231   3.675  -0.987  FAIL
-    g_xfifo[1].u_xfifo.u_count_sync.meta: bit g_xfifo[1].u_xfifo.u_count_sync.meta_TRELLIS_FF_Q_3 4.662 ns from the toggle, bound 3.675 ns  FAIL
+    g_xfifo[1].u_xfifo.u_count_sync.meta               10         3    4.662   -4.662  0.000  0.231    3.675     1.592  -0.987  FAIL
+    g_xfifo[1].u_xfifo.u_count_sync.meta: bit g_xfifo[1].u_xfifo.u_count_sync.meta_TRELLIS_FF_Q_3 4.662 ns later than the toggle, bound 3.675 ns  FAIL
   148 crossings, 0 unclassified, 1 failing
 ```
 
-The check exits with status 1. The Gray skew of the same pointer reads
-4.662 ns against its bound of 8.333 ns and still passes, which is the gap
-that the new bound closes.
+The check exits with status 1, with the first form as with the present one.
+The Gray skew of the same pointer reads 4.662 ns against its bound of
+8.333 ns and still passes, which is the gap that the pointer bound closes.
+The I/O chain bench runs the same two limits in CI: pointers late by
+d_late at an even offset and the toggle late by d_early at an odd one pass
+with the latency of the undelayed runs, and FIFO 1 4.5 ns late and the
+toggle 3.675 ns late at an odd offset fail (`tests/unit/io/Makefile`).
 
 ## 5. Scenarios on the same RTL
 
