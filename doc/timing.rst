@@ -102,7 +102,10 @@ Paths between clocks are not checked for hold. Their capture registers are
 the synchronizers, Gray pointers, held handshake data and reset stages of the
 crossing classes in the specification (section "Crossing delay bounds"), whose
 protocols take either the old or the new value, and their longest delays are
-bounded by ``flow/crossings.py``. A group of synchronizers whose launch flops
+bounded by ``flow/crossings.py``. The modem FIFO pointers need more, because
+every bit must be taken with the calibration toggle, so the same check also
+bounds each of their bits against the toggle's arrival, later and earlier,
+with the hold time of its first stage in the early bound. A group of synchronizers whose launch flops
 share a counter must be decided by that check as a Gray pointer, a binary
 count or a set of flags. A group that its search cannot decide fails, unless
 each of its synchronizers is listed with a reason in
