@@ -17,14 +17,17 @@ include flow/flow.mk
 
 .PHONY: test lint docs model-test unit-test unit-pd unit-framer unit-regs unit-io \
         unit-obs unit-capture unit-acc unit-cpu subsystem top-x top-gate \
-        formal top-short top-resetcount planted ci-flow full ooc pnr-full model-runs top-long top-loop top-loop-full \
+        formal formal-limiter formal-dac top-short top-resetcount planted ci-flow full ooc pnr-full model-runs top-long top-loop top-loop-full \
         subsystem-full coverage $(addprefix ooc-,$(OOC_UNITS)) $(addprefix model-,$(MODEL_SETS))
 
 # ============================================================================
 # CI
 # ============================================================================
 
-test: lint docs model-test unit-test subsystem formal top-short top-resetcount top-x ci-flow planted
+# The two proofs are the longest stages, so they are listed first and start
+# at once under -j
+test: formal-limiter formal-dac lint docs model-test unit-test subsystem top-short top-resetcount top-x \
+      ci-flow planted
 	@echo "test: $(words $^) passed, 0 failed"
 
 lint:
@@ -70,8 +73,12 @@ unit-cpu:
 subsystem:
 	$(MAKE) -C tests/subsystem -j3 all BUILD=$(CURDIR)/build/subsystem
 
-formal:
+formal: formal-limiter formal-dac
+
+formal-limiter:
 	sh formal/run_formal.sh build/formal
+
+formal-dac:
 	sh formal/run_dac_lanes.sh build/formal-dac
 
 top-short:

@@ -53,7 +53,7 @@ gcc-riscv64-unknown-elf 14.2 for the firmware. `.ci/run` installs what is
 missing and runs the test command:
 
 ```
-make -j4 -O test
+make -j6 -O test
 ```
 
 It runs lint, the document check, the model tests, the unit benches of every
