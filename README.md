@@ -189,11 +189,11 @@ following table.
 | Predistorter within 1.10 times its release 1.0 logic | LUT4 2,269 against 2,258 (1.005), flip-flops 7,323 against 7,308 (1.002), 16 EBR and 42 MULT18X18D as before, 185.4 to 193.5 MHz out of context | met | `runs/ooc-pd.md`, section 5 |
 | Program memory a tenth free after the change, CPU at 67 MHz out of context | 32 KB, 18,040 bytes used by the 1.1 firmware (45 % free); CPU 70.61 to 78.54 MHz | met | c8d34b8 (firmware size), `runs/ooc-cpu.md`, section 5 |
 
-`.ci/run` passed on 0fb8e62 in 909 s from an empty build folder and an empty
-HOME (`runs/ci.md`, run 11), and the test command passed again on c8d34b8,
-with the firmware of release 1.1 (`test: 10 passed, 0 failed`). An earlier
-`make -O test` on 424471b exited with status 2 and named no failure (known
-issue 23).
+`.ci/run` passed on 3b304a3 in 1,022 s from an empty build folder and an
+empty HOME, with the reset-count scenario, the pointer-bound tests and the
+I/O bench's route-delay runs (`runs/ci.md`, run 14; `test: 12 passed, 0
+failed`). An earlier `make -O test` on 424471b exited with status 2 and
+named no failure (known issue 23).
 
 The RTL, constraints, floorplan and firmware of the head equal those of
 f5c27f5, so its place and route (`runs/pnr-pointer-bound.md`) is the

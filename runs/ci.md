@@ -22,7 +22,10 @@ runs are given in the following table.
 | 11 | 0fb8e62 | 909 s | pass | `.ci/run` with an empty HOME and build folder on a new machine, beside the closed-loop runs: `test: 10 passed, 0 failed`, `planted: 12 passed, 0 failed`. The DAC word proof and the new subsystem runs make it longer than run 9. |
 | 12 | f37fad1 | 1,491 s | pass | `.ci/run` with an empty HOME and build folder on a new machine, beside five long top-level scenarios and the I/O chain bench runs of other work: `test: 11 passed, 0 failed`, with `resetcount: 134 passed, 0 failed`, `acc_check: 77184 passed, 0 failed`, the crossing tests with the pointer bound and `planted: 12 passed, 0 failed`. It is over the twenty-minute aim; the load of the other runs was not measured, so the time of an unloaded run is not known. |
 
+| 13 | 35f7a0e | 1,692 s | pass | `.ci/run` with an empty HOME and build folder, with no other run on the machine: `test: 11 passed, 0 failed`, with the revised pointer bound, the I/O bench's route-delay runs and `planted: 12 passed, 0 failed`. The file times of the build folder show the formal target as the long pole: it started about 500 s into the run and ran the limiter proof (about 760 s) and the DAC word proof (about 490 s) one after the other. The proofs became targets of their own, listed first, and the test command now runs six jobs (commit 3b304a3). |
+
+| 14 | 3b304a3 | 1,022 s | pass | `.ci/run` with an empty HOME and build folder, with no other run on the machine, after the proofs were listed first and the command went to six jobs: `test: 12 passed, 0 failed`, `planted: 12 passed, 0 failed`. |
+
 ## 2. Not run
 
-Run 12 is the last. The commits after it up to the record of this run change
-records and documents only.
+Run 14 is the last. The commits after it change records and documents only.
